@@ -1,0 +1,147 @@
+Sheratan-XTC design review
+==========================
+
+The plan was reviewed against the requirements before design work, and each
+finding below came with a concrete failing case. Findings R1 to R8 come from
+the first review and C1 to C3 from a second review of the changed plan. The
+plan was changed for every one of them. Bench runs are named by the test that
+they select, and flow runs by the report that they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 29 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - At 5 lanes lane 0 owns 52 channels. A list of five entries for every
+       channel needs 260 rows in lane 0, more than the 256 of a window, so the
+       throughput target cannot be met with it.
+     - High
+     - The throughput workload is a packed list free of bank conflicts with
+       exactly 256 entries in every lane (1,280 in all), lane 0's channels
+       averaging under five. A list has at most ``SCHED_LEN`` rows, and
+       ``SCHED_LEN`` is at most 256.
+     - Bench run ``workload``, ``window_cycles`` at most 256
+     - not yet run
+   * - R2
+     - Lane 0 closes channels 0, 5, and so on to 75 early while lane 1 has not
+       closed channel 1. Lane 0's FIFO fills, the credit check stops the walk,
+       and the sequencer waits forever on lane 1's empty FIFO.
+     - High
+     - Channels close in channel order as a list rule. FIFO entries carry the
+       close index and window number. The sequencer emits every channel
+       exactly once, as zero and counted when it can no longer arrive, and
+       drops stale heads. With 64-entry FIFOs the blocked case cannot arise at
+       5 lanes, and the release is kept for the smaller sizes.
+     - Bench run ``list_errors`` with a list that breaks the close order,
+       every window out, the error counted and the next window exact
+     - not yet run
+   * - R3
+     - The walk starts after the last raw beat, and a corrected window takes at
+       least 256 cycles to leave. At ``SCHED_LEN`` = 200 the last corrected
+       beat comes about 266 cycles after the last raw beat, beyond the limit
+       of 216. At 256 rows only a few cycles of margin remain.
+     - High
+     - The walk may start while its window arrives. Row ``r`` issues once the
+       window is closed or has ``WALK_LEAD`` plus ``r`` beats written (widened
+       by C2), with
+       ``WALK_LEAD`` a register (256 after reset) that the list compiler sets.
+       A read of a channel not yet written returns zero and is counted unless
+       the window closed early.
+     - Bench run ``tail``, ``tail_cycles`` at most 16 at 256 rows, with the
+       shortest list at the reset and the list's ``WALK_LEAD``, and with a
+       channel that closes at its latest row. Bench run ``list_errors`` with a
+       ``WALK_LEAD`` too small for its list
+     - not yet run
+   * - R4
+     - The block counts 256 beats and only counts a wrong ``raw_last``. One
+       window of 255 beats shifts every later window by one beat, and every
+       result after it is wrong.
+     - Medium
+     - Framing on both the count and ``raw_last``. An early ``raw_last``
+       closes the window and its missing channels read as zero. Beats after the
+       256th are dropped up to ``raw_last``. Both cases are counted.
+     - Bench run ``framing``, an early and a late ``raw_last``, each followed
+       by a window that must come out exact
+     - not yet run
+   * - R5
+     - A lane that fills its missing channels with zeros writes more FIFO
+       results than rows issued, so the credit check, which reserves one result
+       for each row in flight, can let a FIFO overflow.
+     - Medium
+     - Zero fill moved from the lanes to the output sequencer. A lane writes at
+       most one result a row.
+     - Bench run ``list_errors`` with the R2 list and a lane short of last
+       flags, asserting that no FIFO overflows
+     - not yet run
+   * - R6
+     - An own sample of 4095 with a gain of about 1.125 gives about 4607,
+       beyond the 4095.875 of a 16-bit result with 3 fractional bits. Large
+       derivative terms saturate in the same way.
+     - Medium
+     - Results are signed 16-bit with 2 fractional bits (-8192 to 8191.75),
+       rounded half up and saturated. The signal multiplier treats samples as
+       unsigned.
+     - Bench run ``saturate``, full-scale samples and extreme coefficients
+       against the model, saturating at both ends
+     - not yet run
+   * - R7
+     - With ``cor_ready`` registered before use, the output register learns of
+       a transfer one cycle late and must drop ``cor_valid`` after every beat.
+       A window then takes 512 cycles, the FIFOs fill and the raw stream backs
+       up.
+     - High
+     - ``cor_ready`` drives the output register's load enable directly, a
+       port-to-register path with about 3.5 ns inside the block. The skid
+       buffer stays on the raw side only.
+     - Bench runs ``workload`` (a beat in every cycle of ``cor_ready``) and
+       ``backpressure`` (no beat lost or repeated). Placed and routed timing
+       reports of the ``cor_ready`` path at slow and fast
+     - not yet run
+   * - R8
+     - The plan assumed 0.85 ns of SRAM input hold. The slow Liberty gives up
+       to 1.38 ns on address, 1.2 ns on data and mask and 0.97 ns of setup on
+       the enables. A write register next to the SRAM with a 0.3 ns lead misses
+       hold by about 0.8 ns, and a 0.45 ns lead with registers 0.15 ns late
+       uses up the 0.6 ns skew limit.
+     - Medium
+     - A lead of about 0.3 ns (read slack about +0.35 ns) and delay cells on
+       every SRAM input, about 730, placed in the bank and list channels and
+       budgeted in area.
+     - Placed and routed timing reports of the SRAM input and read paths at
+       slow and fast. The clock report's skew and SRAM lead
+     - not yet run
+   * - C1
+     - An asynchronous reset of one domain corrupts the live domain or the list
+       store. A ``clk_cfg`` request register set clears bit by bit just before
+       a ``clk_core`` edge, or ``rst_core_n`` clears the list SRAM's address
+       and enable registers inside its setup and hold window.
+     - High
+     - Reset assertion is synchronous through the synchronizer, so every
+       register of a domain changes on one edge and the SRAM samples old,
+       consistent values.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, with the
+       reset swept over every phase of a transfer between the clocks
+     - not yet run
+   * - C2
+     - ``WALK_LEAD`` alone cannot meet the tail limit for lists shorter than
+       about 128 rows. A 52-row list needs ``WALK_LEAD`` of at least 205, so
+       the tail is about 204 cycles plus the pipeline, against a limit of 68.
+     - High
+     - ``WALK_STEP`` (beats a row in 1/16) lets the walk threshold keep pace
+       with short lists, about 80 for 52 rows.
+     - Bench run ``tail`` with the ``tail_short`` case
+     - not yet run
+   * - C3
+     - Valid uneven lists stall on FIFO credits with 16-entry FIFOs and miss
+       256 cycles a window.
+     - High
+     - FIFO depth 64, derived from the worst backlog of a valid list.
+     - Bench run ``workload``, its uneven and late phases printing
+       ``window_cycles``
+     - not yet run

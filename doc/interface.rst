@@ -1,0 +1,518 @@
+Sheratan-XTC interface
+======================
+
+Sheratan-XTC has two clock domains. The hub streams and the datapath run on
+``clk_core`` at 160 MHz, and the AXI4-Lite control port runs on ``clk_cfg`` at
+80 MHz, which is ``clk_core`` divided by two with rising edges aligned. Every
+port is registered inside the block, and there is no combinational path from
+one port to another. The function behind the ports, the framing rules and the
+lane arithmetic are given in the Sheratan-XTC specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 160 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Control clock, 80 MHz, ``clk_core`` divided by two, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - Core domain reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - asynchronous
+     - Control domain reset, active low
+   * - ``raw_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - Raw beat valid
+   * - ``raw_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - Block takes a raw beat
+   * - ``raw_data``
+     - in
+     - 64
+     - ``clk_core``
+     - Raw beat, one channel
+   * - ``raw_last``
+     - in
+     - 1
+     - ``clk_core``
+     - Last beat of a raw window
+   * - ``raw_tag``
+     - in
+     - 16
+     - ``clk_core``
+     - Window tag, taken on a window's first beat
+   * - ``cor_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - Corrected beat valid
+   * - ``cor_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - Hub takes a corrected beat
+   * - ``cor_data``
+     - out
+     - 64
+     - ``clk_core``
+     - Corrected beat, one channel
+   * - ``cor_last``
+     - out
+     - 1
+     - ``clk_core``
+     - Beat of channel 255
+   * - ``cor_tag``
+     - out
+     - 16
+     - ``clk_core``
+     - Tag of the window, on every beat
+   * - ``cfg_awvalid``, ``cfg_awready``
+     - in, out
+     - 1, 1
+     - ``clk_cfg``
+     - Write address handshake
+   * - ``cfg_awaddr``
+     - in
+     - 14
+     - ``clk_cfg``
+     - Write byte address
+   * - ``cfg_wvalid``, ``cfg_wready``
+     - in, out
+     - 1, 1
+     - ``clk_cfg``
+     - Write data handshake
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk_cfg``
+     - Write data
+   * - ``cfg_wstrb``
+     - in
+     - 4
+     - ``clk_cfg``
+     - Write byte strobes
+   * - ``cfg_bvalid``, ``cfg_bready``
+     - out, in
+     - 1, 1
+     - ``clk_cfg``
+     - Write response handshake
+   * - ``cfg_bresp``
+     - out
+     - 2
+     - ``clk_cfg``
+     - Write response
+   * - ``cfg_arvalid``, ``cfg_arready``
+     - in, out
+     - 1, 1
+     - ``clk_cfg``
+     - Read address handshake
+   * - ``cfg_araddr``
+     - in
+     - 14
+     - ``clk_cfg``
+     - Read byte address
+   * - ``cfg_rvalid``, ``cfg_rready``
+     - out, in
+     - 1, 1
+     - ``clk_cfg``
+     - Read data handshake
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk_cfg``
+     - Read data
+   * - ``cfg_rresp``
+     - out
+     - 2
+     - ``clk_cfg``
+     - Read response
+   * - ``scan_en``
+     - in
+     - 1
+     - test clock
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - test clock
+     - Test mode, opens clock gates and bypasses reset synchronizers, 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - test clock
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - test clock
+     - Scan chain outputs, low until the scan stage connects the chains
+
+Streams
+-------
+
+Handshakes
+~~~~~~~~~~
+
+A beat is transferred at each rising edge of ``clk_core`` at which valid and
+ready are both high. Only transferred beats count, so the block does not
+require a source to hold valid until its beat is taken.
+
+``raw_ready`` is a register output. The writer decides it one cycle ahead, and
+a two-entry skid buffer behind the input register holds the beats transferred
+while the writer cannot take them.
+
+``cor_valid``, ``cor_data``, ``cor_last`` and ``cor_tag`` are outputs of the
+output register, and ``cor_ready`` goes straight into its load enable. The
+register loads when ``cor_valid`` is low or ``cor_ready`` is high, so a beat
+can leave in every cycle, and a beat offered with ``cor_ready`` low stays
+unchanged on the pins until it is taken. ``cor_ready`` may stay low for any
+time. The FIFOs then fill, the walk stops on credits, the slots stay full and
+``raw_ready`` falls.
+
+Raw beat
+~~~~~~~~
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+11:0       sample 0, unsigned
+23:12      sample 1, unsigned
+35:24      sample 2, unsigned
+47:36      sample 3, unsigned
+59:48      pre-sample, unsigned
+63:60      status, stored and not used
+=========  ==========================================================
+
+Corrected beat
+~~~~~~~~~~~~~~
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+15:0       corrected sample 0
+31:16      corrected sample 1
+47:32      corrected sample 2
+63:48      corrected sample 3
+=========  ==========================================================
+
+Each corrected sample is signed 16-bit with 2 fractional bits, from -8192.00
+to 8191.75 ADC counts, rounded half up and saturated.
+
+Windows
+~~~~~~~
+
+A window is 256 raw beats, beat ``n`` (counted from 1) carrying channel
+``n - 1``. The writer frames on both the count and ``raw_last``, as the
+specification's section Framing gives. A window's first beat is taken only
+when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows are in flight
+(accepted and not yet fully emitted).
+Later beats of a window, and the beats dropped after a late ``raw_last``, are
+taken whatever ``CTRL.RUN`` is. ``raw_tag`` is taken from the first beat and
+ignored on the others.
+
+Windows leave in the order they were accepted. Each leaves as exactly 256
+corrected beats in channel order, with ``cor_last`` on the beat of channel 255
+and the window's tag on ``cor_tag`` in every beat. Both streams stay idle until
+``CTRL.RUN`` is set.
+
+Control port
+------------
+
+The control port is AXI4-Lite with 32-bit data and a 14-bit byte address, of
+which bits 1:0 are ignored. It takes one transaction at a time. Once a
+transaction is taken, no other is taken until its response has been
+transferred.
+
+* ``cfg_awready`` and ``cfg_wready`` rise together, and only when both
+  ``cfg_awvalid`` and ``cfg_wvalid`` are high. A master must raise
+  ``cfg_wvalid`` without waiting for ``cfg_awready``.
+* ``cfg_arready`` rises only when ``cfg_arvalid`` is high.
+* When a write (address and data) and a read are both waiting, the kind that
+  was not taken last goes first. Before the first transaction after
+  ``rst_cfg_n``, the write goes first.
+* ``cfg_bresp`` and ``cfg_rresp`` are OKAY (``2'b00``) or SLVERR (``2'b10``).
+  Read data is 0 with SLVERR. A response stays on the pins until it is taken.
+* The request crosses to ``clk_core`` and back, so the time from a
+  transaction to its response is not fixed.
+
+Byte strobes apply to RW registers and list entries, and bytes not strobed keep
+their value. A write to a read-only register or to an unmapped address gives
+SLVERR and changes nothing, and a read of an unmapped address gives SLVERR.
+Bits outside a register's fields read as 0 and ignore writes. Every register
+takes a written value once per transaction.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 9 13 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x58544305``
+     - [31:8] ``0x585443``, [7:0] ``LANES``
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RUN``, 1 lets new windows in
+   * - ``0x0008``
+     - ``SCHED_LEN``
+     - RW
+     - 256
+     - [8:0] rows walked for each window, 1 to 256. A write of 0 or above 256
+       gives SLVERR and leaves the register unchanged
+   * - ``0x000C``
+     - ``WALK_LEAD``
+     - RW
+     - 256
+     - [8:0] beats written before row 0 issues, 0 to 256. A write above 256
+       gives SLVERR and leaves the register unchanged
+   * - ``0x0010``
+     - ``WALK_STEP``
+     - RW
+     - 16
+     - [7:0] beats a row, in units of 1/16
+   * - ``0x0014``
+     - ``STATUS``
+     - RO
+     - ``0x00000001``
+     - [0] ``IDLE``, [1] ``RUN``, [4:2] windows in flight
+   * - ``0x0018``
+     - ``WINDOWS_IN``
+     - RO
+     - 0
+     - [31:0] windows accepted, wraps
+   * - ``0x001C``
+     - ``WINDOWS_OUT``
+     - RO
+     - 0
+     - [31:0] windows emitted, wraps
+   * - ``0x0020``
+     - ``COUNT_CLEAR``
+     - WO
+     -
+     - Any write, whatever its strobes, clears ``0x0018`` to ``0x003C``.
+       Reads 0 with OKAY
+   * - ``0x0024``
+     - ``EARLY_LAST``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x0028``
+     - ``LATE_LAST``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x002C``
+     - ``BANK_CONFLICT``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x0030``
+     - ``BAD_ENTRY``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x0034``
+     - ``READ_AHEAD``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x0038``
+     - ``EXTRA_CLOSE``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x003C``
+     - ``ZERO_FILL``
+     - RO
+     - 0
+     - [15:0] saturating count
+   * - ``0x2000 + 32*row + 4*lane``
+     - ``LIST``
+     - RW
+     - none
+     - List entry of ``row`` (0 to 255) and ``lane`` (0 to ``LANES - 1``)
+
+The range checks of ``SCHED_LEN`` and ``WALK_LEAD`` apply to bits 8:0 of the
+value merged from the strobed bytes and the old value. ``STATUS.IDLE`` is 1
+when no window is in the block, that is none being written, walked, in the
+pipeline, in a FIFO or being emitted. ``STATUS.RUN`` shows ``CTRL.RUN``.
+Writing ``RUN`` to 0 stops new windows only, and every window already accepted
+is walked and emitted.
+
+List entries
+------------
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+31:29      bank, 7 for an idle entry
+28:21      row, the channel's index within its bank (``c div LANES``)
+20:11      signal coefficient, signed, LSB 2^-12
+10:1       derivative coefficient, signed, LSB 2^-12
+0          last, closes the lane's current channel
+=========  ==========================================================
+
+An entry names channel ``row*LANES + bank``. A list entry can be read or
+written only when ``CTRL.RUN`` is 0 and ``STATUS.IDLE`` is 1. Any other list
+access, and any access to a lane from ``LANES`` to 7, gives SLVERR and touches
+nothing. Byte strobes act on the entry's bytes. The list store is not reset, so
+its contents are unknown after power-up and survive both resets.
+
+Counters
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Adds one for each
+   * - ``WINDOWS_IN``
+     - window whose first beat is taken
+   * - ``WINDOWS_OUT``
+     - window whose beat with ``cor_last`` is transferred
+   * - ``EARLY_LAST``
+     - window closed by ``raw_last`` on a beat before the 256th
+   * - ``LATE_LAST``
+     - window whose 256th beat lacks ``raw_last``, however many beats are then
+       dropped
+   * - ``BANK_CONFLICT``
+     - entry not served because a lower lane's candidate names the same bank
+       in that row (up to ``LANES - 1`` a row)
+   * - ``BAD_ENTRY``
+     - entry with a bank code from ``LANES`` to 6, or naming a channel above
+       255
+   * - ``READ_AHEAD``
+     - served entry whose channel has not been written when it is classified,
+       while its window is still open
+   * - ``EXTRA_CLOSE``
+     - close in a lane that has already closed all of its channels in that
+       window
+   * - ``ZERO_FILL``
+     - corrected beat emitted as zero because its result can no longer arrive
+
+Idle entries are never counted, and bad entries are not also counted as
+conflicts. Events of one cycle all add. The 16-bit counters stop at
+``0xFFFF``, and ``WINDOWS_IN`` and ``WINDOWS_OUT`` wrap.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Write and read waiting on the control port together
+     - The kind not taken last goes first, the write before the first
+       transaction after ``rst_cfg_n``
+   * - Write address without write data, or the reverse
+     - Neither is taken until both are valid
+   * - New request while a response waits
+     - Not taken until the response is transferred
+   * - List access while ``CTRL.RUN`` is 1 or ``STATUS.IDLE`` is 0
+     - SLVERR, no access, read data 0
+   * - List write against the walk
+     - Cannot happen. A list write is refused unless ``RUN`` is 0 and the block
+       is idle, and no window starts while ``RUN`` is 0
+   * - Write of ``CTRL.RUN`` and a window's first beat in one cycle
+     - Order free. The window is either taken, and then walked and emitted, or
+       waits for ``RUN``
+   * - Write of ``SCHED_LEN``, ``WALK_LEAD`` or ``WALK_STEP`` while windows run
+     - Each window uses the values held when its row 0 issues. A write close to
+       that time applies to that window or to the next, and the order is free.
+       Values written while ``STATUS.IDLE`` is 1 apply to every later window
+   * - Two or more entries of a row name one bank
+     - The lowest lane is served, the others are treated as idle and counted
+   * - Bank write and bank read of one row
+     - Cannot happen in one cycle. A row is read only after its beat was
+       written, and a slot takes a new window only after its last read
+   * - ``COUNT_CLEAR`` and a counter event in one cycle
+     - The clear wins and the event is lost. Events in later cycles count
+       from 0
+   * - Write to a counter address and a counter event in one cycle
+     - The write gives SLVERR and the event counts. Only ``COUNT_CLEAR`` writes
+       counters
+   * - Read of a counter or ``STATUS`` in the cycle of an event
+     - Order free. The read returns the value before or after the event
+   * - Reset of either domain during a transfer
+     - As given under Resets
+
+Resets
+------
+
+Each reset port must stay low for at least 4 ``clk_cfg`` cycles (50 ns, which
+is 8 ``clk_core`` cycles), alone or together with the other. A shorter pulse is
+outside the specification. Both ports are asynchronous at the pins. Each is
+synchronized to its own clock, so its assertion and its release take effect at
+that clock's edges, two cycles after the port changes. No port takes a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``rst_core_n`` alone
+     - ``rst_cfg_n`` alone
+   * - Ports during reset
+     - ``raw_ready``, ``cor_valid``, ``cfg_awready``, ``cfg_wready`` and
+       ``cfg_arready`` are 0
+     - Every ``cfg_*`` output is 0
+   * - Transfers in progress
+     - The raw window being received and the corrected window being sent are
+       cut off. A control transaction taken and not yet answered is answered
+       with SLVERR and read data 0. A list write so answered may or may not
+       have been performed, and the row is then wholly old or wholly new
+     - A transaction in progress is abandoned without a response. Its access
+       to the core may or may not have taken effect, and never partly
+   * - State after reset
+     - Registers at their reset values, counters 0, ``RUN`` 0. List contents
+       kept
+     - Core registers, datapath and streams unaffected
+   * - First access after reset
+     - A raw beat offered in the first cycle after release is taken once
+       ``RUN`` has been set and ``raw_ready`` is high. A control transaction is
+       taken once the readies rise, a few cycles after the core leaves reset
+     - A transaction offered in the first ``clk_cfg`` cycle after release is
+       taken normally once its readies rise, a few cycles later
+
+Both resets together act as each alone, and the request handshake between the
+domains starts clean after them. After any core reset the hub starts over with
+the first beat of a window.

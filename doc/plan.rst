@@ -1,0 +1,734 @@
+Sheratan-XTC specification
+==========================
+
+Sheratan-XTC corrects calorimeter cross-talk for 256 channels of the back-end
+concentrator ASIC, which holds two of these blocks. Raw windows arrive from the
+link hub one channel per beat and are written into sample banks. A set of
+lanes walks a compiled sparse neighbor list, gathers the neighbors' samples
+through a crossbar, sums signal and derivative products for every channel,
+subtracts the sum from the channel's own samples and rounds the result to
+16 bits. Corrected windows leave in channel order with their tag, one
+256-channel window every 256 cycles of the 160 MHz core clock.
+
+The block is one flat level, ``xtc``, closed in IHP SG13G2. A split into lane
+partitions would put the gather stage, a single-cycle path from every bank to
+every lane, across a block boundary. Ports, beat layouts, the control port, the
+registers and the bit layout of a list entry are specified in the Sheratan-XTC
+interface.
+
+Data flow
+---------
+
+The raw writer takes one beat a cycle and writes channel ``c`` into bank
+``c mod LANES`` at row ``slot*SLOT_ROWS + c div LANES``, where ``slot`` is the
+slot that holds the window. A bank is a pair of two-port 256x32 SRAMs, the low
+SRAM holding bits 31:0 of the beat and the high SRAM bits 63:32, and holds
+``SLOTS`` windows, which lets the walk of one window overlap the arrival of the
+next. The list store holds one 32-bit entry for every lane in each list row.
+The scheduler walks the rows of the oldest window in order, one row a cycle,
+with every lane on the same row. In each row the gather stage reads the bank
+that each lane's entry names, and the crossbar carries that bank's word to the
+lane. A lane accumulates products for its current channel and closes the
+channel at an entry whose last flag is set. The result enters the lane's FIFO,
+and the output sequencer reads the FIFOs in channel order into the output
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``xtc_raw_writer``
+     - Input registers, skid buffer, framing, bank and row of each channel,
+       bank writes, slot and tag bookkeeping
+   * - ``xtc_bank``
+     - One bank: two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (low and high word),
+       port A write, port B read, read register
+   * - ``xtc_list_store``
+     - ``ceil(LANES/2)`` ``RM_IHPSG13_1P_256x64_c2_bm_bist``, two lanes' entries
+       a row, control port access while stopped
+   * - ``xtc_scheduler``
+     - Window order, row counter, walk threshold, credit check, slot release,
+       tag queue
+   * - ``xtc_gather``
+     - Entry classification, bank conflicts, bank read addresses, crossbar from
+       every bank read register to every lane operand register
+   * - ``xtc_lane``
+     - Derivatives, products, accumulation, own-sample capture, subtraction,
+       rounding and saturation
+   * - ``xtc_lane_fifo``, ``xtc_out_seq``
+     - One FIFO a lane, channel-order readout, zero fill, output register
+   * - ``xtc_axil``
+     - AXI4-Lite protocol engine, the only unit on ``clk_cfg``
+   * - ``xtc_regs``
+     - Register file, counters, list access
+   * - ``xtc_sram_2p``, ``xtc_sram_1p``, ``xtc_clock_gate``, ``xtc_reset_sync``
+     - Wrappers of the SRAM macros, the clock gate cell and the reset
+       synchronizer
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of lanes and banks. The plan is 5 lanes, and the
+design must elaborate from 3 to 6, although only 5 is built and tested. Lane
+``l`` owns the channels ``c`` with ``c mod LANES = l``, which number
+``LANE_CHANNELS(l) = (255 - l) div LANES + 1``.
+
+======  ===============  =========  =====  ==============  =================  ======  ===================
+LANES   lane 0 channels  slot rows  slots  two-port SRAMs  single-port SRAMs  macros  entries in 256 rows
+======  ===============  =========  =====  ==============  =================  ======  ===================
+3       86               128        2      6               2                  8       768
+4       64               64         4      8               2                  10      1,024
+5       52               64         4      10              3                  13      1,280
+6       43               64         4      12              3                  15      1,536
+======  ===============  =========  =====  ==============  =================  ======  ===================
+
+A window of 1,280 list entries needs at least 5 lanes to fit in 256 rows. At
+5 lanes every lane carries 256 entries of such a list, and lane 0's 52
+channels must average fewer than five entries. A list of five entries for
+every channel needs 260 rows in lane 0 and does not fit.
+
+Arithmetic
+----------
+
+List entries
+~~~~~~~~~~~~
+
+An entry holds a bank code (3 bits), a row (8 bits), a signal coefficient and a
+derivative coefficient (10 bits each, signed, LSB at 2^-12) and a last flag.
+The entry names channel ``row*LANES + bank``, and the physical bank row adds
+the window's slot base. Entries are classified at S2 in this order:
+
+1. Bank code 7 is an idle entry. It reads nothing and adds nothing.
+2. A bank code from ``LANES`` to 6, or a channel above 255, is a bad entry. It
+   is treated as idle and counted in ``BAD_ENTRY``.
+3. Every other entry is a candidate. For each bank the candidate of the lowest
+   lane is served. Every other candidate that names that bank is a conflict,
+   treated as idle and counted in ``BANK_CONFLICT``.
+4. A served entry whose channel has not yet been written in its window reads
+   zero, and is counted in ``READ_AHEAD`` unless the window was already closed
+   at that time. Every other served entry reads the bank.
+
+The last flag acts on every entry, whether idle, bad, in conflict or served.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The operand of a lane is the 64-bit word of the bank that its entry read, or
+zero for an entry that reads nothing. Its fields are laid out as in a raw beat,
+with ``s[j] = operand[12j+11:12j]`` for ``j`` = 0 to 3 and the pre-sample
+``s[-1] = operand[59:48]``. Coefficients are zero for an entry that adds
+nothing. For each sample ``j`` of an entry with coefficients ``cs`` and
+``cd``::
+
+   d[j]    = s[j] - s[j-1]
+   p[j]    = s[j]*cs + d[j]*cd
+   acc[j]  = acc[j] + p[j]
+
+and when the lane closes a channel::
+
+   X[j]    = own[j]*4096 - acc[j]
+   r[j]    = floor((X[j] + 512) / 1024)
+   r[j]    = min(32767, max(-32768, r[j]))
+   result  = {r[3], r[2], r[1], r[0]}
+
+==========================  ==========================  ====================================
+Quantity                    Format                      Range
+==========================  ==========================  ====================================
+``s[j]``, ``s[-1]``         12 bits unsigned            0 to 4095
+``cs``, ``cd``              10 bits signed, LSB 2^-12   -512 to 511
+``d[j]``                    13 bits signed              -4095 to 4095
+``s[j]*cs``, ``d[j]*cd``    22 bits signed, LSB 2^-12
+``p[j]``                    23 bits signed, LSB 2^-12
+``acc[j]``                  32 bits signed, LSB 2^-12   never wraps
+``X[j]``                    34 bits signed, LSB 2^-12
+``r[j]``                    16 bits signed, LSB 2^-2    -8192.00 to 8191.75 ADC counts
+==========================  ==========================  ====================================
+
+The signal multiplier treats the sample as unsigned. Because a lane takes at
+most one entry a row, a channel sums at most 256 products of at most 4,193,280
+each, which stays below 2^31. The rounding adds half an LSB and truncates
+toward minus infinity, which rounds half up for both signs.
+
+Own samples come from the served entry of lane ``l`` whose bank is ``l`` and
+whose row is the lane's current close index ``k``, which is the entry that
+addresses the channel's own word. It captures ``own[j] = s[j]`` and is
+accumulated like any other entry, and its coefficients therefore act as a gain
+correction. A channel closed without such an entry is corrected against
+``own = 0``, and an own entry that read ahead captures zero.
+
+Results carry 2 fractional bits because an own sample of 4095 with a gain of
+about 1.125 (own-entry signal coefficient -512) gives about 4607, which is
+beyond the 4095.875 reached by 16 bits with 3 fractional bits. Large derivative
+terms exceed it in the same way.
+
+The ``k``-th close of lane ``l`` is channel ``l + k*LANES``. Its result enters
+the lane FIFO with ``k`` (6 bits) and the window number (2 bits, counted modulo
+4). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
+``EXTRA_CLOSE``. After a close, ``acc`` and ``own`` restart from zero. At the
+first row of each window a lane restarts with ``k = 0`` and discards an
+unfinished channel of the previous window.
+
+Framing
+-------
+
+The writer frames on both the beat count and ``raw_last`` to keep one wrong
+flag from shifting later windows. Beat ``n`` of a window, counted from 1,
+carries channel ``n - 1``.
+
+* A ``raw_last`` on beat ``n`` below 256 closes the window early. Channels
+  ``n`` to 255 read as zero samples and are corrected like any other.
+  Reads of them are not counted in ``READ_AHEAD``. ``EARLY_LAST`` counts the
+  window.
+* Beat 256 closes the window whether or not it carries ``raw_last``. Without
+  it, the following beats are accepted and dropped up to and including the
+  next beat with ``raw_last``, and ``LATE_LAST`` counts the window. The beat
+  after that starts a new window.
+* Every window, including one closed early, leaves as 256 corrected beats in
+  channel order with the tag of its first beat.
+
+List rules
+----------
+
+A valid list obeys three rules, which the list compiler keeps:
+
+1. It has at most ``SCHED_LEN`` rows, and ``SCHED_LEN`` is at most 256.
+2. It is free of bank conflicts. Two entries of one row never name one bank.
+3. Channels close in channel order. The row of the entry that closes channel
+   ``c`` never decreases with ``c``.
+
+For exact results a list must also close each lane's channels exactly once and
+read only channels below the walk threshold of their row. The third rule bounds
+the FIFO depth, because whenever a result waits in a FIFO every lower channel
+has already been written to its own FIFO and the sequencer can always drain.
+One list serves every window, because the list can only be written while the
+block is idle.
+
+The block never locks up on a bad list. Every window still leaves as 256 beats
+and the next window is handled normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - List fault
+     - Outcome
+     - Counted in
+   * - Bank code from ``LANES`` to 6, or channel above 255
+     - Entry treated as idle, last flag acts
+     - ``BAD_ENTRY``
+   * - Two or more entries of a row name one bank
+     - Lowest lane served, others treated as idle, last flags act
+     - ``BANK_CONFLICT``, one per unserved entry
+   * - Entry reads a channel not yet written
+     - Reads zero
+     - ``READ_AHEAD``
+   * - More closes than the lane has channels
+     - Extra closes dropped
+     - ``EXTRA_CLOSE``
+   * - Fewer closes than channels, or closes in rows at or beyond ``SCHED_LEN``
+     - Missing channels emitted as zero after the walk has left the pipeline
+     - ``ZERO_FILL``
+   * - Channels closed out of channel order
+     - At 5 lanes the results stay exact and only the walk can wait on
+       credits. With fewer lanes the sequencer can release a blocked walk by
+       emitting the awaited channel as zero and dropping its late result
+     - ``ZERO_FILL`` when released
+
+Walk
+----
+
+The scheduler walks windows in acceptance order. For the oldest window not yet
+walked, open or closed, it issues rows 0 to ``SCHED_LEN - 1``, at most one a
+cycle, and the next window's row 0 can follow the last row in the next cycle.
+``SCHED_LEN``, ``WALK_LEAD`` and ``WALK_STEP`` are sampled at each window's
+row 0.
+
+Row ``r`` issues when the window has been closed, or when its written count has
+reached::
+
+   min(256, WALK_LEAD + floor(r*WALK_STEP/16))
+
+The written count counts beats whose bank write has been performed, and a read
+issued on it therefore follows the write. ``WALK_STEP`` is in beats per row in
+units of 1/16, and the threshold is kept incrementally (``WALK_LEAD*16`` at row
+0, ``WALK_STEP`` added for each row). After reset ``WALK_LEAD`` is 256 and
+``WALK_STEP`` is 16, and the walk waits for the whole window. The list compiler
+sets ``WALK_STEP`` near ``16*256/SCHED_LEN`` and ``WALK_LEAD`` to the smallest
+value at which every entry's channel is below the threshold of its row, which
+lets the walk follow the incoming window a few beats behind.
+
+An entry whose channel has not been written when it reaches S2 reads zero, as
+given under List entries. Reads of the missing channels of a window closed
+early are expected and not counted.
+
+A row also issues only when every lane FIFO has at least one free entry more
+than the rows in flight, a row being in flight from issue until it has passed
+S8. Once issued, a row never stalls. A slot is released when the bank read of
+its window's last row has completed at S3.
+
+Output sequencer
+----------------
+
+The sequencer emits every channel ``c`` of each window exactly once, in channel
+order, from FIFO ``c mod LANES``, expecting ``k = c div LANES`` and the
+window's number ``w``. It emits up to one beat a cycle.
+
+* A FIFO head is stale when its window is older than ``w`` (window difference
+  modulo 4 of 2 or 3), or when it belongs to ``w`` with ``k`` below the
+  expected ``k`` of that lane. Stale heads are dropped, in each FIFO
+  independently.
+* A head equal to ``(w, k)`` is emitted.
+* The awaited channel is emitted as zero and counted in ``ZERO_FILL`` when no
+  such head is present and either window ``w``'s walk has fully left the
+  pipeline, or the walk is blocked by credits alone with nothing in flight and
+  the awaited FIFO is empty.
+
+The second release breaks the deadlock of a list that closes channels out of
+order. At 5 lanes it cannot arise, as shown under FIFO depth, but it is kept
+for the smaller sizes.
+
+Pipeline
+--------
+
+Each stage is one ``clk_core`` cycle. The edge numbers count from a row issued
+in cycle 0. Each SRAM's own input latch is the register of the stage that
+drives it, and each SRAM output goes straight into a register placed at its
+pins.
+
+=====  ================================================  ================================  ====
+Stage  Work                                              Ends in                           Edge
+=====  ================================================  ================================  ====
+S0     row counter, threshold and credit check           list SRAM inputs                  1
+S1     list SRAM read                                    list entry register               2
+S2     classification, conflicts, bank address           bank SRAM port B inputs           3
+S3     bank SRAM read                                    bank read register                4
+S4     crossbar, every bank to every lane                lane operand register             5
+S5     derivatives and products                          product register                  6
+S6     product sums                                      sum register                      7
+S7     accumulation, own-sample capture                  accumulator                       8
+S8     subtraction, rounding, saturation                 FIFO write                        9
+=====  ================================================  ================================  ====
+
+A row carries its valid flag, first-row and last-row flags, window number and
+slot through the pipeline.
+
+FIFO depth
+----------
+
+Each lane FIFO holds 64 entries of 72 bits (result 64, ``k`` 6, window number
+2). At 5 lanes that is 23,040 bits of storage. The depth is set by two cases.
+
+A lane holds at most 52 results of one window plus at most 9 rows in flight (S0
+to S8), which is 61. While the sequencer waits on window ``w`` and the walk is
+still on ``w``, the FIFOs hold only results of ``w``. At 5 lanes a FIFO
+therefore always has room, and the credit-blocked release cannot arise. The
+release is kept for 3 lanes, where lane 0 owns 86 channels, more than the
+depth.
+
+The depth also sets the throughput of valid lists. With the close-order rule
+the sequencer drains one result a cycle whenever results wait, and one list
+serves all windows. The worst valid list closes every channel in its last rows.
+Lane 0 then closes its 52 channels in the last 52 rows while the sequencer
+emits 52, leaving a backlog of about 205 results, 41 a lane. With the 9 rows in
+flight that needs 50 entries, and a depth of 64 sustains 256 cycles a window
+for every valid list. The backlog then has about 200 cycles to drain before the
+next window's closes begin. An uneven list of 1,280 entries that closes 13
+channels a lane in its first 180 rows leaves 191 closes for the last 76 rows, a
+backlog of about 115 results or 23 a lane. With the rows in flight that is 32
+entries, which a depth of 16 would not hold.
+
+Throughput and tail latency
+---------------------------
+
+With the walk at one row a cycle and each stream at one beat a cycle, a window
+takes ``max(256, SCHED_LEN)`` cycles, which is 256 for every valid list.
+
+The tail is the time from the last raw beat to the last corrected beat without
+backpressure, and the specification's limit is ``SCHED_LEN + 16`` cycles. A
+channel whose closing row issues right after its beat is written leaves 12
+cycles after its raw beat (estimate).
+
+======================================================  ======
+Step                                                    Cycles
+======================================================  ======
+input register to bank write and written count          1
+S0 to S8, issue to FIFO write                           9
+FIFO head to output register                            1
+output register to transfer                             1
+total                                                   12
+======================================================  ======
+
+Because the sequencer emits one channel a cycle in order and the hub sends one
+beat a cycle, channels ``c + 1`` to 255 leave after channel ``c`` in at least
+the time their raw beats took to arrive. The tail is therefore about
+``11 + L``, where ``L`` is the largest number of cycles, over all channels,
+from a channel's raw beat to the issue of the row that closes it. The limit
+holds when ``L`` is at most ``SCHED_LEN + 5``.
+
+* With ``WALK_LEAD`` at 256 the walk starts after the last beat. At 256 rows,
+  with channel 255 closing in row 255, the tail is about ``SCHED_LEN + 11``,
+  and every channel ``c`` must close by row ``c + 5``. Channel 0 alone gives
+  ``L`` of at least 256, and a list shorter than about 251 rows misses the
+  limit in this setting.
+* With ``WALK_STEP`` at 16 the threshold of the row that closes channel 255
+  must reach 256. ``WALK_LEAD`` must then be at least ``257 - SCHED_LEN`` and
+  the tail is at least ``268 - SCHED_LEN``. That meets the limit only from
+  about 126 rows. A 52-row list needs ``WALK_LEAD`` of 205 or more and a tail
+  of about 216 cycles, against a limit of 68.
+* With ``WALK_LEAD`` and ``WALK_STEP`` set from the list, the threshold keeps
+  pace with the channels that each row reads, ``L`` stays near ``WALK_LEAD``
+  and the tail is about ``WALK_LEAD`` plus the pipeline for any list length.
+  The shortest list at 5 lanes has 52 rows of about 5 channels, which needs
+  ``WALK_STEP`` near 80 (5 beats a row) and ``WALK_LEAD`` below about 57.
+
+Size
+----
+
+========================================  ===============================
+Item                                      At ``LANES`` = 5
+========================================  ===============================
+lanes and banks                           5
+two-port 256x32 SRAMs                     10
+single-port 256x64 SRAMs                  3
+standard cells                            about 105,000 (estimate)
+cell area before padding                  about 1.9 mm2 (estimate)
+macro area                                1.24 mm2
+========================================  ===============================
+
+The cell count is taken at the first synthesis, and ``LANES`` is then set
+within its range to come nearest 105,000 placed cells and 13 macros. Six lanes
+would give 15 macros and are taken only if 5 falls well short of the count.
+Three lanes take about a third off the size. Measured at the first synthesis:
+not yet run.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  ===========================================================
+Name            Kind         Value
+==============  ===========  ===========================================================
+``clk_core``    clock port   160 MHz (6.25 ns), every unit except ``xtc_axil``
+``clk_cfg``     clock port   80 MHz (12.5 ns), ``clk_core`` divided by two outside the
+                             block, rising edges aligned
+``rst_core_n``  reset port   core domain, active low, asynchronous at the port
+``rst_cfg_n``   reset port   control domain, active low, asynchronous at the port
+``func``        mode         functional, ``scan_en`` = 0, ``scan_mode`` = 0
+``shift``       mode         scan shift, both clock ports at 25 MHz (40 ns) from the
+                             test clock, ``scan_en`` = 1, ``scan_mode`` = 1
+==============  ===========  ===========================================================
+
+Every path between the two related clocks is an ordinary single-cycle path of
+6.25 ns. There are no synchronizers between them, and no multicycle or false
+paths between registers. Each control port output is driven by a ``clk_cfg``
+register and each control port input is captured by one, because the 6.5 ns
+port budget leaves no room for a ``clk_core`` register at either end. A request
+crosses from ``xtc_axil`` to ``xtc_regs`` as a toggle with its write flag, word
+address, data and strobes, and returns as a toggle with read data and an error
+flag.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Each domain has one ``xtc_reset_sync``. The reset port enters the D input of a
+two-stage register chain clocked by the domain's clock, and the chain has no
+asynchronous clear. Both assertion and release of the domain reset therefore
+happen at a clock edge. The second stage drives the asynchronous clear pins of
+the domain's registers. Its output is a register, which gives timed recovery
+and removal and lets the clear reach every register and SRAM pin as a timed
+path. In ``scan_mode`` the wrapper passes the port straight through.
+
+Assertion is synchronous to avoid two hazards of an asynchronous clear. A
+``clk_cfg`` request register set that clears bit by bit just before a
+``clk_core`` edge can show the core a new toggle with a partly cleared address
+and cause a write to the wrong register or list row. An asynchronous
+``rst_core_n`` can clear the list SRAM's address and enable registers inside
+the SRAM's setup and hold window and corrupt a row. With clocked assertion
+every register of a domain changes on one edge, the other domain samples
+consistent values, and the list SRAM samples the old values at that edge. A
+write in flight completes and nothing after it starts.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port must stay low for 4 ``clk_cfg`` cycles, which is 50 ns or 8
+``clk_core`` cycles. The slower domain sets the length.
+
+===================================================================  ===============
+Step                                                                 ``clk_cfg`` cycles
+===================================================================  ===============
+first synchronizer stage samples the port low (one cycle and setup)  1
+second stage asserts the domain reset                                1
+other domain registers the reset flag                                1
+both halves of the request handshake are cleared                     1
+total                                                                4
+===================================================================  ===============
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` alone clears the writer, slots, scheduler, tag queue, gather,
+lanes, FIFOs, output register and register file, which returns to its reset
+values with counters at zero and ``RUN`` at 0. The list SRAM contents survive.
+While it lasts neither stream moves and the control port takes no request.
+``rst_cfg_n`` alone clears only ``xtc_axil``. The core side clears its half of
+the request handshake while it sees the control domain in reset, and the
+handshake starts clean once both are out of reset. The core datapath, registers
+and streams are unaffected. Both resets together act as each alone.
+The outcomes seen at the ports are given in the Sheratan-XTC interface, section
+Resets.
+
+Floorplan
+---------
+
+Every area, timing and routing figure from here on is an estimate from the
+macro LEF views, the kit's slow Liberty and the planned cell area. None has
+been measured on a layout yet.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 1.6:1 with the long edge south, sized for
+60% utilization of cells and macros over the core without padding. It is fixed
+from the measured cell area at RTL freeze.
+
+===============================================  ======================
+Item                                             Value
+===============================================  ======================
+two-port SRAMs, 10 at 702.83 x 136.97 um         0.963 mm2
+single-port SRAMs, 3 at 784.48 x 118.78 um       0.280 mm2
+macros                                           1.24 mm2
+standard cells (estimate)                        1.9 mm2
+core at 60% utilization                          5.24 mm2 (estimate)
+core at 1.6:1                                    about 2.9 x 1.8 mm
+===============================================  ======================
+
+Padding is not in the 60%. It adds two sites to every scan flop, clock gate and
+cell of four or more inputs, and the lane band will run well above 60%.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Every SRAM has all its signal pins on one long edge on Metal2 and blocks Metal1
+to Metal4. The macros therefore fill the northern half of the core in three
+columns. Each column is headed by one list SRAM, placed N with its pins down,
+with its lanes' list entry registers in a channel below it. Under it sit up to
+two bank sandwiches. In a sandwich the high SRAM is placed N with its pins down
+and the low SRAM FS with its pins up, across a channel of 60 to 80 um that
+holds the bank's read register, write port and address logic, with bit ``i`` of
+both halves aligned. A strip of about 50 um above the columns carries the north
+pins' escape routes.
+
+========  =====================  ==============================
+Column    List SRAM (lanes)      Bank sandwiches
+========  =====================  ==============================
+west      0 (lanes 0 and 1)      banks 0 and 3
+centre    1 (lanes 2 and 3)      banks 1 and 4
+east      2 (lane 4)             bank 2, and the place of bank 5
+========  =====================  ==============================
+
+At 5 lanes the place of bank 5 is placement area. A column is about 0.9 mm
+high (strip 50 um, list SRAM 119 um, entry registers, two sandwiches of 334 to
+354 um), which is half the core height.
+
+Channels
+~~~~~~~~
+
+The three columns are 784.48 um wide, and two vertical channels of about
+250 um between them bring the width to 2.85 mm of the 2.9 mm core. A smaller
+measured cell area narrows the channels first. Every north-south route between
+the macros and the lane band must use Metal2 or Metal4 inside a channel,
+because only Metal5 crosses a macro and it runs east-west.
+
+==============================================================  =================
+North-south signals in the west channel                         Count (estimate)
+==============================================================  =================
+read buses of banks 0 and 3 and one centre bank                 192
+write data, row and enables from the writer                     80
+list entry fields to lanes 0 to 2                               90
+list access, control and clock                                  40
+total                                                           about 400
+==============================================================  =================
+
+With a Metal4 pitch of 0.48 um and one track in five reserved, a channel offers
+about 1.67 free Metal4 tracks per micron. At 250 um that is 416 tracks and
+Metal4 alone carries the channel. At 200 um it is 333, and the rest must find
+Metal2 between the channel's own cells (list entry registers, hold delay cells
+and address logic). Below about 200 um the channels no longer carry the
+north-south routes. Channels of 200 um set a minimum core width of about
+2.79 mm, which 60% utilization at 1.6:1 reaches at about 1.7 mm2 of cells.
+
+Lane band and pins
+~~~~~~~~~~~~~~~~~~
+
+The lanes fill the southern half as five columns, lane 0 to the west. The bank
+read buses leave the sandwich channels, drop through the vertical channels and
+run east-west along the top of the lane band, where each lane's crossbar and
+operand register sit. The writer's input registers and the output sequencer's
+output registers are spread along the south edge, each bit next to its pin.
+The control port front end and the register file sit at the top of the
+vertical channels.
+
+The south edge abuts the hub and carries both streams in its order, 166 pins,
+west to east:
+
+#. ``raw_data[7:0]``, ``cor_data[7:0]``, ``raw_data[15:8]``,
+   ``cor_data[15:8]`` and so on to byte 3,
+#. the valid, ready and last signals and the tags of both streams, centred,
+#. bytes 4 to 7 in the same interleaved pattern.
+
+The north edge carries the other 148 pins (control port, clocks, resets and
+scan) above the two vertical channels. Pins stay off the reserved Metal4
+tracks.
+
+Timing budgets
+--------------
+
+The figures are at the slow corner (1.08 V, 125 C) with OCV, and hold is also
+checked at the fast corner. Setup uncertainty is 0.19 ns and hold uncertainty
+0.05 ns.
+
+SRAM read stage
+~~~~~~~~~~~~~~~
+
+=====================================================  =================
+Item                                                   ns (estimate)
+=====================================================  =================
+clock period                                           6.25
+setup uncertainty                                      -0.19
+read register setup                                    -0.2
+SRAM clock-to-output, 5.3 with the 5% derate           -5.6
+SRAM clock lead                                        +0.3
+wire and clock derates                                 -0.2
+slack                                                  about +0.35
+=====================================================  =================
+
+Without the lead only about 0.3 ns would remain for the wire and derates. Each
+read register is therefore placed within 30 um of its ``DOUT`` pin and driven
+by it directly, and every SRAM clock pin is clocked about 0.3 ns ahead of the
+mean register arrival. A larger lead would use up the skew limit.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The SRAM inputs need up to 1.0 ns of setup on the enables and up to 1.4 ns of
+hold on address and data at the slow corner. The lead costs 0.3 ns of setup,
+which leaves S2 and the write port more than 4.5 ns. It takes 0.3 ns off the
+hold, and the rest, about 0.8 ns, is made up by delay cells placed in the bank
+and list channels. The hold repair is planned and budgeted in area, not left to
+the repair step's defaults.
+
+=========================================================  =================
+SRAM inputs with delay cells                               Count (estimate)
+=========================================================  =================
+bank SRAMs, write address, write data and read address     480
+list SRAMs, address, data and byte masks                   240
+enables                                                    about 10
+total                                                      about 730
+=========================================================  =================
+
+Gather stage
+~~~~~~~~~~~~
+
+S4 has about 5.7 ns after uncertainty and derates. A 5:1 multiplexer and the
+two registers take about 1.5 ns, which leaves about 4 ns for up to 4 mm of
+buffered wire from the farthest bank to the farthest lane.
+
+Ports
+~~~~~
+
+Port budgets are counted from the mean register clock arrival.
+
+==========================  =============  ===========  ===============================
+Interface                   Budget         Clock        Left inside (estimate)
+==========================  =============  ===========  ===============================
+raw stream inputs           2.5 ns input   clk_core     3.56 ns to the input register
+corrected stream outputs    2.5 ns output  clk_core     3.56 ns from the output register
+``cor_ready``               2.5 ns input   clk_core     about 3.5 ns to the load enable
+control port                6.5 ns         clk_cfg      5.81 ns
+==========================  =============  ===========  ===============================
+
+``cor_ready`` enters the output register's load enable directly, because a
+registered ``cor_ready`` would let only one beat leave every two cycles. That
+is a port-to-register path, and there is still no port-to-port path.
+
+Clock limits
+~~~~~~~~~~~~
+
+Insertion delay is at most 3.0 ns, because the hub's budgets assume it. Skew is
+at most 0.6 ns over all sinks of ``clk_core``, the SRAM lead included. With the
+SRAM clock pins 0.3 ns ahead of the mean, no register may arrive more than
+0.3 ns after it. The mean arrival of the ``clk_cfg`` tree is within 0.1 ns of
+the ``clk_core`` mean, because every path between the two is timed as a single
+cycle.
+
+Clock tree
+----------
+
+``clk_core`` enters at the top of the west channel. Its trunk runs down that
+channel on Metal4 and across on Metal5 to the leaf cluster buffers, with
+separate branches for the 23 SRAM clock pins that are built to the 0.3 ns lead.
+Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
+``scan_mode``) gate each lane's pipeline, each bank's read register and each
+FIFO's write side. ``clk_cfg`` enters beside it and drives a small tree for
+``xtc_axil`` at the top of the channels, balanced to the ``clk_core`` mean.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps and TopMetal1 straps,
+which are the block's supply pins. Metal5 straps are at most about 1.4 um wide,
+so that each fits between two reserved Metal5 tracks (2.1 um apart at the
+0.42 um pitch). They cross the SRAMs' Metal4 supply pins, and ``VDDARRAY!``
+joins ``VDD``. TopMetal2 is left to the chip, so its spacing rule has nothing
+to judge in the block. The static IR drop is at most 3% on each of ``VDD`` and
+``VSS``. The block is one level with no hierarchy. The whole limit belongs to
+it, and flat timing across levels does not apply.
+
+Manufacturability rules
+-----------------------
+
+The chip's yield rules are applied by script in every build and reported from
+the routed database.
+
+* The clock trunk, from the root to the last buffer above each leaf cluster,
+  is routed on Metal4 and Metal5 only.
+* Every scan flop, clock gate and cell of four or more inputs gets one site of
+  padding on each side.
+* Every fifth Metal4 track outside the SRAMs and every fifth Metal5 track is
+  kept free by routing blockages for the chip's feedthroughs. Power straps and
+  pins keep off them too.
+
+==========================================  ========
+Report figure                               Limit
+==========================================  ========
+unpadded listed cells                       0
+block shapes on reserved tracks             0
+trunk wire off Metal4 and Metal5            under 5%
+==========================================  ========
+
+Scan
+----
+
+Full scan uses 16 chains of balanced length, stitched by placement after the
+first global placement, from ``scan_in[i]`` to ``scan_out[i]``. A chain that
+passes from ``clk_cfg`` to ``clk_core`` registers gets a lockup latch. No chain
+ends on a synchronizer's first stage, because no port may be driven from a
+stage that can go metastable. In ``scan_mode`` the clock gates are open and the
+reset synchronizers are bypassed. The scan ports are declared
+in the RTL with ``scan_out`` tied low, and the scan stage rewires them. The
+SRAMs are not on the chains.
+
+Verification
+------------
+
+The bench measures two figures. ``window_cycles`` is the steady-state number of
+cycles between corrected windows for a packed 1,280-entry list at
+``SCHED_LEN`` = 256 without backpressure, and must be at most 256.
+``tail_cycles`` is the worst number of cycles from the last raw beat to the
+last corrected beat, less ``SCHED_LEN``, and must be at most 16. The tail is
+measured at 256 rows, with the shortest list allowed, with ``WALK_LEAD`` at its
+reset value and at the list's value, and with a channel that closes at its
+latest allowed row. The runs that cover each review finding are listed in the
+Sheratan-XTC design review.

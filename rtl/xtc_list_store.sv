@@ -1,0 +1,90 @@
+module xtc_list_store #(
+  parameter int LANES = 5
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                list_read,
+  input  logic [7:0]          list_row,
+  output logic [LANES*32-1:0] entries,
+  input  logic                access_request,
+  input  logic                access_write,
+  input  logic [7:0]          access_row,
+  input  logic [2:0]          access_lane,
+  input  logic [31:0]         access_wdata,
+  input  logic [3:0]          access_wstrb,
+  output logic                access_done,
+  output logic [31:0]         access_rdata
+);
+
+  localparam int SRAMS = xtc_pkg::list_srams(LANES);
+
+  logic [SRAMS-1:0]    sram_enable;
+  logic                sram_write;
+  logic [7:0]          sram_row;
+  logic [7:0]          sram_strobe;
+  logic [SRAMS*64-1:0] sram_data;
+
+  logic                walk_read_made;
+  logic                access_pending;
+  logic [2:0]          access_lane_held;
+  logic [63:0]         access_word;
+
+  // pin drive, control access first
+  assign sram_write = access_request & access_write;
+  assign sram_row = access_request ? access_row : list_row;
+  assign sram_strobe = access_lane[0] ? {access_wstrb, 4'b0000} : {4'b0000, access_wstrb};
+
+  for (genvar j = 0; j < SRAMS; j++) begin : g_sram
+    assign sram_enable[j] = access_request ? (access_lane[2:1] == j[1:0]) : list_read;
+
+    xtc_sram_1p u_sram (
+      .clk          (clk),
+      .enable       (sram_enable[j]),
+      .write        (sram_write),
+      .row          (sram_row),
+      .write_data   ({access_wdata, access_wdata}),
+      .write_strobe (sram_strobe),
+      .read_data    (sram_data[64*j +: 64])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_read_made <= 1'b0;
+      access_pending <= 1'b0;
+      access_lane_held <= 3'd0;
+      access_done <= 1'b0;
+      access_rdata <= 32'd0;
+    end else begin
+      walk_read_made <= list_read & ~access_request;
+      access_pending <= access_request;
+      if (access_request) begin
+        access_lane_held <= access_lane;
+      end
+      access_done <= access_pending;
+      if (access_pending) begin
+        access_rdata <= access_lane_held[0] ? access_word[63:32] : access_word[31:0];
+      end
+    end
+  end
+
+  always_comb begin
+    access_word = '0;
+    for (int j = 0; j < SRAMS; j++) begin
+      if (access_lane_held[2:1] == j[1:0]) begin
+        access_word = sram_data[64*j +: 64];
+      end
+    end
+  end
+
+  // entry register
+  always_ff @(posedge clk) begin
+    if (walk_read_made) begin
+      entries <= sram_data[LANES*32-1:0];
+    end
+  end
+
+  // requests come only while stopped and idle
+  assert property (@(posedge clk) disable iff (!rst_n) !(access_request && list_read));
+
+endmodule

@@ -1,0 +1,188 @@
+module xtc_out_seq #(
+  parameter int LANES = 5
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+  input  logic [LANES-1:0]    fifo_write,
+  input  logic [LANES*6-1:0]  fifo_k,
+  input  logic [LANES*2-1:0]  fifo_window,
+  input  logic [LANES*64-1:0] fifo_data,
+  output logic [LANES*7-1:0]  fifo_free,
+  input  logic                tag_valid,
+  input  logic [15:0]         tag_head,
+  output logic                window_done,
+  input  logic [2:0]          walk_done_count,
+  input  logic                walk_blocked,
+  output logic                cor_valid,
+  output logic [63:0]         cor_data,
+  output logic                cor_last,
+  output logic [15:0]         cor_tag,
+  input  logic                cor_ready,
+  output logic                zero_event,
+  output logic                empty
+);
+
+  localparam int ENTRY_BITS = 72;
+
+  logic [ENTRY_BITS-1:0] head_entry [LANES];
+  logic [LANES-1:0]      head_valid;
+  logic [LANES-1:0]      empty_next;
+  logic [LANES-1:0]      pop;
+
+  // lane fifos, entry {window, k, data}
+  for (genvar f = 0; f < LANES; f++) begin : g_fifo
+    xtc_lane_fifo #(
+      .WIDTH (ENTRY_BITS)
+    ) u_fifo (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .write       (fifo_write[f]),
+      .write_entry ({fifo_window[2*f +: 2], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
+      .pop         (pop[f]),
+      .head_entry  (head_entry[f]),
+      .head_valid  (head_valid[f]),
+      .free        (fifo_free[7*f +: 7]),
+      .empty_next  (empty_next[f])
+    );
+  end
+
+  // sequencer position
+  logic [1:0] window;
+  logic [7:0] channel;
+  logic [2:0] lane;
+  logic [5:0] expected_k;
+  logic [2:0] windows_emitted;
+
+  // the walk's state is seen two cycles late, so that a result leaving S8 is in its fifo first
+  logic [2:0] walk_done_delay [2];
+  logic       walk_blocked_delay [2];
+
+  // head classification, an offset of 2 or 3 windows is an old window
+  logic [LANES-1:0] stale;
+  logic [LANES-1:0] match;
+
+  always_comb begin
+    for (int f = 0; f < LANES; f++) begin
+      logic [1:0] window_offset;
+      logic [5:0] lane_k;
+      window_offset = head_entry[f][71:70] - window;
+      lane_k = expected_k + 6'(f < 32'(lane));
+      stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < lane_k));
+      match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == lane_k;
+    end
+  end
+
+  logic        awaited_valid;
+  logic        awaited_stale;
+  logic        awaited_match;
+  logic        awaited_write;
+  logic [63:0] awaited_data;
+
+  always_comb begin
+    awaited_valid = 1'b0;
+    awaited_stale = 1'b0;
+    awaited_match = 1'b0;
+    awaited_write = 1'b0;
+    awaited_data = '0;
+    for (int f = 0; f < LANES; f++) begin
+      if (lane == f[2:0]) begin
+        awaited_valid = head_valid[f];
+        awaited_stale = stale[f];
+        awaited_match = match[f];
+        awaited_write = fifo_write[f];
+        awaited_data = head_entry[f][63:0];
+      end
+    end
+  end
+
+  // emit or zero fill
+  logic tag_ready;
+  logic walk_finished;
+  logic walk_stuck;
+  logic emit_head;
+  logic zero_fill;
+  logic load;
+  logic emit;
+
+  assign tag_ready = tag_valid || channel != 8'd0;
+  assign walk_finished = walk_done_delay[1] != windows_emitted;
+  assign walk_stuck = walk_blocked && walk_blocked_delay[0] && walk_blocked_delay[1] && !awaited_valid && !awaited_write;
+  assign emit_head = tag_ready && awaited_match;
+  assign zero_fill = tag_ready && !awaited_match && !awaited_stale && (walk_finished || walk_stuck);
+  assign load = !cor_valid || cor_ready;
+  assign emit = load && (emit_head || zero_fill);
+
+  always_comb begin
+    for (int f = 0; f < LANES; f++) begin
+      pop[f] = stale[f] || (lane == f[2:0] && emit_head && load);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 2'd0;
+      channel <= 8'd0;
+      lane <= 3'd0;
+      expected_k <= 6'd0;
+      windows_emitted <= 3'd0;
+      walk_done_delay[0] <= 3'd0;
+      walk_done_delay[1] <= 3'd0;
+      walk_blocked_delay[0] <= 1'b0;
+      walk_blocked_delay[1] <= 1'b0;
+    end else begin
+      walk_done_delay[0] <= walk_done_count;
+      walk_done_delay[1] <= walk_done_delay[0];
+      walk_blocked_delay[0] <= walk_blocked;
+      walk_blocked_delay[1] <= walk_blocked_delay[0];
+      if (emit) begin
+        channel <= channel + 1'b1;
+        if (channel == 8'd255) begin
+          window <= window + 1'b1;
+          windows_emitted <= windows_emitted + 1'b1;
+          lane <= 3'd0;
+          expected_k <= 6'd0;
+        end else if (lane == 3'(LANES - 1)) begin
+          lane <= 3'd0;
+          expected_k <= expected_k + 1'b1;
+        end else begin
+          lane <= lane + 1'b1;
+        end
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cor_valid <= 1'b0;
+      cor_data <= '0;
+      cor_last <= 1'b0;
+      cor_tag <= '0;
+    end else if (load) begin
+      cor_valid <= emit_head || zero_fill;
+      if (emit_head || zero_fill) begin
+        cor_data <= emit_head ? awaited_data : 64'd0;
+        cor_last <= channel == 8'd255;
+      end
+      if (emit && channel == 8'd0) begin
+        cor_tag <= tag_head;
+      end
+    end
+  end
+
+  // the tag queue pops one beat before the window's last, so that the next tag heads the queue in time for channel 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_done <= 1'b0;
+      zero_event <= 1'b0;
+      empty <= 1'b1;
+    end else begin
+      window_done <= emit && channel == 8'd254;
+      zero_event <= emit && zero_fill;
+      empty <= (&empty_next) && !(|fifo_write) && !(cor_valid && !cor_ready) && !emit;
+    end
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+module xtc_raw_writer
+  import xtc_pkg::*;
+#(
+  parameter int LANES = 5,
+  localparam int SLOTS = slots(LANES),
+  localparam int SLOT_ROWS = slot_rows(LANES),
+  localparam int SLOT_BITS = slot_bits(LANES)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 raw_valid,
+  input  logic [63:0]          raw_data,
+  input  logic                 raw_last,
+  input  logic [15:0]          raw_tag,
+  output logic                 raw_ready,
+
+  input  logic                 run,
+  input  logic [SLOTS-1:0]     slot_free,
+  input  logic                 window_room,
+
+  output logic [LANES-1:0]     bank_write,
+  output logic [7:0]           write_row,
+  output logic [63:0]          write_data,
+
+  output logic [SLOTS*9-1:0]   slot_written,
+  output logic [SLOTS-1:0]     slot_closed,
+  output logic [SLOTS-1:0]     slot_early,
+
+  output logic                 window_start,
+  output logic [15:0]          window_start_tag,
+  output logic                 early_event,
+  output logic                 late_event,
+  output logic                 busy
+);
+
+  // pin registers
+  logic        pin_valid;
+  logic        pin_last;
+  logic [63:0] pin_data;
+  logic [15:0] pin_tag;
+  logic        ready_shown;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_last <= 1'b0;
+      ready_shown <= 1'b0;
+    end else begin
+      pin_valid <= raw_valid;
+      pin_last <= raw_last;
+      ready_shown <= raw_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= raw_data;
+    pin_tag <= raw_tag;
+  end
+
+  logic pin_take;
+  assign pin_take = pin_valid & ready_shown;
+
+  // skid buffer
+  logic [1:0]  skid_count;
+  logic [63:0] skid_data [2];
+  logic        skid_last [2];
+  logic [15:0] skid_tag [2];
+
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_last;
+  logic [15:0] head_tag;
+  logic        head_accept;
+  logic        take;
+  logic        skid_pop;
+  logic        skid_push;
+  logic [1:0]  skid_count_next;
+
+  assign head_valid = (skid_count != 2'd0) | pin_take;
+  assign head_data = (skid_count != 2'd0) ? skid_data[0] : pin_data;
+  assign head_last = (skid_count != 2'd0) ? skid_last[0] : pin_last;
+  assign head_tag = (skid_count != 2'd0) ? skid_tag[0] : pin_tag;
+  assign take = head_valid & head_accept;
+  assign skid_pop = take & (skid_count != 2'd0);
+  assign skid_push = pin_take & ~(take & (skid_count == 2'd0));
+  assign skid_count_next = skid_count - {1'b0, skid_pop} + {1'b0, skid_push};
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_data[0] <= (skid_count == 2'd2) ? skid_data[1] : pin_data;
+      skid_last[0] <= (skid_count == 2'd2) ? skid_last[1] : pin_last;
+      skid_tag[0] <= (skid_count == 2'd2) ? skid_tag[1] : pin_tag;
+      skid_data[1] <= pin_data;
+      skid_last[1] <= pin_last;
+      skid_tag[1] <= pin_tag;
+    end else if (skid_push) begin
+      if (skid_count == 2'd0) begin
+        skid_data[0] <= pin_data;
+        skid_last[0] <= pin_last;
+        skid_tag[0] <= pin_tag;
+      end else begin
+        skid_data[1] <= pin_data;
+        skid_last[1] <= pin_last;
+        skid_tag[1] <= pin_tag;
+      end
+    end
+  end
+
+  // raw_ready may only stay high while the buffer can still take the beat
+  // in the pin register and one more, because the pin's own valid is not
+  // looked at
+  logic raw_ready_next;
+  assign raw_ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~raw_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      raw_ready <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      raw_ready <= raw_ready_next;
+    end
+  end
+
+  // framing
+  logic                 in_window;
+  logic                 dropping;
+  logic [7:0]           beat_count;
+  logic [2:0]           bank_index;
+  logic [7:0]           row_index;
+  logic [SLOT_BITS-1:0] window_slot;
+  logic [SLOT_BITS-1:0] next_slot;
+
+  logic                 first_beat;
+  logic                 final_beat;
+  logic                 start_allowed;
+  logic                 write_beat;
+  logic                 close_beat;
+  logic [SLOT_BITS-1:0] beat_slot;
+
+  assign first_beat = ~in_window & ~dropping;
+  assign final_beat = beat_count == 8'd255;
+  assign start_allowed = run & slot_free[next_slot] & window_room & ~window_start;
+  assign head_accept = ~first_beat | start_allowed;
+  assign write_beat = take & ~dropping;
+  assign close_beat = write_beat & (head_last | final_beat);
+  assign beat_slot = first_beat ? next_slot : window_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window <= 1'b0;
+      dropping <= 1'b0;
+      beat_count <= 8'd0;
+      bank_index <= 3'd0;
+      row_index <= 8'd0;
+      window_slot <= '0;
+      next_slot <= '0;
+    end else begin
+      if (take & dropping & head_last) begin
+        dropping <= 1'b0;
+      end
+
+      if (write_beat & first_beat) begin
+        window_slot <= next_slot;
+        next_slot <= next_slot + 1'b1;
+      end
+
+      if (close_beat) begin
+        in_window <= 1'b0;
+        dropping <= ~head_last;
+        beat_count <= 8'd0;
+        bank_index <= 3'd0;
+        row_index <= 8'd0;
+      end else if (write_beat) begin
+        in_window <= 1'b1;
+        beat_count <= beat_count + 8'd1;
+        if (bank_index == 3'(LANES - 1)) begin
+          bank_index <= 3'd0;
+          row_index <= row_index + 8'd1;
+        end else begin
+          bank_index <= bank_index + 3'd1;
+        end
+      end
+    end
+  end
+
+  // bank port A
+  logic                 write_valid;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic                 write_close;
+  logic                 write_early;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      bank_write <= '0;
+      write_slot <= '0;
+      write_close <= 1'b0;
+      write_early <= 1'b0;
+      write_row <= 8'd0;
+    end else begin
+      write_valid <= write_beat;
+      for (int bank = 0; bank < LANES; bank++) begin
+        bank_write[bank] <= write_beat & (bank_index == 3'(bank));
+      end
+      if (write_beat) begin
+        write_slot <= beat_slot;
+        write_close <= head_last | final_beat;
+        write_early <= head_last & ~final_beat;
+        write_row <= 8'(beat_slot * SLOT_ROWS) + row_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_beat) begin
+      write_data <= head_data;
+    end
+  end
+
+  // per-slot window state, counted at the edge that the bank samples the write
+  logic [8:0] written_count [SLOTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        written_count[slot] <= 9'd0;
+      end
+      slot_closed <= '0;
+      slot_early <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (write_beat & first_beat & (next_slot == SLOT_BITS'(slot))) begin
+          written_count[slot] <= 9'd0;
+          slot_closed[slot] <= 1'b0;
+          slot_early[slot] <= 1'b0;
+        end else if (write_valid & (write_slot == SLOT_BITS'(slot))) begin
+          written_count[slot] <= written_count[slot] + 9'd1;
+          if (write_close) begin
+            slot_closed[slot] <= 1'b1;
+            slot_early[slot] <= write_early;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_written[slot*9 +: 9] = written_count[slot];
+    end
+  end
+
+  // events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_start <= 1'b0;
+      window_start_tag <= 16'd0;
+      early_event <= 1'b0;
+      late_event <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      window_start <= write_beat & first_beat;
+      if (write_beat & first_beat) begin
+        window_start_tag <= head_tag;
+      end
+      early_event <= write_beat & head_last & ~final_beat;
+      late_event <= write_beat & ~head_last & final_beat;
+      busy <= in_window | write_beat;
+    end
+  end
+
+endmodule

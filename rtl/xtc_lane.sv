@@ -69,10 +69,14 @@ module xtc_lane #(
     .gated_clk   (s8_clk)
   );
 
-  // S5 derivatives and products
+  // S5 derivatives and partial products
+  // each coefficient is split into a signed upper and an unsigned lower five bits, so S5
+  // holds four short products and S6 adds them, to keep the multiply out of one cycle
   logic signed [12:0] difference [4];
-  logic signed [22:0] signal_product [4];
-  logic signed [22:0] derivative_product [4];
+  logic signed [16:0] signal_high [4];
+  logic signed [17:0] signal_low [4];
+  logic signed [17:0] derivative_high [4];
+  logic signed [18:0] derivative_low [4];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -81,20 +85,26 @@ module xtc_lane #(
       end else begin
         difference[j] = signed'({1'b0, operand[12*j +: 12]}) - signed'({1'b0, operand[12*(j-1) +: 12]});
       end
-      signal_product[j] = signed'({1'b0, operand[12*j +: 12]}) * signed'(signal);
-      derivative_product[j] = difference[j] * signed'(derivative);
+      signal_high[j] = signed'({1'b0, operand[12*j +: 12]}) * signed'(signal[9:5]);
+      signal_low[j] = signed'({1'b0, operand[12*j +: 12]}) * signed'({1'b0, signal[4:0]});
+      derivative_high[j] = difference[j] * signed'(derivative[9:5]);
+      derivative_low[j] = difference[j] * signed'({1'b0, derivative[4:0]});
     end
   end
 
-  logic signed [22:0] s5_signal_product [4];
-  logic signed [22:0] s5_derivative_product [4];
+  logic signed [16:0] s5_signal_high [4];
+  logic signed [17:0] s5_signal_low [4];
+  logic signed [17:0] s5_derivative_high [4];
+  logic signed [18:0] s5_derivative_low [4];
   logic [47:0]        s5_sample;
   logic [7:0]         s5_row;
   logic [1:0]         s5_window;
 
   always_ff @(posedge s5_clk) begin
-    s5_signal_product <= signal_product;
-    s5_derivative_product <= derivative_product;
+    s5_signal_high <= signal_high;
+    s5_signal_low <= signal_low;
+    s5_derivative_high <= derivative_high;
+    s5_derivative_low <= derivative_low;
     s5_sample <= operand[47:0];
     s5_row <= row;
     s5_window <= lane_window;
@@ -108,7 +118,7 @@ module xtc_lane #(
 
   always_ff @(posedge s6_clk) begin
     for (int j = 0; j < 4; j++) begin
-      s6_sum[j] <= 24'(s5_signal_product[j]) + 24'(s5_derivative_product[j]);
+      s6_sum[j] <= (24'(s5_signal_high[j]) <<< 5) + 24'(s5_signal_low[j]) + (24'(s5_derivative_high[j]) <<< 5) + 24'(s5_derivative_low[j]);
     end
     s6_sample <= s5_sample;
     s6_row <= s5_row;

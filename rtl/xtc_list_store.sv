@@ -24,10 +24,10 @@ module xtc_list_store #(
   logic [7:0]          sram_strobe;
   logic [SRAMS*64-1:0] sram_data;
 
-  logic                walk_read_made;
+  logic                read_made;
   logic                access_pending;
+  logic                access_loaded;
   logic [2:0]          access_lane_held;
-  logic [63:0]         access_word;
 
   // pin drive, control access first
   assign sram_write = access_request & access_write;
@@ -50,36 +50,29 @@ module xtc_list_store #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_read_made <= 1'b0;
+      read_made <= 1'b0;
       access_pending <= 1'b0;
+      access_loaded <= 1'b0;
       access_lane_held <= 3'd0;
       access_done <= 1'b0;
       access_rdata <= 32'd0;
     end else begin
-      walk_read_made <= list_read & ~access_request;
+      read_made <= access_request ? ~access_write : list_read;
       access_pending <= access_request;
+      access_loaded <= access_pending;
       if (access_request) begin
         access_lane_held <= access_lane;
       end
-      access_done <= access_pending;
-      if (access_pending) begin
-        access_rdata <= access_lane_held[0] ? access_word[63:32] : access_word[31:0];
+      access_done <= access_loaded;
+      if (access_loaded) begin
+        access_rdata <= entries[32*access_lane_held +: 32];
       end
     end
   end
 
-  always_comb begin
-    access_word = '0;
-    for (int j = 0; j < SRAMS; j++) begin
-      if (access_lane_held[2:1] == j[1:0]) begin
-        access_word = sram_data[64*j +: 64];
-      end
-    end
-  end
-
-  // entry register
+  // entry register, also the path of control reads so that DOUT feeds one register
   always_ff @(posedge clk) begin
-    if (walk_read_made) begin
+    if (read_made) begin
       entries <= sram_data[LANES*32-1:0];
     end
   end

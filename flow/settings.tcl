@@ -1,0 +1,119 @@
+# run environment
+proc env_or {name fallback} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $fallback
+}
+set build_dir [env_or XTC_BUILD build/flow]
+set netlist_file [env_or XTC_NETLIST build/syn/xtc.v]
+set sdc_file [env_or XTC_SDC constraints/flow.sdc]
+set thread_count [env_or XTC_THREADS 8]
+file mkdir $build_dir $build_dir/reports
+
+# design
+set design_top xtc
+set lanes 5
+set sram_bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_list_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set supply_power VDD
+set supply_ground VSS
+
+# routing layers
+set signal_layer_range Metal2-Metal5
+set clock_trunk_layers {Metal4 Metal5}
+set pin_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# reserved feedthrough tracks
+# Track indices count from the block origin, so the chip sees the reserved
+# Metal4 tracks at x = 2.4 k and the Metal5 tracks at y = 2.1 k.
+set reserved_track_period 5
+set reserved_track_phase 0
+set reserved_layers {Metal4 Metal5}
+
+# outline
+# The planned cell area sizes the core until RTL freeze. Set it to 0 to size
+# the core from the cell area of the netlist that is read.
+set planned_cell_area 0
+set core_utilization 0.60
+set core_aspect 1.6
+set core_margin_x 4.8
+set core_margin_y 3.78
+
+# macro columns
+set north_strip 50.0
+set list_channel 40.0
+set sandwich_channel 70.0
+set sandwich_gap 10.0
+set macro_halo 4.0
+set channel_minimum 200.0
+set bank_columns {{0 3} {1 4} {2 5}}
+
+# pins
+set pin_layer Metal4
+set pin_length 1.0
+set pin_corner_margin 40.0
+set north_pin_pitch 1.92
+set south_centre_pins {raw_tag[*] raw_last raw_valid raw_ready cor_ready cor_valid cor_last cor_tag[*]}
+set north_west_pins {scan_in[*] scan_en rst_core_n clk_core clk_cfg rst_cfg_n scan_mode scan_out[*]}
+set north_east_pins {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}
+
+# power grid
+set rail_width 0.44
+set metal4_strap_width 1.2
+set metal4_strap_pitch 48.0
+set metal5_strap_width 1.4
+set metal5_strap_pitch 25.2
+set top_strap_width 6.0
+set top_strap_pitch 96.0
+
+# floorplan check
+set utilization_ceiling 0.72
+set aspect_tolerance 0.05
+set sandwich_channel_range {60 80}
+set scan_chain_spread 1
+
+# placement
+set place_density 0.70
+set place_seed 1
+set place_slew_margin 10
+set place_cap_margin 10
+set read_register_strip 30
+set read_register_window 40
+set lane_column_gap 20
+set lane_column_members {
+  {^g_lane\[([0-9]+)\]\.} 1
+  {^u_gather\.lane_operand\[([0-9]+)\]} 64
+  {^u_gather\.lane_(?:signal|derivative)\[([0-9]+)\]} 10
+  {^u_gather\.lane_row\[([0-9]+)\]} 8
+}
+set place_setup_margin 0.0
+set picture_resolution 2
+set scan_chain_count 16
+
+# timing report groups
+set report_bank_registers {*u_bank.read_data*}
+set report_operand_registers {u_gather.lane_operand*}
+set report_lane_cells {g_lane*u_lane.*}
+
+# clock tree
+# Leaves drive at most 8 pins, the Liberty fanout limit. The SRAM clock pins
+# hang on their own buffers, placed to arrive 0.3 ns before the register mean.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.25
+set cts_root_buffer sg13g2_buf_16
+set cts_balance_corner slow
+set cts_sram_clock clk_core
+set cts_sram_lead 0.3
+set cts_sram_buffer sg13g2_buf_8
+set cts_sram_buffer_delay 0.15
+set cts_wire_delay_per_um 0.0002
+set cts_match_clock clk_cfg
+set cts_clock_match 0.05
+set cts_match_buffer sg13g2_buf_2
+set cts_match_limit 30
+
+# timing repair after the tree
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1

@@ -1,0 +1,53 @@
+read_db $::env(MUTATE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+
+switch $::env(MUTATE_KIND) {
+  pin {
+    # raw_data[0] leaves the west end for a free track near the east corner
+    set x [expr {(round(([$die xMax] - 20 * $dbu) / 480.0 / 5) * 5 + 2) * 0.48}]
+    place_pin -pin_name {raw_data[0]} -layer Metal4 -location [list $x 0.5] -pin_size {0.2 1.0}
+  }
+  macro {
+    # the first low word SRAM turns pins down
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        puts "mutate: [$inst getName] now R0"
+        break
+      }
+    }
+  }
+  strap {
+    # a supply strap on the reserved Metal5 track at y = 210 um
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer Metal5] [$die xMin] 209300 [$die xMax] 210700 STRIPE
+  }
+  padding {
+    # two padded cells abut in the first row of the core
+    source flow/settings.tcl
+    source flow/rules.tcl
+    set core [$block getCoreArea]
+    set x [expr {[$core xMin] + 96000}]
+    foreach inst [lrange [listed_cells] 0 1] {
+      $inst setLocation $x [$core yMin]
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  chain {
+    # the first scan flop of chain 0 loses its scan input
+    set net [[$block findBTerm {scan_in[0]}] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        break
+      }
+    }
+  }
+}
+write_db $::env(MUTATE_OUT)

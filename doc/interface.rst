@@ -252,9 +252,10 @@ transferred.
   ``cfg_awvalid`` and ``cfg_wvalid`` are high. A master must raise
   ``cfg_wvalid`` without waiting for ``cfg_awready``.
 * ``cfg_arready`` rises only when ``cfg_arvalid`` is high.
-* When a write (address and data) and a read are both waiting, the kind that
-  was not taken last goes first. Before the first transaction after
-  ``rst_cfg_n``, the write goes first.
+* When a write (address and data) and a read are both waiting, they are taken
+  in turn. The first such meeting after ``rst_cfg_n`` goes to the write, the
+  next to the read, and so on. A transaction that waits alone is taken at once
+  and does not change the turn.
 * ``cfg_bresp`` and ``cfg_rresp`` are OKAY (``2'b00``) or SLVERR (``2'b10``).
   Read data is 0 with SLVERR. A response stays on the pins until it is taken.
 * The request crosses to ``clk_core`` and back, so the time from a
@@ -367,10 +368,13 @@ Register map
      - none
      - List entry of ``row`` (0 to 255) and ``lane`` (0 to ``LANES - 1``)
 
-The range checks of ``SCHED_LEN`` and ``WALK_LEAD`` apply to bits 8:0 of the
-value merged from the strobed bytes and the old value. ``STATUS.IDLE`` is 1
+The range checks of ``SCHED_LEN`` and ``WALK_LEAD`` apply to the whole 32-bit
+value merged from the strobed bytes and the old value, so a write of
+``0x300`` is refused. ``STATUS.IDLE`` is 1
 when no window is in the block, that is none being written, walked, in the
-pipeline, in a FIFO or being emitted. ``STATUS.RUN`` shows ``CTRL.RUN``.
+pipeline, in a FIFO or being emitted. Beats that wait in the skid buffer for
+``RUN`` do not count, so a hub that keeps offering beats while ``RUN`` is 0
+cannot hold off list writes. ``STATUS.RUN`` shows ``CTRL.RUN``.
 Writing ``RUN`` to 0 stops new windows only, and every window already accepted
 is walked and emitted.
 
@@ -405,7 +409,9 @@ Counters
    * - ``WINDOWS_IN``
      - window whose first beat is taken
    * - ``WINDOWS_OUT``
-     - window whose beat with ``cor_last`` is transferred
+     - window whose beat with ``cor_last`` is loaded into the output register.
+       While ``cor_ready`` is low the count can lead the transfer of that beat
+       by up to two beats
    * - ``EARLY_LAST``
      - window closed by ``raw_last`` on a beat before the 256th
    * - ``LATE_LAST``
@@ -440,8 +446,8 @@ Concurrent requests
    * - Case
      - Outcome
    * - Write and read waiting on the control port together
-     - The kind not taken last goes first, the write before the first
-       transaction after ``rst_cfg_n``
+     - Taken in turn, the first such meeting after ``rst_cfg_n`` going to the
+       write
    * - Write address without write data, or the reverse
      - Neither is taken until both are valid
    * - New request while a response waits
@@ -509,9 +515,10 @@ while the logic behind it is in reset.
    * - First access after reset
      - A raw beat offered in the first cycle after release is taken once
        ``RUN`` has been set and ``raw_ready`` is high. A control transaction is
-       taken once the readies rise, a few cycles after the core leaves reset
+       taken once the readies rise, within 4 ``clk_cfg`` cycles of the release
      - A transaction offered in the first ``clk_cfg`` cycle after release is
-       taken normally once its readies rise, a few cycles later
+       taken normally once its readies rise, within 4 ``clk_cfg`` cycles of the
+       release
 
 Both resets together act as each alone, and the request handshake between the
 domains starts clean after them. After any core reset the hub starts over with

@@ -1,0 +1,537 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from xtc_model import (CHANNELS, COUNTERS, IDLE, LANES, decode_entry,
+                       encode_entry, lane_channels, pack_beat, pack_raw, run,
+                       write_hex)
+from list_compiler import (CompiledList, ListError, check_list, compile_list,
+                           walk_parameters)
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                         "tests", "cases")
+MASK = (1 << 64) - 1
+FULL_SCALE = 4095
+
+
+class RandomSource:
+    # splitmix64, so that the cases never depend on the Python version
+    def __init__(self, seed):
+        self.state = seed & MASK
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & MASK
+        z = self.state
+        z = (z ^ z >> 30) * 0xBF58476D1CE4E5B9 & MASK
+        z = (z ^ z >> 27) * 0x94D049BB133111EB & MASK
+        return z ^ z >> 31
+
+    def below(self, n):
+        return self.next() % n
+
+    def integer(self, low, high):
+        return low + self.below(high - low + 1)
+
+    def chance(self, percent):
+        return self.below(100) < percent
+
+    def choice(self, items):
+        return items[self.below(len(items))]
+
+    def shuffle(self, items):
+        for i in range(len(items) - 1, 0, -1):
+            j = self.below(i + 1)
+            items[i], items[j] = items[j], items[i]
+
+
+# raw samples
+def raw_channel(random, pulse_percent=12):
+    pedestal = 200 + random.integer(-10, 10)
+    samples = [pedestal + random.integer(-6, 6) for _ in range(4)]
+    if random.chance(pulse_percent):
+        amplitude = random.integer(60, 5200)
+        peak = random.integer(0, 3)
+        for j in range(4):
+            # shape in percent of the amplitude, before and after the peak
+            weight = (100, 62, 33, 16)[j - peak] if j >= peak else (38, 10, 3)[peak - j - 1]
+            samples[j] = min(FULL_SCALE, samples[j] + amplitude * weight // 100)
+    pre_sample = pedestal + random.integer(-6, 6)
+    return pack_raw(samples, pre_sample, random.below(16))
+
+
+def window_beats(tag, data, last_at=None, beats=None, random=None):
+    """Beats of one window. last_at is the beat (from 1) carrying raw_last,
+    beats the length of the window as sent, filled with random channels."""
+    beats = beats or len(data)
+    last_at = last_at or beats
+    stream = []
+    for beat in range(beats):
+        word = data[beat] if beat < len(data) else raw_channel(random)
+        stream.append((int(beat + 1 == last_at), tag, word))
+    return stream
+
+
+def window_tags(random, count):
+    base = random.below(0x10000)
+    return [(base + 0x1357 * w) & 0xFFFF for w in range(count)]
+
+
+def plain_windows(random, count):
+    beats = []
+    for tag in window_tags(random, count):
+        beats += window_beats(tag, [raw_channel(random) for _ in range(CHANNELS)])
+    return beats
+
+
+# coefficients in units of 2^-12
+def own_entry(random, channel, wide_percent=0):
+    if random.chance(wide_percent):
+        return channel, random.integer(-512, 511), random.integer(-512, 511)
+    return channel, random.integer(-100, 100), random.integer(-24, 24)
+
+
+def neighbour_entry(random, channel, own, wide_percent=0):
+    if random.chance(wide_percent):
+        return channel, random.integer(-512, 511), random.integer(-512, 511)
+    distance = max(1, abs(channel - own))
+    return channel, random.integer(-30, 200) // distance, random.integer(-40, 40) // distance
+
+
+def lane_load(compiled):
+    return [sum(1 for row in compiled.rows if decode_entry(row[lane])[0] != 7)
+            for lane in range(LANES)]
+
+
+def require(condition, text):
+    if not condition:
+        raise ListError(text)
+
+
+# lists
+def even_map(random):
+    # extra reads bring every lane to 256 entries and every bank to 256 reads
+    extras = {1: [4, 6], 2: [7], 3: [8], 4: [1, 9]}
+    neighbours = []
+    for c in range(CHANNELS):
+        reads = [x for x in range(c - 2, c + 3) if 0 <= x < CHANNELS] + extras.get(c, [])
+        neighbours.append([own_entry(random, x) if x == c else neighbour_entry(random, x, c)
+                           for x in reads])
+    return neighbours
+
+
+def uneven_map(random):
+    neighbours = []
+    for c in range(CHANNELS):
+        k = c // LANES
+        if k < 13:
+            # reads below channel 0 move up by 15 channels, into the same bank,
+            # to keep every bank read equally often in these rows
+            size = 14 if k < 11 else 13
+            reads = [x if x >= 0 else x + 15 for x in range(c - size // 2, c - size // 2 + size)]
+        elif c in (250, 255):
+            reads = [c]
+        else:
+            reads = [c - 3 if c == 254 else c + 1, c]
+        neighbours.append([own_entry(random, x) if x == c else neighbour_entry(random, x, c)
+                           for x in reads])
+    return neighbours
+
+
+def late_map(random):
+    # the first channel of each lane reads 205 channels with small weights
+    neighbours = []
+    for c in range(CHANNELS):
+        if c < LANES:
+            reads = [own_entry(random, c)]
+            for i in range(1, 205):
+                x = (c + i) % 205
+                reads.append((x, random.integer(-3, 6), random.integer(-2, 2)))
+        else:
+            reads = [own_entry(random, c)]
+        neighbours.append(reads)
+    return neighbours
+
+
+def small_map(random):
+    neighbours = []
+    for c in range(CHANNELS):
+        x = c + 1 if c + 1 < CHANNELS else c - 1
+        neighbours.append([neighbour_entry(random, x, c), own_entry(random, c)])
+    return neighbours
+
+
+def random_map(random):
+    neighbours = []
+    for c in range(CHANNELS):
+        # mostly short lists, so that the close order fits in 256 rows
+        size = random.integer(1, 8) if random.chance(30) else random.integer(1, 4)
+        candidates = [x for x in range(c - 16, c + 17) if 0 <= x < CHANNELS and x != c]
+        random.shuffle(candidates)
+        reads = [own_entry(random, c, 10)]
+        reads += [neighbour_entry(random, x, c, 10) for x in candidates[:size - 1]]
+        random.shuffle(reads)
+        neighbours.append(reads)
+    return neighbours
+
+
+def compile_random(random):
+    for _ in range(20):
+        try:
+            return compile_list(random_map(random))
+        except ListError:
+            continue
+    raise ListError("no random list fits")
+
+
+# cases
+def case_workload_even(random):
+    compiled = compile_list(even_map(random))
+    require(compiled.sched_len == 256 and lane_load(compiled) == [256] * LANES,
+            "workload_even is not packed")
+    return compiled, plain_windows(random, 8), 0
+
+
+def case_workload_uneven(random):
+    compiled = compile_list(uneven_map(random))
+    require(compiled.sched_len == 256 and lane_load(compiled) == [256] * LANES,
+            "workload_uneven is not packed")
+    return compiled, plain_windows(random, 4), 0
+
+
+def case_workload_late(random):
+    return compile_list(late_map(random)), plain_windows(random, 4), 0
+
+
+def case_tail_short(random):
+    compiled = compile_list([[own_entry(random, c)] for c in range(CHANNELS)])
+    require(compiled.sched_len == 52, "tail_short is not 52 rows")
+    return compiled, plain_windows(random, 3), 0
+
+
+def case_tail_latest(random):
+    # channel 0 closes in row 204: the 51 later channels of lane 0 need rows 205 to 255
+    neighbours = []
+    for c in range(CHANNELS):
+        reads = [x for x in range(c - 2, c + 3) if 0 <= x < CHANNELS] if c < LANES else [c]
+        neighbours.append([own_entry(random, x) if x == c else neighbour_entry(random, x, c)
+                           for x in reads])
+    compiled = compile_list(neighbours, close_floor={0: 204})
+    require(compiled.sched_len == 256, "tail_latest is not 256 rows")
+    return compiled, plain_windows(random, 3), 0
+
+
+def case_random(random):
+    return compile_random(random), plain_windows(random, 4), 0
+
+
+def saturate_data(window):
+    data = []
+    for c in range(CHANNELS):
+        if c < 80 and c % 2 == 0:
+            # full scale, with a rising edge in the first window only
+            data.append(pack_raw([FULL_SCALE] * 4, 0 if window == 0 else FULL_SCALE, c % 16))
+        elif c < 80:
+            data.append(pack_raw([0] * 4, 0, c % 16))
+        elif c < 100 and c % 2 == 0:
+            data.append(pack_raw([1, 3, 5, 7], 1, 0))
+        elif c < 100:
+            data.append(pack_raw([0] * 4, 0, 0))
+        elif c < 120:
+            data.append(pack_raw([2, 6, 10, 14], 2, 0))
+        else:
+            data.append(None)
+    return data
+
+
+def case_saturate(random):
+    neighbours = []
+    for c in range(CHANNELS):
+        evens = sorted(range(0, 80, 2), key=lambda x: (abs(x - c), x))
+        if c < 20 and c % 2 == 0:
+            # own plus nine full-scale reads at -1/8: above +8191.75
+            reads = [(c, -512, -512)] + [(x, -512, -512) for x in evens if x != c][:9]
+        elif c < 20:
+            # seventeen full-scale reads at +1/8: below -8192
+            reads = [(c, 511, 511)] + [(x, 511, 511) for x in evens[:17]]
+        elif c < 80:
+            reads = [(c, random.choice((-512, 511)), random.choice((-512, 511)))]
+        elif c < 100 and c % 2 == 0:
+            # 4.5 times each sample, an exact half
+            reads = [(c, -512, 0)]
+        elif c < 100:
+            # minus 1/16 of 2, 6, 10 and 14: -0.5, -1.5, -2.5 and -3.5
+            reads = [(c + 20, 256, 0), (c, 0, 0)]
+        else:
+            reads = [own_entry(random, c, 20)]
+        neighbours.append(reads)
+    compiled = compile_list(neighbours)
+    beats = []
+    for window, tag in enumerate(window_tags(random, 2)):
+        data = [word if word is not None else raw_channel(random, 30)
+                for word in saturate_data(window)]
+        beats += window_beats(tag, data)
+    return compiled, beats, 0
+
+
+def good_small(random):
+    return compile_list(small_map(random))
+
+
+def case_good_small(random):
+    return good_small(random), plain_windows(random, 1), 0
+
+
+def edited(compiled, edits):
+    rows = [list(row) for row in compiled.rows]
+    for r, lane, word in edits:
+        rows[r][lane] = word
+    walk_lead, walk_step = walk_parameters(rows, compiled.sched_len)
+    return CompiledList(rows, compiled.sched_len, walk_lead, walk_step)
+
+
+def with_fields(word, bank=None, row=None, last=None):
+    old_bank, old_row, signal, derivative, old_last = decode_entry(word)
+    return encode_entry(old_bank if bank is None else bank,
+                        old_row if row is None else row, signal, derivative,
+                        old_last if last is None else last)
+
+
+def own_rows(compiled, lane):
+    """Row of the own entry of each of the lane's channels, by close index."""
+    rows = {}
+    k = 0
+    for r in range(compiled.sched_len):
+        bank, row, _, _, last = decode_entry(compiled.rows[r][lane])
+        if bank == lane and row == k:
+            rows[k] = r
+        k += last
+    return rows
+
+
+def close_rows_of(compiled, lane):
+    return [r for r in range(compiled.sched_len) if compiled.rows[r][lane] & 1]
+
+
+def case_err_conflict(random):
+    base = good_small(random)
+    edits = []
+    for r in range(6, 96, 7):
+        # lane 2 names the bank and row of lane 0, sometimes lanes 3 and 4 as well
+        bank, row, _, _, _ = decode_entry(base.rows[r][0])
+        lanes = (2, 3, 4) if r % 3 == 0 else (2,)
+        for lane in lanes:
+            edits.append((r, lane, with_fields(base.rows[r][lane], bank, row)))
+    for r in range(50, 100, 25):
+        bank, row, _, _, _ = decode_entry(base.rows[r + 1][3])
+        edits.append((r + 1, 4, with_fields(base.rows[r + 1][4], bank, row)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_idle(random):
+    base = good_small(random)
+    edits = []
+    for lane in range(LANES):
+        owns = own_rows(base, lane)
+        for k in range(lane + 3, 50, 9):
+            r = owns[k]
+            edits.append((r, lane, with_fields(base.rows[r][lane], bank=7)))
+        for r in range(4 * lane + 20, 100, 17):
+            if decode_entry(base.rows[r][lane])[0] != 7:
+                edits.append((r, lane, with_fields(base.rows[r][lane], bank=7)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_missing_own(random):
+    base = good_small(random)
+    edits = []
+    for lane in range(LANES):
+        for k, r in own_rows(base, lane).items():
+            if (k + lane) % 6 == 0:
+                # same bank, next channel of the lane, so no conflict appears
+                other = k + 1 if k + 1 < lane_channels(lane) else k - 1
+                edits.append((r, lane, with_fields(base.rows[r][lane], row=other)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_few_last(random):
+    base = good_small(random)
+    closes = close_rows_of(base, 2)
+    edits = [(closes[k], 2, with_fields(base.rows[closes[k]][2], last=0)) for k in (10, 30)]
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_many_last(random):
+    base = good_small(random)
+    edits = []
+    closes = close_rows_of(base, 3)
+    for k in (5, 15, 25):
+        r = closes[k] - 1
+        edits.append((r, 3, with_fields(base.rows[r][3], last=1)))
+    end = close_rows_of(base, 4)[-1]
+    for r in range(end + 1, base.sched_len):
+        edits.append((r, 4, with_fields(base.rows[r][4], last=1)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_order(random):
+    # lane 0 closes channels 0 to 75 before lane 1 closes channel 1 in row 40
+    rows = [[IDLE] * LANES for _ in range(256)]
+    length = 0
+    for lane in range(LANES):
+        for k in range(lane_channels(lane)):
+            if lane == 0:
+                first = 2 * k if k < 16 else 41 + 2 * (k - 16)
+            elif lane == 1:
+                first = 39 if k == 0 else 41 + 2 * (k - 1)
+            else:
+                first = 39 + 2 * k
+            c = k * LANES + lane
+            x = c + LANES if c + LANES < CHANNELS else c - LANES
+            _, signal, derivative = neighbour_entry(random, x, c)
+            rows[first][lane] = encode_entry(lane, x // LANES, signal, derivative)
+            _, signal, derivative = own_entry(random, c)
+            rows[first + 1][lane] = encode_entry(lane, k, signal, derivative, 1)
+            length = max(length, first + 2)
+    walk_lead, walk_step = walk_parameters(rows, length)
+    return CompiledList(rows, length, walk_lead, walk_step), plain_windows(random, 1), 0
+
+
+def case_err_bad_bank(random):
+    base = good_small(random)
+    edits = []
+    for lane in range(LANES):
+        for r in range(lane * 3 + 1, 100, 11):
+            edits.append((r, lane, with_fields(base.rows[r][lane], bank=5 + (r + lane) % 2)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_bad_row(random):
+    base = good_small(random)
+    edits = []
+    bad = [(0, 52), (1, 51), (2, 60), (3, 200), (4, 255), (0, 255), (3, 51), (2, 52)]
+    for i, (bank, row) in enumerate(bad):
+        r = 9 + 11 * i
+        lane = i % LANES
+        edits.append((r, lane, with_fields(base.rows[r][lane], bank, row)))
+    return edited(base, edits), plain_windows(random, 1), 0
+
+
+def case_err_ahead(random):
+    # one beat per row from the first beat: the list reads up to 2.5 channels per row
+    base = good_small(random)
+    compiled = CompiledList(base.rows, base.sched_len, 1, 16)
+    return compiled, plain_windows(random, 1), 1
+
+
+def case_framing_early(random):
+    tags = window_tags(random, 2)
+    beats = window_beats(tags[0], [raw_channel(random) for _ in range(200)])
+    beats += window_beats(tags[1], [raw_channel(random) for _ in range(CHANNELS)])
+    return good_small(random), beats, 0
+
+
+def case_framing_late(random):
+    tags = window_tags(random, 2)
+    beats = window_beats(tags[0], [raw_channel(random) for _ in range(CHANNELS)],
+                         beats=300, random=random)
+    beats += window_beats(tags[1], [raw_channel(random) for _ in range(CHANNELS)])
+    return good_small(random), beats, 0
+
+
+CASES = [
+    ("workload_even", case_workload_even),
+    ("workload_uneven", case_workload_uneven),
+    ("workload_late", case_workload_late),
+    ("tail_short", case_tail_short),
+    ("tail_latest", case_tail_latest),
+    ("random_1", case_random),
+    ("random_2", case_random),
+    ("random_3", case_random),
+    ("saturate", case_saturate),
+    ("good_small", case_good_small),
+    ("err_conflict", case_err_conflict),
+    ("err_idle", case_err_idle),
+    ("err_missing_own", case_err_missing_own),
+    ("err_few_last", case_err_few_last),
+    ("err_many_last", case_err_many_last),
+    ("err_order", case_err_order),
+    ("err_bad_bank", case_err_bad_bank),
+    ("err_bad_row", case_err_bad_row),
+    ("err_ahead", case_err_ahead),
+    ("framing_early", case_framing_early),
+    ("framing_late", case_framing_late),
+]
+SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
+
+
+def write_case(directory, name, compiled, beats, flags):
+    output, counters, timing = run(compiled.rows, compiled.sched_len,
+                                   compiled.walk_lead, compiled.walk_step, beats)
+    if timing != bool(flags & 1):
+        raise ListError(f"{name}: reads ahead of the window do not match its flags")
+    windows = sum(beat[0] for beat in output)
+    config = [compiled.sched_len, compiled.walk_lead, compiled.walk_step,
+              len(beats), len(output), windows]
+    config += [counters[counter] for counter in COUNTERS] + [flags, 0, 0]
+
+    prefix = os.path.join(directory, name)
+    write_hex(prefix + ".list.hex", compiled.words(), 8)
+    write_hex(prefix + ".raw.hex", [pack_beat(*beat) for beat in beats], 21)
+    write_hex(prefix + ".exp.hex", [pack_beat(*beat) for beat in output], 21)
+    write_hex(prefix + ".cfg.hex", config, 8)
+    return config
+
+
+def make_all(directory, verbose=False):
+    for number, (name, build) in enumerate(CASES):
+        # one fixed seed per case
+        compiled, beats, flags = build(RandomSource(0x5854430000 + number))
+        config = write_case(directory, name, compiled, beats, flags)
+        if verbose:
+            rules = sorted({rule for rule, _ in check_list(compiled.rows, compiled.sched_len)})
+            counters = " ".join(f"{counter}={value}" for counter, value
+                                in zip(COUNTERS, config[6:13]) if value)
+            print(f"{name:16} SCHED_LEN {config[0]:3} WALK_LEAD {config[1]:3} "
+                  f"WALK_STEP {config[2]:3} windows {config[5]:2} "
+                  f"list {','.join(rules) or 'valid'} {counters}")
+
+
+def check(directory):
+    failures = []
+    with tempfile.TemporaryDirectory() as fresh:
+        make_all(fresh)
+        expected = sorted(name + suffix for name, _ in CASES for suffix in SUFFIXES)
+        for file in expected:
+            committed = os.path.join(directory, file)
+            if not os.path.exists(committed):
+                failures.append(f"{file}: missing")
+            elif not filecmp.cmp(committed, os.path.join(fresh, file), shallow=False):
+                failures.append(f"{file}: differs from the generator's output")
+        for file in sorted(os.listdir(directory)):
+            if file.endswith(".hex") and file not in expected:
+                failures.append(f"{file}: not made by the generator")
+    for failure in failures:
+        print(failure)
+    print(f"{len(expected) - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases.")
+    parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.out)
+    os.makedirs(arguments.out, exist_ok=True)
+    make_all(arguments.out, verbose=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -38,8 +38,11 @@ they select, and flow runs by the report that they come from.
        exactly once, as zero and counted when it can no longer arrive, and
        drops stale heads. With 64-entry FIFOs the blocked case cannot arise at
        5 lanes, and the release is kept for the smaller sizes.
-     - Bench run ``list_errors`` with a list that breaks the close order,
-       every window out, the error counted and the next window exact
+     - Bench run ``list_errors`` with the ``err_order`` list (lane 0 closes
+       channels 0 to 75 before lane 1 closes channel 1): every window comes out
+       exact and in order, no counter moves because the FIFOs hold the whole
+       window, and the next window is exact. The credit-blocked release is not
+       reachable at 5 lanes and is not exercised
      - not yet run
    * - R3
      - The walk starts after the last raw beat, and a corrected window takes at

@@ -227,7 +227,7 @@ module xtc_gather #(
     for (genvar l = 0; l < LANES; l++) begin : g_hit
       assign bank_hits[l] = entry_reads[l] && entry_bank[l] == b;
     end
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_hits));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_hits));
   end
 
 endmodule

@@ -66,7 +66,7 @@ module xtc_lane_fifo #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && count == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && !pop && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
 
 endmodule

@@ -28,6 +28,7 @@ module xtc_list_store #(
   logic                access_pending;
   logic                access_loaded;
   logic [2:0]          access_lane_held;
+  logic [31:0]         access_word;
 
   // pin drive, control access first
   assign sram_write = access_request & access_write;
@@ -65,7 +66,17 @@ module xtc_list_store #(
       end
       access_done <= access_loaded;
       if (access_loaded) begin
-        access_rdata <= entries[32*access_lane_held +: 32];
+        access_rdata <= access_word;
+      end
+    end
+  end
+
+  // lanes past LANES are refused before they reach here, and read 0
+  always_comb begin
+    access_word = 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (access_lane_held == 3'(lane)) begin
+        access_word = entries[32*lane +: 32];
       end
     end
   end
@@ -78,6 +89,6 @@ module xtc_list_store #(
   end
 
   // requests come only while stopped and idle
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_request && list_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access_request && list_read));
 
 endmodule

@@ -1,0 +1,7 @@
+# scan held off
+# functional mode: the scan multiplexers select functional data, the clock
+# gates follow their enables and the reset synchronizers are in the path
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] flow.sdc]

@@ -1,0 +1,11 @@
+# synthesis: netlist, stages and reports in build/syn
+SYNTHESIZE = gatesyn tools/synth.tcl build/syn $(THREADS)
+
+# equivalence of the synthesized netlist with the RTL, passing only on exit 0
+EQUIVALENCE = tools/equiv.sh build/syn/xtc.v build/equiv
+
+# place and route: the stage script follows on the command line
+PLACE_ROUTE = laypnr -no_splash -threads $(THREADS) -exit
+
+# simulation of RTL or netlists, in four states
+SIMULATE = poppy sim

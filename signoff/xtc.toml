@@ -1,0 +1,52 @@
+include = "signoff/xtc.limits.toml"
+design = "design.json"
+
+# clk_cfg is clk_core divided by two outside the block, rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/syn/xtc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each raw reset goes only to the D input of its own domain's two-flop synchronizer, whose second stage drives the domain's asynchronous clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the synchronizers, so the tester drives the clears directly and holds both resets inactive during shift"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "the control port addresses 32-bit words, so the two byte-address bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latch where a chain passes from clk_cfg to clk_core registers"

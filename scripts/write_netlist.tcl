@@ -1,0 +1,2 @@
+read_db $::env(XTC_NETLIST_DB)
+write_verilog $::env(XTC_NETLIST_OUT)

@@ -178,13 +178,21 @@ Streams
 Handshakes
 ~~~~~~~~~~
 
-A beat is transferred at each rising edge of ``clk_core`` at which valid and
-ready are both high. Only transferred beats count, so the block does not
-require a source to hold valid until its beat is taken.
+On the corrected stream a beat is transferred at each rising edge of
+``clk_core`` at which ``cor_valid`` and ``cor_ready`` are both high.
+
+On the raw stream a beat is transferred at each rising edge at which
+``raw_valid`` is high and ``raw_ready`` is high or was high at the edge
+before. The hub can therefore act on a registered copy of ``raw_ready`` and
+still send one beat in the cycle after it falls, and a hub that follows the
+plain valid and ready rule is served as well. Only transferred beats count,
+so the block does not require a source to hold valid until its beat is taken.
 
 ``raw_ready`` is a register output. The writer decides it one cycle ahead, and
-a two-entry skid buffer behind the input register holds the beats transferred
-while the writer cannot take them.
+a four-entry skid buffer behind the input register holds the beats transferred
+while the writer cannot take them. Three beats can still arrive after the
+decision to lower ``raw_ready``, so it stays high only while at most one entry
+is in use.
 
 ``cor_valid``, ``cor_data``, ``cor_last`` and ``cor_tag`` are outputs of the
 output register, and ``cor_ready`` goes straight into its load enable. The

@@ -40,16 +40,19 @@ module xtc_raw_writer
   logic [63:0] pin_data;
   logic [15:0] pin_tag;
   logic        ready_shown;
+  logic        ready_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
       pin_last <= 1'b0;
       ready_shown <= 1'b0;
+      ready_before <= 1'b0;
     end else begin
       pin_valid <= raw_valid;
       pin_last <= raw_last;
       ready_shown <= raw_ready;
+      ready_before <= ready_shown;
     end
   end
 
@@ -59,13 +62,20 @@ module xtc_raw_writer
   end
 
   logic pin_take;
-  assign pin_take = pin_valid & ready_shown;
+  assign pin_take = pin_valid & (ready_shown | ready_before);
 
   // skid buffer
-  logic [1:0]  skid_count;
-  logic [63:0] skid_data [2];
-  logic        skid_last [2];
-  logic [15:0] skid_tag [2];
+  // a beat is taken while raw_ready is high and in the cycle after it falls;
+  // with the pin register and the registered ready, up to three beats can
+  // follow the decision to lower it, so the buffer holds four
+  localparam int SKID_DEPTH = 4;
+
+  logic [2:0]  skid_count;
+  logic [1:0]  skid_read;
+  logic [1:0]  skid_write;
+  logic [63:0] skid_data [SKID_DEPTH];
+  logic        skid_last [SKID_DEPTH];
+  logic [15:0] skid_tag [SKID_DEPTH];
 
   logic        head_valid;
   logic [63:0] head_data;
@@ -75,50 +85,44 @@ module xtc_raw_writer
   logic        take;
   logic        skid_pop;
   logic        skid_push;
-  logic [1:0]  skid_count_next;
+  logic [2:0]  skid_count_next;
 
-  assign head_valid = (skid_count != 2'd0) | pin_take;
-  assign head_data = (skid_count != 2'd0) ? skid_data[0] : pin_data;
-  assign head_last = (skid_count != 2'd0) ? skid_last[0] : pin_last;
-  assign head_tag = (skid_count != 2'd0) ? skid_tag[0] : pin_tag;
+  assign head_valid = (skid_count != 3'd0) | pin_take;
+  assign head_data = (skid_count != 3'd0) ? skid_data[skid_read] : pin_data;
+  assign head_last = (skid_count != 3'd0) ? skid_last[skid_read] : pin_last;
+  assign head_tag = (skid_count != 3'd0) ? skid_tag[skid_read] : pin_tag;
   assign take = head_valid & head_accept;
-  assign skid_pop = take & (skid_count != 2'd0);
-  assign skid_push = pin_take & ~(take & (skid_count == 2'd0));
-  assign skid_count_next = skid_count - {1'b0, skid_pop} + {1'b0, skid_push};
+  assign skid_pop = take & (skid_count != 3'd0);
+  assign skid_push = pin_take & ~(take & (skid_count == 3'd0));
+  assign skid_count_next = skid_count - {2'b00, skid_pop} + {2'b00, skid_push};
 
   always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_data[0] <= (skid_count == 2'd2) ? skid_data[1] : pin_data;
-      skid_last[0] <= (skid_count == 2'd2) ? skid_last[1] : pin_last;
-      skid_tag[0] <= (skid_count == 2'd2) ? skid_tag[1] : pin_tag;
-      skid_data[1] <= pin_data;
-      skid_last[1] <= pin_last;
-      skid_tag[1] <= pin_tag;
-    end else if (skid_push) begin
-      if (skid_count == 2'd0) begin
-        skid_data[0] <= pin_data;
-        skid_last[0] <= pin_last;
-        skid_tag[0] <= pin_tag;
-      end else begin
-        skid_data[1] <= pin_data;
-        skid_last[1] <= pin_last;
-        skid_tag[1] <= pin_tag;
-      end
+    if (skid_push) begin
+      skid_data[skid_write] <= pin_data;
+      skid_last[skid_write] <= pin_last;
+      skid_tag[skid_write] <= pin_tag;
     end
   end
 
-  // raw_ready may only stay high while the buffer can still take the beat
-  // in the pin register and one more, because the pin's own valid is not
-  // looked at
+  // raw_ready stays high only while the buffer has room for the three beats
+  // that can still arrive after it falls
   logic raw_ready_next;
-  assign raw_ready_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~raw_ready);
+  assign raw_ready_next = skid_count_next <= 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
+      skid_count <= 3'd0;
+      skid_read <= 2'd0;
+      skid_write <= 2'd0;
       raw_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      if (skid_pop) begin
+        skid_read <= skid_read + 2'd1;
+      end
+      if (skid_push) begin
+        skid_write <= skid_write + 2'd1;
+      end
       raw_ready <= raw_ready_next;
     end
   end

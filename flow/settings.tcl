@@ -78,15 +78,8 @@ set place_density 0.70
 set place_seed 1
 set place_slew_margin 10
 set place_cap_margin 10
-set read_register_strip 30
-set read_register_window 40
-set lane_column_gap 20
-set lane_column_members {
-  {^g_lane\[([0-9]+)\]\.} 1
-  {^u_gather\.lane_operand\[([0-9]+)\]} 64
-  {^u_gather\.lane_(?:signal|derivative)\[([0-9]+)\]} 10
-  {^u_gather\.lane_row\[([0-9]+)\]} 8
-}
+set read_register_clearance 6
+set read_register_gates 2
 set place_setup_margin 0.0
 set picture_resolution 2
 set scan_chain_count 16
@@ -97,18 +90,24 @@ set report_operand_registers {u_gather.lane_operand*}
 set report_lane_cells {g_lane*u_lane.*}
 
 # clock tree
-# Leaves drive at most 8 pins, the Liberty fanout limit. The SRAM clock pins
-# hang on their own buffers, placed to arrive 0.3 ns before the register mean.
+# Leaves drive at most 8 pins, the Liberty fanout limit. Clusters may span
+# 400 um because the registers behind each FIFO entry's clock gate lie far
+# apart; at 60 um most leaves drove one or two pins and the tree was 14
+# levels deep. The SRAM clock pins hang on their own buffers, placed to
+# arrive 0.3 ns before the register mean.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_max_skew 0.25
+set cts_cluster_diameter 400
+set cts_max_skew 0.15
 set cts_root_buffer sg13g2_buf_16
 set cts_balance_corner slow
 set cts_sram_clock clk_core
 set cts_sram_lead 0.3
+set cts_sram_tolerance 0.08
 set cts_sram_buffer sg13g2_buf_8
-set cts_sram_buffer_delay 0.15
-set cts_wire_delay_per_um 0.0002
+set cts_sram_pad_buffer sg13g2_buf_4
+set cts_sram_branch_delay 0.5
+set cts_sram_branch_window 0.6
+set cts_sram_rounds 12
 set cts_match_clock clk_cfg
 set cts_clock_match 0.05
 set cts_match_buffer sg13g2_buf_2
@@ -117,3 +116,27 @@ set cts_match_limit 30
 # timing repair after the tree
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1
+
+# global routing
+# Capacity held back by layer. Metal2 carries most of the pin access and
+# gives up the most. Metal4 and Metal5 already lose every fifth track to the
+# feedthrough blockages and a share to the straps, so they keep nearly all
+# of the rest.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 100
+set route_setup_margin 0.0
+set route_hold_margin 0.05
+
+# antennas and fill
+# Fill cells only: the kit's decap cells break its M1.b rule once routed.
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# rule report
+set clock_ports {clk_core clk_cfg}
+set trunk_off_layer_limit 0.05
+
+# hand-off views
+set view_corners {slow fast}
+set layout_picture_width 800

@@ -1,0 +1,93 @@
+# Sheratan-XTC build. Tool command lines come from tools/tools.mk.
+include tools/tools.mk
+
+SHELL := /bin/bash
+THREADS ?= 8
+export XTC_THREADS := $(THREADS)
+export XTC_BUILD := build/flow
+export XTC_NETLIST := build/syn/xtc.v
+export XTC_SDC := constraints/flow.sdc
+export XTC_SIMULATE := $(SIMULATE)
+export XTC_PLACE_ROUTE := $(PLACE_ROUTE)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/platform.tcl
+KEYED := scripts/keyed.sh
+SIGNOFF := signoff run signoff/xtc.toml
+
+.PHONY: all synth floorplan place cts route final equiv cases check-cases model-test \
+        function early floorplan-check ci signoff picture clean \
+        scan-shift reset-x clocks utilization own-checks own-check-tests
+
+all: place
+
+# synthesis
+synth:
+	$(KEYED) synth build/syn/xtc.v -- design.json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk -- $(SYNTHESIZE)
+
+# place and route, one database a stage
+floorplan: synth
+	$(KEYED) floorplan $(XTC_BUILD)/1_floorplan.odb -- build/keys/synth.key $(SDC) $(FLOW_COMMON) \
+	    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/rules.tcl flow/grid.tcl flow/scan_insert.tcl \
+	    -- $(PLACE_ROUTE) flow/floorplan.tcl
+
+place: floorplan
+	$(KEYED) place $(XTC_BUILD)/2_place.odb -- build/keys/floorplan.key $(FLOW_COMMON) flow/rules.tcl \
+	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
+
+cts: place
+	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/cts.tcl \
+	    -- $(PLACE_ROUTE) flow/cts.tcl
+
+# equivalence of the synthesized netlist with the RTL
+equiv: synth
+	$(KEYED) equiv build/equiv/pass -- build/keys/synth.key $(RTL) tools/tools.mk tools/equiv.sh tools/equiv.yaml \
+	    -- $(EQUIVALENCE)
+
+# own checks that sign-off does not make
+scan-shift: place
+	python3 scripts/scan_shift.py
+
+reset-x: synth
+	python3 scripts/reset_x.py
+
+clocks: cts
+	$(PLACE_ROUTE) scripts/clock_report.tcl
+
+utilization: place
+	$(PLACE_ROUTE) scripts/utilization.tcl
+
+own-checks: scan-shift reset-x clocks utilization
+
+own-check-tests: place cts synth
+	tests/scan_shift_fails.sh
+	tests/reset_x_fails.sh
+	tests/clock_report_fails.sh
+	tests/utilization_fails.sh
+	tests/check_floorplan_fails.sh
+
+# reference model and bench cases
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	python3 model/make_cases.py
+
+check-cases:
+	python3 model/make_cases.py --check
+
+# sign-off command, function group
+function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+
+early: place
+	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early
+
+floorplan-check: place
+	$(PLACE_ROUTE) scripts/check_floorplan.tcl
+
+ci: model-test check-cases function place early floorplan-check equiv
+
+clean:
+	rm -rf build/*

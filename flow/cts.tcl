@@ -1,0 +1,426 @@
+source flow/settings.tcl
+source flow/platform.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/2_place.odb
+read_sdc $sdc_file
+source flow/rules.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set macros {}
+set macro_names [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    dict set macro_names [string map {\\ {}} [$inst getName]] 1
+  }
+}
+
+# midway between early and late rising arrival at a clock pin
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $::macro_names [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [register_clock_pins $clock] {
+    set time [clock_pin_arrival $pin $corner]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc is_tree_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {[llength [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 1
+    && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] eq "NULL" && ![$master isBlock]}]
+}
+
+# SRAM clock pins off the register tree
+
+set sram_clock_pins {}
+foreach macro $macros {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[sta::is_clock [get_pins [$macro getName]/[[$iterm getMTerm] getName]]]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] > 0} {
+    lappend sram_clock_pins [list $macro $pins]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+  }
+}
+puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
+
+# register trees
+
+set trunk_by_direction {}
+foreach name $clock_trunk_layers {
+  dict set trunk_by_direction [[[ord::get_db_tech] findLayer $name] getDirection] $name
+}
+set_wire_rc -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
+clock_tree_synthesis -sink_clustering_size $::cts_cluster_size \
+  -sink_clustering_max_diameter $::cts_cluster_diameter \
+  -max_skew $::cts_max_skew -root_buf $::cts_root_buffer -no_inverters
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM branch
+# Each SRAM gets its own buffer next to its clock pins, hung on the nearest
+# ungated trunk net that arrives well ahead of it, so that the small extra
+# load does not delay the registers below. Buffers are then put in front of
+# it one at a time until the pins sit the lead ahead of the register mean,
+# and a branch that comes out late moves to an earlier net.
+
+set corner $::cts_balance_corner
+set lead_clock $::cts_sram_clock
+set register_mean [mean_register_arrival $lead_clock $corner]
+set target [expr {$register_mean - $::cts_sram_lead}]
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  # taps only on ungated branches of the clock
+  set source ""
+  set probe $inst
+  while {1} {
+    set input [lindex [lmap iterm [$probe getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set upstream [$input getNet]
+    if {[llength [$upstream getBTerms]] > 0} {
+      set source [[lindex [$upstream getBTerms] 0] getName]
+      break
+    }
+    set driver [$upstream getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    set probe [$driver getInst]
+  }
+  if {$source ne $lead_clock} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend taps [list $net $pin [$box xCenter] [$box yCenter]]
+}
+puts "clock trees: [llength $taps] ungated taps on $lead_clock, register mean [format %.3f $register_mean] ns"
+
+proc tap_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# nearest tap with room whose arrival lies in the window
+proc pick_tap {taps x y earliest latest corner unit {exclude ""}} {
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net pin tap_x tap_y
+    if {$net eq $exclude || [tap_loads $net] >= $::cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set time [clock_pin_arrival $pin $corner]
+    if {$time >= $earliest && $time <= $latest} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+set unit [$block getDbUnitsPerMicron]
+set sram_branches {}
+set serial 0
+foreach entry $sram_clock_pins {
+  lassign $entry macro pins
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set buffer [odb::dbInst_create $block [$db findMaster $::cts_sram_buffer] "sram_clock_buffer_$serial"]
+  set net [odb::dbNet_create $block "sram_clock_$serial"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap [pick_tap $taps $x $y [expr {$target - $::cts_sram_branch_delay - $::cts_sram_branch_window}] \
+    [expr {$target - $::cts_sram_branch_delay}] $corner $unit]
+  if {$tap eq ""} {
+    error "clock trees: no tap near the clock pins of [$macro getName]"
+  }
+  [$buffer findITerm A] connect $tap
+  lappend sram_branches [list $macro [lindex $pins 0] $buffer $x $y]
+  incr serial
+}
+
+set pads {}
+for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival $lead_clock $corner]
+  set target [expr {$register_mean - $::cts_sram_lead}]
+  set settled 1
+  foreach branch $sram_branches {
+    lassign $branch macro iterm buffer x y
+    set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    set error [expr {[clock_pin_arrival $pin $corner] - $target}]
+    if {abs($error) <= $::cts_sram_tolerance} {
+      continue
+    }
+    set settled 0
+    set head $buffer
+    while {1} {
+      set upstream [[$head findITerm A] getNet]
+      set driver [$upstream getFirstOutput]
+      if {$driver eq "NULL" || ![string match sram_clock_pad* [[$driver getInst] getName]]} {
+        break
+      }
+      set head [$driver getInst]
+    }
+    if {$error < 0} {
+      set pad [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name sram_clock_pad -net_name sram_clock_pad_net]
+      lappend pads $pad
+    } else {
+      set head_pin [get_pins [$head getName]/A]
+      set latest [expr {[clock_pin_arrival $head_pin $corner] - $error}]
+      set input [$head findITerm A]
+      set current [$input getNet]
+      $input disconnect
+      set tap [pick_tap $taps $x $y [expr {$latest - $::cts_sram_branch_window}] $latest $corner $unit $current]
+      $input connect [expr {$tap eq "" ? $current : $tap}]
+    }
+  }
+  if {$settled} {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach branch $sram_branches {
+  lassign $branch macro iterm buffer
+  set_dont_touch [get_cells [$buffer getName]]
+  set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+  puts [format "clock trees: %s at %.3f ns, %.3f ns ahead of the register mean" \
+    [$macro getName] [clock_pin_arrival $pin $corner] [expr {$register_mean - [clock_pin_arrival $pin $corner]}]]
+}
+foreach pad $pads {
+  set_dont_touch $pad
+}
+puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
+
+# clk_cfg matched to the clk_core mean
+# Buffers go in at the clk_cfg port until both means agree, because every
+# path between the domains is timed as a single clk_core cycle.
+
+set core_mean [mean_register_arrival $lead_clock $corner]
+set match_clock $::cts_match_clock
+set match_port [[$block findBTerm $match_clock] getNet]
+set match_mean [mean_register_arrival $match_clock $corner]
+set match_count 0
+while {$core_mean - $match_mean > $::cts_clock_match && $match_count < $::cts_match_limit} {
+  set buffer [insert_buffer -buffer_cell $::cts_match_buffer -net [$match_port getName] \
+    -buffer_name clock_match_$match_count -net_name clock_match_net_$match_count]
+  set_dont_touch $buffer
+  incr match_count
+  estimate_parasitics -placement
+  set match_mean [mean_register_arrival $match_clock $corner]
+}
+puts [format "clock trees: %s mean %.3f ns, %s mean %.3f ns after %d match buffers" \
+  $lead_clock $core_mean $match_clock $match_mean $match_count]
+
+# Tree cells are legalized before the repairs, because a repair on cells
+# that still overlap is undone in part when they are moved apart.
+pad_listed_cells
+detailed_placement
+
+# constraints against the built tree
+
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# hold buffers on SRAM inputs
+
+proc sram_input_buffers {macros} {
+  set count 0
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+          break
+        }
+        incr count
+        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# timing repair
+
+set sram_buffers_before [sram_input_buffers $macros]
+repair_timing -setup -setup_margin $::cts_setup_margin
+repair_timing -hold -hold_margin $::cts_hold_margin
+set sram_buffers_after [sram_input_buffers $macros]
+pad_listed_cells
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# trunk nets
+
+set trunk_nets 0
+set leaf_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    if {[llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set clock_net [expr {[$net getName] in [list $lead_clock $match_clock]}]
+  } else {
+    set clock_net [sta::is_clock [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  }
+  if {!$clock_net} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    incr leaf_nets
+    continue
+  }
+  set_net_routing -layers [join $clock_trunk_layers -] [get_nets [$net getName]]
+  odb::dbIntProperty_create $net clock_trunk 1
+  incr trunk_nets
+}
+puts "clock trees: $trunk_nets trunk nets held to [join $clock_trunk_layers -], $leaf_nets leaf nets"
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def
+
+# reports
+
+set sram_pins {}
+foreach macro $macros {
+  foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend sram_pins $pin
+    }
+  }
+}
+set report [open $build_dir/reports/3_cts_clock.rpt w]
+set means [dict create]
+foreach corner_name {slow fast} {
+  set all_times {}
+  foreach clock [list $lead_clock $match_clock] {
+    set times {}
+    foreach pin [register_clock_pins $clock] {
+      set time [clock_pin_arrival $pin $corner_name]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set sorted [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set means $corner_name $clock $mean
+    puts $report [format "%-5s %-8s registers %6d insertion %.3f to %.3f mean %.3f skew %.3f" \
+      $corner_name $clock [llength $times] [lindex $sorted 0] [lindex $sorted end] $mean \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    if {$clock eq $lead_clock} {
+      set all_times $times
+    }
+  }
+  set core_mean [dict get $means $corner_name $lead_clock]
+  foreach pin $sram_pins {
+    set time [clock_pin_arrival $pin $corner_name]
+    lappend all_times $time
+    puts $report [format "%-5s SRAM %-44s arrival %.3f lead %.3f" $corner_name \
+      [get_full_name $pin] $time [expr {$core_mean - $time}]]
+  }
+  set sorted [lsort -real $all_times]
+  puts $report [format "%-5s %s with SRAMs: insertion %.3f to %.3f skew %.3f" $corner_name $lead_clock \
+    [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  puts $report [format "%-5s %s mean less %s mean %.3f" $corner_name $match_clock $lead_clock \
+    [expr {[dict get $means $corner_name $match_clock] - $core_mean}]]
+}
+puts $report "clk_cfg match buffers $match_count"
+puts $report "buffers on SRAM inputs before hold repair $sram_buffers_before after $sram_buffers_after"
+puts $report "trunk nets $trunk_nets leaf nets $leaf_nets"
+close $report
+
+set summary $build_dir/reports/3_cts_summary.rpt
+report_worst_slack -max -digits 3 > $summary
+report_tns -max -digits 3 >> $summary
+report_worst_slack -min -digits 3 >> $summary
+report_tns -min -digits 3 >> $summary
+report_design_area >> $summary
+report_clock_latency -digits 3 >> $summary
+set timing $build_dir/reports/3_cts_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
+report_checks -corner fast -path_delay min -to [get_cells [lmap macro $macros {$macro getName}]] \
+  -group_path_count 3 -format full_clock_expanded -digits 3 >> $timing
+

@@ -43,17 +43,19 @@ module xtc_gather #(
     end
   endfunction
 
-  logic [2:0]  entry_bank [LANES];
-  logic [7:0]  entry_row [LANES];
-  logic [10:0] entry_channel [LANES];
-  logic        entry_idle [LANES];
-  logic        entry_bad [LANES];
-  logic        entry_candidate [LANES];
-  logic        entry_conflict [LANES];
-  logic        entry_served [LANES];
-  logic        entry_ahead [LANES];
-  logic        entry_reads [LANES];
-  logic [7:0]  physical_row [LANES];
+  logic [2:0]       entry_bank [LANES];
+  logic [7:0]       entry_row [LANES];
+  logic [10:0]      entry_channel [LANES];
+  logic             entry_idle [LANES];
+  logic             entry_bad [LANES];
+  logic             entry_candidate [LANES];
+  logic             entry_conflict [LANES];
+  logic             entry_served [LANES];
+  logic             entry_ahead [LANES];
+  logic [7:0]       physical_row [LANES];
+  logic [LANES-1:0] bank_hit [LANES];
+  logic [LANES-1:0] bank_taken [LANES];
+  logic [LANES-1:0] bank_served [LANES];
 
   // classification
   always_comb begin
@@ -65,29 +67,36 @@ module xtc_gather #(
       entry_candidate[l] = s2_valid && !entry_idle[l] && (32'(entry_bank[l]) < LANES) && (entry_row[l] < bank_rows(entry_bank[l]));
       entry_bad[l] = s2_valid && !entry_idle[l] && !entry_candidate[l];
       physical_row[l] = 8'(s2_slot * SLOT_ROWS) + entry_row[l];
+      for (int b = 0; b < LANES; b++) begin
+        bank_hit[l][b] = entry_candidate[l] && entry_bank[l] == b[2:0];
+      end
+    end
+
+    // banks already named by a lower lane
+    bank_taken[0] = '0;
+    for (int l = 1; l < LANES; l++) begin
+      bank_taken[l] = bank_taken[l-1] | bank_hit[l-1];
     end
 
     for (int l = 0; l < LANES; l++) begin
-      entry_conflict[l] = 1'b0;
-      for (int m = 0; m < l; m++) begin
-        if (entry_candidate[m] && entry_bank[m] == entry_bank[l]) begin
-          entry_conflict[l] = entry_candidate[l];
-        end
-      end
-      entry_served[l] = entry_candidate[l] && !entry_conflict[l];
+      bank_served[l] = bank_hit[l] & ~bank_taken[l];
+      entry_conflict[l] = |(bank_hit[l] & bank_taken[l]);
+      entry_served[l] = |bank_served[l];
       entry_ahead[l] = entry_served[l] && (entry_channel[l] >= 11'(s2_written));
-      entry_reads[l] = entry_served[l] && !entry_ahead[l];
     end
   end
 
   // bank port B
+  // a served entry reads its bank even when it reads ahead, so the written count stays
+  // off the enable path. the word, undefined when port A writes the same row in that
+  // cycle, is dropped in S3 through the crossbar select
   always_comb begin
     bank_read = '0;
     bank_row = '0;
     for (int b = 0; b < LANES; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (entry_reads[l] && entry_bank[l] == b[2:0]) begin
-          bank_read[b] = 1'b1;
+        bank_read[b] = bank_read[b] | bank_hit[l][b];
+        if (bank_served[l][b]) begin
           bank_row[b*8 +: 8] = bank_row[b*8 +: 8] | physical_row[l];
         end
       end
@@ -127,6 +136,7 @@ module xtc_gather #(
   logic                   s3_first;
   logic [1:0]             s3_window;
   logic [LANES*LANES-1:0] s3_select;
+  logic [LANES-1:0]       s3_zero;
   logic [LANES-1:0]       s3_last;
   logic [LANES-1:0]       s3_own;
   logic [LANES*10-1:0]    s3_signal;
@@ -148,6 +158,7 @@ module xtc_gather #(
       s3_valid <= 1'b0;
       s3_first <= 1'b0;
       s3_select <= '0;
+      s3_zero <= '0;
       s3_last <= '0;
       s3_own <= '0;
       s4_valid <= 1'b0;
@@ -160,30 +171,35 @@ module xtc_gather #(
       s3_first <= s2_valid && s2_first;
       for (int l = 0; l < LANES; l++) begin
         for (int b = 0; b < LANES; b++) begin
-          s3_select[l*LANES+b] <= entry_reads[l] && entry_bank[l] == b[2:0];
+          s3_select[l*LANES+b] <= bank_served[l][b];
         end
+        s3_zero[l] <= entry_ahead[l];
         s3_last[l] <= s2_valid && entries[l*32+LAST_BIT];
         s3_own[l] <= entry_served[l] && entry_bank[l] == l[2:0];
       end
       s4_valid <= s3_valid;
       s4_first <= s3_first;
-      s4_select <= s3_select;
+      for (int l = 0; l < LANES; l++) begin
+        s4_select[l*LANES +: LANES] <= s3_zero[l] ? '0 : s3_select[l*LANES +: LANES];
+      end
       s4_last <= s3_last;
       s4_own <= s3_own;
     end
   end
 
-  // coefficients of entries that add nothing are zeroed
+  // coefficients of entries that add nothing are zeroed, those that read ahead one stage later
   always_ff @(posedge clk) begin
     s3_window <= s2_window;
     for (int l = 0; l < LANES; l++) begin
-      s3_signal[l*10 +: 10] <= entry_reads[l] ? entries[l*32+SIGNAL_LSB +: 10] : 10'd0;
-      s3_derivative[l*10 +: 10] <= entry_reads[l] ? entries[l*32+DERIVATIVE_LSB +: 10] : 10'd0;
+      s3_signal[l*10 +: 10] <= entry_served[l] ? entries[l*32+SIGNAL_LSB +: 10] : 10'd0;
+      s3_derivative[l*10 +: 10] <= entry_served[l] ? entries[l*32+DERIVATIVE_LSB +: 10] : 10'd0;
       s3_row[l*8 +: 8] <= entry_row[l];
     end
     s4_window <= s3_window;
-    s4_signal <= s3_signal;
-    s4_derivative <= s3_derivative;
+    for (int l = 0; l < LANES; l++) begin
+      s4_signal[l*10 +: 10] <= s3_zero[l] ? 10'd0 : s3_signal[l*10 +: 10];
+      s4_derivative[l*10 +: 10] <= s3_zero[l] ? 10'd0 : s3_derivative[l*10 +: 10];
+    end
     s4_row <= s3_row;
   end
 
@@ -223,11 +239,11 @@ module xtc_gather #(
 
   // at most one served entry per bank
   for (genvar b = 0; b < LANES; b++) begin : g_check
-    logic [LANES-1:0] bank_hits;
-    for (genvar l = 0; l < LANES; l++) begin : g_hit
-      assign bank_hits[l] = entry_reads[l] && entry_bank[l] == b;
+    logic [LANES-1:0] bank_users;
+    for (genvar l = 0; l < LANES; l++) begin : g_user
+      assign bank_users[l] = bank_served[l][b];
     end
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_hits));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_users));
   end
 
 endmodule

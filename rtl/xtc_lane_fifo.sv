@@ -16,10 +16,16 @@ module xtc_lane_fifo #(
   output logic                  empty_next
 );
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  // pointers carry a wrap bit, so a full and an empty fifo differ
+  logic [POINTER_BITS:0]   write_pointer;
+  logic [POINTER_BITS:0]   read_pointer;
+  logic [POINTER_BITS:0]   write_next;
+  logic [POINTER_BITS:0]   read_next;
   logic [COUNT_BITS-1:0]   count;
-  logic [COUNT_BITS-1:0]   count_next;
+  logic [COUNT_BITS-1:0]   count_kept;
+  logic                    popped;
+  logic [COUNT_BITS-1:0]   free_kept;
+  logic [COUNT_BITS-1:0]   free_popped;
   logic [WIDTH-1:0]        storage [DEPTH];
   logic [DEPTH-1:0]        entry_clk;
 
@@ -27,7 +33,7 @@ module xtc_lane_fifo #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     xtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_pointer == POINTER_BITS'(i)),
+      .enable      (write && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[i])
     );
@@ -41,28 +47,34 @@ module xtc_lane_fifo #(
     assign storage[i] = entry;
   end
 
-  assign head_entry = storage[read_pointer];
-  assign head_valid = count != '0;
+  assign head_entry = storage[read_pointer[POINTER_BITS-1:0]];
+  assign head_valid = write_pointer != read_pointer;
+  assign count = COUNT_BITS'(write_pointer - read_pointer);
 
   // pointers and counts
-  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop);
-  assign empty_next = count_next == '0;
+  // pop comes late from the head checks, so it only selects between values made
+  // without it, and the free count is held both with and without the last pop
+  assign write_next = write_pointer + (POINTER_BITS+1)'(write);
+  assign read_next = read_pointer + 1'b1;
+  assign empty_next = pop ? write_next == read_next : write_next == read_pointer;
+  assign count_kept = COUNT_BITS'(write_next - read_pointer);
+  assign free = popped ? free_popped : free_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      free <= COUNT_BITS'(DEPTH);
+      popped <= 1'b0;
+      free_kept <= COUNT_BITS'(DEPTH);
+      free_popped <= COUNT_BITS'(DEPTH);
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
+      write_pointer <= write_next;
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
-      count <= count_next;
-      free <= COUNT_BITS'(DEPTH) - count_next;
+      popped <= pop;
+      free_kept <= COUNT_BITS'(DEPTH) - count_kept;
+      free_popped <= COUNT_BITS'(DEPTH + 1) - count_kept;
     end
   end
 

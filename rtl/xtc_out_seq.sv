@@ -52,7 +52,7 @@ module xtc_out_seq #(
   logic [1:0] window;
   logic [7:0] channel;
   logic [2:0] lane;
-  logic [5:0] expected_k;
+  logic [5:0] expected_k [LANES];
   logic [2:0] windows_emitted;
 
   // the walk's state is seen two cycles late, so that a result leaving S8 is in its fifo first
@@ -66,11 +66,9 @@ module xtc_out_seq #(
   always_comb begin
     for (int f = 0; f < LANES; f++) begin
       logic [1:0] window_offset;
-      logic [5:0] lane_k;
       window_offset = head_entry[f][71:70] - window;
-      lane_k = expected_k + 6'(f < 32'(lane));
-      stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < lane_k));
-      match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == lane_k;
+      stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < expected_k[f]));
+      match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == expected_k[f];
     end
   end
 
@@ -120,12 +118,13 @@ module xtc_out_seq #(
     end
   end
 
+  // position, with the expected k of each fifo counted as its channels are emitted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= 2'd0;
       channel <= 8'd0;
       lane <= 3'd0;
-      expected_k <= 6'd0;
+      expected_k <= '{default: 6'd0};
       windows_emitted <= 3'd0;
       walk_done_delay[0] <= 3'd0;
       walk_done_delay[1] <= 3'd0;
@@ -142,12 +141,14 @@ module xtc_out_seq #(
           window <= window + 1'b1;
           windows_emitted <= windows_emitted + 1'b1;
           lane <= 3'd0;
-          expected_k <= 6'd0;
-        end else if (lane == 3'(LANES - 1)) begin
-          lane <= 3'd0;
-          expected_k <= expected_k + 1'b1;
+          expected_k <= '{default: 6'd0};
         end else begin
-          lane <= lane + 1'b1;
+          lane <= (lane == 3'(LANES - 1)) ? 3'd0 : lane + 1'b1;
+          for (int f = 0; f < LANES; f++) begin
+            if (lane == f[2:0]) begin
+              expected_k[f] <= expected_k[f] + 1'b1;
+            end
+          end
         end
       end
     end

@@ -61,6 +61,7 @@ module xtc_scheduler
   logic                 first_row;
   logic [7:0]           last_row;
   logic [7:0]           step;
+  logic [8:0]           threshold;
   logic [12:0]          step_sum;
   logic [3:0]           in_flight;
 
@@ -68,19 +69,26 @@ module xtc_scheduler
 
   // issue check
   logic                 walk_active;
-  logic [8:0]           threshold;
-  logic [8:0]           written;
-  logic                 closed;
+  logic [SLOTS-1:0]     slot_ready;
   logic                 row_ready;
   logic                 credits_ok;
   logic                 issue;
   logic                 issue_last;
 
   assign walk_active = walk_queue != 3'd0;
-  assign threshold = first_row ? walk_lead : step_sum[12:4];
-  assign written = slot_written[walk_slot*9 +: 9];
-  assign closed = slot_closed[walk_slot];
-  assign row_ready = closed | (written >= threshold);
+
+  // every slot is compared and the walk's slot chosen after, to keep the select off the compare
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (first_row) begin
+        slot_ready[s] = slot_closed[s] | (slot_written[s*9 +: 9] >= walk_lead);
+      end else begin
+        slot_ready[s] = slot_closed[s] | (slot_written[s*9 +: 9] >= threshold);
+      end
+    end
+  end
+
+  assign row_ready = slot_ready[walk_slot];
 
   always_comb begin
     credits_ok = 1'b1;
@@ -99,14 +107,22 @@ module xtc_scheduler
   assign row_limit = first_row ? 8'(sched_len - 9'd1) : last_row;
   assign issue_last = row == row_limit;
 
-  // threshold accumulator in 1/16 beat, saturated at 256 beats
-  logic [13:0] sum_base;
-  logic [13:0] sum_raw;
-  logic [12:0] sum_next;
+  // thresholds in 1/16 beat, saturated at 256 beats
+  // threshold holds the current row's and step_sum the next row's, so the adder
+  // and the row 0 choice stay off the issue path
+  function automatic logic [12:0] saturate(input logic [13:0] sum);
+    return (sum >= 14'd4096) ? 13'd4096 : sum[12:0];
+  endfunction
 
-  assign sum_base = first_row ? {1'b0, walk_lead, 4'b0000} : {1'b0, step_sum};
-  assign sum_raw = sum_base + {6'd0, first_row ? walk_step : step};
-  assign sum_next = (sum_raw >= 14'd4096) ? 13'd4096 : sum_raw[12:0];
+  logic [13:0] lead_sum;
+  logic [8:0]  row1_threshold;
+  logic [12:0] row2_sum;
+  logic [12:0] step_sum_next;
+
+  assign lead_sum = {1'b0, walk_lead, 4'b0000};
+  assign row1_threshold = 9'(saturate(lead_sum + {6'd0, walk_step}) >> 4);
+  assign row2_sum = saturate(lead_sum + {5'd0, walk_step, 1'b0});
+  assign step_sum_next = saturate({1'b0, step_sum} + {6'd0, step});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,13 +131,18 @@ module xtc_scheduler
       first_row <= 1'b1;
       last_row <= 8'd0;
       step <= 8'd0;
+      threshold <= 9'd0;
       step_sum <= 13'd0;
     end else if (issue) begin
       if (first_row) begin
         last_row <= 8'(sched_len - 9'd1);
         step <= walk_step;
+        threshold <= row1_threshold;
+        step_sum <= row2_sum;
+      end else begin
+        threshold <= step_sum[12:4];
+        step_sum <= step_sum_next;
       end
-      step_sum <= sum_next;
       if (issue_last) begin
         walk_window <= walk_window + 2'd1;
         row <= 8'd0;

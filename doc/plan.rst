@@ -250,8 +250,11 @@ reached::
 
    min(256, WALK_LEAD + floor(r*WALK_STEP/16))
 
-The written count counts beats whose bank write has been performed, and a read
-issued on it therefore follows the write. ``WALK_STEP`` is in beats per row in
+A beat is counted as written when its write registers load, and a read issued
+on the count samples the bank two edges after the write. A beat that closes
+its window and passes straight from the input register to the write registers
+releases the walk as it is taken, and the read of that row samples the bank
+one edge after the write. ``WALK_STEP`` is in beats per row in
 units of 1/16, and the threshold is kept incrementally (``WALK_LEAD*16`` at row
 0, ``WALK_STEP`` added for each row). After reset ``WALK_LEAD`` is 256 and
 ``WALK_STEP`` is 16, and the walk waits for the whole window. The list compiler
@@ -347,35 +350,38 @@ takes ``max(256, SCHED_LEN)`` cycles, which is 256 for every valid list.
 
 The tail is the time from the last raw beat to the last corrected beat without
 backpressure, and the specification's limit is ``SCHED_LEN + 16`` cycles. A
-channel whose closing row issues right after its beat is written leaves 12
-cycles after its raw beat (estimate).
+channel whose closing row issues as its beat is taken leaves 10 cycles after
+its raw beat. The bench's workload run measures the whole tail.
 
 ======================================================  ======
 Step                                                    Cycles
 ======================================================  ======
-input register to bank write and written count          1
-S0 to S8, issue to FIFO write                           9
-FIFO head to output register                            1
+input register to release of the walk (closing beat)    0
+S0 to S8, issue to FIFO entry                           9
+FIFO entry to output register (bypass when empty)       0
 output register to transfer                             1
-total                                                   12
+total                                                   10
 ======================================================  ======
 
 Because the sequencer emits one channel a cycle in order and the hub sends one
 beat a cycle, channels ``c + 1`` to 255 leave after channel ``c`` in at least
 the time their raw beats took to arrive. The tail is therefore about
-``11 + L``, where ``L`` is the largest number of cycles, over all channels,
+``9 + L``, where ``L`` is the largest number of cycles, over all channels,
 from a channel's raw beat to the issue of the row that closes it. The limit
-holds when ``L`` is at most ``SCHED_LEN + 5``.
+holds when ``L`` is at most ``SCHED_LEN + 7``. A packed list that closes
+several channels in its last row adds one cycle for each channel after the
+first, because they leave one a cycle.
 
 * With ``WALK_LEAD`` at 256 the walk starts after the last beat. At 256 rows,
-  with channel 255 closing in row 255, the tail is about ``SCHED_LEN + 11``,
-  and every channel ``c`` must close by row ``c + 5``. Channel 0 alone gives
+  with channel 255 closing in row 255, the tail is about ``SCHED_LEN + 9``,
+  and every channel ``c`` must close by row ``c + 7``. The workload's packed
+  list closes channels 251 to 255 in row 255 and measures 13. Channel 0 alone gives
   ``L`` of at least 256, and a list shorter than about 251 rows misses the
   limit in this setting.
 * With ``WALK_STEP`` at 16 the threshold of the row that closes channel 255
   must reach 256. ``WALK_LEAD`` must then be at least ``257 - SCHED_LEN`` and
-  the tail is at least ``268 - SCHED_LEN``. That meets the limit only from
-  about 126 rows. A 52-row list needs ``WALK_LEAD`` of 205 or more and a tail
+  the tail is at least ``266 - SCHED_LEN``. That meets the limit only from
+  about 125 rows. A 52-row list needs ``WALK_LEAD`` of 205 or more and a tail
   of about 216 cycles, against a limit of 68.
 * With ``WALK_LEAD`` and ``WALK_STEP`` set from the list, the threshold keeps
   pace with the channels that each row reads, ``L`` stays near ``WALK_LEAD``

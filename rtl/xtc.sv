@@ -195,6 +195,7 @@ module xtc
   logic [SLOTS*9-1:0] slot_written;
   logic [SLOTS-1:0]   slot_closed;
   logic [SLOTS-1:0]   slot_early;
+  logic [SLOTS-1:0]   slot_closing;
 
   xtc_raw_writer #(
     .LANES (LANES)
@@ -215,6 +216,7 @@ module xtc
     .slot_written     (slot_written),
     .slot_closed      (slot_closed),
     .slot_early       (slot_early),
+    .slot_closing     (slot_closing),
     .window_start     (window_start),
     .window_start_tag (window_start_tag),
     .early_event      (early_event),
@@ -270,6 +272,7 @@ module xtc
     .slot_written     (slot_written),
     .slot_closed      (slot_closed),
     .slot_early       (slot_early),
+    .slot_closing     (slot_closing),
     .slot_free        (slot_free),
     .window_room      (window_room),
     .fifo_free        (fifo_free),

@@ -39,7 +39,6 @@ module xtc_lane #(
   logic s5_clk;
   logic s6_clk;
   logic s7_clk;
-  logic s8_clk;
 
   xtc_clock_gate u_s5_gate (
     .clk         (clk),
@@ -60,13 +59,6 @@ module xtc_lane #(
     .enable      (s6_valid),
     .test_enable (test_enable),
     .gated_clk   (s7_clk)
-  );
-
-  xtc_clock_gate u_s8_gate (
-    .clk         (clk),
-    .enable      (close_valid),
-    .test_enable (test_enable),
-    .gated_clk   (s8_clk)
   );
 
   // S5 derivatives and partial products
@@ -183,7 +175,6 @@ module xtc_lane #(
       s6_own <= 1'b0;
       close_valid <= 1'b0;
       extra_event <= 1'b0;
-      fifo_write <= 1'b0;
     end else begin
       s5_valid <= lane_valid;
       s5_first <= lane_valid && lane_first;
@@ -195,34 +186,31 @@ module xtc_lane #(
       s6_own <= s5_own;
       close_valid <= s6_last && k_in_range;
       extra_event <= s6_last && !k_in_range;
-      fifo_write <= close_valid;
     end
   end
 
   // S8 subtraction, rounding and saturation
+  // the result goes straight into the fifo entry at edge 9, which is the S8 register
   // own*4096 has zero low bits, so the +512 of the rounding is a constant field of the minuend
   logic signed [33:0] difference_sum [4];
   logic signed [23:0] rounded [4];
-  logic [63:0]        result;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       difference_sum[j] = signed'({10'd0, own_sample[j], 12'h200}) - 34'(accumulator[j]);
       rounded[j] = difference_sum[j][33:10];
       if (rounded[j] > 24'sd32767) begin
-        result[16*j +: 16] = 16'h7fff;
+        fifo_data[16*j +: 16] = 16'h7fff;
       end else if (rounded[j] < -24'sd32768) begin
-        result[16*j +: 16] = 16'h8000;
+        fifo_data[16*j +: 16] = 16'h8000;
       end else begin
-        result[16*j +: 16] = rounded[j][15:0];
+        fifo_data[16*j +: 16] = rounded[j][15:0];
       end
     end
   end
 
-  always_ff @(posedge s8_clk) begin
-    fifo_data <= result;
-    fifo_k <= 6'(closed_k);
-    fifo_window <= closed_window;
-  end
+  assign fifo_write = close_valid;
+  assign fifo_k = 6'(closed_k);
+  assign fifo_window = closed_window;
 
 endmodule

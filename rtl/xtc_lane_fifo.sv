@@ -8,6 +8,7 @@ module xtc_lane_fifo #(
   input  logic                  rst_n,
   input  logic                  test_enable,
   input  logic                  write,
+  input  logic                  write_taken,
   input  logic [WIDTH-1:0]      write_entry,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head_entry,
@@ -52,11 +53,13 @@ module xtc_lane_fifo #(
   assign count = COUNT_BITS'(write_pointer - read_pointer);
 
   // pointers and counts
-  // pop comes late from the head checks, so it only selects between values made
-  // without it, and the free count is held both with and without the last pop
+  // pop and write_taken come late from the head checks, so they only select between
+  // values made without them, and the free count is held both with and without the last pop
+  // a write taken by the output register goes into the empty fifo's free entry but leaves
+  // the write pointer, so the entry stays unused and the clock gates stay off the late path
   assign write_next = write_pointer + (POINTER_BITS+1)'(write);
   assign read_next = read_pointer + 1'b1;
-  assign empty_next = pop ? write_next == read_next : write_next == read_pointer;
+  assign empty_next = write_taken | (pop ? write_next == read_next : write_next == read_pointer);
   assign count_kept = COUNT_BITS'(write_next - read_pointer);
   assign free = popped ? free_popped : free_kept;
 
@@ -68,17 +71,20 @@ module xtc_lane_fifo #(
       free_kept <= COUNT_BITS'(DEPTH);
       free_popped <= COUNT_BITS'(DEPTH);
     end else begin
-      write_pointer <= write_next;
+      if (!write_taken) begin
+        write_pointer <= write_next;
+      end
       if (pop) begin
         read_pointer <= read_next;
       end
       popped <= pop;
-      free_kept <= COUNT_BITS'(DEPTH) - count_kept;
-      free_popped <= COUNT_BITS'(DEPTH + 1) - count_kept;
+      free_kept <= write_taken ? COUNT_BITS'(DEPTH) : COUNT_BITS'(DEPTH) - count_kept;
+      free_popped <= write_taken ? COUNT_BITS'(DEPTH + 1) : COUNT_BITS'(DEPTH + 1) - count_kept;
     end
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && !pop && count == COUNT_BITS'(DEPTH)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_taken && (!write || head_valid || pop)));
 
 endmodule

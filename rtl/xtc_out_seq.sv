@@ -29,6 +29,7 @@ module xtc_out_seq #(
   logic [LANES-1:0]      head_valid;
   logic [LANES-1:0]      empty_next;
   logic [LANES-1:0]      pop;
+  logic [LANES-1:0]      write_taken;
 
   // lane fifos, entry {window, k, data}
   for (genvar f = 0; f < LANES; f++) begin : g_fifo
@@ -39,6 +40,7 @@ module xtc_out_seq #(
       .rst_n       (rst_n),
       .test_enable (test_enable),
       .write       (fifo_write[f]),
+      .write_taken (write_taken[f]),
       .write_entry ({fifo_window[2*f +: 2], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
       .pop         (pop[f]),
       .head_entry  (head_entry[f]),
@@ -60,8 +62,10 @@ module xtc_out_seq #(
   logic       walk_blocked_delay [2];
 
   // head classification, an offset of 2 or 3 windows is an old window
+  // a result written to an empty fifo can be emitted in the cycle of its write
   logic [LANES-1:0] stale;
   logic [LANES-1:0] match;
+  logic [LANES-1:0] incoming_match;
 
   always_comb begin
     for (int f = 0; f < LANES; f++) begin
@@ -69,28 +73,35 @@ module xtc_out_seq #(
       window_offset = head_entry[f][71:70] - window;
       stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < expected_k[f]));
       match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == expected_k[f];
+      incoming_match[f] = !head_valid[f] && fifo_write[f] && fifo_window[2*f +: 2] == window && fifo_k[6*f +: 6] == expected_k[f];
     end
   end
 
   logic        awaited_valid;
   logic        awaited_stale;
   logic        awaited_match;
+  logic        awaited_incoming;
   logic        awaited_write;
   logic [63:0] awaited_data;
+  logic [63:0] incoming_data;
 
   always_comb begin
     awaited_valid = 1'b0;
     awaited_stale = 1'b0;
     awaited_match = 1'b0;
+    awaited_incoming = 1'b0;
     awaited_write = 1'b0;
     awaited_data = '0;
+    incoming_data = '0;
     for (int f = 0; f < LANES; f++) begin
       if (lane == f[2:0]) begin
         awaited_valid = head_valid[f];
         awaited_stale = stale[f];
-        awaited_match = match[f];
+        awaited_match = match[f] || incoming_match[f];
+        awaited_incoming = incoming_match[f];
         awaited_write = fifo_write[f];
         awaited_data = head_entry[f][63:0];
+        incoming_data = fifo_data[64*f +: 64];
       end
     end
   end
@@ -114,7 +125,8 @@ module xtc_out_seq #(
 
   always_comb begin
     for (int f = 0; f < LANES; f++) begin
-      pop[f] = stale[f] || (lane == f[2:0] && emit_head && load);
+      pop[f] = stale[f] || (lane == f[2:0] && emit_head && load && !awaited_incoming);
+      write_taken[f] = lane == f[2:0] && emit_head && load && awaited_incoming;
     end
   end
 
@@ -164,7 +176,8 @@ module xtc_out_seq #(
     end else if (load) begin
       cor_valid <= emit_head || zero_fill;
       if (emit_head || zero_fill) begin
-        cor_data <= emit_head ? awaited_data : 64'd0;
+        // the fifo head keeps its single gate level in front of the register
+        cor_data <= (awaited_data & {64{emit_head && !awaited_incoming}}) | (incoming_data & {64{awaited_incoming}});
         cor_last <= channel == 8'd255;
       end
       if (emit && channel == 8'd0) begin

@@ -26,6 +26,7 @@ module xtc_raw_writer
   output logic [SLOTS*9-1:0]   slot_written,
   output logic [SLOTS-1:0]     slot_closed,
   output logic [SLOTS-1:0]     slot_early,
+  output logic [SLOTS-1:0]     slot_closing,
 
   output logic                 window_start,
   output logic [15:0]          window_start_tag,
@@ -190,28 +191,15 @@ module xtc_raw_writer
   end
 
   // bank port A
-  logic                 write_valid;
-  logic [SLOT_BITS-1:0] write_slot;
-  logic                 write_close;
-  logic                 write_early;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
       bank_write <= '0;
-      write_slot <= '0;
-      write_close <= 1'b0;
-      write_early <= 1'b0;
       write_row <= 8'd0;
     end else begin
-      write_valid <= write_beat;
       for (int bank = 0; bank < LANES; bank++) begin
         bank_write[bank] <= write_beat & (bank_index == 3'(bank));
       end
       if (write_beat) begin
-        write_slot <= beat_slot;
-        write_close <= head_last | final_beat;
-        write_early <= head_last & ~final_beat;
         write_row <= 8'(beat_slot * SLOT_ROWS) + row_index;
       end
     end
@@ -223,7 +211,9 @@ module xtc_raw_writer
     end
   end
 
-  // per-slot window state, counted at the edge that the bank samples the write
+  // per-slot window state
+  // a beat counts as written when its write registers load, because a read issued
+  // on that count samples the bank two edges after the write
   logic [8:0] written_count [SLOTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,16 +225,10 @@ module xtc_raw_writer
       slot_early <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (write_beat & first_beat & (next_slot == SLOT_BITS'(slot))) begin
-          written_count[slot] <= 9'd0;
-          slot_closed[slot] <= 1'b0;
-          slot_early[slot] <= 1'b0;
-        end else if (write_valid & (write_slot == SLOT_BITS'(slot))) begin
-          written_count[slot] <= written_count[slot] + 9'd1;
-          if (write_close) begin
-            slot_closed[slot] <= 1'b1;
-            slot_early[slot] <= write_early;
-          end
+        if (write_beat & (beat_slot == SLOT_BITS'(slot))) begin
+          written_count[slot] <= first_beat ? 9'd1 : written_count[slot] + 9'd1;
+          slot_closed[slot] <= (slot_closed[slot] & ~first_beat) | head_last | final_beat;
+          slot_early[slot] <= (slot_early[slot] & ~first_beat) | (head_last & ~final_beat);
         end
       end
     end
@@ -255,6 +239,34 @@ module xtc_raw_writer
       slot_written[slot*9 +: 9] = written_count[slot];
     end
   end
+
+  // close announced one edge early
+  // a closing beat that goes from the pin register straight to the write registers
+  // is flagged as the pin register takes it, so the walk can issue in the cycle the
+  // beat is written; its bank read still samples the bank one edge after the write
+  logic                 in_window_next;
+  logic                 final_next;
+  logic                 straight_next;
+  logic                 closing_next;
+  logic [SLOT_BITS-1:0] slot_next;
+
+  assign in_window_next = (in_window | write_beat) & ~close_beat;
+  assign final_next = write_beat ? beat_count == 8'd254 : beat_count == 8'd255;
+  assign straight_next = (skid_count_next == 3'd0) & (raw_ready | ready_shown);
+  assign closing_next = raw_valid & straight_next & in_window_next & (raw_last | final_next);
+  assign slot_next = write_beat ? beat_slot : window_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_closing <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_closing[slot] <= closing_next & (slot_next == SLOT_BITS'(slot));
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|slot_closing) |-> close_beat && !first_beat && slot_closing[beat_slot]);
 
   // events
   always_ff @(posedge clk or negedge rst_n) begin

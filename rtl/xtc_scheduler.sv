@@ -17,6 +17,7 @@ module xtc_scheduler
   input  logic [SLOTS*9-1:0]   slot_written,
   input  logic [SLOTS-1:0]     slot_closed,
   input  logic [SLOTS-1:0]     slot_early,
+  input  logic [SLOTS-1:0]     slot_closing,
   output logic [SLOTS-1:0]     slot_free,
   output logic                 window_room,
 
@@ -42,9 +43,9 @@ module xtc_scheduler
   output logic                 idle
 );
 
-  // a row stays counted in flight one cycle past its FIFO write, so that the
-  // registered free count has caught up before the credit is returned
-  localparam int FLIGHT_STAGES = 10;
+  // a row stays counted in flight one cycle past its FIFO write at edge 9, so that
+  // the registered free count has caught up before the credit is returned
+  localparam int FLIGHT_STAGES = 9;
 
   // accepted windows
   logic [1:0]           accept_window;
@@ -81,9 +82,9 @@ module xtc_scheduler
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       if (first_row) begin
-        slot_ready[s] = slot_closed[s] | (slot_written[s*9 +: 9] >= walk_lead);
+        slot_ready[s] = slot_closed[s] | slot_closing[s] | (slot_written[s*9 +: 9] >= walk_lead);
       end else begin
-        slot_ready[s] = slot_closed[s] | (slot_written[s*9 +: 9] >= threshold);
+        slot_ready[s] = slot_closed[s] | slot_closing[s] | (slot_written[s*9 +: 9] >= threshold);
       end
     end
   end

@@ -40,6 +40,14 @@ cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/cts.tcl \
 	    -- $(PLACE_ROUTE) flow/cts.tcl
 
+route: cts
+	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/route.tcl \
+	    -- $(PLACE_ROUTE) flow/route.tcl
+
+final: route
+	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/route.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
+	    -- $(PLACE_ROUTE) flow/finish.tcl
+
 # equivalence of the synthesized netlist with the RTL
 equiv: synth
 	$(KEYED) equiv build/equiv/pass -- build/keys/synth.key $(RTL) tools/tools.mk tools/equiv.sh tools/equiv.yaml \

@@ -427,6 +427,45 @@ def case_err_ahead(random):
     return compiled, plain_windows(random, 1), 1
 
 
+def bad_word(word, lane, variant):
+    # bank codes 5 and 6, or a row past the last channel of the bank
+    if variant % 3 < 2:
+        return with_fields(word, bank=5 + variant % 3)
+    bank = (lane + variant) % LANES
+    return with_fields(word, bank, lane_channels(bank) + variant % 40)
+
+
+def case_err_dense(random):
+    # one to five bad entries in half the rows, two to four conflicts in a quarter
+    base = good_small(random)
+    edits = []
+    for r in range(base.sched_len):
+        if r % 4 < 2:
+            count = 1 + (r // 2) % 5
+            first = r % LANES
+            for i in range(count):
+                lane = (first + i) % LANES
+                edits.append((r, lane, bad_word(base.rows[r][lane], lane, r + i)))
+        elif r % 4 == 2:
+            bank, row, _, _, _ = decode_entry(base.rows[r][0])
+            for lane in range(1, 3 + (r // 4) % 3):
+                edits.append((r, lane, with_fields(base.rows[r][lane], bank, row)))
+    compiled = edited(base, edits)
+    beats = plain_windows(random, 1)
+    _, counters, _ = run(compiled.rows, compiled.sched_len, compiled.walk_lead,
+                         compiled.walk_step, beats)
+    require(counters["BAD_ENTRY"] > 64 and counters["BANK_CONFLICT"] > 64,
+            "err_dense counts do not pass 64")
+    return compiled, beats, 0
+
+
+def case_err_open_lane(random):
+    # lane 4 never closes, so the walk must hold on the credits of lanes 0 to 3 alone
+    base = good_small(random)
+    edits = [(r, 4, with_fields(base.rows[r][4], last=0)) for r in range(base.sched_len)]
+    return edited(base, edits), plain_windows(random, 4), 0
+
+
 def case_framing_early(random):
     tags = window_tags(random, 2)
     beats = window_beats(tags[0], [raw_channel(random) for _ in range(200)])
@@ -464,6 +503,8 @@ CASES = [
     ("err_ahead", case_err_ahead),
     ("framing_early", case_framing_early),
     ("framing_late", case_framing_late),
+    ("err_dense", case_err_dense),
+    ("err_open_lane", case_err_open_lane),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 

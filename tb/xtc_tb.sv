@@ -879,13 +879,18 @@ module xtc_tb;
     skid_total += skid_beats;
     run_case("workload_uneven", CASE_LEAD, 5, 70);
     skid_total += skid_beats;
+
+    // lane 4 never closes, so its FIFO stays empty while lanes 0 to 3 fill up to the credit limit
+    run_case("err_open_lane", CASE_LEAD, 5, 25);
+    skid_total += skid_beats;
+
     if (skid_total == 0)
       fail("no beat was presented in the cycle after raw_ready fell, so the skid rule went unchecked");
   endtask
 
   task automatic test_list_errors();
-    string names [9] = '{"err_conflict", "err_idle", "err_missing_own", "err_few_last", "err_many_last", "err_order",
-                          "err_bad_bank", "err_bad_row", "err_ahead"};
+    string names [10] = '{"err_conflict", "err_idle", "err_missing_own", "err_few_last", "err_many_last", "err_order",
+                           "err_bad_bank", "err_bad_row", "err_ahead", "err_dense"};
     foreach (names[i]) begin
       run_case(names[i], CASE_LEAD, 0, 100);
       run_case("good_small", CASE_LEAD, 0, 100);

@@ -42,8 +42,13 @@ set core_margin_y 3.78
 
 # macro columns
 set north_strip 50.0
-set list_channel 40.0
-set sandwich_channel 70.0
+# The first global route overflowed by up to 13 tracks in the channels
+# between SRAMs at 40 and 70 um. A channel's buses can leave it only at its
+# ends, because the SRAMs block Metal1 to Metal4, and the placer also fills
+# it with crossbar, gather and repair cells. At 90 and 60 um it still
+# overflowed; at 140 and 80 um the design routed.
+set list_channel 80.0
+set sandwich_channel 140.0
 set sandwich_gap 10.0
 set macro_halo 4.0
 set channel_minimum 200.0
@@ -70,7 +75,7 @@ set top_strap_pitch 96.0
 # floorplan check
 set utilization_ceiling 0.72
 set aspect_tolerance 0.05
-set sandwich_channel_range {60 80}
+set sandwich_channel_range {120 160}
 set scan_chain_spread 1
 
 # placement
@@ -118,11 +123,11 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # global routing
-# Capacity held back by layer. Metal2 carries most of the pin access and
-# gives up the most. Metal4 and Metal5 already lose every fifth track to the
-# feedthrough blockages and a share to the straps, so they keep nearly all
-# of the rest.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity held back by layer. The stock values for this kit (0.65 on Metal2,
+# 0.5 on Metal3) shorten detailed routing but left the SRAM channels 36,000
+# tracks short, so less is held back. Metal4 and Metal5 already lose every
+# fifth track to the feedthrough blockages and a share to the straps.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 100
 set route_setup_margin 0.0
 set route_hold_margin 0.05

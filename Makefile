@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/platform.tcl
 KEYED := scripts/keyed.sh
 SIGNOFF := signoff run signoff/xtc.toml
 
-.PHONY: all synth floorplan place cts route final equiv cases check-cases model-test \
+.PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture clean \
         scan-shift reset-x clocks utilization own-checks own-check-tests
 
@@ -44,8 +44,12 @@ route: cts
 	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/route.tcl \
 	    -- $(PLACE_ROUTE) flow/route.tcl
 
-final: route
-	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/route.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
+eco: route
+	$(KEYED) eco $(XTC_BUILD)/5_eco.odb -- build/keys/route.key $(FLOW_COMMON) flow/rules.tcl flow/eco.tcl \
+	    -- $(PLACE_ROUTE) flow/eco.tcl
+
+final: eco
+	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
 	    -- $(PLACE_ROUTE) flow/finish.tcl
 
 # equivalence of the synthesized netlist with the RTL

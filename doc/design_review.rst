@@ -3,7 +3,8 @@ Sheratan-XTC design review
 
 The plan was reviewed against the requirements before design work, and each
 finding below came with a concrete failing case. Findings R1 to R8 come from
-the first review and C1 to C3 from a second review of the changed plan. The
+the first review and C1 to C3 from a second review of the changed plan. C4
+came from the first routing of the layout, which changed the floorplan. The
 plan was changed for every one of them. Bench runs are named by the test that
 they select, and flow runs by the report that they come from.
 
@@ -27,7 +28,7 @@ they select, and flow runs by the report that they come from.
        averaging under five. A list has at most ``SCHED_LEN`` rows, and
        ``SCHED_LEN`` is at most 256.
      - Bench run ``workload``, ``window_cycles`` at most 256
-     - not yet run
+     - pass, ``window_cycles`` 256 (bench, commit 386c584)
    * - R2
      - Lane 0 closes channels 0, 5, and so on to 75 early while lane 1 has not
        closed channel 1. Lane 0's FIFO fills, the credit check stops the walk,
@@ -43,7 +44,7 @@ they select, and flow runs by the report that they come from.
        exact and in order, no counter moves because the FIFOs hold the whole
        window, and the next window is exact. The credit-blocked release is not
        reachable at 5 lanes and is not exercised
-     - not yet run
+     - pass (bench, commit 386c584)
    * - R3
      - The walk starts after the last raw beat, and a corrected window takes at
        least 256 cycles to leave. At ``SCHED_LEN`` = 200 the last corrected
@@ -60,7 +61,7 @@ they select, and flow runs by the report that they come from.
        shortest list at the reset and the list's ``WALK_LEAD``, and with a
        channel that closes at its latest row. Bench run ``list_errors`` with a
        ``WALK_LEAD`` too small for its list
-     - not yet run
+     - pass, ``tail_cycles`` 13 (bench, commit 386c584)
    * - R4
      - The block counts 256 beats and only counts a wrong ``raw_last``. One
        window of 255 beats shifts every later window by one beat, and every
@@ -71,7 +72,7 @@ they select, and flow runs by the report that they come from.
        256th are dropped up to ``raw_last``. Both cases are counted.
      - Bench run ``framing``, an early and a late ``raw_last``, each followed
        by a window that must come out exact
-     - not yet run
+     - pass (bench, commit 386c584)
    * - R5
      - A lane that fills its missing channels with zeros writes more FIFO
        results than rows issued, so the credit check, which reserves one result
@@ -81,7 +82,7 @@ they select, and flow runs by the report that they come from.
        most one result a row.
      - Bench run ``list_errors`` with the R2 list and a lane short of last
        flags, asserting that no FIFO overflows
-     - not yet run
+     - pass (bench, commit 386c584)
    * - R6
      - An own sample of 4095 with a gain of about 1.125 gives about 4607,
        beyond the 4095.875 of a 16-bit result with 3 fractional bits. Large
@@ -92,7 +93,7 @@ they select, and flow runs by the report that they come from.
        unsigned.
      - Bench run ``saturate``, full-scale samples and extreme coefficients
        against the model, saturating at both ends
-     - not yet run
+     - pass (bench, commit 386c584)
    * - R7
      - With ``cor_ready`` registered before use, the output register learns of
        a transfer one cycle late and must drop ``cor_valid`` after every beat.
@@ -105,7 +106,7 @@ they select, and flow runs by the report that they come from.
      - Bench runs ``workload`` (a beat in every cycle of ``cor_ready``) and
        ``backpressure`` (no beat lost or repeated). Placed and routed timing
        reports of the ``cor_ready`` path at slow and fast
-     - not yet run
+     - bench pass (commit 386c584); routed timing in ``runs/route-1``
    * - R8
      - The plan assumed 0.85 ns of SRAM input hold. The slow Liberty gives up
        to 1.38 ns on address, 1.2 ns on data and mask and 0.97 ns of setup on
@@ -118,7 +119,7 @@ they select, and flow runs by the report that they come from.
        budgeted in area.
      - Placed and routed timing reports of the SRAM input and read paths at
        slow and fast. The clock report's skew and SRAM lead
-     - not yet run
+     - lead 0.28 to 0.37 ns at slow (``flow-2``); S2 into bank 2 misses by 0.43 ns after routing (``route-4``), repaired on the routed database
    * - C1
      - An asynchronous reset of one domain corrupts the live domain or the list
        store. A ``clk_cfg`` request register set clears bit by bit just before
@@ -130,7 +131,7 @@ they select, and flow runs by the report that they come from.
        consistent values.
      - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, with the
        reset swept over every phase of a transfer between the clocks
-     - not yet run
+     - pass (bench, commit 386c584)
    * - C2
      - ``WALK_LEAD`` alone cannot meet the tail limit for lists shorter than
        about 128 rows. A 52-row list needs ``WALK_LEAD`` of at least 205, so
@@ -139,7 +140,7 @@ they select, and flow runs by the report that they come from.
      - ``WALK_STEP`` (beats a row in 1/16) lets the walk threshold keep pace
        with short lists, about 80 for 52 rows.
      - Bench run ``tail`` with the ``tail_short`` case
-     - not yet run
+     - pass, ``tail_short_cycles`` -33 (bench, commit 386c584)
    * - C3
      - Valid uneven lists stall on FIFO credits with 16-entry FIFOs and miss
        256 cycles a window.
@@ -147,4 +148,14 @@ they select, and flow runs by the report that they come from.
      - FIFO depth 64, derived from the worst backlog of a valid list.
      - Bench run ``workload``, its uneven and late phases printing
        ``window_cycles``
-     - not yet run
+     - pass, ``window_cycles`` 256 (bench, commit 386c584)
+   * - C4
+     - The plan's sandwich channels of 60 to 80 um and list entry channels of
+       40 um cannot carry their buses. The SRAMs block Metal1 to Metal4, so
+       the buses leave only at the channel ends, and global routing
+       overflowed by 36,220 tracks there.
+     - High
+     - Sandwich channels of 140 um and list entry channels of 80 um. The
+       columns take 55% of the core height.
+     - Global route and detailed route of ``route-4``
+     - pass, 0 router violations (``runs/route-1``)

@@ -400,14 +400,22 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
+synthesized cells (run ``syn-3``)         98,045 and 13 macros
+cells after the tree (run ``flow-2``)     134,769 and 13 macros
+cell area after the tree (``flow-2``)     2.97 mm2
 macro area                                1.24 mm2
 ========================================  ===============================
 
 The cell count is taken at the first synthesis, and ``LANES`` is then set
 within its range to come nearest 105,000 placed cells and 13 macros. Six lanes
 would give 15 macros and are taken only if 5 falls well short of the count.
-Three lanes take about a third off the size. Measured at the first synthesis:
-not yet run.
+Three lanes take about a third off the size. The first synthesis gave 93,478
+cells at 5 lanes, so ``LANES`` stays at 5. The placed design has more cells and
+area than the estimate: the scan swap adds 0.44 mm2, and the setup repair at
+placement adds about 28,000 buffers and inverter pairs on the wide selects of
+the FIFO read muxes and the crossbar, with 6,600 clock buffers and about 3,000
+tie cells for the unreset data registers (``runs/place-1``). The logic itself
+stays within 2% of its synthesized size.
 
 Clocks, resets and modes
 ------------------------
@@ -488,9 +496,9 @@ Resets.
 Floorplan
 ---------
 
-Every area, timing and routing figure from here on is an estimate from the
-macro LEF views, the kit's slow Liberty and the planned cell area. None has
-been measured on a layout yet.
+The figures below derive the floorplan from the macro LEF views, the kit's
+slow Liberty and the planned cell area. Where a layout run has since measured
+a figure, the run is named.
 
 Outline
 ~~~~~~~
@@ -508,7 +516,13 @@ macros                                           1.24 mm2
 standard cells (estimate)                        1.9 mm2
 core at 60% utilization                          5.24 mm2 (estimate)
 core at 1.6:1                                    about 2.9 x 1.8 mm
+cell area after the scan swap (``syn-3``)        2.55 mm2
+core as built                                    3181.4 x 1988.3 um
 ===============================================  ======================
+
+The core is sized by the floorplan stage from the netlist's cell area after the
+scan swap, because scan flops are part of the placed area. With 2.55 mm2 of
+cells the core is 3.18 x 1.99 mm at 59.9% utilization.
 
 Padding is not in the 60%. It adds two sites to every scan flop, clock gate and
 cell of four or more inputs, and the lane band will run well above 60%.
@@ -521,9 +535,13 @@ to Metal4. The macros therefore fill the northern half of the core in three
 columns. Each column is headed by one list SRAM, placed N with its pins down,
 with its lanes' list entry registers in a channel below it. Under it sit up to
 two bank sandwiches. In a sandwich the high SRAM is placed N with its pins down
-and the low SRAM FS with its pins up, across a channel of 60 to 80 um that
-holds the bank's read register, write port and address logic, with bit ``i`` of
-both halves aligned. A strip of about 50 um above the columns carries the north
+and the low SRAM FS with its pins up, across a channel of 140 um that holds
+the bank's read register, write port and address logic, with bit ``i`` of both
+halves aligned. The list entry registers sit in a channel of 80 um. The plan's
+60 to 80 um and 40 um channels did not route: a channel's buses can leave it
+only at its ends, because the SRAMs block Metal1 to Metal4, and the placer also
+fills it with crossbar, gather and repair cells. Global routing overflowed by
+36,220 tracks there, and by 9,340 at 90 and 60 um (``runs/route-1``). A strip of about 50 um above the columns carries the north
 pins' escape routes.
 
 ========  =====================  ==============================
@@ -534,15 +552,16 @@ centre    1 (lanes 2 and 3)      banks 1 and 4
 east      2 (lane 4)             bank 2, and the place of bank 5
 ========  =====================  ==============================
 
-At 5 lanes the place of bank 5 is placement area. A column is about 0.9 mm
-high (strip 50 um, list SRAM 119 um, entry registers, two sandwiches of 334 to
-354 um), which is half the core height.
+At 5 lanes the place of bank 5 is placement area. A column is 1.10 mm high
+(strip 50 um, list SRAM 119 um, entry channel 80 um, two sandwiches of 414 um
+and the gap between them), 55% of the core height.
 
 Channels
 ~~~~~~~~
 
 The three columns are 784.48 um wide, and two vertical channels of about
-250 um between them bring the width to 2.85 mm of the 2.9 mm core. A smaller
+250 um between them bring the width to 2.85 mm of the 2.9 mm core. As built,
+the larger cell area widens the core to 3.18 mm and the channels to 414 um. A smaller
 measured cell area narrows the channels first. Every north-south route between
 the macros and the lane band must use Metal2 or Metal4 inside a channel,
 because only Metal5 crosses a macro and it runs east-west.

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/platform.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/4_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

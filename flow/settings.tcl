@@ -145,3 +145,10 @@ set trunk_off_layer_limit 0.05
 # hand-off views
 set view_corners {slow fast}
 set layout_picture_width 800
+
+# timing repair on the routed database
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_passes 20

@@ -4,10 +4,16 @@ design = "design.json"
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# a large flat level: every tool gets three times its usual time
+patience = 3
+
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/syn/xtc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,106 @@
+source flow/settings.tcl
+source flow/platform.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/4_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/rules.tcl
+
+set reports $build_dir/reports
+set summary $reports/5_eco_summary.rpt
+file delete $summary
+
+proc summary_line {text} {
+  set file [open $::summary a]
+  puts $file $text
+  close $file
+  puts "eco: $text"
+}
+
+proc slack_line {label} {
+  summary_line [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# timing on the routed wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+slack_line "routed"
+
+# cells before the edits
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# edits
+# Every repair changes the netlist inside an incremental global route, so the
+# guides of the touched nets follow. Fill comes out first to give the new and
+# resized cells room near their old places.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes
+repair_timing -hold -hold_margin $eco_hold_margin
+pad_listed_cells
+detailed_placement
+check_placement
+
+# wires of every net whose cells were added, resized or moved are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+summary_line "edits: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+
+# antennas, fill, detailed route
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+filler_placement $filler_masters
+global_connect
+check_placement
+
+lassign [split $signal_layer_range -] bottom_layer top_layer
+detailed_route -output_drc $reports/5_eco_router.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+set violations_file $reports/5_eco_drc.rpt
+drt::check_drc -output_file $violations_file
+set file [open $violations_file]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+summary_line "detailed route: $violations violations in $violations_file"
+summary_line "detailed route: [check_antennas -report_file $reports/5_eco_antenna.rpt] antenna violations"
+
+write_db $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+# timing after the edits
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+foreach {corner delay} {slow max fast max slow min fast min} {
+  summary_line [format "extracted %-4s %-3s worst slack %.3f ns, total negative slack %.3f ns" \
+    $corner $delay [sta::worst_slack -scene $corner -$delay] [sta::total_negative_slack -scene $corner -$delay]]
+}
+set timing $reports/5_eco_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing

@@ -18,7 +18,8 @@ SIGNOFF := signoff run signoff/xtc.toml
 
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture clean \
-        scan-shift reset-x clocks utilization own-checks own-check-tests
+        signoff-run scan-shift-final clocks-final utilization-final \
+        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules
 
 all: place
 
@@ -78,6 +79,8 @@ own-check-tests: place cts synth
 	tests/clock_report_fails.sh
 	tests/utilization_fails.sh
 	tests/check_floorplan_fails.sh
+	tests/rule_report_fails.sh
+	tests/check_route_fails.sh
 
 # reference model and bench cases
 model-test:
@@ -91,7 +94,7 @@ check-cases:
 
 # sign-off command, function group
 function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early
@@ -99,7 +102,33 @@ early: place
 floorplan-check: place
 	$(PLACE_ROUTE) scripts/check_floorplan.tcl
 
-ci: model-test check-cases function place early floorplan-check equiv
+route-check: eco
+	python3 scripts/check_route.py $(XTC_BUILD)/reports/5_eco_summary.rpt
+
+rules: eco
+	XTC_RULES_DB=$(XTC_BUILD)/5_eco.odb $(PLACE_ROUTE) scripts/rule_report.tcl
+
+# sign-off: the whole flow, the sign-off command and the own checks on the final layout
+signoff-run: final
+	$(SIGNOFF) --out build/signoff/xtc
+
+scan-shift-final: final
+	python3 scripts/scan_shift.py --db $(XTC_BUILD)/final.odb --work build/checks/scan-final
+
+clocks-final: final
+	mkdir -p $(XTC_BUILD)/spef
+	ln -sf ../final_slow.spef $(XTC_BUILD)/spef/slow.spef
+	ln -sf ../final_fast.spef $(XTC_BUILD)/spef/fast.spef
+	XTC_CLOCK_DB=$(XTC_BUILD)/final.odb XTC_SPEF_DIR=$(XTC_BUILD)/spef $(PLACE_ROUTE) scripts/clock_report.tcl
+
+utilization-final: final
+	XTC_UTILIZATION_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl
+
+signoff: final
+	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final
+
+ci:
+	scripts/ci.sh model-test check-cases function place early floorplan-check route-check equiv own-check-tests
 
 clean:
 	rm -rf build/*

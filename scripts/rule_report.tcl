@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/rules.tcl
 
-set database [env_or XTC_RULES_DB $build_dir/4_route.odb]
+set database [env_or XTC_RULES_DB $build_dir/5_eco.odb]
 set failures 0
 
 proc report {item passed detail} {

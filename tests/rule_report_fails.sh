@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}
 build=${XTC_BUILD:-build/flow}
-routed=$build/4_route.odb
+routed=$build/5_eco.odb
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0

@@ -1,0 +1,35 @@
+#!/bin/bash
+# the routed-stage gate must fail on a summary with a violation, an unlisted
+# negative slack, or a missing line, and pass on a clean one
+cd "$(dirname "$0")/.."
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+clean="detailed route: 0 violations in x
+detailed route: 0 antenna violations
+extracted slow max worst slack 0.010 ns, total negative slack 0.000 ns
+extracted fast max worst slack 2.000 ns, total negative slack 0.000 ns
+extracted slow min worst slack 0.100 ns, total negative slack 0.000 ns
+extracted fast min worst slack 0.020 ns, total negative slack 0.000 ns"
+touch "$work/pending"
+
+passed=0
+failed=0
+expect() {
+    local want=$1 name=$2
+    if python3 scripts/check_route.py "$work/$name" --pending "$work/pending" >/dev/null; then got=pass; else got=fail; fi
+    if [ "$got" = "$want" ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "check_route: $name gave $got, expected $want"; fi
+}
+
+echo "$clean" > "$work/clean"
+expect pass clean
+echo "$clean" | sed 's/0 violations in/3 violations in/' > "$work/drc"
+expect fail drc
+echo "$clean" | sed 's/slow max worst slack 0.010/slow max worst slack -0.200/' > "$work/setup"
+expect fail setup
+echo "$clean" | grep -v "fast min" > "$work/short"
+expect fail short
+expect fail missing
+
+echo "check_route_fails: $passed passed, $failed failed"
+[ $failed -eq 0 ]

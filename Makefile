@@ -127,6 +127,10 @@ utilization-final: final
 signoff: final
 	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final
 
+# the README's picture, reduced from the finishing stage's
+picture: final
+	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
+
 ci:
 	scripts/ci.sh model-test check-cases function place early floorplan-check route-check equiv own-check-tests
 

@@ -1,42 +1,6 @@
-# clocks
-# clk_cfg is clk_core divided by two outside the block with rising edges
-# aligned, so paths between the two are timed as ordinary single-cycle paths
-create_clock -name clk_core -period 6.25 [get_ports clk_core]
-create_clock -name clk_cfg -period 12.5 [get_ports clk_cfg]
-set_clock_uncertainty -setup 0.19 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-
-# on-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-
-source [file join [file dirname [info script]] ports.tcl]
-
-# budgets count from the mean register clock arrival
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
-set control_clock [at_mean_arrival clk_cfg]
-
-# hub streams
-set_input_delay {*}$core_clock -max 2.5 $hub_inputs
-set_input_delay {*}$core_clock -min 0.0 $hub_inputs
-set_output_delay {*}$core_clock -max 2.5 $hub_outputs
-set_output_delay {*}$core_clock -min 0.0 $hub_outputs
-
-# control port
-set_input_delay {*}$control_clock -max 6.5 $control_inputs
-set_input_delay {*}$control_clock -min 0.0 $control_inputs
-set_output_delay {*}$control_clock -max 6.5 $control_outputs
-set_output_delay {*}$control_clock -min 0.0 $control_outputs
-
-# resets
-# both resets are asynchronous and reach only the D input of their
-# two-flop synchronizers, so hold is not checked. The delay is bounded to one
-# clk_core cycle, which the minimum reset length counts on.
-set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# Constraints of the flow: synthesis, placement, tree and routing repairs.
+# scan_en is left free, so that the repairs see both the functional and the
+# shift paths.
 
 # test mode select
 # scan_mode is static while a test runs and only bypasses the reset
@@ -46,11 +10,12 @@ set_false_path -hold -from $reset_inputs
 # path against its own 40 ns clocks.
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan
-# the scan ports are timed at the functional clock with the hub budget, so
-# the shift paths and the scan enable tree get timing and hold repair in the
-# flow. The functional mode holds scan_en and scan_mode low on top of this.
-set_input_delay {*}$core_clock -max 2.5 $scan_inputs
-set_input_delay {*}$core_clock -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock -max 2.5 $scan_outputs
-set_output_delay {*}$core_clock -min 0.0 $scan_outputs
+source [file join [file dirname [info script]] block.sdc]
+
+# reset hold
+# The shift mode times each reset from the tester like any other input, with
+# a minimum input delay of 0 at the mean arrival of its domain's clock, and so
+# checks hold into the first synchronizer stage. The flow gives the resets the
+# same minimum delay so that hold repair covers that path.
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$control_clock -min 0.0 [get_ports rst_cfg_n]

@@ -678,6 +678,26 @@ control port                6.5 ns         clk_cfg      5.81 ns
 registered ``cor_ready`` would let only one beat leave every two cycles. That
 is a port-to-register path, and there is still no port-to-port path.
 
+The scan ports carry no functional data. In the functional mode they keep the
+hub streams' 2.5 ns budget at ``clk_core``, because ``scan_out`` still leaves
+the last register of each chain; the specification's limits give them no
+functional budget, and the sign-off configuration holds the functional
+constraints to this one. In the shift mode every port has 16 ns of the 40 ns
+test clock.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/block.sdc`` holds what the functional mode and the flow share:
+clocks, uncertainty, 5% derates, drivers and loads, and the port budgets.
+``constraints/func.sdc`` holds ``scan_en`` and ``scan_mode`` low and takes hold
+off the asynchronous resets. ``constraints/flow.sdc``, which synthesis and
+every layout stage read, leaves ``scan_en`` free so that the repairs see the
+shift paths too, and gives each reset the shift mode's minimum input delay of
+0, so that hold repair covers the reset's path into the first synchronizer
+stage. ``constraints/shift.sdc`` times every port against the 40 ns test
+clocks with both scan inputs held high.
+
 Clock limits
 ~~~~~~~~~~~~
 

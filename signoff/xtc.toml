@@ -10,6 +10,16 @@ patience = 3
 [vars]
 layout = "build/flow"
 
+# The specification's limits give the scan ports budgets only in the shift
+# mode. In the functional mode they carry no functional data, but scan_out
+# still leaves the last register of each chain: the functional SDC times the
+# scan ports with the hub streams' budget, and this entry holds it to that.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 [files]
 synth = "build/syn/xtc.v"
 def = "$layout/final.def"

@@ -76,6 +76,11 @@ set top_strap_pitch 96.0
 set utilization_ceiling 0.72
 set aspect_tolerance 0.05
 set sandwich_channel_range {120 160}
+# The SRAM columns fill the north of the core: the north strip, a list SRAM,
+# its channel and two bank sandwiches with 140 um channels stand 54 to 56%
+# of the core height tall, so the lowest SRAM edge may lie at most 58% of
+# the height below the core's top.
+set macro_share_max 0.58
 set scan_chain_spread 1
 
 # placement

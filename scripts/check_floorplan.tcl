@@ -196,7 +196,7 @@ foreach inst $macros {
   set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
 }
 set macro_share [expr {double([$core yMax] - $lowest) / [$core dy]}]
-if {$macro_share > 0.55} {
+if {$macro_share > $macro_share_max} {
   lappend problems [format "macros take %.0f%% of the core height" [expr {100 * $macro_share}]]
 }
 report macros [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] :
@@ -646,38 +646,73 @@ dict for {y cells} $rows {
 report padding [expr {$unpadded == 0 && $checked > 0}] "$checked listed cells, $unpadded abutting a neighbour"
 
 # scan chains from scan_in[i] to scan_out[i]
-# the next cell of a chain: a scan input first, then a lockup latch, then the
-# buffer in front of the chain's own scan output, then any other buffer
-proc scan_successor {net end} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# From a chain net, the search passes through buffers and inverters (cells of
+# one input) that placement repair may have put on the net, and stops at the
+# next scan input, at a lockup latch or at the chain's own scan output. A scan
+# input or latch nearer the net wins over one behind more buffers.
+proc single_input {inst} {
+  set inputs 0
+  foreach other [$inst getITerms] {
+    set mterm [$other getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set inputs {}
-    set drives_end 0
-    foreach other [$inst getITerms] {
-      set mterm [$other getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$mterm getIoType] eq "INPUT"} {
-        lappend inputs [$mterm getName]
-      } elseif {$end ne "NULL" && [$other getNet] ne "NULL" && [$other getNet] eq [$end getNet]} {
-        set drives_end 1
-      }
-    }
-    if {$pin eq "SCD"} {
-      lappend found [list 0 $inst]
-    } elseif {$pin eq "D" && "GATE_N" in $inputs} {
-      lappend found [list 1 $inst]
-    } elseif {[llength $inputs] == 1} {
-      lappend found [list [expr {$drives_end ? 2 : 3}] $inst]
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
     }
   }
-  return [lindex [lsort -integer -index 0 $found] 0 1]
+  return [expr {$inputs == 1}]
+}
+
+proc cell_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {Q X Y}} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# returns {end} when the scan output is reached, {inst NAME} for the next
+# scan flop or latch, or {} when the chain stops
+proc scan_successor {net end} {
+  set level [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 64 && [llength $level]} {incr depth} {
+    set next_level {}
+    set found {}
+    foreach current $level {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      if {$end ne "NULL" && [$end getNet] eq $current} {
+        return end
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          lappend found $inst
+        } elseif {$pin eq "D" && [[$inst getMaster] findMTerm GATE_N] ne "NULL"} {
+          lappend found $inst
+        } elseif {[single_input $inst]} {
+          set output [cell_output $inst]
+          if {$output ne "NULL"} {
+            lappend next_level $output
+          }
+        }
+      }
+    }
+    if {[llength $found]} {
+      return [list inst [lindex $found 0]]
+    }
+    set level $next_level
+  }
+  return {}
 }
 
 proc has_scan_input {inst} {
@@ -693,25 +728,25 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
   set end [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   set reached 0
+  set visited [dict create]
   for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-    if {$end ne "NULL" && [$end getNet] eq $net} {
+    set next [scan_successor $net $end]
+    if {$next eq "end"} {
       set reached 1
       break
     }
-    set inst [scan_successor $net $end]
-    if {$inst eq ""} {
+    if {$next eq ""} {
       break
     }
+    set inst [lindex $next 1]
+    if {[dict exists $visited [$inst getName]]} {
+      break
+    }
+    dict set visited [$inst getName] 1
     if {[has_scan_input $inst]} {
       incr length
     }
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {Q X Y}} {
-        set net [$iterm getNet]
-        break
-      }
-    }
+    set net [cell_output $inst]
   }
   if {!$reached} {
     lappend problems "chain $chain stops after $length flops"

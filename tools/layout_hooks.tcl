@@ -16,3 +16,11 @@ set ::tool_place_options [list -random_seed $::place_seed]
 proc tool_hold_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# The repair weighs the area that a step adds against the slack that it
+# gains; -area_per_period is the percent of area that one percent of the
+# period is worth. On the routed database the core has room and area counts
+# for little, so the repair on it may spend more.
+proc tool_repair_price {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}

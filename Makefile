@@ -12,7 +12,7 @@ export XTC_PLACE_ROUTE := $(PLACE_ROUTE)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_COMMON := flow/settings.tcl flow/platform.tcl
+FLOW_COMMON := flow/settings.tcl flow/platform.tcl tools/layout_hooks.tcl
 KEYED := scripts/keyed.sh
 SIGNOFF := signoff run signoff/xtc.toml
 

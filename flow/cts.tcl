@@ -85,10 +85,12 @@ set trunk_by_direction {}
 foreach name $clock_trunk_layers {
   dict set trunk_by_direction [[[ord::get_db_tech] findLayer $name] getDirection] $name
 }
-set_wire_rc -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
+foreach corner [dict keys $corner_capacitance_scale] {
+  set_wire_rc -corner $corner -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
+}
 clock_tree_synthesis -sink_clustering_size $::cts_cluster_size \
   -sink_clustering_max_diameter $::cts_cluster_diameter \
-  -max_skew $::cts_max_skew -root_buf $::cts_root_buffer -no_inverters
+  -root_buf $::cts_root_buffer {*}$::tool_cts_options
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -352,7 +354,7 @@ foreach net [$block getNets] {
     incr leaf_nets
     continue
   }
-  set_net_routing -layers [join $clock_trunk_layers -] [get_nets [$net getName]]
+  tool_hold_net_layers [get_nets [$net getName]] [join $clock_trunk_layers -]
   odb::dbIntProperty_create $net clock_trunk 1
   incr trunk_nets
 }
@@ -419,8 +421,8 @@ report_tns -min -digits 3 >> $summary
 report_design_area >> $summary
 report_clock_latency -digits 3 >> $summary
 set timing $build_dir/reports/3_cts_timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
-report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
-report_checks -corner fast -path_delay min -to [get_cells [lmap macro $macros {$macro getName}]] \
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
+report_checks -scenes fast -path_delay min -to [get_cells [lmap macro $macros {$macro getName}]] \
   -group_path_count 3 -format full_clock_expanded -digits 3 >> $timing
 

@@ -24,9 +24,60 @@ proc slack_line {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
-# timing on the routed wires
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# timing on the routed wires, at sign-off's corner capacitance
+file mkdir $build_dir/parasitics
+extract_corner_parasitics $build_dir/parasitics/5_eco_before
 slack_line "routed"
+
+# clock pin slew
+# Sign-off holds the slew at register clock pins to 150 ps at the typical
+# corner, where it is about 0.7 times the slow corner's on this tree. Each
+# tree buffer that drives a register clock pin slower than
+# eco_clock_slew_limit at the slow corner is sized up one step, for up to
+# eco_clock_rounds rounds.
+proc size_up_clock_drivers {} {
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 0} {$round < $::eco_clock_rounds} {incr round} {
+    set resized_now 0
+    foreach inst [$block getInsts] {
+      if {![string match $::eco_clock_buffer_pattern [$inst getName]]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      set step [lsearch -exact $::eco_clock_buffer_sizes $master_name]
+      if {$step < 0} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      set driver_pin [get_pins [$inst getName]/X]
+      foreach pin [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {CLK GATE_N}
+            && ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $::eco_clock_slew_limit} {
+        continue
+      }
+      if {$step + 1 >= [llength $::eco_clock_buffer_sizes]} {
+        puts [format "eco: clock pin slew: %s (%s) drives %.3f ns at its largest size" [$inst getName] $master_name $worst]
+        continue
+      }
+      replace_cell [$inst getName] [lindex $::eco_clock_buffer_sizes [expr {$step + 1}]]
+      incr resized_now
+    }
+    incr resized $resized_now
+    if {$resized_now == 0} {
+      break
+    }
+  }
+  summary_line "clock pin slew: $resized tree buffers sized up"
+}
 
 # cells before the edits
 set block [ord::get_db_block]
@@ -41,6 +92,8 @@ foreach inst [$block getInsts] {
 # resized cells room near their old places.
 remove_fillers
 global_route -start_incremental
+tool_repair_price $eco_area_per_period
+size_up_clock_drivers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -95,12 +148,12 @@ write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
 
 # timing after the edits
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corner_parasitics $build_dir/parasitics/5_eco
 foreach {corner delay} {slow max fast max slow min fast min} {
   summary_line [format "extracted %-4s %-3s worst slack %.3f ns, total negative slack %.3f ns" \
     $corner $delay [sta::worst_slack -scene $corner -$delay] [sta::total_negative_slack -scene $corner -$delay]]
 }
 set timing $reports/5_eco_timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
-report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing

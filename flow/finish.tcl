@@ -97,13 +97,11 @@ puts -nonewline $file $text
 close $file
 
 # parasitics
-# The kit's extraction rules hold a single process model, so every corner
-# gets the same parasitics under its own name.
+# The kit's extraction rules hold a single process model: final_typ.spef
+# holds them as extracted, and final_slow.spef and final_fast.spef carry
+# sign-off's maximum and minimum capacitance of the slow and fast corners.
 
-extract_parasitics -ext_model_file $extraction_rules
-foreach corner $view_corners {
-  write_spef $build_dir/final_$corner.spef
-}
+extract_corner_parasitics $build_dir/final
 
 # timing views
 # Each corner is written in a session of its own, since with several corners

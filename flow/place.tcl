@@ -9,13 +9,13 @@ source flow/rules.tcl
 # first placement
 
 pad_listed_cells
-global_placement -timing_driven -density $::place_density -random_seed $::place_seed
+global_placement -timing_driven -density $::place_density {*}$::tool_place_options
 
 # scan chains by location
 
 source flow/scan_stitch.tcl
 pad_listed_cells
-global_placement -incremental -timing_driven -density $::place_density -random_seed $::place_seed
+global_placement -incremental -timing_driven -density $::place_density {*}$::tool_place_options
 
 # read registers at their SRAMs
 # A register fed by the DOUT of exactly one SRAM, through buffers and at most
@@ -158,8 +158,8 @@ foreach {corner delay} {slow max fast min} {
     set file [open $timing a]
     puts $file "== $corner $delay: $title"
     close $file
-    report_checks -corner $corner -path_delay $delay {*}$selection -format summary -group_path_count 3
-    report_checks -corner $corner -path_delay $delay {*}$selection \
+    report_checks -scenes $corner -path_delay $delay {*}$selection -format summary -group_path_count 3
+    report_checks -scenes $corner -path_delay $delay {*}$selection \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $timing
   }
 }

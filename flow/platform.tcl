@@ -30,8 +30,61 @@ foreach master [list $sram_bank_master $sram_list_master] {
 }
 
 # wire parasitics
+# Sign-off times the slow corner with the maximum wire capacitance and the
+# fast corner with the minimum: its corner parasitics are the extracted ones
+# with a capacitance unit of 1.12 pF and 0.88 pF (the C_UNIT of its SPEF
+# files). The estimates before routing and the extraction after it are
+# scaled the same way at each corner, so that the repairs aim at the wires
+# that sign-off times. Resistance is the same at both corners.
 source $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
+set file [open $platform_dir/setRC.tcl]
+set rc_lines [split [read $file] \n]
+close $file
+foreach line $rc_lines {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
+    dict for {corner scale} $corner_capacitance_scale {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind resistance capacitance]} {
+    dict for {corner scale} $corner_capacitance_scale {
+      set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# Extracts the routed wires with the kit's rules, writes them as
+# PREFIX_typ.spef and as the corner files PREFIX_slow.spef and
+# PREFIX_fast.spef with sign-off's capacitance units, and reads each corner's
+# file into the timer.
+proc extract_corner_parasitics {prefix} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef ${prefix}_typ.spef
+  dict for {corner scale} $::corner_capacitance_scale {
+    set in [open ${prefix}_typ.spef]
+    set out [open ${prefix}_$corner.spef w]
+    fconfigure $in -translation binary
+    fconfigure $out -translation binary
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+        set scaled 1
+        break
+      }
+      puts $out $line
+    }
+    if {!$scaled} {
+      error "extract_corner_parasitics: ${prefix}_typ.spef has no C_UNIT line"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
 
 # routing tracks
 # The platform's track file misses the cell pins on Metal1, Metal4 and Metal5,
@@ -40,3 +93,6 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set top_layers {TopMetal1 TopMetal2}
+
+# the place-and-route tool's own options and commands
+source tools/layout_hooks.tcl

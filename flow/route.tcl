@@ -111,12 +111,13 @@ write_def $build_dir/4_route.def
 
 # timing on extracted parasitics
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+file mkdir $build_dir/parasitics
+extract_corner_parasitics $build_dir/parasitics/4_route
 foreach {corner delay} {slow max fast max slow min fast min} {
   summary_line [format "extracted %-4s %-3s worst slack %.3f ns, total negative slack %.3f ns" \
     $corner $delay [sta::worst_slack -scene $corner -$delay] [sta::total_negative_slack -scene $corner -$delay]]
 }
 set timing $reports/4_route_timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
-report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing

@@ -152,8 +152,23 @@ set view_corners {slow fast}
 set layout_picture_width 800
 
 # timing repair on the routed database
-set eco_slew_margin 0
-set eco_cap_margin 0
+# Slew and capacitance keep 5% from their limits, since the first sign-off
+# run found pins a few percent over them. Hold keeps 0.03 ns, with which the
+# first sign-off run passed hold in the functional mode; 0.05 ns took 2,824
+# buffers more. The repair may spend 20% of area for 1% of the period: at the
+# default price it stopped at -0.475 ns after resizing six cells, with 60% of
+# the core free.
+set eco_slew_margin 5
+set eco_cap_margin 5
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+set eco_area_per_period 20
 set eco_passes 20
+# Register clock pins at the slow corner, from the eco-1 layout: typical slew
+# was 0.64 to 0.71 times the slow one, and the one pin over 150 ps at the
+# typical corner had 0.239 ns at the slow corner. 0.19 ns leaves about 15 ps
+# to the limit.
+set eco_clock_slew_limit 0.19
+set eco_clock_rounds 3
+set eco_clock_buffer_pattern clkbuf_*
+set eco_clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -68,7 +68,9 @@ if {$spef_dir ne ""} {
     set layer [[ord::get_db_tech] findLayer $name]
     dict set trunk_layers [$layer getDirection] $name
   }
-  set_wire_rc -clock -layers [list [dict get $trunk_layers HORIZONTAL] [dict get $trunk_layers VERTICAL]]
+  foreach corner [dict keys $corner_capacitance_scale] {
+    set_wire_rc -corner $corner -clock -layers [list [dict get $trunk_layers HORIZONTAL] [dict get $trunk_layers VERTICAL]]
+  }
   estimate_parasitics -placement
   set parasitics "estimated from placement, clock wires on [join $clock_trunk_layers {, }]"
 }

@@ -6,6 +6,10 @@ import re
 import sys
 
 
+# the flow's corners under the names that sign-off and signoff/pending use
+SIGNOFF_CORNERS = {'slow': 'slow_1p08V_125C', 'fast': 'fast_1p32V_m40C'}
+
+
 def pending_keys(path):
     keys = []
     try:
@@ -57,7 +61,8 @@ def main():
         kind = 'setup' if delay == 'max' else 'hold'
         print(f'{corner} {kind} worst slack {slack:.3f} ns')
         if slack < 0:
-            covered = any(re.fullmatch(key.replace('*', '.*'), f'xtc:slack:{kind}/func/{corner}')
+            item = f'xtc:slack:{kind}/func/{SIGNOFF_CORNERS.get(corner, corner)}'
+            covered = any(re.fullmatch(key.replace('*', '.*'), item)
                           or key in ('xtc:slack', 'xtc:*') for key in listed)
             if covered:
                 print(f'  listed in {args.pending}')

@@ -27,6 +27,10 @@ echo "$clean" | sed 's/0 violations in/3 violations in/' > "$work/drc"
 expect fail drc
 echo "$clean" | sed 's/slow max worst slack 0.010/slow max worst slack -0.200/' > "$work/setup"
 expect fail setup
+# a negative slack that signoff/pending lists under the sign-off corner's name passes
+echo "xtc:slack:setup/func/slow_1p08V_125C  listed" > "$work/pending"
+expect pass setup
+: > "$work/pending"
 echo "$clean" | grep -v "fast min" > "$work/short"
 expect fail short
 expect fail missing

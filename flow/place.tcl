@@ -6,6 +6,48 @@ read_db $build_dir/1_floorplan.odb
 read_sdc $sdc_file
 source flow/rules.tcl
 
+# port buffers
+# Every port that switches meets a buffer first, as sign-off's electrical
+# check asks. buffer_ports leaves out the clock inputs and the inputs that the
+# flow's constraints hold constant (scan_mode); those inputs switch in another
+# mode and get a buffer of their own.
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster $port_buffer_cell]
+set port_buffers 0
+set unbuffered_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne $port_master} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name port_buffer_$safe -net_name port_net_$safe
+    incr port_buffers
+  } elseif {![string match $scan_output_pattern $name]} {
+    # the scan outputs are tied low until the scan stage drives each
+    # through a buffer of its own
+    lappend unbuffered_outputs $name
+  }
+}
+puts "place: $port_buffers inputs buffered beside buffer_ports"
+if {[llength $unbuffered_outputs]} {
+  error "place: outputs without a port buffer: $unbuffered_outputs"
+}
+
 # first placement
 
 pad_listed_cells

@@ -27,6 +27,20 @@ proc scan_port_net {block name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
+  # where the placement stage put a buffer on the port, the buffer drives
+  # the chain
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] eq $::port_buffer_cell && [[lindex $iterms 0] isInputSignal]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} {
+        set buffered [odb::dbNet_create $block "${name}_buffered"]
+        $output connect $buffered
+      }
+      return [$output getNet]
+    }
+  }
   return $net
 }
 

@@ -32,9 +32,11 @@ set reserved_track_phase 0
 set reserved_layers {Metal4 Metal5}
 
 # outline
-# The planned cell area sizes the core until RTL freeze. Set it to 0 to size
-# the core from the cell area of the netlist that is read.
-set planned_cell_area 0
+# Fixed at RTL freeze (RTL of commit 386c584): the cell area of the scan
+# netlist, 2,553,616 um2 without padding, with 1,242,208 um2 of SRAMs at 60%
+# utilization and 1.6:1 gives a core of 3181.44 x 1988.28 um. Set it to 0 to
+# size the core from the cell area of the netlist that is read.
+set planned_cell_area 2553616
 set core_utilization 0.60
 set core_aspect 1.6
 set core_margin_x 4.8
@@ -89,6 +91,9 @@ set place_seed 1
 set place_slew_margin 10
 set place_cap_margin 10
 set read_register_clearance 6
+# the buffer on every port, the drive that the limits give the outside
+set port_buffer_cell sg13g2_buf_4
+set scan_output_pattern {scan_out*}
 set read_register_gates 2
 set place_setup_margin 0.0
 set picture_resolution 2
@@ -152,18 +157,30 @@ set view_corners {slow fast}
 set layout_picture_width 800
 
 # timing repair on the routed database
-# Slew and capacitance keep 5% from their limits, since the first sign-off
-# run found pins a few percent over them. Hold keeps 0.03 ns, with which the
-# first sign-off run passed hold in the functional mode; 0.05 ns took 2,824
-# buffers more. The repair may spend 20% of area for 1% of the period: at the
-# default price it stopped at -0.475 ns after resizing six cells, with 60% of
-# the core free.
-set eco_slew_margin 5
-set eco_cap_margin 5
-set eco_setup_margin 0.05
+# Setup keeps 0.15 ns: sign-off read flow-3's worst path 0.053 ns worse than
+# the flow's extraction, and single nets differ by up to 10%. Slew keeps 15%
+# and capacitance 10% from their limits, since sign-off found an SRAM data pin
+# 5% over its slew limit after a repair that kept 5%. Hold keeps 0.03 ns, with
+# which the first sign-off run passed hold in the functional mode; 0.05 ns
+# took 2,824 buffers more. The repair may spend 20% of area for 1% of the
+# period: at the default price it stopped at -0.475 ns after resizing six
+# cells, with 60% of the core free.
+set eco_slew_margin 15
+set eco_cap_margin 10
+set eco_setup_margin 0.15
 set eco_hold_margin 0.03
 set eco_area_per_period 20
 set eco_passes 20
+# Rounds end once setup keeps 0.08 ns, more than the 0.053 ns by which
+# sign-off read flow-3's worst path worse than the flow's extraction.
+set eco_rounds 3
+set eco_round_target 0.08
+# A cell output on a late path slower than eco_slow_net_slew at the slow
+# corner gets a strong buffer at the driver; in flow-3 and flow-5 the
+# single-drive XNOR cells on the worst paths had 1.3 to 1.9 ns.
+set eco_slow_net_slew 0.6
+set eco_slow_net_paths 200
+set eco_slow_net_buffer sg13g2_buf_8
 # Register clock pins at the slow corner, from the eco-1 layout: typical slew
 # was 0.64 to 0.71 times the slow one, and the one pin over 150 ps at the
 # typical corner had 0.239 ns at the slow corner. 0.19 ns leaves about 15 ps

@@ -507,6 +507,30 @@ The outline is a rectangle of about 1.6:1 with the long edge south, sized for
 60% utilization of cells and macros over the core without padding. It is fixed
 from the measured cell area at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 386c584, the last change to ``rtl/``. The runs
+after it (``flow-3`` and later, ``runs/``) call for no RTL change: their worst
+setup paths have few gates and lose their time on nets that go round SRAMs
+(``runs/flow-3-corner-capacitance.rst``), which is a matter of placement.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline is fixed from the frozen netlist after the scan swap:
+
+=============================================  ===========================
+Item                                           Value
+=============================================  ===========================
+cell area, scan netlist, without padding       2,553,616 um2
+SRAM area                                      1,242,208 um2
+core at 60% utilization, 1.6:1                 3181.44 x 1988.28 um
+die, with the core margins                     3191.04 x 1995.84 um
+=============================================  ===========================
+
+``flow/settings.tcl`` holds the cell area as ``planned_cell_area``, so the
+floorplan keeps this outline whatever netlist it reads.
+
 ===============================================  ======================
 Item                                             Value
 ===============================================  ======================

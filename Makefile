@@ -15,6 +15,8 @@ SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl tools/layout_hooks.tcl
 KEYED := scripts/keyed.sh
 SIGNOFF := signoff run signoff/xtc.toml
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture clean \
@@ -110,7 +112,7 @@ rules: eco
 
 # sign-off: the whole flow, the sign-off command and the own checks on the final layout
 signoff-run: final
-	$(SIGNOFF) --out build/signoff/xtc
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc
 
 scan-shift-final: final
 	python3 scripts/scan_shift.py --db $(XTC_BUILD)/final.odb --work build/checks/scan-final

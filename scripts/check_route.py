@@ -38,6 +38,13 @@ def main():
     problems = []
     found = {'violations': None, 'antenna': None, 'slack': 0}
 
+    # the repair on the routed database runs in rounds; the last round's
+    # routing and extraction are the stage's result
+    rounds = list(re.finditer(r'^round (\d+) edits:', text, re.MULTILINE))
+    if rounds:
+        print(f'judging round {rounds[-1].group(1)} of {len(rounds)}')
+        text = text[rounds[-1].start():]
+
     for match in re.finditer(r'detailed route: (\d+) violations', text):
         found['violations'] = int(match.group(1))
     for match in re.finditer(r'detailed route: (\d+) antenna violations', text):

@@ -31,6 +31,15 @@ expect fail setup
 echo "xtc:slack:setup/func/slow_1p08V_125C  listed" > "$work/pending"
 expect pass setup
 : > "$work/pending"
+# in rounds, the last round is judged
+{ echo "round 1 edits: 3 cells"; echo "$clean" | sed 's/slow max worst slack 0.010/slow max worst slack -0.200/'
+  echo "round 2 edits: 1 cells"; echo "$clean"; } > "$work/rounds"
+expect pass rounds
+{ echo "round 1 edits: 3 cells"; echo "$clean"
+  echo "round 2 edits: 1 cells"; echo "$clean" | sed 's/slow max worst slack 0.010/slow max worst slack -0.200/'; } > "$work/rounds_late"
+expect fail rounds_late
+{ echo "round 1 edits: 3 cells"; echo "$clean"; echo "round 2 edits: 1 cells"; echo "$clean" | grep -v "fast min"; } > "$work/rounds_short"
+expect fail rounds_short
 echo "$clean" | grep -v "fast min" > "$work/short"
 expect fail short
 expect fail missing

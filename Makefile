@@ -21,7 +21,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
-        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules
+        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report
 
 all: place
 
@@ -122,6 +122,10 @@ clocks-final: final
 	ln -sf ../final_slow.spef $(XTC_BUILD)/spef/slow.spef
 	ln -sf ../final_fast.spef $(XTC_BUILD)/spef/fast.spef
 	XTC_CLOCK_DB=$(XTC_BUILD)/final.odb XTC_SPEF_DIR=$(XTC_BUILD)/spef $(PLACE_ROUTE) scripts/clock_report.tcl
+
+# worst slacks of the review's path groups on the final layout (a report)
+path-report: final
+	$(PLACE_ROUTE) scripts/path_report.tcl
 
 utilization-final: final
 	XTC_UTILIZATION_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl

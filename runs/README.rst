@@ -5,7 +5,11 @@ Every run that decided something has a record in this folder. Figures come
 from the stage reports named in each record. Setup figures are at the slow
 corner (1.08 V, 125 C), hold figures at the fast corner (1.32 V, -40 C), both
 with the flow constraints (``constraints/flow.sdc``). Placement and tree
-figures rest on placement wire estimates.
+figures rest on placement wire estimates. From ``flow-3`` on, the flow's
+slow corner carries 1.12 times and its fast corner 0.88 times the wire
+capacitance, as sign-off's corners do; earlier figures are at the extracted
+capacitance. Rows named ``signoff-N`` give the sign-off command's own
+figures. A trial on a copy of a database is named after the stage it tried.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +91,157 @@ figures rest on placement wire estimates.
      - 2.966
      - 134,782
      - place-1-placement-and-tree
+   * - ``route-1``
+     - dc0ed24
+     - global route (failed)
+     - +0.030 (placed)
+     -
+     -
+     - 36,220
+     -
+     -
+     -
+     - route-1-channel-congestion
+   * - ``route-2``
+     - dc0ed24
+     - global route (failed)
+     - -1.853 (placed)
+     -
+     -
+     - 89,203
+     -
+     -
+     -
+     - route-1-channel-congestion
+   * - ``route-3``
+     - dc0ed24
+     - global route (failed)
+     - -0.309 (placed)
+     -
+     -
+     - 9,340
+     -
+     -
+     -
+     - route-1-channel-congestion
+   * - ``route-4``
+     - dc0ed24
+     - detailed route
+     - -0.427
+     - -2.014
+     - -0.002
+     - 8,498
+     - 0
+     -
+     -
+     - route-1-channel-congestion
+   * - ``eco-1``
+     - 8f218dd
+     - repair on the routed database
+     - +0.022
+     - 0
+     - +0.087
+     -
+     - 0
+     -
+     - 137,868
+     - eco-1
+   * - ``signoff-1``
+     - e66569b
+     - sign-off of eco-1
+     - -0.560
+     - -13.23
+     - -0.149 (shift)
+     -
+     - not judged
+     -
+     -
+     - signoff-1
+   * - ``ci-1``
+     - 53be011
+     - CI (failed: early, floorplan check)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-1-floorplan-check
+   * - ``flow-3``
+     - 5054665
+     - repair on the routed database
+     - -0.371
+     - -8.772
+     - +0.089
+     - 8,075
+     - 0
+     - 2.784 (placed)
+     - 128,534 (placed)
+     - flow-3-corner-capacitance
+   * - ``signoff-2``
+     - 5054665
+     - sign-off of flow-3
+     - -0.424
+     - -8.41
+     - -0.005
+     -
+     - see record
+     -
+     -
+     - signoff-2
+   * - ``flow-4``
+     - ae341c5 with channel blockages, not kept
+     - global route (failed)
+     - -0.385 (placed)
+     - -1.710 (placed)
+     -
+     - 13,021
+     -
+     - 2.779 (placed)
+     - 129,033 (placed)
+     - flow-4-channel-blockages
+   * - ``flow-5``
+     - ae341c5 with 7f10fe2's port buffers
+     - repair on the routed database
+     - -0.256
+     - -0.267
+     - +0.089
+     - 5,984
+     - 0
+     - 2.770 (placed)
+     - 128,967 (placed)
+     - flow-5-port-buffers-and-slow-nets
+   * - ``eco-2``
+     - trial, one round
+     - repair trial on flow-5
+     - +0.010
+     - 0
+     - +0.089
+     -
+     - 0
+     -
+     -
+     - flow-5-port-buffers-and-slow-nets
+   * - ``eco-3``
+     - trial, one round
+     - repair trial on flow-5
+     - -0.095
+     - -0.104
+     - +0.090
+     -
+     - 0
+     -
+     -
+     - flow-5-port-buffers-and-slow-nets
+   * - ``eco-4``
+     - 7f10fe2, rounds ending at 0 ns
+     - repair trial on flow-5
+     - +0.023
+     - 0
+     - +0.090
+     -
+     - 0
+     -
+     -
+     - flow-5-port-buffers-and-slow-nets

@@ -25,6 +25,13 @@ synth = "build/syn/xtc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The kit's main DRC rules run in full. Its extra rules ran for over two
+# hours on this 3.2 x 2.0 mm core without finishing (sign-off runs on flow-3
+# and flow-6); a release run of a design over 10,000 cells leaves them out as
+# well, and every run prints that they are left out.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

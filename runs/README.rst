@@ -10,6 +10,9 @@ slow corner carries 1.12 times and its fast corner 0.88 times the wire
 capacitance, as sign-off's corners do; earlier figures are at the extracted
 capacitance. Rows named ``signoff-N`` give the sign-off command's own
 figures. A trial on a copy of a database is named after the stage it tried.
+``signoff.csv`` holds the main figures of run ``signoff-4``, written by
+``make signoff SIGNOFF_FLAGS=--record``; the sign-off command's ``record``
+check holds later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +248,47 @@ figures. A trial on a copy of a database is named after the stage it tried.
      -
      -
      - flow-5-port-buffers-and-slow-nets
+   * - ``flow-6``
+     - 18d9146, clean build
+     - GDS, make signoff
+     - +0.022
+     - 0
+     - +0.090
+     - 5,984
+     - 0 (router)
+     - 3.051
+     - 140,109
+     - flow-6-clean-build
+   * - ``signoff-3``
+     - 18d9146
+     - sign-off of flow-6 (ended by the memory limit at 2,228 s)
+     - -0.073
+     - -0.148
+     - -0.019
+     -
+     - not reached
+     -
+     -
+     - flow-6-clean-build
+   * - ``eco-5``
+     - trial on flow-6, OpenROAD extraction
+     - repair on the routed database
+     - -0.054
+     - -0.054
+     - +0.088
+     -
+     - 0 (router)
+     -
+     -
+     - flow-6-clean-build
+   * - ``signoff-4``
+     - d77242d on flow-6
+     - whole sign-off run of flow-6, recorded
+     - -0.073
+     - -0.148
+     - -0.019
+     -
+     - 0 (main rules), LVS pass
+     - 3.052
+     -
+     - signoff-4

@@ -9,52 +9,13 @@ source flow/rules.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set macros {}
-set macro_names [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    dict set macro_names [string map {\\ {}} [$inst getName]] 1
   }
 }
 
-# midway between early and late rising arrival at a clock pin
-proc clock_pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {![dict exists $::macro_names [string range $name 0 [expr {[string last / $name] - 1}]]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc mean_register_arrival {clock corner} {
-  set sum 0.0
-  set count 0
-  foreach pin [register_clock_pins $clock] {
-    set time [clock_pin_arrival $pin $corner]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
-proc is_tree_buffer {inst} {
-  set master [$inst getMaster]
-  return [expr {[llength [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 1
-    && [$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] eq "NULL" && ![$master isBlock]}]
-}
+source flow/clock_arrival.tcl
 
 # SRAM clock pins off the register tree
 
@@ -122,22 +83,7 @@ foreach inst [$block getInsts] {
     continue
   }
   # taps only on ungated branches of the clock
-  set source ""
-  set probe $inst
-  while {1} {
-    set input [lindex [lmap iterm [$probe getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set upstream [$input getNet]
-    if {[llength [$upstream getBTerms]] > 0} {
-      set source [[lindex [$upstream getBTerms] 0] getName]
-      break
-    }
-    set driver [$upstream getFirstOutput]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
-      break
-    }
-    set probe [$driver getInst]
-  }
-  if {$source ne $lead_clock} {
+  if {[ungated_source $inst] ne $lead_clock} {
     continue
   }
   set box [$inst getBBox]

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source flow/rules.tcl
+source flow/clock_arrival.tcl
 
 set reports $build_dir/reports
 set summary $reports/5_eco_summary.rpt
@@ -65,7 +66,7 @@ proc size_up_clock_drivers {} {
         continue
       }
       if {$step + 1 >= [llength $::eco_clock_buffer_sizes]} {
-        puts [format "eco: clock pin slew: %s (%s) drives %.3f ns at its largest size" [$inst getName] $master_name $worst]
+        dict set ::eco_clock_largest [$inst getName] $worst
         continue
       }
       replace_cell [$inst getName] [lindex $::eco_clock_buffer_sizes [expr {$step + 1}]]
@@ -77,6 +78,265 @@ proc size_up_clock_drivers {} {
     }
   }
   summary_line "clock pin slew: $resized tree buffers sized up"
+}
+
+# A tree buffer that drives register clock pins too slowly at its largest
+# size gets a twin on the same input, placed among the farther half of its
+# loads, which it then drives. Both halves arrive about as before.
+set eco_split_serial 0
+proc split_clock_leaves {} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set split 0
+  dict for {name worst} $::eco_clock_largest {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xCenter]
+    set y0 [$box yCenter]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load_box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {abs([$load_box xCenter] - $x0) + abs([$load_box yCenter] - $y0)}] $iterm]
+      }
+    }
+    if {[llength $loads] < 2} {
+      puts [format "eco: clock pin slew: %s drives %.3f ns with a single load" $name $worst]
+      continue
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach entry $far {
+      set load_box [[[lindex $entry 1] getInst] getBBox]
+      incr x [$load_box xCenter]
+      incr y [$load_box yCenter]
+    }
+    set serial [incr ::eco_split_serial]
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$serial]
+    set twin_net [odb::dbNet_create $block clknet_split_$serial]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    lappend ::eco_rewired_nets $output_net
+    incr split
+  }
+  set ::eco_clock_largest [dict create]
+  summary_line "clock pin slew: $split tree buffers at their largest size split in two"
+}
+
+# Port registers (those that an input port reaches or that reach an output
+# port, within a cycle) whose clock comes more than eco_port_skew_limit after
+# the register mean at the slow corner move to the nearest ungated leaf net
+# of their clock that has room and arrives within eco_port_tap_window of the
+# mean.
+proc skipped_port {name} {
+  foreach pattern $::eco_port_skip_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc rehang_port_registers {} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set clock $::cts_sram_clock
+  set mean [mean_register_arrival $clock $corner]
+  set registers [dict create]
+  set data_inputs [lmap port [all_inputs -no_clocks] {
+    expr {[skipped_port [get_full_name $port]] ? [continue] : $port}
+  }]
+  foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
+      -group_path_count $::eco_port_path_count -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] [$pin instance]
+    }
+  }
+  set data_outputs [lmap port [all_outputs] {
+    expr {[skipped_port [get_full_name $port]] ? [continue] : $port}
+  }]
+  foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
+      -group_path_count $::eco_port_path_count -endpoint_path_count $::eco_port_path_count] {
+    set pin [get_property $path_end startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] [$pin instance]
+    }
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [ungated_source $inst] ne $clock} {
+      continue
+    }
+    set registers_on_net 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers_on_net
+      }
+    }
+    if {$registers_on_net == 0} {
+      continue
+    }
+    set time [clock_pin_arrival [get_pins [$inst getName]/X] $corner]
+    if {$time ne "" && abs($time - $mean) <= $::eco_port_tap_window} {
+      set box [$inst getBBox]
+      lappend leaves [list $net [$box xCenter] [$box yCenter]]
+    }
+  }
+  set moved 0
+  dict for {name register} $registers {
+    set inst [sta::sta_to_db_inst $register]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set time [clock_pin_arrival [get_pins -of_objects $register -filter "lib_pin_name == CLK"] $corner]
+    if {$time eq "" || $time - $mean <= $::eco_port_skew_limit} {
+      continue
+    }
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    set source ""
+    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+      set source [ungated_source [$driver getInst]]
+    }
+    if {$source eq ""} {
+      summary_line [format "port register clock: %s at %.3f ns, mean %.3f ns, is behind a gate" $name $time $mean]
+      continue
+    }
+    if {$source ne $clock} {
+      continue
+    }
+    set box [$inst getBBox]
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set count [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+      if {$count >= $::cts_cluster_size} {
+        continue
+      }
+      set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      summary_line [format "port register clock: %s at %.3f ns, mean %.3f ns, has no leaf net with room" $name $time $mean]
+      continue
+    }
+    lappend ::eco_rewired_nets [$clock_iterm getNet] $best
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+  }
+  summary_line [format "port register clock: %d of %d port registers moved to leaf nets near the mean %.3f ns" \
+    $moved [dict size $registers] $mean]
+}
+
+# SRAM clock lead
+# The tree stage hangs each SRAM's clock on its own buffer, with delay
+# buffers in front, cts_sram_lead ahead of the register mean on estimated
+# wires. On the routed wires a branch can come out late or early. A branch
+# more than eco_sram_tolerance late loses delay buffers from its head, as
+# many as its lateness pays for; one that is as much early gets one more.
+# Nets whose loads changed are listed for routing again.
+set eco_rewired_nets {}
+proc sram_branch_head {buffer} {
+  set head $buffer
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sram_clock_pad* [[$driver getInst] getName]]} {
+      return $head
+    }
+    set head [$driver getInst]
+  }
+}
+
+proc remove_clock_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $pad} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $held
+    }
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  lappend ::eco_rewired_nets $input_net
+}
+
+proc adjust_sram_clock_lead {} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set mean [mean_register_arrival $::cts_sram_clock $corner]
+  set removed 0
+  set added 0
+  set buffers [lmap inst [$block getInsts] {
+    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach buffer $buffers {
+    set sram_pins [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set sram_pin [lindex $sram_pins 0]
+    set pin [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
+    set lead [expr {$mean - [clock_pin_arrival $pin $corner]}]
+    set error [expr {$::cts_sram_lead - $lead}]
+    if {$error > $::eco_sram_tolerance} {
+      # late: take delay buffers off the head while their delay is owed
+      set owed $error
+      while {$owed > $::eco_sram_tolerance / 2.0} {
+        set head [sram_branch_head $buffer]
+        if {$head eq $buffer} {
+          break
+        }
+        set delay [expr {[clock_pin_arrival [get_pins [$head getName]/X] $corner]
+                         - [clock_pin_arrival [get_pins [$head getName]/A] $corner]}]
+        if {$delay > $owed + $::eco_sram_tolerance / 2.0} {
+          break
+        }
+        remove_clock_pad $head
+        set owed [expr {$owed - $delay}]
+        incr removed
+      }
+    } elseif {$error < -$::eco_sram_tolerance} {
+      # early: one more delay buffer at the head
+      set head [sram_branch_head $buffer]
+      set location [$head getLocation]
+      $head setDoNotTouch 0
+      set pad [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name sram_clock_pad -net_name sram_clock_pad_net]
+      set_dont_touch $pad
+      $head setDoNotTouch 1
+      incr added
+    }
+    summary_line [format "SRAM clock lead: %s %.3f ns ahead of the register mean %.3f ns" \
+      [[$sram_pin getInst] getName] $lead $mean]
+  }
+  summary_line "SRAM clock lead: $removed delay buffers taken off, $added put in"
 }
 
 # slow nets on late paths
@@ -135,7 +395,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   tool_repair_price $eco_area_per_period
+  set eco_clock_largest [dict create]
   size_up_clock_drivers
+  split_clock_leaves
+  if {$round == 1} {
+    adjust_sram_clock_lead
+    rehang_port_registers
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes
   drive_slow_nets
@@ -160,6 +426,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
+  foreach net $eco_rewired_nets {
+    dict set touched [$net getName] $net
+  }
+  set eco_rewired_nets {}
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

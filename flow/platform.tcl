@@ -36,6 +36,22 @@ foreach master [list $sram_bank_master $sram_list_master] {
 # files). The estimates before routing and the extraction after it are
 # scaled the same way at each corner, so that the repairs aim at the wires
 # that sign-off times. Resistance is the same at both corners.
+#
+# Via resistance: the platform's RC file gives Via1 to Via4 2 ohms, a tenth
+# of the tech LEF's cut resistance of 20 ohms, and writes it into the
+# database, from which the extraction reads it. Sign-off extracts with the
+# tech LEF's values: on flow-6 one late path's 0.10 pF net, routed with many
+# changes between Metal4 and Metal5, read 810 ohms in sign-off's extraction
+# and 301 ohms in the flow's, at equal capacitance, and the routed clock nets
+# 1.9 ohm a micron against 0.58. The LEF's values are kept before the RC file
+# is read and put back into the database ahead of each extraction; the
+# estimates before routing keep the RC file's values.
+set cut_resistance [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
 source $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 set corner_capacitance_scale {slow 1.12 fast 0.88}
@@ -54,12 +70,19 @@ foreach line $rc_lines {
     }
   }
 }
+proc restore_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
 
 # Extracts the routed wires with the kit's rules, writes them as
 # PREFIX_typ.spef and as the corner files PREFIX_slow.spef and
 # PREFIX_fast.spef with sign-off's capacitance units, and reads each corner's
 # file into the timer.
 proc extract_corner_parasitics {prefix} {
+  restore_cut_resistance
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef ${prefix}_typ.spef
   dict for {corner scale} $::corner_capacitance_scale {

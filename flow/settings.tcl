@@ -186,6 +186,17 @@ set eco_slow_net_buffer sg13g2_buf_8
 # typical corner had 0.239 ns at the slow corner. 0.19 ns leaves about 15 ps
 # to the limit.
 set eco_clock_slew_limit 0.19
+# An SRAM clock branch that comes out this much off cts_sram_lead on the
+# routed wires gets delay buffers taken off or put in.
+set eco_sram_tolerance 0.1
+# Sign-off holds port registers to 0.5 ns from the mean clock arrival; a port
+# register over 0.4 ns late at the slow corner moves to a leaf net within
+# 0.15 ns of the mean.
+set eco_port_skew_limit 0.4
+set eco_port_tap_window 0.15
+# scan and reset ports carry no functional data
+set eco_port_skip_patterns {scan_* rst_*}
+set eco_port_path_count 100000
 set eco_clock_rounds 3
 set eco_clock_buffer_pattern clkbuf_*
 set eco_clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -181,11 +181,12 @@ set eco_round_target 0.08
 set eco_slow_net_slew 0.6
 set eco_slow_net_paths 200
 set eco_slow_net_buffer sg13g2_buf_8
-# Register clock pins at the slow corner, from the eco-1 layout: typical slew
-# was 0.64 to 0.71 times the slow one, and the one pin over 150 ps at the
-# typical corner had 0.239 ns at the slow corner. 0.19 ns leaves about 15 ps
-# to the limit.
-set eco_clock_slew_limit 0.19
+# Register clock pins at the slow corner. On eco-1 the typical slew was
+# 0.64 to 0.71 times the slow one; on eco-6, in sign-off's extraction, one
+# pin had 0.187 ns at the slow corner, under the 0.19 ns that the repair then
+# held, and 151.7 ps at the typical corner (limit 150), 0.81 times.
+# 0.175 ns keeps the typical corner to about 142 ps.
+set eco_clock_slew_limit 0.175
 # An SRAM clock branch that comes out this much off cts_sram_lead on the
 # routed wires gets delay buffers taken off or put in.
 set eco_sram_tolerance 0.1

@@ -292,3 +292,58 @@ check holds later runs to it.
      - 3.052
      -
      - signoff-4
+   * - ``flow-7``
+     - trial on flow-6's placement
+     - routed, clock wire values measured on routed nets (not taken)
+     - -1.715
+     - -435.3
+     - -0.006
+     - 8,048
+     - 0 (router)
+     -
+     -
+     - eco-6-via-resistance
+   * - ``eco-6``
+     - 75f1eb4 on flow-6's routed database
+     - repair with the LEF's via resistance
+     - +0.067
+     - 0
+     - +0.063
+     -
+     - 0 (router)
+     -
+     -
+     - eco-6-via-resistance
+   * - ``signoff-5``
+     - 75f1eb4 on eco-6
+     - sign-off, slack, clocks and electrical only
+     - +0.081
+     - 0
+     - +0.060
+     -
+     - not run
+     -
+     -
+     - eco-6-via-resistance
+   * - ``eco-7``
+     - 75f1eb4 on flow-6's routed database
+     - repair with the port register step
+     - +0.053
+     - 0
+     - +0.070
+     -
+     - 0 (router)
+     -
+     -
+     - eco-6-via-resistance
+   * - ``eco-8``
+     - trial on flow-6's routed database
+     - repair with late gated branches moved (not taken)
+     - -0.234
+     - -5.759
+     - +0.084
+     -
+     - 0 (router)
+     -
+     -
+     - eco-6-via-resistance

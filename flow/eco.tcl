@@ -80,9 +80,23 @@ proc size_up_clock_drivers {} {
   summary_line "clock pin slew: $resized tree buffers sized up"
 }
 
+# register clock pins slower than the limit at the slow corner
+proc slow_clock_pins {} {
+  set count 0
+  foreach clock $::clock_ports {
+    foreach pin [register_clock_pins $clock] {
+      if {[get_property $pin slew_max] > $::eco_clock_slew_limit} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # A tree buffer that drives register clock pins too slowly at its largest
-# size gets a twin on the same input, placed among the farther half of its
-# loads, which it then drives. Both halves arrive about as before.
+# size gets a twin on the same input. Its loads are cut in two across their
+# longer extent, and the twin, placed amid the half away from the driver,
+# drives that half. Both halves arrive about as before.
 set eco_split_serial 0
 proc split_clock_leaves {} {
   set block [ord::get_db_block]
@@ -101,14 +115,26 @@ proc split_clock_leaves {} {
     foreach iterm [$output_net getITerms] {
       if {[$iterm isInputSignal]} {
         set load_box [[$iterm getInst] getBBox]
-        lappend loads [list [expr {abs([$load_box xCenter] - $x0) + abs([$load_box yCenter] - $y0)}] $iterm]
+        lappend loads [list [$load_box xCenter] [$load_box yCenter] $iterm]
       }
     }
     if {[llength $loads] < 2} {
       puts [format "eco: clock pin slew: %s drives %.3f ns with a single load" $name $worst]
       continue
     }
-    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    # the loads are cut in two at the median of their longer extent; the
+    # half on the far side of the driver goes to the twin
+    set xs [lmap entry $loads {lindex $entry 0}]
+    set ys [lmap entry $loads {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set cut [lindex $sorted $half $axis]
+    set far [expr {[lindex [list $x0 $y0] $axis] < $cut ? $high : $low}]
+    set far [lmap entry $far {list 0 [lindex $entry 2]}]
     set x 0
     set y 0
     foreach entry $far {
@@ -466,7 +492,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     summary_line [format "extracted %-4s %-3s worst slack %.3f ns, total negative slack %.3f ns" \
       $corner $delay [sta::worst_slack -scene $corner -$delay] [sta::total_negative_slack -scene $corner -$delay]]
   }
-  if {[sta::worst_slack -scene slow -max] >= $eco_round_target && [sta::worst_slack -scene fast -min] >= 0} {
+  set slow_pins [slow_clock_pins]
+  summary_line "clock pin slew: $slow_pins register clock pins over $eco_clock_slew_limit ns at the slow corner"
+  if {[sta::worst_slack -scene slow -max] >= $eco_round_target && [sta::worst_slack -scene fast -min] >= 0
+      && $slow_pins == 0} {
     break
   }
 }

@@ -172,8 +172,11 @@ set eco_hold_margin 0.03
 set eco_area_per_period 20
 set eco_passes 20
 # Rounds end once setup keeps 0.08 ns, more than the 0.053 ns by which
-# sign-off read flow-3's worst path worse than the flow's extraction.
-set eco_rounds 3
+# sign-off read flow-3's worst path worse than the flow's extraction, and no
+# register clock pin is over the slew limit below. A fourth round checks the
+# tree buffers that the third one split: on flow-8 a buffer split in round 3
+# drove two pins 880 um apart, one at 188.8 ps at sign-off's typical corner.
+set eco_rounds 4
 set eco_round_target 0.08
 # A cell output on a late path slower than eco_slow_net_slew at the slow
 # corner gets a strong buffer at the driver; in flow-3 and flow-5 the

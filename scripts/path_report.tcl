@@ -9,11 +9,14 @@ source flow/platform.tcl
 set database [env_or XTC_PATH_DB $build_dir/final.odb]
 read_db $database
 set ::clock_tree_built 1
-read_sdc [env_or XTC_PATH_SDC constraints/func.sdc]
-set_propagated_clock [all_clocks]
+# The parasitics come before the constraints, as in sign-off: the port
+# budgets count from the register that arrives nearest the clock's mean,
+# which the constraints pick on the extracted wires.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final_$corner.spef
 }
+read_sdc [env_or XTC_PATH_SDC constraints/func.sdc]
+set_propagated_clock [all_clocks]
 
 set macros [get_cells -filter "is_macro == 1" *]
 if {[llength $macros] == 0} {

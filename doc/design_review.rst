@@ -106,9 +106,9 @@ they select, and flow runs by the report that they come from.
      - Bench runs ``workload`` (a beat in every cycle of ``cor_ready``) and
        ``backpressure`` (no beat lost or repeated). Placed and routed timing
        reports of the ``cor_ready`` path at slow and fast
-     - bench pass (commit 386c584); routed run ``flow-6`` (clean build of
-       18d9146), ``make path-report``: ``cor_ready`` to the output register
-       +0.287 ns setup at slow, +0.278 ns hold at fast
+     - bench pass (commit 386c584); routed run ``flow-9`` (clean build of
+       647ca8c), ``make path-report``: ``cor_ready`` to the output register
+       +0.161 ns setup at slow, +0.400 ns hold at fast
    * - R8
      - The plan assumed 0.85 ns of SRAM input hold. The slow Liberty gives up
        to 1.38 ns on address, 1.2 ns on data and mask and 0.97 ns of setup on
@@ -121,11 +121,11 @@ they select, and flow runs by the report that they come from.
        budgeted in area.
      - Placed and routed timing reports of the SRAM input and read paths at
        slow and fast. The clock report's skew and SRAM lead
-     - routed run ``flow-6`` (clean build of 18d9146), ``make path-report``:
-       SRAM inputs +0.227 ns setup at slow and +0.118 ns hold at fast, SRAM
-       read stage +0.022 ns setup at slow. The SRAM lead was 0.28 to 0.37 ns
-       after the tree; the skew over all sinks, lead included, is 1.009 ns at
-       slow on the routed wires against 0.6 ns, still open (clock report)
+     - routed run ``flow-9`` (clean build of 647ca8c), ``make path-report``:
+       SRAM inputs +0.155 ns setup at slow and +0.143 ns hold at fast, SRAM
+       read stage +0.037 ns setup at slow. The SRAM lead on the routed wires
+       is 0.12 to 0.37 ns at slow; the skew over all sinks, lead included, is
+       1.167 ns at slow against 0.6 ns, still open (clock report)
    * - C1
      - An asynchronous reset of one domain corrupts the live domain or the list
        store. A ``clk_cfg`` request register set clears bit by bit just before

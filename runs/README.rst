@@ -10,7 +10,7 @@ slow corner carries 1.12 times and its fast corner 0.88 times the wire
 capacitance, as sign-off's corners do; earlier figures are at the extracted
 capacitance. Rows named ``signoff-N`` give the sign-off command's own
 figures. A trial on a copy of a database is named after the stage it tried.
-``signoff.csv`` holds the main figures of run ``signoff-4``, written by
+``signoff.csv`` holds the main figures of run ``signoff-7``, written by
 ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command's ``record``
 check holds later runs to it.
 
@@ -347,3 +347,58 @@ check holds later runs to it.
      -
      -
      - eco-6-via-resistance
+   * - ``flow-8``
+     - bf3c26d, clean build
+     - GDS
+     - +0.079
+     - 0
+     - +0.066
+     - 5,984
+     - 0 (router)
+     - 3.108
+     - 146,696
+     - flow-8-clean-build
+   * - ``signoff-6``
+     - b935d3b on flow-8
+     - whole sign-off run of flow-8
+     - +0.093
+     - 0
+     - +0.064
+     -
+     - 0 (main rules), LVS pass
+     - 3.108
+     -
+     - flow-8-clean-build
+   * - ``eco-9``
+     - 647ca8c on flow-8's routed database
+     - repair, loads split across their extent, four rounds
+     - +0.037
+     - 0
+     - +0.084
+     -
+     - 0 (router)
+     -
+     -
+     - flow-8-clean-build
+   * - ``flow-9``
+     - 647ca8c, clean build
+     - GDS
+     - +0.037
+     - 0
+     - +0.084
+     - 5,984
+     - 0 (router)
+     - 3.107
+     - 146,450
+     - flow-9-signoff-7
+   * - ``signoff-7``
+     - 647ca8c on flow-9
+     - whole sign-off run of flow-9, recorded: SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.083
+     -
+     - 0 (main rules), LVS pass
+     - 3.107
+     -
+     - flow-9-signoff-7

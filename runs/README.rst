@@ -8,11 +8,13 @@ with the flow constraints (``constraints/flow.sdc``). Placement and tree
 figures rest on placement wire estimates. From ``flow-3`` on, the flow's
 slow corner carries 1.12 times and its fast corner 0.88 times the wire
 capacitance, as sign-off's corners do; earlier figures are at the extracted
-capacitance. Rows named ``signoff-N`` give the sign-off command's own
-figures. A trial on a copy of a database is named after the stage it tried.
-``signoff.csv`` holds the main figures of run ``signoff-7``, written by
-``make signoff SIGNOFF_FLAGS=--record``; the sign-off command's ``record``
-check holds later runs to it.
+capacitance. In ``flow-7``, ``eco-6`` and later runs, the routed
+extraction uses the tech LEF's via resistance, as sign-off's does; earlier
+extracted figures read vias at a tenth of it. Rows named ``signoff-N``
+give the sign-off command's own figures. A trial on a copy of a database
+is named after the stage it tried. ``signoff.csv`` holds the main figures
+of run ``signoff-7``, written by ``make signoff SIGNOFF_FLAGS=--record``;
+the sign-off command's ``record`` check holds later runs to it.
 
 .. list-table::
    :header-rows: 1

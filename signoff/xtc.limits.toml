@@ -77,3 +77,10 @@ max = 256
 [[goal]]
 figure = "bench_tail_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 3191.04 x 1995.84 um die, from the frozen
+# netlist's cell area and the SRAMs at 60% utilization and 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 6368000
+max = 6369600

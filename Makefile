@@ -40,7 +40,7 @@ place: floorplan
 	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
 
 cts: place
-	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/cts.tcl \
+	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl flow/cts.tcl \
 	    -- $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
@@ -48,7 +48,7 @@ route: cts
 	    -- $(PLACE_ROUTE) flow/route.tcl
 
 eco: route
-	$(KEYED) eco $(XTC_BUILD)/5_eco.odb -- build/keys/route.key $(FLOW_COMMON) flow/rules.tcl flow/clock_arrival.tcl flow/eco.tcl \
+	$(KEYED) eco $(XTC_BUILD)/5_eco.odb -- build/keys/route.key $(FLOW_COMMON) flow/rules.tcl flow/clock_arrival.tcl flow/clock_structure.tcl flow/eco.tcl \
 	    -- $(PLACE_ROUTE) flow/eco.tcl
 
 final: eco

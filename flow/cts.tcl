@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
 }
 
 source flow/clock_arrival.tcl
+source flow/clock_structure.tcl
 
 # SRAM clock pins off the register tree
 
@@ -39,6 +40,13 @@ foreach macro $macros {
   }
 }
 puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
+
+# clock gates split by register group
+
+split_clock_gates $::cts_gate_group_span
+global_connect
+pad_listed_cells
+detailed_placement
 
 # register trees
 
@@ -261,6 +269,47 @@ proc sram_input_buffers {macros} {
   return $count
 }
 
+# Trunk nets reach no register or SRAM clock pin; they are held to the
+# trunk layers.
+proc mark_trunk_nets {} {
+  global clock_trunk_layers lead_clock match_clock
+  set block [ord::get_db_block]
+  set trunk_nets 0
+  set leaf_nets 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set clock_net [expr {[$net getName] in [list $lead_clock $match_clock]}]
+    } else {
+      set clock_net [sta::is_clock [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+    if {!$clock_net} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} {
+      incr leaf_nets
+      continue
+    }
+    tool_hold_net_layers [get_nets [$net getName]] [join $clock_trunk_layers -]
+    if {[odb::dbIntProperty_find $net clock_trunk] eq "NULL"} {
+      odb::dbIntProperty_create $net clock_trunk 1
+    }
+    incr trunk_nets
+  }
+  puts "clock trees: $trunk_nets trunk nets held to [join $clock_trunk_layers -], $leaf_nets leaf nets"
+  return [list $trunk_nets $leaf_nets]
+}
+
 # timing repair
 
 set sram_buffers_before [sram_input_buffers $macros]
@@ -274,37 +323,26 @@ estimate_parasitics -placement
 
 # trunk nets
 
-set trunk_nets 0
-set leaf_nets 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    if {[llength [$net getBTerms]] == 0} {
-      continue
-    }
-    set clock_net [expr {[$net getName] in [list $lead_clock $match_clock]}]
-  } else {
-    set clock_net [sta::is_clock [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-  }
-  if {!$clock_net} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_tree_buffer [$iterm getInst]] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} {
-    incr leaf_nets
-    continue
-  }
-  tool_hold_net_layers [get_nets [$net getName]] [join $clock_trunk_layers -]
-  odb::dbIntProperty_create $net clock_trunk 1
-  incr trunk_nets
+mark_trunk_nets
+
+# tree timed on global routes
+# The stage ends on global routes, on which the trunk nets take their way
+# round the SRAM rows, so the match and the reports below see that delay.
+
+set_routing_layers -signal $signal_layer_range -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "clock trees: $trunk_nets trunk nets held to [join $clock_trunk_layers -], $leaf_nets leaf nets"
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+estimate_parasitics -global_routing
+
+# clk_cfg matched again on the global routes, at both corners
+global_route -start_incremental
+match_clock_means $lead_clock $match_clock $::cts_match_buffer $::cts_match_limit
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+lassign [mark_trunk_nets] trunk_nets leaf_nets
 
 write_db $build_dir/3_cts.odb
 write_def $build_dir/3_cts.def

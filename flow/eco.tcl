@@ -8,6 +8,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source flow/rules.tcl
 source flow/clock_arrival.tcl
+source flow/clock_structure.tcl
 
 set reports $build_dir/reports
 set summary $reports/5_eco_summary.rpt
@@ -427,6 +428,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round == 1} {
     adjust_sram_clock_lead
     rehang_port_registers
+    lappend eco_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
   }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes

@@ -127,6 +127,9 @@ set cts_match_clock clk_cfg
 set cts_clock_match 0.05
 set cts_match_buffer sg13g2_buf_2
 set cts_match_limit 30
+# Gate copies serve register groups no wider than this, about one channel's
+# width between SRAM columns cut in two.
+set cts_gate_group_span 300
 
 # timing repair after the tree
 set cts_setup_margin 0.05

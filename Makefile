@@ -21,7 +21,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
-        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report
+        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report \
+        handoff
 
 all: place
 
@@ -54,6 +55,16 @@ eco: route
 final: eco
 	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
 	    -- $(PLACE_ROUTE) flow/finish.tcl
+
+# views for chip integration
+HANDOFF := build/handoff
+
+handoff: final
+	rm -rf $(HANDOFF)
+	XTC_HANDOFF=$(HANDOFF) $(PLACE_ROUTE) scripts/handoff.tcl
+	XTC_RULES_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl > $(HANDOFF)/xtc_rules.txt; \
+	    status=$$?; grep -E "PASS|FAIL" $(HANDOFF)/xtc_rules.txt; \
+	    [ $$status -eq 0 ] && grep -q "^RULES PASS" $(HANDOFF)/xtc_rules.txt
 
 # equivalence of the synthesized netlist with the RTL
 equiv: synth

@@ -56,7 +56,7 @@ final: eco
 	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
 	    -- $(PLACE_ROUTE) flow/finish.tcl
 
-# views for chip integration
+# views for chip integration, read back by the view check
 HANDOFF := build/handoff
 
 handoff: final
@@ -65,6 +65,7 @@ handoff: final
 	XTC_RULES_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl > $(HANDOFF)/xtc_rules.txt; \
 	    status=$$?; grep -E "PASS|FAIL" $(HANDOFF)/xtc_rules.txt; \
 	    [ $$status -eq 0 ] && grep -q "^RULES PASS" $(HANDOFF)/xtc_rules.txt
+	python3 scripts/check_views.py --handoff $(HANDOFF) --flow $(XTC_BUILD)
 
 # equivalence of the synthesized netlist with the RTL
 equiv: synth
@@ -86,7 +87,7 @@ utilization: place
 
 own-checks: scan-shift reset-x clocks utilization
 
-own-check-tests: place cts synth
+own-check-tests: place cts synth handoff
 	tests/scan_shift_fails.sh
 	tests/reset_x_fails.sh
 	tests/clock_report_fails.sh
@@ -94,6 +95,7 @@ own-check-tests: place cts synth
 	tests/check_floorplan_fails.sh
 	tests/rule_report_fails.sh
 	tests/check_route_fails.sh
+	XTC_HANDOFF=$(HANDOFF) tests/check_views_fails.sh
 
 # reference model and bench cases
 model-test:

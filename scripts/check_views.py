@@ -15,7 +15,8 @@ PIN_TOLERANCE_UM = 0.005
 # carries 0.2 to 0.33 pF to the input buffer, where taking the late derates
 # off that first stage closes most of the gap. 30 ps covers this, and it is
 # small against what a stale layout, other parasitics or another corner do
-# to a port arc (the slow and fast views differ by 0.4 to 2 ns).
+# to the arcs: the slow and fast views of flow-9 differ by more than 0.1 ns
+# on all but 3 of their 1,240 arcs.
 ARC_TOLERANCE_NS = 0.030
 
 failures = 0

@@ -1,0 +1,354 @@
+Sheratan-XTC integration
+========================
+
+Sheratan-XTC is delivered as one hard block, ``xtc``, for IHP SG13G2. It
+abuts the link hub with its south edge, takes its supplies from the chip's
+TopMetal2 grid through its own TopMetal1 straps, and leaves every fifth
+Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
+``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
+rising edges aligned.
+
+The figures below come from layout run ``flow-9`` and its sign-off run
+``signoff-7`` (SIGNOFF PASS), and each is marked with its run. The release
+run will replace them. The ports and their protocols are specified in the
+Sheratan-XTC interface, and the function in the Sheratan-XTC specification.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower left corner. Cell rows,
+the power grid and the reserved tracks all count from that origin.
+
+=========================  ======================  =======
+Item                       Value                   Run
+=========================  ======================  =======
+die                        3191.04 x 1995.84 um    flow-9
+core                       3181.44 x 1988.28 um    flow-9
+core margin, x and y       4.80 um, 3.78 um        flow-9
+SRAM macros                13, in the north half   flow-9
+standard cells             146,450                 flow-9
+utilization, no padding    68.7%                   flow-9
+=========================  ======================  =======
+
+The south edge abuts the hub. The block's routing and obstructions reach the
+die edge on Metal1 to TopMetal1, so the chip must not route over the block
+except on the reserved tracks and on TopMetal2.
+
+Pins
+----
+
+Every signal pin is a Metal4 rectangle 0.2 um wide and 1.0 um deep on the
+0.48 um track grid, touching the die edge. No pin sits on a reserved track or
+under a Metal4 supply strap. The east and west edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 18 20
+
+   * - Edge
+     - Pins, in order of increasing x
+     - Count
+     - x range (um)
+   * - south
+     - ``raw_data[7:0]``, ``cor_data[7:0]``, ``raw_data[15:8]``,
+       ``cor_data[15:8]`` and so on to byte 3, then ``raw_tag[15:0]``,
+       ``raw_last``, ``raw_valid``, ``raw_ready``, ``cor_ready``,
+       ``cor_valid``, ``cor_last``, ``cor_tag[15:0]``, then bytes 4 to 7
+       interleaved as before
+     - 166
+     - 39.84 to 3151.68
+   * - north, west group
+     - ``scan_in[15:0]``, ``scan_en``, ``rst_core_n``, ``clk_core``,
+       ``clk_cfg``, ``rst_cfg_n``, ``scan_mode``, ``scan_out[15:0]``
+     - 38
+     - 959.52 to 1031.52
+   * - north, east group
+     - control port: ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``,
+       ``cfg_r*``
+     - 110
+     - 2090.88 to 2299.68
+
+Within a bus the bits rise with x. The south pins stand about 18.9 um apart,
+and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
+The north pins stand 1.92 um apart, moved by a track where a strap or a
+reserved track is in the way. The exact order, with each pin's layer,
+position and width, is written from the database into ``xtc_pins.csv`` of
+the hand-off (``flow-9``).
+
+The input pin capacitance of the slow view is below 0.03 pF on every input
+except ``raw_data`` and ``scan_in``, where the wire from the pin to the input
+buffer reaches up to 0.33 pF (``raw_data[59]``) and 0.27 pF (``scan_in[15]``)
+(``flow-9``). The hub's drivers must meet the input budgets with that load.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``. Its grid
+has Metal1 rails along the rows, Metal4 straps 1.2 um wide every 48 um, Metal5
+straps 1.4 um wide every 25.2 um and vertical TopMetal1 straps 6 um wide every
+96 um. The TopMetal1 straps are the supply pins. The SRAM supplies
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and ``VSS``
+inside the block.
+
+=======  ===========  ======  ============================================
+Net      Layer        Shapes  Strap centres (x, um)
+=======  ===========  ======  ============================================
+``VDD``  TopMetal1    35      28.8 + 96 k, k = 0 to 32, and two short
+                              straps at 3125.24
+``VSS``  TopMetal1    33      76.8 + 96 k, k = 0 to 32
+=======  ===========  ======  ============================================
+
+TopMetal2 is left whole to the chip. The chip's TopMetal2 grid must drop
+vias onto every TopMetal1 strap of both nets.
+
+Sign-off measured the static IR drop with ideal supplies on the TopMetal1
+pins, so the drop of the chip's grid down to those pins adds to it.
+
+============================================  ===========================  =========
+Figure                                        Value                        Run
+============================================  ===========================  =========
+total power, workload test, typical corner    43.44 mW                     signoff-7
+of which clock network                        15.74 mW                     signoff-7
+of which leakage                              0.05 mW                      signoff-7
+static IR drop, ``VDD``                       0.091% (1.09 mV)             signoff-7
+static IR drop, ``VSS``                       0.102% (1.22 mV)             signoff-7
+limit, each rail                              3%                           specification
+============================================  ===========================  =========
+
+Feedthrough tracks
+------------------
+
+Every fifth Metal4 track and every fifth Metal5 track, counted from the block
+origin, is reserved for the chip. The block holds no wire, strap or pin on
+them, and the rule report checks that on the routed database.
+
+======  ==========  =================  =======  ===============================
+Layer   Direction   Track centres      Tracks   Open
+======  ==========  =================  =======  ===============================
+Metal4  vertical    x = 2.4 k um       1,329    outside the SRAMs
+Metal5  horizontal  y = 2.1 k um       950      over the whole block
+======  ==========  =================  =======  ===============================
+
+The SRAMs obstruct Metal1 to Metal4, so a Metal4 track stops at each SRAM it
+meets. In the LEF abstract each reserved track is an open channel 0.62 um
+wide, one minimum-width wire with its spacing on both sides, and every other
+part of Metal1 to TopMetal1 is obstructed.
+
+Clocks
+------
+
+``clk_cfg`` is ``clk_core`` divided by two in the chip, with the rising edges
+aligned at the block's pins. The block times every path between the two as
+an ordinary single-cycle path of 6.25 ns, so any offset between the two pins
+enters those paths directly. Every port is timed against one clock at the
+boundary.
+
+==============================================  ==============  ==============
+Ports                                           Clock, func     Clock, shift
+==============================================  ==============  ==============
+hub streams (``raw_*``, ``cor_*``)              ``clk_core``    test clock
+control port (``cfg_*``)                        ``clk_cfg``     test clock
+``scan_in``, ``scan_out``, ``scan_en``          ``clk_core``    test clock
+``scan_mode``                                   static          static
+``rst_core_n``, ``rst_cfg_n``                   asynchronous    test clock
+==============================================  ==============  ==============
+
+Both clock trees are built inside the block. The trees balance the mean
+register arrival of ``clk_cfg`` to that of ``clk_core``, and the SRAM clock
+pins are built to arrive about 0.3 ns ahead of the register mean, which the
+SRAM read stage needs. The clock report gives the arrivals on the extracted
+wires without derates, with the driving cell of the constraints at the clock
+pins.
+
+==================================================  ==============  ==============  =======
+Figure (``flow-9``, clock report)                   slow            fast            Limit
+==================================================  ==============  ==============  =======
+``clk_core`` register arrival, min / mean / max     2.103 / 2.295   0.955 / 1.085
+                                                    / 3.092 ns      / 1.551 ns
+``clk_core`` skew over registers                    0.989 ns        0.597 ns
+``clk_core`` skew over all sinks, SRAMs included    1.167 ns        0.609 ns        0.6 ns
+``clk_core`` latest sink                            3.092 ns        1.551 ns        3.0 ns
+SRAM clock lead on the register mean                0.119 to        -0.001 to       about
+                                                    0.370 ns        0.143 ns        0.3 ns
+``clk_cfg`` register arrival, min / mean / max      2.238 / 2.247   0.974 / 0.982
+                                                    / 2.259 ns      / 0.992 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.048 ns       -0.103 ns       0.1 ns
+==================================================  ==============  ==============  =======
+
+The Liberty views give the insertion delay as ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs of each clock pin, taken over every register and
+SRAM clock pin. At a clock slew of 0.174 ns they read as follows (``flow-9``,
+rising edge).
+
+==========  ==================  ==================  ==================
+Clock       slow, min / max     typical, min / max  fast, min / max
+==========  ==================  ==================  ==================
+clk_core    1.946 / 3.113 ns    1.335 / 2.166 ns    0.975 / 1.584 ns
+clk_cfg     2.303 / 2.324 ns    1.475 / 1.493 ns    1.023 / 1.041 ns
+==========  ==================  ==================  ==================
+
+The chip's tree must allow for these latencies at the ``clk_core`` and
+``clk_cfg`` pins. The skew, latest-sink and ``clk_cfg`` match limits are
+missed at the figures above and stand open (section Open items).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
+Each enters a two-stage synchronizer clocked by its own domain's clock, so
+assertion and release take effect at that clock's edges, two cycles after
+the pin changes. Each reset must stay low for at least 4 ``clk_cfg`` cycles
+(50 ns, 8 ``clk_core`` cycles), alone or with the other, as the
+Sheratan-XTC specification derives in section Minimum reset length. Both
+clocks must run during the reset, because assertion takes effect only at a
+clock edge. The outcome of each reset at the ports is
+given in the Sheratan-XTC interface, section Resets.
+
+In the functional mode the path from each reset pin to its synchronizer is
+held to 6.25 ns, measured without clock latency, and its hold is not
+checked. In ``scan_mode`` the synchronizers are bypassed and the resets reach
+the register clears directly, timed as inputs of the test clock.
+
+Scan
+----
+
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
+placement. The SRAMs are not on the chains.
+
+========  ======================  ==========================================
+Chains    Flops in each           Notes (``flow-9``)
+========  ======================  ==========================================
+0         1835
+1 to 9    1834
+10        1834                    98 ``clk_cfg`` flops at the head, then one
+                                  lockup latch (``sg13g2_dllrq_1``) before
+                                  the ``clk_core`` flops
+11 to 15  1834
+========  ======================  ==========================================
+
+The chains hold 29,345 flops. The lockup latch adds no shift cycle, so each
+``scan_out[i]`` follows ``scan_in[i]`` by exactly its chain's flop count.
+
+================  ===================  ===================
+Signal            Functional (func)    Shift (shift)
+================  ===================  ===================
+``scan_mode``     0                    1
+``scan_en``       0                    1
+``clk_core``      160 MHz              25 MHz test clock
+``clk_cfg``       80 MHz               25 MHz test clock
+================  ===================  ===================
+
+``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
+In shift both clock pins carry the same 40 ns test clock, and every port has
+a budget of 16 ns against it. The scan shift check passed through all 16
+chains at 40 ns on ``flow-9``.
+
+Port budgets
+------------
+
+The budgets are the external delays of the constraints, counted from the
+mean register clock arrival of the port's clock. In the written constraints
+of each mode this shows as a ``-reference_pin`` on the register whose
+arrival lies nearest that mean. Each port has a minimum external delay
+of 0.
+
+===============================================  ===========  ==========  =================
+Ports                                            Clock        func, max   shift, max
+===============================================  ===========  ==========  =================
+``raw_valid``, ``raw_last``, ``raw_data``,       clk_core     2.5 ns in   16 ns in
+``raw_tag``, ``cor_ready``
+``raw_ready``, ``cor_valid``, ``cor_last``,      clk_core     2.5 ns out  16 ns out
+``cor_data``, ``cor_tag``
+control port inputs                              clk_cfg      6.5 ns in   16 ns in
+control port outputs                             clk_cfg      6.5 ns out  16 ns out
+``scan_in``, ``scan_en``                         clk_core     2.5 ns in   16 ns in
+``scan_out``                                     clk_core     2.5 ns out  16 ns out
+``rst_core_n``, ``rst_cfg_n``                    none         6.25 ns     16 ns in
+                                                              max delay
+===============================================  ===========  ==========  =================
+
+Inputs are driven by ``sg13g2_buf_4``. The hub and scan outputs drive 10 fF
+and the control outputs 20 fF. Setup uncertainty is 0.19 ns, hold
+uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
+
+========================================  ===========  ==========  =======
+Worst slack at the ports                  slow setup   fast hold   Run
+========================================  ===========  ==========  =======
+raw stream inputs                         +0.957 ns    +0.133 ns   flow-9
+corrected stream outputs                  +1.213 ns    +0.205 ns   flow-9
+``cor_ready`` to the output register      +0.161 ns    +0.400 ns   flow-9
+control port                              +3.872 ns    +0.093 ns   flow-9
+whole block, func and shift               +0.051 ns    +0.083 ns   signoff-7
+========================================  ===========  ==========  =======
+
+Views
+-----
+
+``make handoff`` builds the flow to its finishing stage if needed and then
+gathers every view in ``build/handoff``. To gather them from a finished
+layout folder without running the flow, give that folder and mark the
+finishing stage as done::
+
+   make -o final handoff XTC_BUILD=/path/to/flow THREADS=2
+
+It took 1.5 minutes on 2 threads for ``flow-9``.
+
+====================  ===========================================  =============
+File                  Content                                      Corners
+====================  ===========================================  =============
+``xtc.odb``           routed database of the place-and-route tool
+``xtc.def``           the same layout as DEF, for other tools
+``xtc.gds``           layout with the cells' own layouts merged
+``xtc.lef``           abstract: pins, obstructions, open channels
+``xtc_slow.lib``      timing view                                  1.08 V, 125 C
+``xtc_typ.lib``       timing view                                  1.20 V, 25 C
+``xtc_fast.lib``      timing view                                  1.32 V, -40 C
+``xtc.v``             netlist for timing, without fill cells
+``xtc_lvs.v``         netlist with supplies for LVS
+``xtc_slow.spef``     parasitics, capacitance times 1.12           slow
+``xtc_typ.spef``      parasitics as extracted                      typical
+``xtc_fast.spef``     parasitics, capacitance times 0.88           fast
+``xtc_func.sdc``      constraints of the functional mode
+``xtc_shift.sdc``     constraints of the shift mode
+``xtc_pins.csv``      pin order
+``xtc_rules.txt``     rule report of the routed database
+====================  ===========================================  =============
+
+The SRAM views of the fast corner are characterized at -55 C, those of the
+standard cells at -40 C. The netlist for LVS leaves out the fill cells,
+which hold no devices, and keeps the antenna diodes.
+
+The timing views were written with the block's constraints less the driving
+cells, so no arc counts the driver of the chip. Setup and hold arcs include
+the block's 5% derate and leave out its uncertainty. Clock-to-output and
+insertion arcs are nominal, so the chip derates them as it derates its own
+cells.
+
+The target ends with a check that reads the views back, and it fails when
+the check fails. The LEF pins must equal the RTL ports in name and direction,
+every LEF pin shape must lie within 0.005 um of the database's, no reserved
+layer may be obstructed whole, the rule report must pass, and every setup,
+hold, clock-to-output and insertion arc of each Liberty view must lie within
+30 ps of the timer on the final database with that corner's parasitics, at
+the middle point of each table. On ``flow-9`` the largest difference was
+23 ps in setup, on the inputs with the longest pin wires.
+
+Open items
+----------
+
+The figures of the pending list of sign-off (``signoff/pending``) are open
+on ``flow-9``.
+
+========================  ===============================  ================
+Item                      Figure                           Limit
+========================  ===============================  ================
+``clk_core`` skew         1.167 ns slow, 0.609 ns fast     0.6 ns
+latest ``clk_core`` sink  3.092 ns slow                    3.0 ns
+``clk_cfg`` match         -0.103 ns fast                   0.1 ns
+placed standard cells     146,450                          about 105,000
+========================  ===============================  ================
+
+The kit's extra DRC rules were not run in ``signoff-7``. Only its main rules
+were. The hand-off's LEF is rebuilt from the full abstract, because the
+finishing stage's own LEF of ``flow-9`` lacks the pin shape of
+``cfg_araddr[0]`` and obstructs Metal4 whole.

@@ -121,7 +121,7 @@ puts "handoff: ${design_top}_typ.lib"
 # constraints of each mode
 # Each mode is read on the final database with the corner parasitics, as
 # sign-off reads it, and written out whole, so that the port budgets name the
-# register that the mean clock arrival picks and no helper is needed.
+# register that the mean clock arrival picks and the files stand alone.
 
 foreach mode {func shift} {
   set script $reports/sdc_$mode.tcl

@@ -78,20 +78,26 @@ proc channel_obstructions {layer_name} {
   return $text
 }
 
+# Only the obstruction section is edited, since the pins' ports name the same
+# layers.
 set file [open $abstract_full]
 set text [read $file]
 close $file
+set start [string first "\n  OBS\n" $text]
+if {$start < 0} {
+  error "finish: the abstract has no obstructions"
+}
+set pins [string range $text 0 [expr {$start + 6}]]
+set obstructions [string range $text [expr {$start + 7}] end]
 set channels ""
 foreach layer_name $reserved_layers {
-  set pattern "\n\\s*LAYER $layer_name ;\n(\\s*RECT\[^\n\]*\n)+"
-  if {![regsub $pattern $text "\n" text]} {
+  set pattern "(^|\n)\\s*LAYER $layer_name ;\n(\\s*RECT\[^\n\]*\n)+"
+  if {![regsub $pattern $obstructions "\\1" obstructions]} {
     error "finish: the abstract does not block $layer_name"
   }
   append channels [channel_obstructions $layer_name]
 }
-if {![regsub {(\n  OBS\n)} $text "\\1$channels" text]} {
-  error "finish: the abstract has no obstructions"
-}
+set text "$pins$channels$obstructions"
 set file [open $build_dir/$design_top.lef w]
 puts -nonewline $file $text
 close $file

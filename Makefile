@@ -66,6 +66,7 @@ handoff: final
 	    status=$$?; grep -E "PASS|FAIL" $(HANDOFF)/xtc_rules.txt; \
 	    [ $$status -eq 0 ] && grep -q "^RULES PASS" $(HANDOFF)/xtc_rules.txt
 	python3 scripts/check_views.py --handoff $(HANDOFF) --flow $(XTC_BUILD)
+	XTC_HANDOFF=$(HANDOFF) tests/check_views_fails.sh
 
 # equivalence of the synthesized netlist with the RTL
 equiv: synth
@@ -87,7 +88,7 @@ utilization: place
 
 own-checks: scan-shift reset-x clocks utilization
 
-own-check-tests: place cts synth handoff
+own-check-tests: place cts synth
 	tests/scan_shift_fails.sh
 	tests/reset_x_fails.sh
 	tests/clock_report_fails.sh
@@ -95,7 +96,6 @@ own-check-tests: place cts synth handoff
 	tests/check_floorplan_fails.sh
 	tests/rule_report_fails.sh
 	tests/check_route_fails.sh
-	XTC_HANDOFF=$(HANDOFF) tests/check_views_fails.sh
 
 # reference model and bench cases
 model-test:

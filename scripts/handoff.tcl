@@ -6,13 +6,6 @@ set handoff [env_or XTC_HANDOFF build/handoff]
 set reports $handoff/reports
 file mkdir $handoff $reports
 
-proc read_file {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
 proc write_file {path text} {
   set file [open $path w]
   puts -nonewline $file $text
@@ -44,59 +37,8 @@ foreach {name target} {
 }
 
 # LEF abstract
-# The finishing stage drops the first rectangle block of each reserved layer
-# from the full abstract, which it means to be the layer's blockage. On Metal4
-# that block is the port of the first pin, so the pin loses its shape and the
-# whole-layer blockage closes the feedthrough channels. The hand-off takes the
-# pins and the other layers' blockages from the full abstract and only the
-# channel blockages from the finishing stage's LEF.
-
-proc split_abstract {text path} {
-  set start [string first "\n  OBS\n" $text]
-  set end [string first "\n  END\n" $text $start]
-  if {$start < 0 || $end < 0} {
-    error "handoff: $path has no obstruction section"
-  }
-  set head [string range $text 0 $start]
-  set obstructions [string range $text [expr {$start + 7}] $end]
-  set tail [string range $text [expr {$end + 7}] end]
-  set blocks {}
-  foreach line [split [string trimright $obstructions \n] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      lappend blocks [list $layer "$line\n"]
-    } elseif {[regexp {^\s*RECT\s} $line] && [llength $blocks] > 0} {
-      lset blocks end 1 "[lindex $blocks end 1]$line\n"
-    } else {
-      error "handoff: unexpected obstruction line in $path: $line"
-    }
-  }
-  return [list $head $blocks $tail]
-}
-
-set full_path [flow_file reports/final_abstract_full.lef]
-set cut_path [flow_file $design_top.lef]
-lassign [split_abstract [read_file $full_path] $full_path] head full_blocks tail
-lassign [split_abstract [read_file $cut_path] $cut_path] - cut_blocks -
-
-set blocks {}
-foreach block $cut_blocks {
-  if {[lindex $block 0] in $reserved_layers && $block ni $full_blocks} {
-    lappend blocks $block
-  }
-}
-foreach layer $reserved_layers {
-  if {[llength [lsearch -all -index 0 $blocks $layer]] != 1} {
-    error "handoff: $cut_path holds no single channel blockage on $layer"
-  }
-}
-foreach block $full_blocks {
-  if {[lindex $block 0] ni $reserved_layers} {
-    lappend blocks $block
-  }
-}
-set obstructions [join [lmap block $blocks {lindex $block 1}] ""]
-write_file $handoff/$design_top.lef "$head  OBS\n$obstructions  END\n$tail"
-puts "handoff: $design_top.lef with the pins of the full abstract and the channels on [join $reserved_layers { and }]"
+file copy -force [flow_file $design_top.lef] $handoff/$design_top.lef
+puts "handoff: $design_top.lef from $build_dir/$design_top.lef"
 
 # typical timing view
 # Written as the finishing stage writes the slow and fast ones, in a session

@@ -2,7 +2,8 @@ module xtc_lane_fifo #(
   parameter int WIDTH = 72,
   parameter int DEPTH = xtc_pkg::FIFO_DEPTH,
   localparam int POINTER_BITS = $clog2(DEPTH),
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int BYTES = (WIDTH + 7) / 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -48,7 +49,29 @@ module xtc_lane_fifo #(
     assign storage[i] = entry;
   end
 
-  assign head_entry = storage[read_pointer[POINTER_BITS-1:0]];
+  // read multiplexer, a copy of the read pointer per byte
+  // Each copy selects the 64 entries of one byte only, so its select trees stay
+  // short and local instead of spanning all 72 bits of the FIFO on the path into
+  // cor_data. Synthesis keeps registers as written, so the copies are not merged.
+  for (genvar b = 0; b < BYTES; b++) begin : g_byte
+    localparam int LOW = 8 * b;
+    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+
+    logic [POINTER_BITS-1:0] read_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select <= '0;
+      end else if (pop) begin
+        read_select <= read_next[POINTER_BITS-1:0];
+      end
+    end
+
+    assign head_entry[LOW +: BITS] = storage[read_select][LOW +: BITS];
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select == read_pointer[POINTER_BITS-1:0]);
+  end
+
   assign head_valid = write_pointer != read_pointer;
   assign count = COUNT_BITS'(write_pointer - read_pointer);
 

@@ -39,7 +39,7 @@ if count != 1:
 open(sys.argv[2], 'w').write(text)
 PY
 
-cp tools/equiv.yaml "$work/job.yaml"
+sed "s/^threads: .*/threads: ${XTC_THREADS:-4}/" tools/equiv.yaml > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml
 touch pass

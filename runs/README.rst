@@ -404,3 +404,14 @@ the sign-off command's ``record`` check holds later runs to it.
      - 3.107
      -
      - flow-9-signoff-7
+   * - ``place-2``
+     - 2654550
+     - clock tree
+     - +0.072
+     - 0
+     - +0.100
+     -
+     -
+     - 2.973
+     - 134,962
+     - place-2-select-fanout

@@ -400,9 +400,9 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
-synthesized cells (run ``syn-3``)         98,045 and 13 macros
-cells after the tree (run ``flow-2``)     134,769 and 13 macros
-cell area after the tree (``flow-2``)     2.97 mm2
+synthesized cells (run ``place-2``)       101,597 and 13 macros
+cells after the tree (run ``place-2``)    134,962 and 13 macros
+cell area after the tree (``place-2``)    2.97 mm2
 macro area                                1.24 mm2
 ========================================  ===============================
 
@@ -411,10 +411,12 @@ within its range to come nearest 105,000 placed cells and 13 macros. Six lanes
 would give 15 macros and are taken only if 5 falls well short of the count.
 Three lanes take about a third off the size. The first synthesis gave 93,478
 cells at 5 lanes, so ``LANES`` stays at 5. The placed design has more cells and
-area than the estimate: the scan swap adds 0.44 mm2, and the setup repair at
-placement adds about 28,000 buffers and inverter pairs on the wide selects of
-the FIFO read muxes and the crossbar, with 6,600 clock buffers and about 3,000
-tie cells for the unreset data registers (``runs/place-1``). The logic itself
+area than the estimate: the scan swap adds 0.44 mm2, the repairs at placement
+add about 27,000 buffers and inverters, and the tree adds about 6,300 clock
+buffers (run ``place-2``). Most of the repair buffers are what the Liberty
+fanout limit of 8 asks for on wide nets: ``scan_en`` and the tie-high net of
+the unreset registers with 30,000 and 28,000 pins, the lane results into the
+64 entries of their FIFO, and the FIFO read selects. The logic itself
 stays within 2% of its synthesized size.
 
 Clocks, resets and modes

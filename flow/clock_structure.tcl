@@ -50,6 +50,197 @@ proc crosses_macro {boxes x1 y1 x2 y2} {
   return 0
 }
 
+# true if a trunk wire between two points must cross an SRAM on Metal4:
+# Metal5 runs over the SRAMs, so only the vertical leg counts, and it may be
+# taken at either end
+proc trunk_blocked {boxes x1 y1 x2 y2} {
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach x [list $x1 $x2] {
+    set blocked 0
+    foreach box $boxes {
+      lassign $box box_low_x box_low_y box_high_x box_high_y
+      if {$x > $box_low_x && $x < $box_high_x && $low_y < $box_high_y && $high_y > $box_low_y} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# SRAM branches and the clk_cfg match chain keep their own timing
+proc fixed_clock_buffer {inst} {
+  return [expr {[string match sram_clock_* [$inst getName]] || [string match clock_match_* [$inst getName]]}]
+}
+
+# Branch heads hang on the ungated tree of the clock: clock gates, and tree
+# buffers that drive register clock pins.
+proc branch_heads {clock} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gate [is_clock_gate $inst]
+    if {(!$gate && ![is_tree_buffer $inst]) || [fixed_clock_buffer $inst]} {
+      continue
+    }
+    set input [input_iterm $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || [ungated_source [$driver getInst]] ne $clock} {
+      continue
+    }
+    if {!$gate} {
+      set drives_registers 0
+      foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate [$iterm getInst]]} {
+          set drives_registers 1
+          break
+        }
+      }
+      if {!$drives_registers} {
+        continue
+      }
+    }
+    lappend heads $inst
+  }
+  return $heads
+}
+
+# tree nets of the clock that can take one more load
+proc clock_taps {clock corner} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_buffer $inst] || [fixed_clock_buffer $inst] || [ungated_source $inst] ne $clock} {
+      continue
+    }
+    set output [output_iterm $inst]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend taps [list $net [clock_pin_arrival [sta_pin $output] $corner] [$box xCenter] [$box yCenter]]
+  }
+  return $taps
+}
+
+# sum and count of register arrivals below a clock net
+proc subtree_arrivals {net arrivals} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $arrivals $iterm]} {
+      set sum [expr {$sum + [dict get $arrivals $iterm]}]
+      incr count
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set below [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [output_iterm $inst]}]
+      if {[$below getNet] ne "NULL"} {
+        lassign [subtree_arrivals [$below getNet] $arrivals] below_sum below_count
+        set sum [expr {$sum + $below_sum}]
+        incr count $below_count
+      }
+    }
+  }
+  return [list $sum $count]
+}
+
+# Late branches on the routed wires. Each head whose registers come more
+# than the limit after the clock's register mean moves to a tree net within
+# the radius whose driver arrives at most the window before the time the
+# head needs, and whose way to it crosses no SRAM on Metal4. Heads nearest
+# the root go first, and none below a moved head moves. Returns the nets
+# whose loads changed.
+proc rehang_late_branches {clock corner limit window radius} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes [macro_boxes]
+  set arrivals [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set time [clock_pin_arrival $pin $corner]
+    if {$time ne ""} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      dict set arrivals [$inst findITerm [get_property $pin lib_pin_name]] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set taps [clock_taps $clock $corner]
+  set candidates {}
+  foreach head [branch_heads $clock] {
+    set below [expr {[is_clock_gate $head] ? [$head findITerm GCLK] : [output_iterm $head]}]
+    if {[$below getNet] eq "NULL"} {
+      continue
+    }
+    lassign [subtree_arrivals [$below getNet] $arrivals] sum count
+    if {$count == 0 || $sum / $count - $mean <= $limit} {
+      continue
+    }
+    set input [input_iterm $head]
+    lappend candidates [list $head [clock_pin_arrival [sta_pin $input] $corner] [expr {$sum / $count - $mean}]]
+  }
+  set moved_heads [dict create]
+  set changed {}
+  set moved 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate head time lateness
+    set input [input_iterm $head]
+    set probe [[[$input getNet] getFirstOutput] getInst]
+    set below_moved 0
+    while {1} {
+      if {[dict exists $moved_heads $probe]} {
+        set below_moved 1
+        break
+      }
+      set upstream [[input_iterm $probe] getNet]
+      if {$upstream eq "NULL" || [$upstream getFirstOutput] eq "NULL"} {
+        break
+      }
+      set probe [[$upstream getFirstOutput] getInst]
+    }
+    if {$below_moved} {
+      continue
+    }
+    set wanted [expr {$time - $lateness}]
+    set box [$head getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best ""
+    set best_distance [expr {$radius * $unit}]
+    foreach tap $taps {
+      lassign $tap net tap_time tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance >= $best_distance || $tap_time eq "" || $tap_time > $wanted || $tap_time < $wanted - $window
+          || $net eq [$input getNet] || [trunk_blocked $boxes $x $y $tap_x $tap_y]} {
+        continue
+      }
+      if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] < $::cts_cluster_size} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lappend changed [$input getNet] $best
+    $input disconnect
+    $input connect $best
+    dict set moved_heads $head 1
+    incr moved
+  }
+  puts [format "late clock branches: %s mean %.3f ns, %d heads over %.3f ns late, %d moved" \
+    $clock $mean [llength $candidates] $limit $moved]
+  return [lsort -unique $changed]
+}
+
 # Clock gates split by register group. The registers of one gate can lie in
 # several channels between SRAM rows (on flow-9 one FIFO entry's 72 registers
 # spread over 800 x 800 um), and one gate then drives a subtree across the

@@ -49,15 +49,27 @@ if {[llength $unbuffered_outputs]} {
 }
 
 # first placement
+# Placement judges congestion by global routes, so it gets the router's
+# layers and adjustments. Without that the placer filled the SRAM channels
+# and their mouths with lane and gather logic whose routes could leave a
+# channel only at its ends.
 
+set_routing_layers -signal $signal_layer_range -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set routability_options [list -routability_driven \
+  -routability_target_rc_metric $place_routability_target \
+  -routability_inflation_ratio_coef $place_inflation_coefficient]
 pad_listed_cells
-global_placement -timing_driven -density $::place_density {*}$::tool_place_options
+global_placement -timing_driven {*}$routability_options -density $::place_density {*}$::tool_place_options
 
 # scan chains by location
 
 source flow/scan_stitch.tcl
 pad_listed_cells
-global_placement -incremental -timing_driven -density $::place_density {*}$::tool_place_options
+global_placement -incremental -timing_driven {*}$routability_options -density $::place_density \
+  {*}$::tool_place_options
 
 # read registers at their SRAMs
 # A register fed by the DOUT of exactly one SRAM, through buffers and at most

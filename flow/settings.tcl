@@ -87,6 +87,11 @@ set scan_chain_spread 1
 
 # placement
 set place_density 0.70
+# Cells swell where global routes fill more than 80% of the adjusted capacity.
+# The default target of 1.0 with a coefficient of 2 left 5,083 tracks of
+# overflow at global route, and 0.7 left 5,652 with setup at -2.17 ns.
+set place_routability_target 0.8
+set place_inflation_coefficient 4
 set place_seed 1
 set place_slew_margin 10
 set place_cap_margin 10

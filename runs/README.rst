@@ -415,3 +415,14 @@ the sign-off command's ``record`` check holds later runs to it.
      - 2.973
      - 134,962
      - place-2-select-fanout
+   * - ``route-2`` (``p3``)
+     - 82fab6b, trial from flow-9's floorplan
+     - global route, before its repair
+     - -0.494
+     - -26.0
+     - -0.094
+     - 3,460
+     -
+     - 2.805 (placed)
+     - 132,054 (placed)
+     - route-2-zero-overflow

@@ -25,8 +25,8 @@ The trials below ran global routing alone, with the steps of
 ``flow/route.tcl`` up to the timing estimate after the global route, at 3
 threads. Run ``t00`` repeats that route on flow-9's tree database and gives
 the same table and slacks. The placement trials start from flow-9's floorplan
-database. Placement at 3 threads with the committed flow wrote the same DEF
-as flow-9, so the placement trials differ from flow-9 only by their change.
+database. Placement at 3 threads with flow-9's own scripts wrote the same
+DEF as flow-9, so the placement trials differ from flow-9 only by their change.
 Note that the congestion report left in flow-9's build folder is the one of
 the incremental route after the repair (6,778 tracks), not the one of the
 table above.
@@ -36,8 +36,8 @@ Diagnosis
 
 The congestion report gives each gcell edge over capacity, its direction and
 the nets that use it, but no layer. Binned over the die, 85% of the overflow
-is horizontal and lies inside the SRAM channels within about 130 um of their
-ends, at the channel mouths. The west ends of the centre column's list and
+is horizontal, and 78% lies inside the SRAM channels, most of it within about
+130 um of their ends, at the channel mouths. The west ends of the centre column's list and
 upper sandwich channels alone hold 1,724 tracks.
 
 .. image:: route-2-before.png

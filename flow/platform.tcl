@@ -30,22 +30,13 @@ foreach master [list $sram_bank_master $sram_list_master] {
 }
 
 # wire parasitics
-# Sign-off times the slow corner with the maximum wire capacitance and the
-# fast corner with the minimum: its corner parasitics are the extracted ones
-# with a capacitance unit of 1.12 pF and 0.88 pF (the C_UNIT of its SPEF
-# files). The estimates before routing and the extraction after it are
-# scaled the same way at each corner, so that the repairs aim at the wires
-# that sign-off times. Resistance is the same at both corners.
+# sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one (the C_UNIT of its SPEF files), so estimates and
+# extraction are scaled alike to aim the repairs at the wires it times
 #
-# Via resistance: the platform's RC file gives Via1 to Via4 2 ohms, a tenth
-# of the tech LEF's cut resistance of 20 ohms, and writes it into the
-# database, from which the extraction reads it. Sign-off extracts with the
-# tech LEF's values: on flow-6 one late path's 0.10 pF net, routed with many
-# changes between Metal4 and Metal5, read 810 ohms in sign-off's extraction
-# and 301 ohms in the flow's, at equal capacitance, and the routed clock nets
-# 1.9 ohm a micron against 0.58. The LEF's values are kept before the RC file
-# is read and put back into the database ahead of each extraction; the
-# estimates before routing keep the RC file's values.
+# the RC file writes 2 ohms for Via1 to Via4 into the database, a tenth of the
+# tech LEF's 20 ohms that sign-off extracts with (flow-6). The LEF values are
+# saved here and restored ahead of each extraction
 set cut_resistance [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
@@ -77,10 +68,7 @@ proc restore_cut_resistance {} {
   }
 }
 
-# Extracts the routed wires with the kit's rules, writes them as
-# PREFIX_typ.spef and as the corner files PREFIX_slow.spef and
-# PREFIX_fast.spef with sign-off's capacitance units, and reads each corner's
-# file into the timer.
+# corner files are the typical extraction with a scaled C_UNIT line
 proc extract_corner_parasitics {prefix} {
   restore_cut_resistance
   extract_parasitics -ext_model_file $::extraction_rules
@@ -110,12 +98,12 @@ proc extract_corner_parasitics {prefix} {
 }
 
 # routing tracks
-# The platform's track file misses the cell pins on Metal1, Metal4 and Metal5,
-# so every signal layer gets the cell grid: 0.48 um across and 0.42 um up.
+# the platform's track file misses the cell pins on Metal1, Metal4 and Metal5,
+# so every signal layer takes the cell grid of 0.48 um across and 0.42 um up
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set top_layers {TopMetal1 TopMetal2}
 
-# the place-and-route tool's own options and commands
+# options and commands of the place-and-route tool
 source tools/layout_hooks.tcl

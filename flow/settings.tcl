@@ -25,17 +25,15 @@ set clock_trunk_layers {Metal4 Metal5}
 set pin_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # reserved feedthrough tracks
-# Track indices count from the block origin, so the chip sees the reserved
-# Metal4 tracks at x = 2.4 k and the Metal5 tracks at y = 2.1 k.
+# indices count from the block origin, so the chip finds the reserved tracks
+# at multiples of 2.4 um on Metal4 and 2.1 um on Metal5
 set reserved_track_period 5
 set reserved_track_phase 0
 set reserved_layers {Metal4 Metal5}
 
 # outline
-# Fixed at RTL freeze (RTL of commit 386c584): the cell area of the scan
-# netlist, 2,553,616 um2 without padding, with 1,242,208 um2 of SRAMs at 60%
-# utilization and 1.6:1 gives a core of 3181.44 x 1988.28 um. Set it to 0 to
-# size the core from the cell area of the netlist that is read.
+# planned_cell_area is the scan netlist's cell area at RTL freeze and holds the
+# core at 3181.44 x 1988.28 um. Set it to 0 to size the core from the netlist
 set planned_cell_area 2553616
 set core_utilization 0.60
 set core_aspect 1.6
@@ -44,11 +42,9 @@ set core_margin_y 3.78
 
 # macro columns
 set north_strip 50.0
-# The first global route overflowed by up to 13 tracks in the channels
-# between SRAMs at 40 and 70 um. A channel's buses can leave it only at its
-# ends, because the SRAMs block Metal1 to Metal4, and the placer also fills
-# it with crossbar, gather and repair cells. At 90 and 60 um it still
-# overflowed; at 140 and 80 um the design routed.
+# the channels between SRAMs are wider than planned because their buses leave
+# only at the ends (the SRAMs block Metal1 to Metal4) and the placer fills them
+# with crossbar, gather and repair cells. Narrower ones overflowed (route-1)
 set list_channel 80.0
 set sandwich_channel 140.0
 set sandwich_gap 10.0
@@ -78,10 +74,7 @@ set top_strap_pitch 96.0
 set utilization_ceiling 0.72
 set aspect_tolerance 0.05
 set sandwich_channel_range {120 160}
-# The SRAM columns fill the north of the core: the north strip, a list SRAM,
-# its channel and two bank sandwiches with 140 um channels stand 54 to 56%
-# of the core height tall, so the lowest SRAM edge may lie at most 58% of
-# the height below the core's top.
+# the columns take 54 to 56% of the core height
 set macro_share_max 0.58
 set scan_chain_spread 1
 
@@ -96,7 +89,7 @@ set place_seed 1
 set place_slew_margin 10
 set place_cap_margin 10
 set read_register_clearance 6
-# the buffer on every port, the drive that the limits give the outside
+# same cell as the driving cell of the constraints
 set port_buffer_cell sg13g2_buf_4
 set scan_output_pattern {scan_out*}
 set read_register_gates 2
@@ -110,16 +103,15 @@ set report_operand_registers {u_gather.lane_operand*}
 set report_lane_cells {g_lane*u_lane.*}
 
 # clock tree
-# Leaves drive at most 8 pins, the Liberty fanout limit. Clusters may span
-# 400 um because the registers behind each FIFO entry's clock gate lie far
-# apart; at 60 um most leaves drove one or two pins and the tree was 14
-# levels deep. The SRAM clock pins hang on their own buffers, placed to
-# arrive 0.3 ns before the register mean.
+# leaves drive at most 8 pins, the Liberty fanout limit. Clusters span up to
+# 400 um because the registers behind one FIFO entry's clock gate lie far apart
 set cts_cluster_size 8
 set cts_cluster_diameter 400
 set cts_max_skew 0.15
 set cts_root_buffer sg13g2_buf_16
 set cts_balance_corner slow
+
+# SRAM clock branches
 set cts_sram_clock clk_core
 set cts_sram_lead 0.3
 set cts_sram_tolerance 0.08
@@ -128,12 +120,14 @@ set cts_sram_pad_buffer sg13g2_buf_4
 set cts_sram_branch_delay 0.5
 set cts_sram_branch_window 0.6
 set cts_sram_rounds 12
+
+# clk_cfg match
 set cts_match_clock clk_cfg
 set cts_clock_match 0.05
 set cts_match_buffer sg13g2_buf_2
 set cts_match_limit 30
-# Gate copies serve register groups no wider than this, about one channel's
-# width between SRAM columns cut in two.
+
+# gate copies serve register groups no wider than about half a channel
 set cts_gate_group_span 300
 
 # timing repair after the tree
@@ -141,17 +135,16 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # global routing
-# Capacity held back by layer. The stock values for this kit (0.65 on Metal2,
-# 0.5 on Metal3) shorten detailed routing but left the SRAM channels 36,000
-# tracks short, so less is held back. Metal4 and Metal5 already lose every
-# fifth track to the feedthrough blockages and a share to the straps.
+# less capacity is held back than the kit's 0.65 on Metal2 and 0.5 on Metal3,
+# which left the SRAM channels 36,000 tracks short. Metal4 and Metal5 already
+# lose every fifth track to the feedthrough blockages
 set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 100
 set route_setup_margin 0.0
 set route_hold_margin 0.05
 
 # antennas and fill
-# Fill cells only: the kit's decap cells break its M1.b rule once routed.
+# no decap cells, which break the kit's M1.b rule once routed
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -165,45 +158,40 @@ set view_corners {slow fast}
 set layout_picture_width 800
 
 # timing repair on the routed database
-# Setup keeps 0.15 ns: sign-off read flow-3's worst path 0.053 ns worse than
-# the flow's extraction, and single nets differ by up to 10%. Slew keeps 15%
-# and capacitance 10% from their limits, since sign-off found an SRAM data pin
-# 5% over its slew limit after a repair that kept 5%. Hold keeps 0.03 ns, with
-# which the first sign-off run passed hold in the functional mode; 0.05 ns
-# took 2,824 buffers more. The repair may spend 20% of area for 1% of the
-# period: at the default price it stopped at -0.475 ns after resizing six
-# cells, with 60% of the core free.
+# setup keeps 0.15 ns because sign-off's extraction reads paths up to 0.053 ns
+# worse than the flow's (flow-3), and slew keeps 15% because a 5% margin left
+# an SRAM data pin over its limit at sign-off. Hold keeps only 0.03 ns, which
+# sign-off passes with far fewer buffers than 0.05 ns
 set eco_slew_margin 15
 set eco_cap_margin 10
 set eco_setup_margin 0.15
 set eco_hold_margin 0.03
+# area is cheap on the routed database, and at the default price the repair
+# stopped far short with 60% of the core free
 set eco_area_per_period 20
 set eco_passes 20
-# Rounds end once setup keeps 0.08 ns, more than the 0.053 ns by which
-# sign-off read flow-3's worst path worse than the flow's extraction, and no
-# register clock pin is over the slew limit below. A fourth round checks the
-# tree buffers that the third one split: on flow-8 a buffer split in round 3
-# drove two pins 880 um apart, one at 188.8 ps at sign-off's typical corner.
+
+# rounds
+# the target clears the extraction gap above. A fourth round checks the tree
+# buffers that the third one split, one of which failed slew on flow-8
 set eco_rounds 4
 set eco_round_target 0.08
-# A cell output on a late path slower than eco_slow_net_slew at the slow
-# corner gets a strong buffer at the driver; in flow-3 and flow-5 the
-# single-drive XNOR cells on the worst paths had 1.3 to 1.9 ns.
+
+# slow nets on late paths
 set eco_slow_net_slew 0.6
 set eco_slow_net_paths 200
 set eco_slow_net_buffer sg13g2_buf_8
-# Register clock pins at the slow corner. On eco-1 the typical slew was
-# 0.64 to 0.71 times the slow one; on eco-6, in sign-off's extraction, one
-# pin had 0.187 ns at the slow corner, under the 0.19 ns that the repair then
-# held, and 151.7 ps at the typical corner (limit 150), 0.81 times.
-# 0.175 ns keeps the typical corner to about 142 ps.
+
+# register clock pin slew
+# limit at the slow corner. The typical slew runs at 0.64 to 0.81 times the
+# slow one, so this keeps sign-off's typical corner near 142 ps against 150
 set eco_clock_slew_limit 0.175
-# An SRAM clock branch that comes out this much off cts_sram_lead on the
-# routed wires gets delay buffers taken off or put in.
+
+# SRAM clock lead on routed wires
 set eco_sram_tolerance 0.1
-# Sign-off holds port registers to 0.5 ns from the mean clock arrival; a port
-# register over 0.4 ns late at the slow corner moves to a leaf net within
-# 0.15 ns of the mean.
+
+# port register clocks
+# sign-off holds port registers to 0.5 ns from the mean clock arrival
 set eco_port_skew_limit 0.4
 set eco_port_tap_window 0.15
 # Register groups over 0.25 ns after the mean at the slow corner move to an

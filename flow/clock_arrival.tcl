@@ -1,6 +1,3 @@
-# Clock arrival at register and SRAM clock pins, shared by the clock tree
-# stage and the repair on the routed database.
-
 # midway between early and late rising arrival at a clock pin
 proc clock_pin_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}

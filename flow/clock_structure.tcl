@@ -50,9 +50,8 @@ proc crosses_macro {boxes x1 y1 x2 y2} {
   return 0
 }
 
-# true if a trunk wire between two points must cross an SRAM on Metal4:
-# Metal5 runs over the SRAMs, so only the vertical leg counts, and it may be
-# taken at either end
+# A trunk wire crosses the SRAMs only on Metal5, so only its vertical leg,
+# taken at either end, can be blocked.
 proc trunk_blocked {boxes x1 y1 x2 y2} {
   set low_y [expr {min($y1, $y2)}]
   set high_y [expr {max($y1, $y2)}]
@@ -72,13 +71,12 @@ proc trunk_blocked {boxes x1 y1 x2 y2} {
   return 1
 }
 
-# SRAM branches and the clk_cfg match chain keep their own timing
+# SRAM branches and clk_cfg match chain keep their own timing
 proc fixed_clock_buffer {inst} {
   return [expr {[string match sram_clock_* [$inst getName]] || [string match clock_match_* [$inst getName]]}]
 }
 
-# Branch heads hang on the ungated tree of the clock: clock gates, and tree
-# buffers that drive register clock pins.
+# gates and register drivers on the ungated tree
 proc branch_heads {clock} {
   set heads {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -111,7 +109,7 @@ proc branch_heads {clock} {
   return $heads
 }
 
-# tree nets of the clock that can take one more load
+# ungated tree nets
 proc clock_taps {clock corner} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -129,7 +127,7 @@ proc clock_taps {clock corner} {
   return $taps
 }
 
-# sum and count of register arrivals below a clock net
+# register arrivals below a clock net
 proc subtree_arrivals {net arrivals} {
   set sum 0.0
   set count 0
@@ -155,12 +153,8 @@ proc subtree_arrivals {net arrivals} {
   return [list $sum $count]
 }
 
-# Late branches on the routed wires. Each head whose registers come more
-# than the limit after the clock's register mean moves to a tree net within
-# the radius whose driver arrives at most the window before the time the
-# head needs, and whose way to it crosses no SRAM on Metal4. Heads nearest
-# the root go first, and none below a moved head moves. Returns the nets
-# whose loads changed.
+# late branches onto earlier tree nets
+# Heads nearest the root go first, and nothing below a moved head moves.
 proc rehang_late_branches {clock corner limit window radius} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set boxes [macro_boxes]
@@ -241,12 +235,10 @@ proc rehang_late_branches {clock corner limit window radius} {
   return [lsort -unique $changed]
 }
 
-# Clock gates split by register group. The registers of one gate can lie in
-# several channels between SRAM rows (on flow-9 one FIFO entry's 72 registers
-# spread over 800 x 800 um), and one gate then drives a subtree across the
-# rows. Registers are grouped where the way between them crosses no SRAM,
-# groups are cut across their longer extent down to the span, and every group
-# but the one nearest the gate gets a copy of the gate at its centre.
+# clock gates split by register group
+# A gate whose registers lie in several channels between SRAM rows drives a
+# subtree that is routed round the rows. Every group but the one nearest the
+# gate gets a copy of the gate at its centre.
 
 proc group_extent {points members} {
   set xs [lmap index $members {lindex $points $index 0}]
@@ -383,9 +375,7 @@ proc split_clock_gates {span} {
 }
 
 # clk_cfg against clk_core at both corners
-# The match chain at the clk_cfg port gets the count of buffers that brings
-# the larger of the two corners' offsets between the register means lowest,
-# each buffer counted at its own delay at each corner.
+# the chain length minimizes the larger of the two corners' offsets
 
 proc clock_mean_offsets {lead match} {
   set offsets {}

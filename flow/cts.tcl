@@ -64,12 +64,10 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM branch
-# Each SRAM gets its own buffer next to its clock pins, hung on the nearest
-# ungated trunk net that arrives well ahead of it, so that the small extra
-# load does not delay the registers below. Buffers are then put in front of
-# it one at a time until the pins sit the lead ahead of the register mean,
-# and a branch that comes out late moves to an earlier net.
+# SRAM branches
+# each SRAM buffer hangs on an ungated trunk net well ahead of it, so its load
+# does not delay the registers below. Delay buffers then bring its pins to the
+# lead, and a branch that comes out late moves to an earlier net
 
 set corner $::cts_balance_corner
 set lead_clock $::cts_sram_clock
@@ -213,8 +211,7 @@ foreach pad $pads {
 puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
 
 # clk_cfg matched to the clk_core mean
-# Buffers go in at the clk_cfg port until both means agree, because every
-# path between the domains is timed as a single clk_core cycle.
+# every path between the domains is timed as a single clk_core cycle
 
 set core_mean [mean_register_arrival $lead_clock $corner]
 set match_clock $::cts_match_clock
@@ -232,8 +229,8 @@ while {$core_mean - $match_mean > $::cts_clock_match && $match_count < $::cts_ma
 puts [format "clock trees: %s mean %.3f ns, %s mean %.3f ns after %d match buffers" \
   $lead_clock $core_mean $match_clock $match_mean $match_count]
 
-# Tree cells are legalized before the repairs, because a repair on cells
-# that still overlap is undone in part when they are moved apart.
+# tree cells are legalized first, since moving overlapping cells apart
+# undoes part of a repair made on them
 pad_listed_cells
 detailed_placement
 
@@ -269,8 +266,8 @@ proc sram_input_buffers {macros} {
   return $count
 }
 
-# Trunk nets reach no register or SRAM clock pin; they are held to the
-# trunk layers.
+# nets that reach no register or SRAM clock pin are trunk and keep to the
+# trunk layers
 proc mark_trunk_nets {} {
   global clock_trunk_layers lead_clock match_clock
   set block [ord::get_db_block]
@@ -326,8 +323,7 @@ estimate_parasitics -placement
 mark_trunk_nets
 
 # tree timed on global routes
-# The stage ends on global routes, on which the trunk nets take their way
-# round the SRAM rows, so the match and the reports below see that delay.
+# trunk nets detour round the SRAM rows, and the match must see that delay
 
 set_routing_layers -signal $signal_layer_range -clock [join $clock_trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {

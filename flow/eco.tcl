@@ -32,11 +32,6 @@ extract_corner_parasitics $build_dir/parasitics/5_eco_before
 slack_line "routed"
 
 # clock pin slew
-# Sign-off holds the slew at register clock pins to 150 ps at the typical
-# corner, where it is about 0.7 times the slow corner's on this tree. Each
-# tree buffer that drives a register clock pin slower than
-# eco_clock_slew_limit at the slow corner is sized up one step, for up to
-# eco_clock_rounds rounds.
 proc size_up_clock_drivers {} {
   set block [ord::get_db_block]
   set resized 0
@@ -94,10 +89,8 @@ proc slow_clock_pins {} {
   return $count
 }
 
-# A tree buffer that drives register clock pins too slowly at its largest
-# size gets a twin on the same input. Its loads are cut in two across their
-# longer extent, and the twin, placed amid the half away from the driver,
-# drives that half. Both halves arrive about as before.
+# a tree buffer still too slow at its largest size gets a twin on the same
+# input, which drives the half of its loads away from it
 set eco_split_serial 0
 proc split_clock_leaves {} {
   set block [ord::get_db_block]
@@ -123,8 +116,7 @@ proc split_clock_leaves {} {
       puts [format "eco: clock pin slew: %s drives %.3f ns with a single load" $name $worst]
       continue
     }
-    # the loads are cut in two at the median of their longer extent; the
-    # half on the far side of the driver goes to the twin
+    # cut at the median of the longer extent
     set xs [lmap entry $loads {lindex $entry 0}]
     set ys [lmap entry $loads {lindex $entry 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
@@ -163,11 +155,7 @@ proc split_clock_leaves {} {
   summary_line "clock pin slew: $split tree buffers at their largest size split in two"
 }
 
-# Port registers (those that an input port reaches or that reach an output
-# port, within a cycle) whose clock comes more than eco_port_skew_limit after
-# the register mean at the slow corner move to the nearest ungated leaf net
-# of their clock that has room and arrives within eco_port_tap_window of the
-# mean.
+# late port registers moved to leaf nets near the mean
 proc skipped_port {name} {
   foreach pattern $::eco_port_skip_patterns {
     if {[string match $pattern $name]} {
@@ -279,12 +267,8 @@ proc rehang_port_registers {} {
 }
 
 # SRAM clock lead
-# The tree stage hangs each SRAM's clock on its own buffer, with delay
-# buffers in front, cts_sram_lead ahead of the register mean on estimated
-# wires. On the routed wires a branch can come out late or early. A branch
-# more than eco_sram_tolerance late loses delay buffers from its head, as
-# many as its lateness pays for; one that is as much early gets one more.
-# Nets whose loads changed are listed for routing again.
+# the lead was set on estimated wires, so a branch can come out late or early
+# once routed. Nets whose loads changed are routed again
 set eco_rewired_nets {}
 proc sram_branch_head {buffer} {
   set head $buffer
@@ -367,11 +351,9 @@ proc adjust_sram_clock_lead {} {
 }
 
 # slow nets on late paths
-# The kit's XOR and XNOR cells come in one drive strength, and the repair on
-# routed wires takes back the buffers that it tries on their long nets. On
-# each path that still misses the setup margin, a cell output whose slew at
-# the slow corner exceeds eco_slow_net_slew gets a strong buffer at the
-# driver, which then drives only that short stub.
+# the kit's XOR and XNOR cells come in one drive strength, and the repair on
+# routed wires takes back the buffers it tries on their long nets. A strong
+# buffer at the driver leaves the cell only a short stub
 set eco_drive_serial 0
 proc drive_slow_nets {} {
   set block [ord::get_db_block]
@@ -402,11 +384,8 @@ proc drive_slow_nets {} {
 }
 
 # rounds of edits
-# Each round edits the routed database, routes the touched nets again and
-# extracts. Rerouting moves single paths by up to 0.1 ns, so a path that the
-# edits left near its limit can come out short; a further round takes the
-# new extraction as it stands. The repair ends once setup keeps
-# eco_round_target at the slow corner and hold is met at the fast one.
+# rerouting moves single paths by up to 0.1 ns, so a path left near its limit
+# can come out short and needs a further round
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # cells before the edits
   set block [ord::get_db_block]
@@ -416,9 +395,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # edits
-  # Every repair changes the netlist inside an incremental global route, so the
-  # guides of the touched nets follow. Fill comes out first to give the new and
-  # resized cells room near their old places.
+  # repairs run inside an incremental global route so the touched nets get new
+  # guides, and fill comes out first to give new and resized cells room
   remove_fillers
   global_route -start_incremental
   tool_repair_price $eco_area_per_period

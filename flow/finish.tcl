@@ -16,10 +16,8 @@ write_verilog -remove_cells $filler_masters $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # block abstract
-# Every layer that the block uses is blocked whole, except the reserved
-# Metal4 and Metal5 tracks. Each of those keeps a channel of one minimum
-# wire and its spacing on both sides for the chip's feedthroughs, closed
-# only where an SRAM stops the track.
+# every layer is blocked whole except for a channel of one minimum wire and
+# its spacing along each reserved track, closed only where an SRAM stops it
 
 source flow/rules.tcl
 set block [ord::get_db_block]
@@ -78,8 +76,7 @@ proc channel_obstructions {layer_name} {
   return $text
 }
 
-# Only the obstruction section is edited, since the pins' ports name the same
-# layers.
+# only the obstruction section is edited, since the pins name the same layers
 set file [open $abstract_full]
 set text [read $file]
 close $file
@@ -103,16 +100,13 @@ puts -nonewline $file $text
 close $file
 
 # parasitics
-# The kit's extraction rules hold a single process model: final_typ.spef
-# holds them as extracted, and final_slow.spef and final_fast.spef carry
-# sign-off's maximum and minimum capacitance of the slow and fast corners.
 
 extract_corner_parasitics $build_dir/final
 
 # timing views
-# Each corner is written in a session of its own, since with several corners
-# loaded a view takes the slow clock-to-output. The SDC for them leaves out
-# set_driving_cell, whose delay would otherwise be counted into every arc.
+# each corner gets a session of its own, since with several corners loaded a
+# view takes the slow clock-to-output. set_driving_cell is left out, or its
+# delay would be counted into every arc
 
 set file [open $build_dir/final.sdc]
 set lines [split [read $file] \n]
@@ -144,7 +138,6 @@ foreach corner $view_corners {
 }
 
 # GDS
-# The cell layouts are read from the kit at run time and merged by KLayout.
 
 set python [env_or PYTHON_EXE python3]
 set arguments [list --def $build_dir/final.def --tech $platform_dir/sg13g2.lyt --out $build_dir/final.gds \
@@ -157,9 +150,8 @@ exec $python scripts/merge_gds.py {*}$arguments >& $reports/final_gds.log
 puts [exec tail -1 $reports/final_gds.log]
 
 # layout picture
-# The router's own tool draws no pictures, so OpenROAD renders the DEF. Fill,
-# supplies, Metal4 and Metal5 are left out, since at this width they hide the
-# SRAM columns and channels.
+# the router draws no pictures, so OpenROAD renders the DEF. Fill, supplies,
+# Metal4 and Metal5 would hide the SRAM columns at this width
 
 set script $reports/final_picture.tcl
 set file [open $script w]

@@ -8,8 +8,8 @@ link_design $design_top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The flops are swapped for scan flops before the outline is sized, so the
-# 60% holds for the cells as they are placed.
+# scan flops go in before the outline is sized, so the utilization holds for
+# the cells as placed
 if {[file exists flow/scan_insert.tcl]} {
   source flow/scan_insert.tcl
 } else {

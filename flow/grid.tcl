@@ -8,8 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
 
 # Metal4 and Metal5 straps are centred between two reserved tracks, 0.5 um
-# (Metal4) and 0.25 um (Metal5) clear of a feedthrough wire. Their offsets
-# count from the block origin, where the reserved tracks start.
+# and 0.25 um clear of a feedthrough wire, with offsets from the block origin
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
@@ -29,8 +28,8 @@ proc strap_offset {core_edge step pitch} {
 }
 
 # core grid
-# The rails reach Metal5 through Metal4 straps. A via stack from a rail
-# straight up would land on a reserved Metal5 track in three rows of five.
+# rails reach Metal5 through Metal4 straps, because a via stack straight up
+# would land on a reserved Metal5 track in three rows of five
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_strap_width -pitch $metal4_strap_pitch \

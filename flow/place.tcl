@@ -7,10 +7,9 @@ read_sdc $sdc_file
 source flow/rules.tcl
 
 # port buffers
-# Every port that switches meets a buffer first, as sign-off's electrical
-# check asks. buffer_ports leaves out the clock inputs and the inputs that the
-# flow's constraints hold constant (scan_mode); those inputs switch in another
-# mode and get a buffer of their own.
+# sign-off's electrical check wants a buffer on every port that switches.
+# buffer_ports skips the inputs that the flow holds constant (scan_mode), so
+# those get one here
 
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set block [ord::get_db_block]
@@ -72,12 +71,9 @@ global_placement -incremental -timing_driven {*}$routability_options -density $:
   {*}$::tool_place_options
 
 # read registers at their SRAMs
-# A register fed by the DOUT of exactly one SRAM, through buffers and at most
-# two gates (an enable multiplexer), is moved with those cells next to its
-# DOUT pin and locked there once legal. The read stage has about 0.3 ns left
-# after the SRAM's own delay, and the placer and the repairs pull these
-# registers towards their loads. Regions would hold them too, but fence off
-# the narrow SRAM channels for every other cell.
+# the read stage has about 0.3 ns left after the SRAM, so each read register is
+# locked beside its DOUT pin. Regions would fence the narrow channels off for
+# every other cell
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -174,9 +170,8 @@ foreach register $anchored {
 estimate_parasitics -placement
 repair_design -slew_margin $::place_slew_margin -cap_margin $::place_cap_margin
 
-# Synthesis leaves the buffering of wide selects and enables to layout, and
-# repair_design builds those trees for load alone, so setup is repaired here
-# already to judge the placement by its timing.
+# setup is repaired here already, because repair_design buffers wide selects
+# and enables for load alone
 repair_timing -setup -setup_margin $::place_setup_margin
 
 pad_listed_cells
@@ -254,7 +249,7 @@ write_db $build_dir/2_place.odb
 write_def $build_dir/2_place.def
 
 # layout picture
-# The router's own tool draws no pictures, so OpenROAD renders the DEF.
+# the router draws no pictures, so OpenROAD renders the DEF
 
 set picture_script $build_dir/reports/2_place_picture.tcl
 set file [open $picture_script w]

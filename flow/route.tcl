@@ -20,18 +20,15 @@ proc summary_line {text} {
 }
 
 # layers
-# Trunk nets reach no register or macro clock pin, so the clock range below
-# holds exactly them to the trunk layers.
+# the clock range holds only the trunk nets, which reach no clock pin
 set_routing_layers -signal $signal_layer_range -clock [join $clock_trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # global route
-# The router accepts edges over their adjusted capacity while real tracks
-# remain, so the total of the final congestion table is the figure to judge.
-# A route that does not converge stops the stage, with the congestion report
-# left for diagnosis.
+# edges may exceed their adjusted capacity while real tracks remain, so the
+# final congestion total is the figure to judge
 
 set congestion_report $reports/4_route_congestion.rpt
 file delete $congestion_report
@@ -73,8 +70,7 @@ if {$setup_slack < $route_setup_margin || $hold_slack < 0} {
 write_guides $reports/4_route.guide
 
 # antennas
-# Diodes are legalized with the padding of the listed cells in force, so a
-# diode never lands in the free site beside a scan flop or clock gate.
+# padding stays on so that no diode lands in a listed cell's free site
 
 pad_listed_cells
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
@@ -93,8 +89,7 @@ lassign [split $signal_layer_range -] bottom_layer top_layer
 detailed_route -output_drc $reports/4_route_router.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# The router leaves out faults among fixed shapes, such as a strap on a
-# blockage, so the checker runs once more over everything.
+# the router skips faults among fixed shapes, such as a strap on a blockage
 set violations_file $reports/4_route_drc.rpt
 drt::check_drc -output_file $violations_file
 set file [open $violations_file]
@@ -104,8 +99,7 @@ summary_line "detailed route: $violations violations in $violations_file"
 summary_line "detailed route: [check_antennas -report_file $reports/4_route_antenna.rpt] antenna violations"
 tee -quiet -file $reports/4_route_wire_length.rpt {report_wire_length -summary -detailed_route}
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# written before extraction, which drops the router's patches
 write_db $build_dir/4_route.odb
 write_def $build_dir/4_route.def
 

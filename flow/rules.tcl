@@ -1,8 +1,6 @@
 # reserved feedthrough tracks
-# Each blockage is exactly one minimum-width wire on the track, so the router
-# still uses the neighbouring tracks at normal spacing. A track stops at every
-# macro that obstructs its layer, which leaves Metal4 reserved outside the
-# SRAMs and Metal5 reserved across them.
+# each blockage is one minimum-width wire, so the neighbouring tracks stay
+# usable at normal spacing
 proc reserve_feedthrough_tracks {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

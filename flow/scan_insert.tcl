@@ -56,8 +56,8 @@ proc scan_clock_domain {inst} {
   return [scan_source_port [$clock_pin getNet]]
 }
 
-# A synchronizer's first stage takes its D from a port and feeds exactly one
-# register D. Registers that only look like one are kept off chain ends too.
+# a synchronizer's first stage takes D from a port and feeds one register D.
+# Look-alikes are kept off chain ends too
 proc scan_synchronizer_first {inst} {
   set data_net [[$inst findITerm D] getNet]
   if {$data_net eq "NULL" || [scan_source_port $data_net] eq ""} {

@@ -27,8 +27,7 @@ proc scan_port_net {block name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
-  # where the placement stage put a buffer on the port, the buffer drives
-  # the chain
+  # a port buffer from placement drives the chain
   set iterms [$net getITerms]
   if {[llength $iterms] == 1} {
     set inst [[lindex $iterms 0] getInst]
@@ -58,8 +57,7 @@ proc scan_drive_input {inst pin net} {
   $iterm connect $net
 }
 
-# Serpentine order: down the west half of a chain's registers, back up the
-# east half, so that both ends of the chain lie near the north scan pins.
+# serpentine, so both ends of a chain lie near the north scan pins
 proc scan_serpentine {items} {
   if {[llength $items] < 2} {
     return $items
@@ -72,8 +70,7 @@ proc scan_serpentine {items} {
 }
 
 # registers and their domains
-# The domain of each register was traced to its clock port at insertion,
-# on the synthesized netlist, and is read back from the database here.
+# domains were traced at insertion and are read back from the database
 
 set launch {}
 set capture {}
@@ -104,9 +101,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
 }
 
-# The clk_cfg registers head the chain whose column holds their median, and
-# spill east into the next chains if they outnumber it. Each chain then
-# changes domain at most once.
+# clk_cfg registers head chains from their median eastwards, so each chain
+# changes domain at most once
 set capture [lsort -integer -index 1 $capture]
 set launch_x [lsort -integer [lmap item $launch {lindex $item 1}]]
 set head_chain 0
@@ -198,8 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach item $part {
       lassign $item inst x y
       if {$domain eq $capture_domain && $position > 0 && $position == [llength $head]} {
-        # Lockup latch, open while clk_core is low, so that shift data from
-        # a clk_cfg register reaches the clk_core register half a cycle late.
+        # lockup latch, open while clk_core is low
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
         set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
         set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_$chain"]
@@ -229,8 +224,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # The RTL ties the scan output low: free the port of its tie and drive it
-  # from the chain's last register through a buffer.
+  # the RTL ties the scan output low, so the tie is removed first
   set out_name "scan_out\[$chain\]"
   set out_port [$block findBTerm $out_name]
   set out_net [$out_port getNet]

@@ -646,10 +646,8 @@ dict for {y cells} $rows {
 report padding [expr {$unpadded == 0 && $checked > 0}] "$checked listed cells, $unpadded abutting a neighbour"
 
 # scan chains from scan_in[i] to scan_out[i]
-# From a chain net, the search passes through buffers and inverters (cells of
-# one input) that placement repair may have put on the net, and stops at the
-# next scan input, at a lockup latch or at the chain's own scan output. A scan
-# input or latch nearer the net wins over one behind more buffers.
+# the search passes repair buffers and inverters, and the nearest scan input
+# or latch wins
 proc single_input {inst} {
   set inputs 0
   foreach other [$inst getITerms] {
@@ -673,8 +671,7 @@ proc cell_output {inst} {
   return "NULL"
 }
 
-# returns {end} when the scan output is reached, {inst NAME} for the next
-# scan flop or latch, or {} when the chain stops
+# end, the next scan flop or latch, or nothing where the chain stops
 proc scan_successor {net end} {
   set level [list $net]
   set seen [dict create]

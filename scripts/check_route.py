@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a routed stage's summary to the CI rules: no router or antenna
-violation, and no negative slack unless signoff/pending lists it."""
 import argparse
 import re
 import sys
@@ -38,8 +36,7 @@ def main():
     problems = []
     found = {'violations': None, 'antenna': None, 'slack': 0}
 
-    # the repair on the routed database runs in rounds; the last round's
-    # routing and extraction are the stage's result
+    # only the last round of the routed repair counts
     rounds = list(re.finditer(r'^round (\d+) edits:', text, re.MULTILINE))
     if rounds:
         print(f'judging round {rounds[-1].group(1)} of {len(rounds)}')

@@ -9,14 +9,9 @@ import sys
 CORNERS = ("slow", "typ", "fast")
 PIN_TOLERANCE_UM = 0.005
 
-# Hold, the early clock-to-output and the clock insertion delay of the views
-# agree with the timer within 2 ps. Setup and the late clock-to-output differ
-# by up to 23 ps on flow-9, the most in setup on the inputs whose port wire
-# carries 0.2 to 0.33 pF to the input buffer, where taking the late derates
-# off that first stage closes most of the gap. 30 ps covers this, and it is
-# small against what a stale layout, other parasitics or another corner do
-# to the arcs: the slow and fast views of flow-9 differ by more than 0.1 ns
-# on all but 3 of their 1,240 arcs.
+# setup and the late clock-to-output differ by up to 23 ps (flow-9), mostly on
+# inputs with a heavy port wire, where the view does not derate the first stage.
+# A stale layout or another corner moves the arcs by far more
 ARC_TOLERANCE_NS = 0.030
 
 failures = 0

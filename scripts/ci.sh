@@ -1,5 +1,4 @@
 #!/bin/bash
-# runs each CI step, goes on after a failure, and ends with the count
 cd "$(dirname "$0")/.."
 
 passed=0

@@ -40,7 +40,7 @@ if {[catch {read_db $database} message]} {
 set block [ord::get_db_block]
 
 # clocks propagated, nominal delays
-# port delays stay on the ideal clocks, because only the arrivals at the sinks are read
+# port delays stay on the ideal clocks, since only sink arrivals are read
 set ::clock_tree_built 0
 if {[catch {read_sdc $sdc_file} message]} {
   verdict constraints 0 "$sdc_file not read: $message"
@@ -49,7 +49,7 @@ if {[catch {read_sdc $sdc_file} message]} {
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-# the constraints use core_clock and control_clock for port budgets
+# core_clock and control_clock are taken by the constraints
 set core_name clk_core
 set config_name clk_cfg
 

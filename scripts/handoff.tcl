@@ -41,8 +41,7 @@ file copy -force [flow_file $design_top.lef] $handoff/$design_top.lef
 puts "handoff: $design_top.lef from $build_dir/$design_top.lef"
 
 # typical timing view
-# Written as the finishing stage writes the slow and fast ones, in a session
-# of its own and from the SDC without set_driving_cell.
+# written like the finishing stage's slow and fast ones
 
 set view_sdc [flow_file reports/final_view.sdc]
 set script $reports/view_typ.tcl
@@ -61,9 +60,8 @@ exec $tool -no_splash -threads $thread_count -exit $script >& $reports/view_typ.
 puts "handoff: ${design_top}_typ.lib"
 
 # constraints of each mode
-# Each mode is read on the final database with the corner parasitics, as
-# sign-off reads it, and written out whole, so that the port budgets name the
-# register that the mean clock arrival picks and the files stand alone.
+# read with the corner parasitics, as sign-off reads them, so the port budgets
+# name the register at the mean arrival and the files stand alone
 
 foreach mode {func shift} {
   set script $reports/sdc_$mode.tcl
@@ -88,8 +86,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # netlist for LVS
-# Fill cells hold no devices, so they are left out as in the timing netlist.
-# Antenna diodes stay.
+# fill cells hold no devices, but antenna diodes stay
 
 write_verilog -include_pwr_gnd -remove_cells $filler_masters $handoff/${design_top}_lvs.v
 puts "handoff: ${design_top}_lvs.v"

@@ -1,7 +1,5 @@
 #!/bin/bash
 # usage: keyed.sh STAGE OUTPUT -- INPUT... -- COMMAND...
-# Runs COMMAND unless OUTPUT exists and the inputs' content and the command
-# are unchanged since it was last made. The key lives in build/keys/STAGE.key.
 set -euo pipefail
 
 stage=$1
@@ -23,6 +21,7 @@ for file in "${inputs[@]}"; do
     [ -f "$file" ] || { echo "keyed.sh: $stage: missing input $file" >&2; exit 1; }
 done
 
+# key from the command and the inputs' content
 mkdir -p build/keys
 key=$( { printf '%s\n' "$*"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
 keyfile=build/keys/$stage.key

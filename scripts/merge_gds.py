@@ -17,9 +17,8 @@ technology.load(arguments.tech)
 options = technology.load_layout_options
 config = options.lefdef_config
 
-# Relative paths in the technology count from the DEF's folder, and a LEF
-# that is not found only costs the vias a warning, so every path is made
-# absolute here.
+# paths are made absolute, since relative ones count from the DEF's folder
+# and a LEF that is not found only costs the vias a warning
 config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 config.map_file = os.path.join(technology.base_path(), config.map_file)
 config.read_lef_with_def = False
@@ -31,8 +30,7 @@ layout = db.Layout()
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
 
-# cells of the DEF carry only their LEF views: take each one's layout from
-# the cell libraries
+# cell layouts from the libraries in place of the LEF views
 library_cells = {}
 libraries = []
 for path in arguments.gds:

@@ -1,17 +1,11 @@
-# Worst setup slack at the slow corner and hold slack at the fast corner of
-# the path groups that the design review follows: cor_ready into the output
-# register (R7), the SRAM inputs and the SRAM read stage (R8), and the port
-# paths. Reads the final database and the finishing stage's corner SPEF files.
-# A group with no path is printed as such and makes the report fail.
 source flow/settings.tcl
 source flow/platform.tcl
 
 set database [env_or XTC_PATH_DB $build_dir/final.odb]
 read_db $database
 set ::clock_tree_built 1
-# The parasitics come before the constraints, as in sign-off: the port
-# budgets count from the register that arrives nearest the clock's mean,
-# which the constraints pick on the extracted wires.
+# parasitics before constraints, as in sign-off, because the port budgets
+# pick their register on the extracted wires
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final_$corner.spef
 }

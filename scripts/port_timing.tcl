@@ -12,9 +12,8 @@ read_sdc $::env(XTC_VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(XTC_VIEW_SPEF)
 
-# The views leave the block's uncertainty to the chip, and they time an input
-# against its registers as an ordinary path whatever exception the block's
-# constraints give it (the resets' max delay).
+# the chip adds its own uncertainty, and the views time every input as an
+# ordinary path despite the resets' max delay
 set_clock_uncertainty 0 [all_clocks]
 unset_path_exceptions -from [all_inputs]
 
@@ -34,8 +33,8 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# A clock filter makes the search walk every register of the clock, so it is
-# only given for a port with arcs to both clocks.
+# a clock filter makes the search walk every register of the clock, so it is
+# only given for a port with arcs to both clocks
 proc clock_filter {option port clock} {
   if {[dict size [dict get $::port_clocks $port]] > 1} {
     return [list $option [get_clocks $clock]]
@@ -61,9 +60,8 @@ proc clock_latency {clock transition kind} {
   return [set $kind]
 }
 
-# Check arcs carry the block's derates, since the chip cannot derate a check
-# inside a view. Delay arcs are nominal, because the chip derates them as it
-# derates any cell delay, so the derates go before the delay queries.
+# check arcs keep the derates, since the chip cannot derate a check inside a
+# view. Delay arcs are nominal because the chip derates them as cell delays
 set results {}
 foreach phase {checks delays} {
   if {$phase eq "delays"} {

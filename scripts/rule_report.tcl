@@ -50,9 +50,7 @@ proc signal_terms {master} {
 }
 
 # padding
-# Every scan flop, clock gate and cell of four or more inputs needs a free
-# site on each side in its row. Fill cells count as free, any other cell,
-# antenna diodes included, does not.
+# fill counts as free space, antenna diodes do not
 
 set site_width ""
 foreach row [$block getRows] {
@@ -109,9 +107,8 @@ foreach inst [lrange $unpadded 0 4] {
 report "unpadded listed cells" [expr {[llength $listed] > 0 && [llength $unpadded] == 0}] $detail
 
 # reserved tracks
-# The positions come from the settings and the track grid, not from the
-# blockages, so a missing blockage does not hide a shape. A shape counts
-# when it overlaps the minimum-width wire that the track reserves.
+# positions come from the settings and the track grid, so a missing blockage
+# cannot hide a shape
 
 set reserved [dict create]
 foreach layer_name $reserved_layers {
@@ -132,8 +129,7 @@ foreach layer_name $reserved_layers {
   dict set reserved $layer_name [list $vertical $half_width $positions $spans]
 }
 
-# shape given as layer and box, in database units; returns the reserved
-# track it lies on, or an empty string
+# reserved track under a shape, or an empty string
 proc reserved_hit {layer_name x_low y_low x_high y_high} {
   if {![dict exists $::reserved $layer_name]} {
     return ""
@@ -271,10 +267,8 @@ dict for {layer_name entry} $reserved {
 report "shapes on reserved tracks" [expr {$tracks > 0 && $hits == 0}] $detail
 
 # clock trunk
-# The trunk is traced from the clock ports through buffers, inverters and
-# clock gates. A net whose loads are all such cells is trunk, a net with
-# any other load (register, latch, SRAM) is a leaf net. Antenna diodes are
-# not loads.
+# a net whose loads are all buffers, inverters or clock gates is trunk, and
+# antenna diodes are not loads
 
 proc tree_output {iterm} {
   set master [[$iterm getInst] getMaster]

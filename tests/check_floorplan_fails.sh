@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The floorplan check passes on the stage databases and fails on copies with
-# one pin moved, one macro flipped, one strap on a reserved track, two padded
-# cells abutting or one scan chain broken.
 set -u
 cd "$(dirname "$0")/.."
 place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}
@@ -39,9 +36,11 @@ expect() {
   fi
 }
 
+# intact databases
 expect floorplan_intact floorplan 0 "^CHECK PASS" "$floorplan"
 expect placement_intact place 0 "^CHECK PASS" "$placed"
 
+# bad copies
 for kind in pin macro strap padding; do
   mutate "$floorplan" $kind
 done

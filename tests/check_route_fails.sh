@@ -1,6 +1,4 @@
 #!/bin/bash
-# the routed-stage gate must fail on a summary with a violation, an unlisted
-# negative slack, or a missing line, and pass on a clean one
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# The clock report reaches a verdict on the clock tree database, and fails on
-# a copy with one register clocked through three delay cells, on the placed
-# database that has no tree yet, on a clock slew limit that no tree meets,
-# and when the database is missing.
 set -u
 cd "$(dirname "$0")/.."
 place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}

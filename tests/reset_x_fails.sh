@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The reset check passes on the RTL and the synthesized netlist, and fails on
-# a copy of the netlist whose cfg_bvalid register has no reset, and when the
-# netlist is missing.
 set -u
 cd "$(dirname "$0")/.."
 : "${XTC_SIMULATE:?XTC_SIMULATE must hold the simulator command of tools/tools.mk}"

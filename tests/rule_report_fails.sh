@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The rule report passes on the routed database and fails on copies with one
-# padded cell abutting its neighbour, one wire on a reserved track or clock
-# trunk wire on Metal3 worth a tenth of the clock wire.
 set -u
 cd "$(dirname "$0")/.."
 place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}

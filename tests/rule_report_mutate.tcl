@@ -56,8 +56,7 @@ switch $::env(MUTATE_KIND) {
     puts "mutate: Metal5 wire at y [expr {double($y) / [$block getDbUnitsPerMicron]}] um"
   }
   trunk {
-    # The clk_core port net gets die-wide Metal3 runs that add up to a tenth
-    # of all the wire of the clock networks, whatever the size of the block.
+    # die-wide Metal3 runs on the clk_core port net, a tenth of all clock wire
     set clock_wire 0
     set queue {}
     foreach port {clk_core clk_cfg} {

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The scan shift check passes on the placed database and fails on copies of
-# its netlist with one chain cut short, two scan inputs swapped or the lockup
-# latch left out, and when the chain list is missing.
 set -u
 cd "$(dirname "$0")/.."
 : "${XTC_SIMULATE:?XTC_SIMULATE must hold the simulator command of tools/tools.mk}"

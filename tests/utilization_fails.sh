@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The utilization report gives its figures for the placed database and fails
-# on a missing database and on a damaged copy.
 set -u
 cd "$(dirname "$0")/.."
 place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}

@@ -1,6 +1,3 @@
-# Constraints shared by the functional mode and the flow: clocks, derates,
-# drivers and loads, and the port budgets.
-
 # clocks
 # clk_cfg is clk_core divided by two outside the block with rising edges
 # aligned, so paths between the two are timed as ordinary single-cycle paths
@@ -35,18 +32,16 @@ set_output_delay {*}$control_clock -max 6.5 $control_outputs
 set_output_delay {*}$control_clock -min 0.0 $control_outputs
 
 # resets
-# both resets are asynchronous and reach only the D input of their
-# two-flop synchronizers while scan_mode is low. The delay is bounded to one
-# clk_core cycle, which the minimum reset length counts on. Hold on that
-# input is set by each mode's file.
+# both resets are asynchronous and reach only the D input of their two-flop
+# synchronizers while scan_mode is low. The delay is bounded to one clk_core
+# cycle because the minimum reset length counts on it, and each mode's file
+# sets hold on that input
 set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
 
 # scan
-# The scan ports carry no functional data. They are timed at the functional
-# clock with the hub streams' budget: in the flow, where scan_en is left free,
-# this gives the shift paths and the scan enable tree timing and hold repair;
-# in the functional mode, where scan_en is held low, it times scan_out from
-# the last register of each chain.
+# the scan ports carry no functional data but keep the hub streams' budget, so
+# the flow repairs the shift paths and the scan enable tree and the functional
+# mode times scan_out from the last register of each chain
 set_input_delay {*}$core_clock -max 2.5 $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max 2.5 $scan_outputs

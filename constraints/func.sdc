@@ -1,8 +1,4 @@
-# Functional mode.
-
 # scan held off
-# functional mode: the scan multiplexers select functional data, the clock
-# gates follow their enables and the reset synchronizers are in the path
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -12,8 +12,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan held on
-# shift mode: every flop loads its scan input, the clock gates are open and
-# the resets bypass their synchronizers
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -1,4 +1,3 @@
-# Sheratan-XTC build. Tool command lines come from tools/tools.mk.
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -123,7 +122,7 @@ route-check: eco
 rules: eco
 	XTC_RULES_DB=$(XTC_BUILD)/5_eco.odb $(PLACE_ROUTE) scripts/rule_report.tcl
 
-# sign-off: the whole flow, the sign-off command and the own checks on the final layout
+# whole flow, sign-off command and own checks on the final layout
 signoff-run: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc
 

@@ -238,10 +238,9 @@ A window is 256 raw beats, beat ``n`` (counted from 1) carrying channel
 ``n - 1``. The writer frames on both the count and ``raw_last``, as the
 specification's section Framing gives. A window's first beat is taken only
 when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows are in flight
-(accepted and not yet fully emitted).
-Later beats of a window, and the beats dropped after a late ``raw_last``, are
-taken whatever ``CTRL.RUN`` is. ``raw_tag`` is taken from the first beat and
-ignored on the others.
+(accepted and not yet fully emitted). Later beats of a window, and the beats
+dropped after a late ``raw_last``, are taken whatever ``CTRL.RUN`` is.
+``raw_tag`` is taken from the first beat and ignored on the others.
 
 Windows leave in the order they were accepted. Each leaves as exactly 256
 corrected beats in channel order, with ``cor_last`` on the beat of channel 255
@@ -378,13 +377,14 @@ Register map
 
 The range checks of ``SCHED_LEN`` and ``WALK_LEAD`` apply to the whole 32-bit
 value merged from the strobed bytes and the old value, so a write of
-``0x300`` is refused. ``STATUS.IDLE`` is 1
-when no window is in the block, that is none being written, walked, in the
-pipeline, in a FIFO or being emitted. Beats that wait in the skid buffer for
+``0x300`` is refused.
+
+``STATUS.IDLE`` is 1 when no window is being written, walked, carried in the
+pipeline, held in a FIFO or emitted. Beats that wait in the skid buffer for
 ``RUN`` do not count, so a hub that keeps offering beats while ``RUN`` is 0
-cannot hold off list writes. ``STATUS.RUN`` shows ``CTRL.RUN``.
-Writing ``RUN`` to 0 stops new windows only, and every window already accepted
-is walked and emitted.
+cannot hold off list writes. ``STATUS.RUN`` shows ``CTRL.RUN``. Writing
+``RUN`` to 0 stops new windows only, and every window already accepted is
+walked and emitted.
 
 List entries
 ------------

@@ -254,9 +254,9 @@ A beat is counted as written when its write registers load, and a read issued
 on the count samples the bank two edges after the write. A beat that closes
 its window and passes straight from the input register to the write registers
 releases the walk as it is taken, and the read of that row samples the bank
-one edge after the write. ``WALK_STEP`` is in beats per row in
-units of 1/16, and the threshold is kept incrementally (``WALK_LEAD*16`` at row
-0, ``WALK_STEP`` added for each row). After reset ``WALK_LEAD`` is 256 and
+one edge after the write. ``WALK_STEP`` is in beats per row in units of 1/16,
+and the threshold is kept incrementally (``WALK_LEAD*16`` at row 0,
+``WALK_STEP`` added for each row). After reset ``WALK_LEAD`` is 256 and
 ``WALK_STEP`` is 16, and the walk waits for the whole window. The list compiler
 sets ``WALK_STEP`` near ``16*256/SCHED_LEN`` and ``WALK_LEAD`` to the smallest
 value at which every entry's channel is below the threshold of its row, which
@@ -375,9 +375,9 @@ first, because they leave one a cycle.
 * With ``WALK_LEAD`` at 256 the walk starts after the last beat. At 256 rows,
   with channel 255 closing in row 255, the tail is about ``SCHED_LEN + 9``,
   and every channel ``c`` must close by row ``c + 7``. The workload's packed
-  list closes channels 251 to 255 in row 255 and measures 13. Channel 0 alone gives
-  ``L`` of at least 256, and a list shorter than about 251 rows misses the
-  limit in this setting.
+  list closes channels 251 to 255 in row 255 and measures 13. Channel 0 alone
+  gives ``L`` of at least 256, and a list shorter than about 251 rows misses
+  the limit in this setting.
 * With ``WALK_STEP`` at 16 the threshold of the row that closes channel 255
   must reach 256. ``WALK_LEAD`` must then be at least ``257 - SCHED_LEN`` and
   the tail is at least ``266 - SCHED_LEN``. That meets the limit only from
@@ -491,8 +491,8 @@ While it lasts neither stream moves and the control port takes no request.
 ``rst_cfg_n`` alone clears only ``xtc_axil``. The core side clears its half of
 the request handshake while it sees the control domain in reset, and the
 handshake starts clean once both are out of reset. The core datapath, registers
-and streams are unaffected. Both resets together act as each alone.
-The outcomes seen at the ports are given in the Sheratan-XTC interface, section
+and streams are unaffected. Both resets together act as each alone. The
+outcomes seen at the ports are given in the Sheratan-XTC interface, section
 Resets.
 
 Floorplan
@@ -513,11 +513,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 386c584, the last change to ``rtl/``. The runs
-after it (``flow-3`` and later, ``runs/``) call for no RTL change: their worst
-setup paths have few gates and lose their time on nets that go round SRAMs
-(``runs/flow-3-corner-capacitance.rst``), which is a matter of placement.
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+after it, from ``flow-3`` on, call for no RTL change. Their worst setup paths
+have few gates and lose their time on nets that go round SRAMs (run
+``flow-3``), which is a matter of placement. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 The outline is fixed from the frozen netlist after the scan swap:
 
@@ -563,12 +562,13 @@ with its lanes' list entry registers in a channel below it. Under it sit up to
 two bank sandwiches. In a sandwich the high SRAM is placed N with its pins down
 and the low SRAM FS with its pins up, across a channel of 140 um that holds
 the bank's read register, write port and address logic, with bit ``i`` of both
-halves aligned. The list entry registers sit in a channel of 80 um. The plan's
-60 to 80 um and 40 um channels did not route: a channel's buses can leave it
-only at its ends, because the SRAMs block Metal1 to Metal4, and the placer also
-fills it with crossbar, gather and repair cells. Global routing overflowed by
-36,220 tracks there, and by 9,340 at 90 and 60 um (``runs/route-1``). A strip of about 50 um above the columns carries the north
-pins' escape routes.
+halves aligned. The list entry registers sit in a channel of 80 um. The
+planned channels of 60 to 80 um and 40 um did not route. The SRAMs above and
+below a channel block Metal1 to Metal4, so its buses can leave it only at its
+ends, and the placer also fills it with crossbar, gather and repair cells.
+Global routing overflowed by 36,220 tracks there, and by 9,340 at 90 and
+60 um (run ``route-1``). A strip of about 50 um above the columns carries the
+north pins' escape routes.
 
 ========  =====================  ==============================
 Column    List SRAM (lanes)      Bank sandwiches
@@ -587,10 +587,10 @@ Channels
 
 The three columns are 784.48 um wide, and two vertical channels of about
 250 um between them bring the width to 2.85 mm of the 2.9 mm core. As built,
-the larger cell area widens the core to 3.18 mm and the channels to 414 um. A smaller
-measured cell area narrows the channels first. Every north-south route between
-the macros and the lane band must use Metal2 or Metal4 inside a channel,
-because only Metal5 crosses a macro and it runs east-west.
+the larger cell area widens the core to 3.18 mm and the channels to 414 um. A
+smaller measured cell area narrows the channels first. Every north-south route
+between the macros and the lane band must use Metal2 or Metal4 inside a
+channel, because only Metal5 crosses a macro and it runs east-west.
 
 ==============================================================  =================
 North-south signals in the west channel                         Count (estimate)
@@ -706,7 +706,7 @@ is a port-to-register path, and there is still no port-to-port path.
 
 The scan ports carry no functional data. In the functional mode they keep the
 hub streams' 2.5 ns budget at ``clk_core``, because ``scan_out`` still leaves
-the last register of each chain; the specification's limits give them no
+the last register of each chain. The specification's limits give them no
 functional budget, and the sign-off configuration holds the functional
 constraints to this one. In the shift mode every port has 16 ns of the 40 ns
 test clock.
@@ -787,9 +787,9 @@ first global placement, from ``scan_in[i]`` to ``scan_out[i]``. A chain that
 passes from ``clk_cfg`` to ``clk_core`` registers gets a lockup latch. No chain
 ends on a synchronizer's first stage, because no port may be driven from a
 stage that can go metastable. In ``scan_mode`` the clock gates are open and the
-reset synchronizers are bypassed. The scan ports are declared
-in the RTL with ``scan_out`` tied low, and the scan stage rewires them. The
-SRAMs are not on the chains.
+reset synchronizers are bypassed. The scan ports are declared in the RTL
+with ``scan_out`` tied low, and the scan stage rewires them. The SRAMs are not
+on the chains.
 
 Verification
 ------------

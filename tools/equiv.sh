@@ -16,8 +16,8 @@ for library in "${libraries[@]}"; do
 done
 mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
-# the checker refuses paths through the build link and inputs in its own
-# folder, so it runs in the real folder with its inputs one level down
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one level down
 rm -rf "$2"
 mkdir -p "$2/in"
 work=$(realpath "$2")

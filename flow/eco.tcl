@@ -407,8 +407,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     adjust_sram_clock_lead
     rehang_port_registers
     lappend eco_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
-    lappend eco_rewired_nets {*}[rehang_late_branches $cts_sram_clock $cts_balance_corner \
-      $eco_late_branch_limit $eco_late_branch_window $eco_late_branch_radius]
   }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes

@@ -194,12 +194,6 @@ set eco_sram_tolerance 0.1
 # sign-off holds port registers to 0.5 ns from the mean clock arrival
 set eco_port_skew_limit 0.4
 set eco_port_tap_window 0.15
-# Register groups over 0.25 ns after the mean at the slow corner move to an
-# earlier tree net, so that with the SRAMs' 0.3 ns lead all sinks stay within
-# the skew limit.
-set eco_late_branch_limit 0.25
-set eco_late_branch_window 0.15
-set eco_late_branch_radius 300
 # scan and reset ports carry no functional data
 set eco_port_skip_patterns {scan_* rst_*}
 set eco_port_path_count 100000

@@ -14,3 +14,9 @@ proc tool_hold_net_layers {nets layers} {
 proc tool_repair_price {area_per_period} {
   set_opt_config -area_per_period $area_per_period
 }
+
+# Work spent in the next repairs: normal, or high, which tries more on setup
+# and places new logic again.
+proc tool_repair_effort {level} {
+  set_effort $level
+}

@@ -350,6 +350,71 @@ proc adjust_sram_clock_lead {} {
   summary_line "SRAM clock lead: $removed delay buffers taken off, $added put in"
 }
 
+# SRAM read paths
+# The read stage starts at a 5.5 ns clock-to-output, so no repair on the
+# data side mends a miss there. An SRAM whose read paths miss setup loses
+# the delay buffer of its clock branch that pays for the miss, where the
+# paths into the SRAM keep that much setup slack.
+
+proc worst_path_slack {option cells} {
+  set slack ""
+  foreach path_end [find_timing_paths $option $cells -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+  }
+  return $slack
+}
+
+proc rescue_sram_reads {} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set removed 0
+  set buffers [lmap inst [$block getInsts] {
+    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach buffer $buffers {
+    set sram_pin [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set macro [get_cells [[$sram_pin getInst] getName]]
+    set read_slack [worst_path_slack -from $macro]
+    if {$read_slack eq "" || $read_slack >= $::eco_sram_read_margin} {
+      continue
+    }
+    set input_slack [worst_path_slack -to $macro]
+    set owed [expr {$::eco_sram_read_margin - $read_slack}]
+    set best ""
+    set best_delay 1e9
+    set probe [sram_branch_head $buffer]
+    while {$probe ne $buffer} {
+      set delay [expr {[clock_pin_arrival [get_pins [$probe getName]/X] $corner]
+                       - [clock_pin_arrival [get_pins [$probe getName]/A] $corner]}]
+      if {$delay >= $owed && $delay < $best_delay
+          && ($input_slack eq "" || $delay <= $input_slack - $::eco_sram_read_margin)} {
+        set best $probe
+        set best_delay $delay
+      }
+      set next ""
+      foreach iterm [[[$probe findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set probe $next
+    }
+    if {$best eq ""} {
+      summary_line [format "SRAM read: %s reads at %.3f ns, inputs at %s ns, no delay buffer fits" \
+        [get_full_name $macro] $read_slack $input_slack]
+      continue
+    }
+    remove_clock_pad $best
+    incr removed
+    summary_line [format "SRAM read: %s reads at %.3f ns, inputs at %s ns, a %.3f ns delay buffer taken off" \
+      [get_full_name $macro] $read_slack $input_slack $best_delay]
+  }
+  summary_line "SRAM read: $removed delay buffers taken off"
+}
+
 # slow nets on late paths
 # the kit's XOR and XNOR cells come in one drive strength, and the repair on
 # routed wires takes back the buffers it tries on their long nets. A strong
@@ -408,8 +473,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     rehang_port_registers
     lappend eco_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
   }
+  if {$round > 1} {
+    rescue_sram_reads
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  tool_repair_effort $eco_setup_effort
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes
+  tool_repair_effort normal
   drive_slow_nets
   repair_timing -hold -hold_margin $eco_hold_margin
   pad_listed_cells

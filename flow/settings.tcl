@@ -170,6 +170,9 @@ set eco_hold_margin 0.03
 # stopped far short with 60% of the core free
 set eco_area_per_period 20
 set eco_passes 20
+# the last setup misses of flow-12 were within 0.02 ns, where the normal
+# effort stops on the area price
+set eco_setup_effort high
 
 # rounds
 # the target clears the extraction gap above. A fourth round checks the tree
@@ -189,6 +192,8 @@ set eco_clock_slew_limit 0.175
 
 # SRAM clock lead on routed wires
 set eco_sram_tolerance 0.1
+# an SRAM whose read paths keep less setup than this loses a delay buffer
+set eco_sram_read_margin 0.02
 
 # port register clocks
 # sign-off holds port registers to 0.5 ns from the mean clock arrival

@@ -512,11 +512,18 @@ from the measured cell area at RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 386c584, the last change to ``rtl/``. The runs
-after it, from ``flow-3`` on, call for no RTL change. Their worst setup paths
-have few gates and lose their time on nets that go round SRAMs (run
-``flow-3``), which is a matter of placement. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 386c584. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test. The runs from
+``flow-3`` to ``flow-9`` called for none, since their worst setup paths lost
+their time on nets that go round SRAMs (run ``flow-3``), a matter of
+placement.
+
+One change followed, at commit 546601e. The FIFO read pointer drove the
+64-entry read multiplexer of all 72 bits, its decoded selects up to 288 pins
+each over about 700 x 670 um, and the setup repair put 6,503 buffers on
+them. Each byte of the multiplexer now has its own copy of the pointer (run
+``place-2``). Ports and cycle timing are unchanged, and the outline stays as
+fixed at the freeze.
 
 The outline is fixed from the frozen netlist after the scan swap:
 

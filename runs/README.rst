@@ -405,7 +405,7 @@ the sign-off command's ``record`` check holds later runs to it.
      -
      - flow-9-signoff-7
    * - ``place-2``
-     - 2654550
+     - 546601e
      - clock tree
      - +0.072
      - 0
@@ -416,7 +416,7 @@ the sign-off command's ``record`` check holds later runs to it.
      - 134,962
      - place-2-select-fanout
    * - ``route-2`` (``p3``)
-     - 82fab6b, trial from flow-9's floorplan
+     - 3846a78, trial from flow-9's floorplan
      - global route, before its repair
      - -0.494
      - -26.0
@@ -426,3 +426,80 @@ the sign-off command's ``record`` check holds later runs to it.
      - 2.805 (placed)
      - 132,054 (placed)
      - route-2-zero-overflow
+   * - ``cts-10a``
+     - flow-9's tree, trial
+     - global route, clock branches moved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow-10-clock-structure
+   * - ``flow-10``
+     - 3e7fcff
+     - GDS
+     - -0.359
+     - -7.648
+     - +0.090
+     - 9,843
+     - 0 (router)
+     - -
+     - -
+     - flow-10-clock-structure
+   * - ``eco-10``
+     - flow-10's routed database, trial
+     - routed repair, stopped in round 1 (RCX-0577)
+     - -
+     - -
+     - -
+     - -
+     - 65 (router)
+     - -
+     - -
+     - flow-10-clock-structure
+   * - ``flow-11``
+     - 1499455
+     - GDS
+     - -0.102
+     - -0.273
+     - +0.088
+     - 7,700
+     - 0 (router)
+     - 3.201
+     - 147,166
+     - flow-10-clock-structure
+   * - ``eco-11``
+     - flow-11's routed database, trial
+     - routed repair at three times the area price
+     - -0.143
+     - -0.373
+     - +0.088
+     - -
+     - -
+     - -
+     - -
+     - flow-10-clock-structure
+   * - ``flow-12``
+     - 62d5b8d to 83268cc
+     - GDS
+     - -0.015
+     - -0.015
+     - +0.090
+     - 4,743
+     - 0 (router)
+     - 3.182
+     - 147,193
+     - flow-10-clock-structure
+   * - ``signoff-8``
+     - 83268cc on flow-12
+     - sign-off command, slack check alone
+     - +0.004
+     - 0
+     - +0.090
+     -
+     -
+     -
+     -
+     - flow-10-clock-structure

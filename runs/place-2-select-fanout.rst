@@ -1,7 +1,7 @@
 Read pointer copies in the lane FIFOs
 =====================================
 
-Run ``place-2`` is ``make cts THREADS=3`` at commit 2654550, which gives each
+Run ``place-2`` is ``make cts THREADS=3`` at commit 546601e, which gives each
 lane FIFO a copy of its read pointer for every byte of the read multiplexer.
 It ran synthesis, the floorplan with scan, placement with its setup repair,
 and the clock tree with its repair. Routing, the repair on the routed
@@ -215,7 +215,7 @@ neither is a sign-off figure.
 Checks
 ------
 
-On commit 2654550 the model's self-test (12 tests) and the case check (92
+On commit 546601e the model's self-test (12 tests) and the case check (92
 cases) passed. The sign-off command passed lock, design and bench (window
 256 cycles, tail 13 cycles) and, in a separate run, coverage (98.6% of
 lines, 98.3% of branches) and mutants (96.7% killed, 90.0% of the control

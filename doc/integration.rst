@@ -8,10 +8,10 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from layout run ``flow-9`` and its sign-off run
-``signoff-7`` (SIGNOFF PASS), and each is marked with its run. The release
-run will replace them. The ports and their protocols are specified in the
-Sheratan-XTC interface, and the function in the Sheratan-XTC specification.
+The figures below come from the release run ``release-1.0``, a clean build
+of commit d9fc0a0, and each is marked with its run. The ports and their
+protocols are specified in the Sheratan-XTC interface, and the function in
+the Sheratan-XTC specification.
 
 Outline
 -------
@@ -19,16 +19,16 @@ Outline
 The block is a rectangle with its origin at the lower left corner. Cell rows,
 the power grid and the reserved tracks all count from that origin.
 
-=========================  ======================  =======
+=========================  ======================  ===========
 Item                       Value                   Run
-=========================  ======================  =======
-die                        3191.04 x 1995.84 um    flow-9
-core                       3181.44 x 1988.28 um    flow-9
-core margin, x and y       4.80 um, 3.78 um        flow-9
-SRAM macros                13, in the north half   flow-9
-standard cells             146,450                 flow-9
-utilization, no padding    68.7%                   flow-9
-=========================  ======================  =======
+=========================  ======================  ===========
+die                        3191.04 x 1995.84 um    release-1.0
+core                       3181.44 x 1988.28 um    release-1.0
+core margin, x and y       4.80 um, 3.78 um        release-1.0
+SRAM macros                13, in the north half   release-1.0
+standard cells             147,196                 release-1.0
+utilization, no padding    70.0%                   release-1.0
+=========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
 die edge on Metal1 to TopMetal1, so the chip must not route over the block
@@ -73,12 +73,23 @@ and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
 The north pins stand 1.92 um apart, moved by a track where a strap or a
 reserved track is in the way. The exact order, with each pin's layer,
 position and width, is written from the database into ``xtc_pins.csv`` of
-the hand-off (``flow-9``).
+the hand-off (``release-1.0``).
 
-The input pin capacitance of the slow view is below 0.03 pF on every input
-except ``raw_data`` and ``scan_in``, where the wire from the pin to the input
-buffer reaches up to 0.33 pF (``raw_data[59]``) and 0.27 pF (``scan_in[15]``)
-(``flow-9``). The hub's drivers must meet the input budgets with that load.
+On some inputs the wire from the pin to the input buffer is long, and the
+input pin capacitance of the slow view reaches the values below
+(``release-1.0``). The hub's drivers must meet the input budgets with that
+load.
+
+=====================  =================================
+Inputs                 Largest pin capacitance, slow
+=====================  =================================
+``scan_in``            0.317 pF (``scan_in[12]``)
+``raw_valid``          0.221 pF
+``raw_last``           0.186 pF
+``raw_data``           0.105 pF (``raw_data[61]``)
+``cfg_wdata``          0.093 pF (``cfg_wdata[9]``)
+every other input      0.039 pF (``scan_mode``)
+=====================  =================================
 
 Supplies
 --------
@@ -104,16 +115,16 @@ vias onto every TopMetal1 strap of both nets.
 Sign-off measured the static IR drop with ideal supplies on the TopMetal1
 pins, so the drop of the chip's grid down to those pins adds to it.
 
-============================================  ===========================  =========
+============================================  ===========================  =============
 Figure                                        Value                        Run
-============================================  ===========================  =========
-total power, workload test, typical corner    43.44 mW                     signoff-7
-of which clock network                        15.74 mW                     signoff-7
-of which leakage                              0.05 mW                      signoff-7
-static IR drop, ``VDD``                       0.091% (1.09 mV)             signoff-7
-static IR drop, ``VSS``                       0.102% (1.22 mV)             signoff-7
+============================================  ===========================  =============
+total power, workload test, typical corner    {{POWER_TOTAL}}              release-1.0
+of which clock network                        {{POWER_CLOCK}}              release-1.0
+of which leakage                              {{POWER_LEAKAGE}}            release-1.0
+static IR drop, ``VDD``                       {{IR_DROP_VDD}}              release-1.0
+static IR drop, ``VSS``                       {{IR_DROP_VSS}}              release-1.0
 limit, each rail                              3%                           specification
-============================================  ===========================  =========
+============================================  ===========================  =============
 
 Feedthrough tracks
 ------------------
@@ -161,35 +172,36 @@ wires without derates, with the driving cell of the constraints at the clock
 pins.
 
 ==================================================  ==============  ==============  =======
-Figure (``flow-9``, clock report)                   slow            fast            Limit
+Figure (``release-1.0``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     2.103 / 2.295   0.955 / 1.085
-                                                    / 3.092 ns      / 1.551 ns
-``clk_core`` skew over registers                    0.989 ns        0.597 ns
-``clk_core`` skew over all sinks, SRAMs included    1.167 ns        0.609 ns        0.6 ns
-``clk_core`` latest sink                            3.092 ns        1.551 ns        3.0 ns
-SRAM clock lead on the register mean                0.119 to        -0.001 to       about
-                                                    0.370 ns        0.143 ns        0.3 ns
-``clk_cfg`` register arrival, min / mean / max      2.238 / 2.247   0.974 / 0.982
-                                                    / 2.259 ns      / 0.992 ns
-``clk_cfg`` mean less ``clk_core`` mean             -0.048 ns       -0.103 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     1.927 / 2.100   0.878 / 0.993
+                                                    / 2.510 ns      / 1.229 ns
+``clk_core`` skew over registers                    0.583 ns        0.351 ns
+``clk_core`` skew over all sinks, SRAMs included    0.889 ns        0.462 ns        0.6 ns
+``clk_core`` latest sink                            2.510 ns        1.229 ns        3.0 ns
+SRAM clock lead on the register mean                0.189 to        0.047 to        about
+                                                    0.479 ns        0.225 ns        0.3 ns
+``clk_cfg`` register arrival, min / mean / max      2.054 / 2.078   0.906 / 0.913
+                                                    / 2.105 ns      / 0.925 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.022 ns       -0.080 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
-SRAM clock pin. At a clock slew of 0.174 ns they read as follows (``flow-9``,
-rising edge).
+SRAM clock pin. At a clock slew of 0.174 ns they read as follows
+(``release-1.0``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    1.946 / 3.113 ns    1.335 / 2.166 ns    0.975 / 1.584 ns
-clk_cfg     2.303 / 2.324 ns    1.475 / 1.493 ns    1.023 / 1.041 ns
+clk_core    1.660 / 2.549 ns    1.148 / 1.754 ns    0.806 / 1.267 ns
+clk_cfg     2.119 / 2.171 ns    1.372 / 1.403 ns    0.955 / 0.973 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
-``clk_cfg`` pins. The skew, latest-sink and ``clk_cfg`` match limits are
-missed at the figures above and stand open (section Open items).
+``clk_cfg`` pins. The ``clk_core`` skew over all sinks is missed at the slow
+corner and stands open (section Open items). The latest sink and the
+``clk_cfg`` match are within their limits at both corners.
 
 Resets
 ------
@@ -216,17 +228,17 @@ Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 placement. The SRAMs are not on the chains.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``flow-9``)
+Chains    Flops in each           Notes (``release-1.0``)
 ========  ======================  ==========================================
-0         1835
-1 to 9    1834
-10        1834                    98 ``clk_cfg`` flops at the head, then one
+0 to 9    1851
+10        1851                    98 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
-                                  the ``clk_core`` flops
-11 to 15  1834
+                                  the 1753 ``clk_core`` flops
+11 to 14  1851
+15        1850
 ========  ======================  ==========================================
 
-The chains hold 29,345 flops. The lockup latch adds no shift cycle, so each
+The chains hold 29,615 flops. The lockup latch adds no shift cycle, so each
 ``scan_out[i]`` follows ``scan_in[i]`` by exactly its chain's flop count.
 
 ================  ===================  ===================
@@ -240,8 +252,8 @@ Signal            Functional (func)    Shift (shift)
 
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
-a budget of 16 ns against it. The scan shift check passed through all 16
-chains at 40 ns on ``flow-9``.
+a budget of 16 ns against it. The scan shift check through all 16 chains at
+40 ns gave {{SCAN_SHIFT_RESULT}} on ``release-1.0``.
 
 Port budgets
 ------------
@@ -271,15 +283,15 @@ Inputs are driven by ``sg13g2_buf_4``. The hub and scan outputs drive 10 fF
 and the control outputs 20 fF. Setup uncertainty is 0.19 ns, hold
 uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 
-========================================  ===========  ==========  =======
-Worst slack at the ports                  slow setup   fast hold   Run
-========================================  ===========  ==========  =======
-raw stream inputs                         +0.957 ns    +0.133 ns   flow-9
-corrected stream outputs                  +1.213 ns    +0.205 ns   flow-9
-``cor_ready`` to the output register      +0.161 ns    +0.400 ns   flow-9
-control port                              +3.872 ns    +0.093 ns   flow-9
-whole block, func and shift               +0.051 ns    +0.083 ns   signoff-7
-========================================  ===========  ==========  =======
+========================================  =================  =================  ===========
+Worst slack at the ports                  slow setup         fast hold          Run
+========================================  =================  =================  ===========
+raw stream inputs                         +0.950 ns          +0.146 ns          release-1.0
+corrected stream outputs                  +0.713 ns          +0.043 ns          release-1.0
+``cor_ready`` to the output register      +0.406 ns          +0.282 ns          release-1.0
+control port                              +3.817 ns          +0.094 ns          release-1.0
+whole block, func and shift               {{SETUP_SLACK}}    {{HOLD_SLACK}}     release-1.0
+========================================  =================  =================  ===========
 
 Views
 -----
@@ -291,7 +303,7 @@ finishing stage as done::
 
    make -o final handoff XTC_BUILD=/path/to/flow THREADS=2
 
-It took 1.5 minutes on 2 threads for ``flow-9``.
+On ``release-1.0`` the view check alone took 22 s on 2 threads.
 
 ====================  ===========================================  =============
 File                  Content                                      Corners
@@ -330,25 +342,31 @@ every LEF pin shape must lie within 0.005 um of the database's, no reserved
 layer may be obstructed whole, the rule report must pass, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``flow-9`` the largest difference was
-23 ps in setup, on the inputs with the longest pin wires.
+the middle point of each table. On ``release-1.0`` the largest difference
+was 22.9 ps, in the setup of ``raw_valid`` at the slow corner, one of the
+inputs with the longest pin wires.
 
 Open items
 ----------
 
-The figures of the pending list of sign-off (``signoff/pending``) are open
-on ``flow-9``.
+The pending list of sign-off (``signoff/pending``) holds four items, with
+figures of ``flow-9``. On ``release-1.0`` the clock report meets the latest
+sink and the ``clk_cfg`` match, and two items stay open.
 
-========================  ===============================  ================
-Item                      Figure                           Limit
-========================  ===============================  ================
-``clk_core`` skew         1.167 ns slow, 0.609 ns fast     0.6 ns
-latest ``clk_core`` sink  3.092 ns slow                    3.0 ns
-``clk_cfg`` match         -0.103 ns fast                   0.1 ns
-placed standard cells     146,450                          about 105,000
-========================  ===============================  ================
+========================  ==============================  ==============  ======
+Item                      Figure (``release-1.0``)        Limit           Status
+========================  ==============================  ==============  ======
+``clk_core`` skew         0.889 ns slow, 0.462 ns fast    0.6 ns          open
+latest ``clk_core`` sink  2.510 ns slow                   3.0 ns          met
+``clk_cfg`` match         -0.022 ns slow, -0.080 ns fast  0.1 ns          met
+placed standard cells     147,196                         about 105,000   open
+========================  ==============================  ==============  ======
 
-The kit's extra DRC rules were not run in ``signoff-7``. Only its main rules
-were. The hand-off's LEF is rebuilt from the full abstract, because the
-finishing stage's own LEF of ``flow-9`` lacks the pin shape of
-``cfg_araddr[0]`` and obstructs Metal4 whole.
+The skew at the slow corner comes from the SRAM clock pins, which arrive up
+to 0.479 ns ahead of the register mean. Over the registers alone the skew is
+0.583 ns.
+
+The sign-off configuration leaves out the kit's extra DRC rules, so the
+release sign-off checks the main rules only. The hand-off takes the LEF as
+the finishing stage writes it. On ``release-1.0`` that LEF has every pin
+shape and leaves the reserved Metal4 and Metal5 tracks open as channels.

@@ -350,6 +350,41 @@ proc adjust_sram_clock_lead {} {
   summary_line "SRAM clock lead: $removed delay buffers taken off, $added put in"
 }
 
+# bare input ports
+# The scan inputs are unread until the chains are stitched, so the port
+# buffers of the placement stage pass them by, and a chain that needs no hold
+# buffer leaves its port on logic. Each input port whose net reaches a cell
+# other than a buffer or an antenna diode gets a port buffer.
+
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+        || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_tree_buffer $inst] && [[$inst getMaster] getName] ne $::antenna_diode} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set safe [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer_$safe -net_name port_net_$safe
+    lappend ::eco_rewired_nets $net
+    incr buffered
+    summary_line "bare input: [$bterm getName] gets a port buffer"
+  }
+  summary_line "bare input: $buffered input ports buffered"
+}
+
 # SRAM read paths
 # The read stage starts at a 5.5 ns clock-to-output, so no repair on the
 # data side mends a miss there. An SRAM whose read paths miss setup loses
@@ -469,6 +504,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   size_up_clock_drivers
   split_clock_leaves
   if {$round == 1} {
+    buffer_bare_inputs
     adjust_sram_clock_lead
     rehang_port_registers
     lappend eco_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]

@@ -4,8 +4,9 @@ Sheratan-XTC design review
 The plan was reviewed against the requirements before design work, and each
 finding below came with a concrete failing case. Findings R1 to R8 come from
 the first review and C1 to C3 from a second review of the changed plan. C4
-came from the first routing of the layout, which changed the floorplan. The
-plan was changed for every one of them. Bench runs are named by the test that
+came from the first routing of the layout, which changed the floorplan, and
+C5 and C6 from the placed and routed layouts at full size. The plan was
+changed for every one of them. Bench runs are named by the test that
 they select, and flow runs by the report that they come from.
 
 .. list-table::
@@ -106,9 +107,9 @@ they select, and flow runs by the report that they come from.
      - Bench runs ``workload`` (a beat in every cycle of ``cor_ready``) and
        ``backpressure`` (no beat lost or repeated). Placed and routed timing
        reports of the ``cor_ready`` path at slow and fast
-     - bench pass (commit 386c584); routed run ``flow-9`` (clean build of
-       647ca8c), ``make path-report``: ``cor_ready`` to the output register
-       +0.161 ns setup at slow, +0.400 ns hold at fast
+     - bench pass (commit 386c584); run ``release-1.0`` (commit 253b858),
+       ``make path-report``: ``cor_ready`` to the output register
+       +0.407 ns setup at slow, +0.281 ns hold at fast
    * - R8
      - The plan assumed 0.85 ns of SRAM input hold. The slow Liberty gives up
        to 1.38 ns on address, 1.2 ns on data and mask and 0.97 ns of setup on
@@ -121,11 +122,11 @@ they select, and flow runs by the report that they come from.
        budgeted in area.
      - Placed and routed timing reports of the SRAM input and read paths at
        slow and fast. The clock report's skew and SRAM lead
-     - routed run ``flow-9`` (clean build of 647ca8c), ``make path-report``:
-       SRAM inputs +0.155 ns setup at slow and +0.143 ns hold at fast, SRAM
-       read stage +0.037 ns setup at slow. The SRAM lead on the routed wires
-       is 0.12 to 0.37 ns at slow; the skew over all sinks, lead included, is
-       1.167 ns at slow against 0.6 ns, still open (clock report)
+     - run ``release-1.0`` (commit 253b858), ``make path-report``: SRAM
+       inputs +0.217 ns setup at slow and +0.123 ns hold at fast, SRAM read
+       stage +0.059 ns setup at slow. The SRAM lead on the routed wires is
+       0.19 to 0.48 ns at slow; the skew over all sinks, lead included, is
+       0.890 ns at slow against 0.6 ns, still open (clock report)
    * - C1
      - An asynchronous reset of one domain corrupts the live domain or the list
        store. A ``clk_cfg`` request register set clears bit by bit just before
@@ -164,4 +165,27 @@ they select, and flow runs by the report that they come from.
      - Sandwich channels of 140 um and list entry channels of 80 um. The
        columns take 55% of the core height.
      - Global route and detailed route of ``route-4``
-     - pass, 0 router violations (``runs/route-1``)
+     - pass, 0 router violations (run ``route-1``)
+   * - C5
+     - The FIFO read pointer drives the 64-entry read multiplexer of all 72
+       bits. Its decoded selects reach up to 288 pins each over about
+       700 x 670 um, the setup repair puts 6,503 buffers on them, and the
+       read pointer to ``cor_data`` paths miss by 0.27 ns after placement.
+     - Medium
+     - Each byte of the multiplexer has its own copy of the read pointer,
+       with an assertion that every copy equals it.
+     - Bench (all runs), equivalence, placement and tree of ``place-2``
+     - pass; read pointer to ``cor_data`` +0.20 ns after placement (``place-2``)
+   * - C6
+     - One clock gate's registers lie in several channels between SRAM rows.
+       The gated subtree and the trunk nets above it, held to Metal4 and
+       Metal5, are routed round the rows, and the gated registers come up to
+       0.8 ns late, past the 3.0 ns insertion limit.
+     - High
+     - Every gate is copied for each group of its registers that lies in one
+       channel, the copy at the group's centre. The tree stage ends on a
+       global route, on which the ``clk_cfg`` match is set for both corners.
+     - Clock report on the final layout
+     - latest register 2.510 ns at slow, met; skew over registers 0.584 ns;
+       over all sinks 0.890 ns at slow, open (SRAM lead), and 0.462 ns at
+       fast (clock report, ``release-1.0``)

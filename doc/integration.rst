@@ -8,8 +8,8 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.0``, a clean build
-of commit d9fc0a0, and each is marked with its run. The ports and their
+The figures below come from the release run ``release-1.0`` of commit
+253b858, and each is marked with its run. The ports and their
 protocols are specified in the Sheratan-XTC interface, and the function in
 the Sheratan-XTC specification.
 
@@ -25,8 +25,8 @@ Item                       Value                   Run
 die                        3191.04 x 1995.84 um    release-1.0
 core                       3181.44 x 1988.28 um    release-1.0
 core margin, x and y       4.80 um, 3.78 um        release-1.0
-SRAM macros                13, in the north half   release-1.0
-standard cells             147,196                 release-1.0
+SRAM macros                13, from y = 895.86 um  release-1.0
+standard cells             147,203                 release-1.0
 utilization, no padding    70.0%                   release-1.0
 =========================  ======================  ===========
 
@@ -83,7 +83,7 @@ load.
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
-``scan_in``            0.317 pF (``scan_in[12]``)
+``scan_in``            0.302 pF (``scan_in[15]``)
 ``raw_valid``          0.221 pF
 ``raw_last``           0.186 pF
 ``raw_data``           0.105 pF (``raw_data[61]``)
@@ -118,11 +118,11 @@ pins, so the drop of the chip's grid down to those pins adds to it.
 ============================================  ===========================  =============
 Figure                                        Value                        Run
 ============================================  ===========================  =============
-total power, workload test, typical corner    {{POWER_TOTAL}}              release-1.0
-of which clock network                        {{POWER_CLOCK}}              release-1.0
-of which leakage                              {{POWER_LEAKAGE}}            release-1.0
-static IR drop, ``VDD``                       {{IR_DROP_VDD}}              release-1.0
-static IR drop, ``VSS``                       {{IR_DROP_VSS}}              release-1.0
+total power, workload test, typical corner    68.24 mW                     release-1.0
+of which clock network                        38.60 mW                     release-1.0
+of which leakage                              0.05 mW                      release-1.0
+static IR drop, ``VDD``                       0.131% (1.57 mV)             release-1.0
+static IR drop, ``VSS``                       0.099% (1.19 mV)             release-1.0
 limit, each rail                              3%                           specification
 ============================================  ===========================  =============
 
@@ -174,16 +174,16 @@ pins.
 ==================================================  ==============  ==============  =======
 Figure (``release-1.0``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     1.927 / 2.100   0.878 / 0.993
-                                                    / 2.510 ns      / 1.229 ns
-``clk_core`` skew over registers                    0.583 ns        0.351 ns
-``clk_core`` skew over all sinks, SRAMs included    0.889 ns        0.462 ns        0.6 ns
-``clk_core`` latest sink                            2.510 ns        1.229 ns        3.0 ns
-SRAM clock lead on the register mean                0.189 to        0.047 to        about
+``clk_core`` register arrival, min / mean / max     1.927 / 2.099   0.878 / 0.993
+                                                    / 2.510 ns      / 1.230 ns
+``clk_core`` skew over registers                    0.584 ns        0.352 ns
+``clk_core`` skew over all sinks, SRAMs included    0.890 ns        0.462 ns        0.6 ns
+``clk_core`` latest sink                            2.510 ns        1.230 ns        3.0 ns
+SRAM clock lead on the register mean                0.191 to        0.048 to        about
                                                     0.479 ns        0.225 ns        0.3 ns
-``clk_cfg`` register arrival, min / mean / max      2.054 / 2.078   0.906 / 0.913
-                                                    / 2.105 ns      / 0.925 ns
-``clk_cfg`` mean less ``clk_core`` mean             -0.022 ns       -0.080 ns       0.1 ns
+``clk_cfg`` register arrival, min / mean / max      2.054 / 2.076   0.907 / 0.913
+                                                    / 2.096 ns      / 0.920 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.023 ns       -0.080 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
@@ -253,7 +253,7 @@ Signal            Functional (func)    Shift (shift)
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it. The scan shift check through all 16 chains at
-40 ns gave {{SCAN_SHIFT_RESULT}} on ``release-1.0``.
+40 ns gave SCAN PASS, all 16 chains on ``release-1.0``.
 
 Port budgets
 ------------
@@ -286,11 +286,11 @@ uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 ========================================  =================  =================  ===========
 Worst slack at the ports                  slow setup         fast hold          Run
 ========================================  =================  =================  ===========
-raw stream inputs                         +0.950 ns          +0.146 ns          release-1.0
-corrected stream outputs                  +0.713 ns          +0.043 ns          release-1.0
-``cor_ready`` to the output register      +0.406 ns          +0.282 ns          release-1.0
-control port                              +3.817 ns          +0.094 ns          release-1.0
-whole block, func and shift               {{SETUP_SLACK}}    {{HOLD_SLACK}}     release-1.0
+raw stream inputs                         +0.955 ns          +0.145 ns          release-1.0
+corrected stream outputs                  +0.713 ns          +0.044 ns          release-1.0
+``cor_ready`` to the output register      +0.407 ns          +0.281 ns          release-1.0
+control port                              +3.818 ns          +0.097 ns          release-1.0
+whole block, func and shift               +0.069 ns          +0.090 ns          release-1.0
 ========================================  =================  =================  ===========
 
 Views
@@ -343,8 +343,8 @@ layer may be obstructed whole, the rule report must pass, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
 the middle point of each table. On ``release-1.0`` the largest difference
-was 22.9 ps, in the setup of ``raw_valid`` at the slow corner, one of the
-inputs with the longest pin wires.
+was 22.8 ps, at the slow corner, in the setup of one of the inputs with the
+longest pin wires.
 
 Open items
 ----------
@@ -356,15 +356,15 @@ sink and the ``clk_cfg`` match, and two items stay open.
 ========================  ==============================  ==============  ======
 Item                      Figure (``release-1.0``)        Limit           Status
 ========================  ==============================  ==============  ======
-``clk_core`` skew         0.889 ns slow, 0.462 ns fast    0.6 ns          open
+``clk_core`` skew         0.890 ns slow, 0.462 ns fast    0.6 ns          open
 latest ``clk_core`` sink  2.510 ns slow                   3.0 ns          met
-``clk_cfg`` match         -0.022 ns slow, -0.080 ns fast  0.1 ns          met
-placed standard cells     147,196                         about 105,000   open
+``clk_cfg`` match         -0.023 ns slow, -0.080 ns fast  0.1 ns          met
+placed standard cells     147,203                         about 105,000   open
 ========================  ==============================  ==============  ======
 
 The skew at the slow corner comes from the SRAM clock pins, which arrive up
 to 0.479 ns ahead of the register mean. Over the registers alone the skew is
-0.583 ns.
+0.584 ns.
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as

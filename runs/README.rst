@@ -12,9 +12,11 @@ capacitance. In ``flow-7``, ``eco-6`` and later runs, the routed
 extraction uses the tech LEF's via resistance, as sign-off's does; earlier
 extracted figures read vias at a tenth of it. Rows named ``signoff-N``
 give the sign-off command's own figures. A trial on a copy of a database
-is named after the stage it tried. ``signoff.csv`` holds the main figures
-of run ``signoff-7``, written by ``make signoff SIGNOFF_FLAGS=--record``;
-the sign-off command's ``record`` check holds later runs to it.
+is named after the stage it tried. From ``flow-10`` on, the tree stage's
+figures rest on global routes. ``signoff.csv`` holds the main figures of
+the sign-off run of ``release-1.0``, written by ``make signoff
+SIGNOFF_FLAGS=--record``; the sign-off command's ``record`` check holds
+later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +505,47 @@ the sign-off command's ``record`` check holds later runs to it.
      -
      -
      - flow-10-clock-structure
+   * - ``eco-12``
+     - flow-12's routed database, trial
+     - routed repair with the SRAM read rescue
+     - -0.008
+     - -0.017
+     - +0.090
+     -
+     - 0 (router)
+     -
+     -
+     - flow-10-clock-structure
+   * - ``eco-12b``
+     - flow-12's routed database, trial of 5602547
+     - routed repair with the rescue and high setup effort
+     - +0.060
+     - 0
+     - +0.090
+     -
+     - 0 (router)
+     -
+     -
+     - flow-10-clock-structure
+   * - ``signoff-9``
+     - d9fc0a0, clean build
+     - sign-off command, stopped after the electrical check failed
+     - slack check passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.0
+   * - ``release-1.0``
+     - 253b858
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF PASS
+     - +0.069
+     - 0
+     - +0.090
+     - 4,743
+     - 0 (main rules), LVS pass
+     - 3.183
+     - 147,203
+     - release-1.0

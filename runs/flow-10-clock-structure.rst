@@ -126,6 +126,24 @@ list SRAM read into ``u_list_store.entries[135]`` at -0.015 ns in the flow's
 extraction, a 5.49 ns clock-to-output with its SRAM clock 0.26 ns ahead of
 the capture register.
 
+Two changes to the routed repair followed, each tried on ``flow-12``'s
+routed database. ``eco-12``: an SRAM whose read paths miss setup loses the
+clock delay buffer that pays for the miss, where its input paths keep that
+slack. List SRAM 2 lost a 0.138 ns buffer in round 2 (its inputs had
++0.44 ns), and the last round read -0.008 ns on a gather operand to S5
+derivative path. ``eco-12b`` adds high effort to the setup repair, which
+tries more on setup and places new logic again:
+
+.. code-block:: text
+
+   eco-12b round 1: slow max -0.018 ns, fast min +0.090 ns
+   SRAM read: u_list_store.g_sram[2].u_sram.u_macro reads at -0.006 ns, inputs at 0.457 ns,
+              a 0.138 ns delay buffer taken off
+   eco-12b round 2: slow max +0.060 ns, total negative slack 0
+   eco-12b round 3: slow max +0.060 ns
+
+Both are in the flow from commit 5602547.
+
 What is open
 ------------
 

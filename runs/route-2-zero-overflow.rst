@@ -279,3 +279,15 @@ free tracks near (2404.8, 1800.0) um, the west end of the east list channel.
 The congestion report of that incremental route was not written, so its
 total is not known. Detailed routing, extraction, the repair on the routed database
 and sign-off were not run on ``p3``.
+
+In the flow
+-----------
+
+The routability-driven placement went into the flow with the clock gate
+copies and the read pointer copies (``flow-12``, then ``release-1.0``).
+There global routing ends with 4,743 tracks of overflow, against 7,700 with
+the same clock structure and the earlier placement (``flow-11``) and 5,984 on
+``flow-9``. The gate copies add trunk nets on Metal4 and Metal5 (6,494 against
+2,504), which is where most of the difference to ``p3`` lies. The detailed
+router clears the overflow in every run, with 0 violations, and the target
+of zero overflow before detailed routing stays open in ``signoff/pending``.

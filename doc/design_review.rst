@@ -6,7 +6,10 @@ finding below came with a concrete failing case. Findings R1 to R8 come from
 the first review and C1 to C3 from a second review of the changed plan. C4
 came from the first routing of the layout, which changed the floorplan, and
 C5 and C6 from the placed and routed layouts at full size. The plan was
-changed for every one of them. Bench runs are named by the test that
+changed for every one of them. M14, M103 and M105 are mutants that survived
+the sign-off mutant check of run ``release-1.0``, numbered as in its mutant
+table. The testbench is locked for this release, so they are listed with the
+reason that the bench misses them. Bench runs are named by the test that
 they select, and flow runs by the report that they come from.
 
 .. list-table::
@@ -189,3 +192,44 @@ they select, and flow runs by the report that they come from.
      - latest register 2.510 ns at slow, met; skew over registers 0.584 ns;
        over all sinks 0.890 ns at slow, open (SRAM lead), and 0.462 ns at
        fast (clock report, ``release-1.0``)
+   * - M14
+     - ``scan_en`` stuck at 0 in ``test_enable = scan_en | scan_mode``
+       (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock
+       gates would no longer be held open.
+     - Low
+     - No design change. The mutant differs from the design only with
+       ``scan_en`` high and ``scan_mode`` low, which is neither the functional
+       nor the shift mode.
+     - None yet, listed. Every bench run holds ``scan_en`` and ``scan_mode``
+       at 0. The scan chains are stitched in the layout, so in the RTL
+       ``scan_en`` reaches only the clock gates' test enable. The scan shift
+       check raises both pins together. A stronger test follows with the
+       renewed testbench
+     - survived (mutant check, ``release-1.0``)
+   * - M103
+     - ``walk_blocked_delay[1]`` inverted in ``walk_stuck``
+       (``rtl/xtc_out_seq.sv``). The credit-blocked release would act only in
+       the second cycle of each blocked stretch, where it should act in every
+       cycle from the third on.
+     - Low
+     - No design change. The release matters only when the walk is blocked
+       on the window that the sequencer awaits. That cannot arise at 5 lanes,
+       and the release is kept for 3 lanes (Sheratan-XTC specification, FIFO
+       depth).
+     - None yet, listed. The bench blocks the walk only in the
+       ``err_open_lane`` case of run ``backpressure``, and only after the walk
+       of the awaited window has left the pipeline. That alone starts the
+       zero fill there, so ``walk_stuck`` changes no beat. A test of the
+       release needs a 3-lane bench. A stronger test follows with the renewed
+       testbench
+     - survived (mutant check, ``release-1.0``)
+   * - M105
+     - Bit 13 of the 32-bit ``WINDOWS_IN`` counter (``windows_in`` in
+       ``rtl/xtc_regs.sv``) stuck at 0. The count would go wrong once 8,192
+       windows have entered since the last clear.
+     - Low
+     - No design change.
+     - None yet, listed. Every bench case clears the counters before it
+       starts and runs at most 8 windows, so bits 4 to 31 of ``windows_in``
+       never become 1. A stronger test follows with the renewed testbench
+     - survived (mutant check, ``release-1.0``)

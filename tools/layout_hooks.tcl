@@ -20,3 +20,11 @@ proc tool_repair_price {area_per_period} {
 proc tool_repair_effort {level} {
   set_effort $level
 }
+
+# Nets with a length bound are routed first and give way last; the bound is
+# their designed length with some room.
+proc tool_route_first {nets lengths} {
+  foreach net $nets length $lengths {
+    set_net_routing -max_length $length [get_nets $net]
+  }
+}

@@ -279,38 +279,63 @@ proc tap_tree_nets {} {
 }
 
 # trunk drawing data for the run records, in microns
+# Levels follow from the buffer names, so that any saved tree stage can be
+# drawn. Each connection is drawn as the router must take it, with its
+# Metal4 part clear of the SRAMs.
+proc trunk_level {name depth} {
+  if {$name eq "clock_trunk_root"} {
+    return root
+  }
+  return [expr {$depth - [regexp -all {_[01]} [string range $name [string length clock_trunk] end]]}]
+}
+
 proc write_trunk_drawing {file_name} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes [macro_boxes]
+  set trunk [lmap inst [$block getInsts] {
+    expr {[regexp {^clock_trunk(_root|(_[01])*)$} [$inst getName]] ? $inst : [continue]}
+  }]
+  set depth [tcl::mathfunc::max {*}[lmap inst $trunk {regexp -all {_[01]} [$inst getName]}]]
   set file [open $file_name w]
   set die [$block getDieArea]
   puts $file [format "die %.1f %.1f %.1f %.1f" [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
     [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set x [expr {[$box xCenter] / $unit}]
-    set y [expr {[$box yCenter] / $unit}]
     if {[[$inst getMaster] isBlock]} {
       puts $file [format "macro %s %.1f %.1f %.1f %.1f" [$inst getName] [expr {[$box xMin] / $unit}] \
         [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
     } elseif {[is_clock_gate $inst]} {
-      puts $file [format "gate %.1f %.1f" $x $y]
-    } elseif {[dict exists $::trunk_levels [$inst getName]]} {
-      puts $file [format "buffer %s %s %.1f %.1f" [$inst getName] [dict get $::trunk_levels [$inst getName]] $x $y]
-      foreach iterm [[[output_iterm $inst] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![dict exists $::trunk_levels [$load getName]]} {
+      puts $file [format "gate %.1f %.1f" [expr {[$box xCenter] / $unit}] [expr {[$box yCenter] / $unit}]]
+    }
+  }
+  foreach inst $trunk {
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    puts $file [format "buffer %s %s %.1f %.1f" [$inst getName] [trunk_level [$inst getName] $depth] \
+      [expr {$x / $unit}] [expr {$y / $unit}]]
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $trunk $load] < 0} {
+        continue
+      }
+      set load_box [$load getBBox]
+      set load_x [$load_box xCenter]
+      set load_y [$load_box yCenter]
+      set corner_x $load_x
+      set corner_y $y
+      if {[crosses_macro $boxes $load_x $y $load_x $load_y]} {
+        set corner_x $x
+        set corner_y $load_y
+      }
+      foreach {x1 y1 x2 y2} [list $x $y $corner_x $corner_y $corner_x $corner_y $load_x $load_y] {
+        if {$x1 == $x2 && $y1 == $y2} {
           continue
         }
-        set load_box [$load getBBox]
-        set load_x [expr {[$load_box xCenter] / $unit}]
-        set load_y [expr {[$load_box yCenter] / $unit}]
-        if {abs($load_x - $x) > 0.05} {
-          puts $file [format "wire %.1f %.1f %.1f %.1f Metal5" $x $y $load_x $y]
-        }
-        if {abs($load_y - $y) > 0.05} {
-          puts $file [format "wire %.1f %.1f %.1f %.1f Metal4" $load_x $y $load_x $load_y]
-        }
+        puts $file [format "wire %.1f %.1f %.1f %.1f %s" [expr {$x1 / $unit}] [expr {$y1 / $unit}] \
+          [expr {$x2 / $unit}] [expr {$y2 / $unit}] [expr {$y1 == $y2 ? "Metal5" : "Metal4"}]]
       }
     }
   }

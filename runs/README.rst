@@ -549,3 +549,36 @@ later runs to it.
      - 3.183
      - 147,203
      - release-1.0
+   * - ``trunk-1``
+     - release-1.0's placement, trial
+     - tree stage, global route
+     - -1.859
+     - -152.785
+     - -0.214
+     - -
+     - -
+     - -
+     - -
+     - trunk-1-designed-clock-trunk
+   * - ``trunk-2``
+     - release-1.0's placement, trial
+     - tree stage, global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trunk-1-designed-clock-trunk
+   * - ``trunk-3``
+     - release-1.0's placement, trunk of 64754ba
+     - tree stage, global route
+     - -1.992
+     - -83.393
+     - -0.110
+     - -
+     - -
+     - 3.455 (tree stage)
+     - -
+     - trunk-1-designed-clock-trunk

@@ -1,0 +1,108 @@
+Designed clock trunk
+====================
+
+``release-1.0`` misses the specification's skew limit on ``clk_core`` over
+all sinks at the slow corner (0.890 ns against 0.6 ns), and its clock network
+takes 38.60 mW of the 68.24 mW on the workload test. Its trunk is the tree
+builder's, and the global router takes trunk nets with loads across an SRAM
+row round the row's end (``flow-10``). The trials below replace that trunk
+with one placed from the floorplan, as the plan's section on the designed
+trunk describes, and leave the builder only the trees below the taps. All
+three started from the placement of ``release-1.0`` (the same netlist and
+placement) and stopped at the end of the tree stage, whose figures rest on
+global routes. None reached detailed routing.
+
+Trials
+------
+
+``trunk-1``
+   Trunk, taps, gates at the taps and one call of the tree builder on the
+   64 tap nets and the 3,170 gate nets together. The builder balanced each
+   net on its own, so the gated registers came out up to 0.67 ns after the
+   ungated ones of the same tap. The SRAM branches picked trunk nets above
+   the taps and loaded them unevenly. Registers spread from 1.905 to
+   3.604 ns at slow (1.700 ns).
+
+``trunk-2``
+   The gated trees built first and the tap trees second, so that each tap's
+   tree counted the time behind its gates; SRAM branches on the taps alone;
+   delay buffers on early taps. The builder then held each tap's tree to
+   about 0.13 ns. The split rule of that version, across a group's longer
+   extent, put north-south splits at columns over the SRAMs (the picture of
+   the stage showed Metal4 segments across the west and centre columns), and
+   the balance chased its own overshoot up by 0.3 ns in eight rounds.
+
+``trunk-3``
+   The topology of the plan: one east-west split to the channels, north-south
+   splits in the channels down to single rows, then east-west along the rows.
+   The balance keeps the first round's target. This is the trunk of commit
+   64754ba, run before the switch between clock structures was added.
+
+.. image:: trunk-3-clock-trunk.png
+   :alt: designed trunk of trunk-3 over the SRAMs
+
+The picture is drawn by ``scripts/trunk_picture.py`` from the data that
+``write_trunk_drawing`` in ``flow/clock_trunk.tcl`` writes for
+``trunk-3``'s tree stage database. Metal4 runs only in the two vertical
+channels and the lane band, and every east-west split is on Metal5.
+
+Result
+------
+
+Figures from the tree stage's clock report and summary (``3_cts_clock.rpt``,
+``3_cts_summary.rpt``) on global routes, against the same stage of
+``release-1.0``:
+
+=========================================  ===============  ===============
+Item                                       release-1.0      trunk-3
+=========================================  ===============  ===============
+registers at slow (ns)                     1.965 to 2.409   2.507 to 3.008
+register span at slow (ns)                 0.445            0.501
+skew over all sinks, slow (ns)             0.771            0.713
+skew over all sinks, fast (ns)             0.441            0.395
+latest register at slow (ns)               2.409            3.008
+SRAM lead at slow (ns)                     0.197 to 0.424   0.246 to 0.389
+``clk_cfg`` mean less ``clk_core``, slow   0.024            0.073
+``clk_cfg`` mean less ``clk_core``, fast   -0.030           0.027
+tree buffers from the builder              9,092            12,860
+trunk buffers and tap delay buffers        none             128 and 167
+SRAM branch and match buffers              59 and 14        62 and 20
+clock gates and copies                     340 and 2,802    340 and 2,830
+trunk nets held to Metal4 and Metal5       5,508            8,464
+setup at slow (ns)                         -1.572           -1.992
+hold at fast (ns)                          -0.123           -0.110
+area with the SRAMs (um2)                  4,391,188        4,696,918
+=========================================  ===============  ===============
+
+The skew over all sinks fell by 0.06 ns at slow and 0.05 ns at fast, and the
+SRAM leads sit in a narrower band, but the latest register moved from 2.409
+to 3.008 ns, over the specification's 3.0 ns before routing, which adds about
+0.1 ns (``flow-12``). Routed figures, trunk wire and power were not measured,
+because no trial was routed.
+
+Cause
+-----
+
+The taps' register means spread from 1.943 to 2.637 ns before the balance on
+``trunk-3``. The trunk reaches the taps in eight buffer stages, root to tap,
+at 0.15 to 0.2 ns each at slow. On ``trunk-1``, which had one more
+repeater at the root, the tap outputs came at 1.53 to 1.86 ns. Below a tap
+the path runs through the tap's tree to the gate, the gate and the gate's
+own tree, and the builder holds the ungated registers back to match. A gate
+at the tap sits up to 200 um from its registers, so most of the 3,170 gate
+instances got a buffer tree of their own, 3,768 more tree buffers than
+``release-1.0``. The balance then delays every tap to the slowest one, so the
+latest register sits at the slowest tap's tree, and that lies over the limit.
+The registers under one tap still spread by up to 0.4 ns on global routes.
+
+What remains open
+-----------------
+
+The release keeps the tree builder's own tree (``CLOCK_STRUCTURE=builder``,
+the default), and ``CLOCK_STRUCTURE=trunk`` builds the designed trunk. A
+trunk that meets the insertion limit needs fewer stages above the taps and
+a shorter path below them. Two changes follow from the figures above and
+were not tried: nodes of four loads at the channel positions where the
+floorplan allows them, and gate copies placed at their registers' centre
+under each tap rather than at the tap. Neither was run, so neither is
+claimed here.

@@ -6,7 +6,8 @@ finding below came with a concrete failing case. Findings R1 to R8 come from
 the first review and C1 to C3 from a second review of the changed plan. C4
 came from the first routing of the layout, which changed the floorplan, and
 C5 and C6 from the placed and routed layouts at full size. The plan was
-changed for every one of them. M14, M103 and M105 are mutants that survived
+changed for every one of them. T1 to T7 come from a review of the designed
+clock trunk in the plan. M14, M103 and M105 are mutants that survived
 the sign-off mutant check of run ``release-1.0``, numbered as in its mutant
 table. The testbench is locked for this release, so they are listed with the
 reason that the bench misses them. Bench runs are named by the test that
@@ -233,3 +234,74 @@ they select, and flow runs by the report that they come from.
        starts and runs at most 8 windows, so bits 4 to 31 of ``windows_in``
        never become 1. A stronger test follows with the renewed testbench
      - survived (mutant check, ``release-1.0``)
+   * - T1
+     - The specification's trunk runs from the root to the last buffer above
+       each leaf cluster. The designed trunk's rule covered only its own 128
+       nets, while the trees below the taps hold about 1,000 nets above their
+       leaves. With a quarter of those off Metal4 and Metal5 the rule report
+       would read about 16% against the limit of 5%.
+     - High
+     - Every clock net that drives no register or SRAM clock pin counts as
+       trunk and is held to Metal4 and Metal5, in both clock structures. The
+       plan's clock tree section says so.
+     - Rule report on the final layout
+     - 1.96% off Metal4 and Metal5 on ``release-1.0``, met; ``trunk-3`` held
+       8,464 such nets at the tree stage and was not routed
+   * - T2
+     - The SRAM clock pins may lead the register mean by 0.3 + 0.08 ns, and
+       the plan let registers come up to 0.3 ns after the mean, so the skew
+       allowance adds up to 0.68 ns against 0.6 ns.
+     - Medium
+     - The plan's budget takes the lead tolerance off the registers'
+       allowance, which leaves them 0.22 ns after the mean.
+     - Clock report on the final layout
+     - open: 0.890 ns over all sinks at slow on ``release-1.0``
+       (``signoff/pending``)
+   * - T3
+     - A FIFO entry gate's copy at a tap drives about 8 registers spread over
+       up to 398 x 178 um, which ``sg13g2_slgcp_1`` cannot drive within the
+       clock slew, so most copies need a tree of their own, one more stage
+       and cells that the plan did not count. The plan's gate count (340) also
+       did not match the gates that it named.
+     - Medium
+     - The plan counts the trees behind the copies and names three gates a
+       lane (320 FIFO entries, 15 lane stages and 5 bank read registers).
+     - Tree stage of ``trunk-3``
+     - 3,768 more tree buffers than ``release-1.0`` at the same stage
+   * - T4
+     - The plan gave no insertion delay budget for the designed trunk. Eight
+       buffer stages to the tap, the tap's tree, the gate and its tree come to
+       about 2.0 to 2.5 ns at slow by hand, near the 3.0 ns limit.
+     - Low
+     - The plan now has the budget, from the measured tap means. The released
+       layout keeps the tree builder's own tree.
+     - Tree stage of ``trunk-3``; clock report on the final layout
+     - ``trunk-3``: 3.008 ns on global routes, over the limit, so not
+       released; ``release-1.0``: 2.510 ns, met
+   * - T5
+     - The nodes of level 6 stand 10.9 um and 10.6 um inside the channels,
+       and the plan gave no macro halo, so their placement could not be
+       judged.
+     - Low
+     - None needed. The macro halo is 4 um (floorplan stage), which leaves
+       the nodes about 6.6 um of room.
+     - Tree stage of ``trunk-3``
+     - placed, the trunk picture of ``trunk-3``
+   * - T6
+     - ``clk_cfg`` shares no tree with ``clk_core``, so the 5% derate acts on
+       both insertions of about 2 ns on every path between the domains,
+       besides the 0.1 ns match.
+     - Low
+     - None in the plan. Sign-off times those paths with the derates, and the
+       clock report checks the match at both corners.
+     - Slack check of sign-off; clock report
+     - met on ``release-1.0`` (match -0.023 / -0.080 ns, setup +0.069 ns)
+   * - T7
+     - The plan did not say where wires of twice the width and spacing sit
+       between the reserved tracks and the Metal5 straps.
+     - Low
+     - Left to the router, which keeps the reserved tracks as blockages. On
+       ``trunk-3`` the global router dropped the rule on 73 nets, 13 of them
+       designed trunk nets, to relieve congestion.
+     - Rule report on a routed designed trunk
+     - not run, since ``trunk-3`` was not routed

@@ -744,13 +744,141 @@ cycle.
 Clock tree
 ----------
 
-``clk_core`` enters at the top of the west channel. Its trunk runs down that
-channel on Metal4 and across on Metal5 to the leaf cluster buffers, with
-separate branches for the 23 SRAM clock pins that are built to the 0.3 ns lead.
+``clk_core`` enters at the top of the west channel. In the released layout
+the tree builder builds its tree from the port, with a skew bound of 0.15 ns,
+leaves of at most 8 pins (the Liberty fanout limit) and the tree's upper nets
+held to Metal4 and Metal5. Every clock net that drives no register or SRAM
+clock pin counts as trunk and is held to those layers. The 23 SRAM clock pins
+are kept off the register tree and get branches of their own, built to the
+0.3 ns lead within 0.08 ns.
+
 Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
-``scan_mode``) gate each lane's pipeline, each bank's read register and each
-FIFO's write side. ``clk_cfg`` enters beside it and drives a small tree for
-``xtc_axil`` at the top of the channels, balanced to the ``clk_core`` mean.
+``scan_mode``) gate each lane's pipeline (three gates a lane), each bank's
+read register and each FIFO entry's write side, 340 gates in all. Before the
+tree is built, a gate whose registers lie in several groups that no SRAM
+separates and that span at most 300 um gets a copy at the centre of every
+group but the nearest. The 340 gates have 2,802 copies on ``release-1.0``,
+almost all of them from the 320 FIFO entry gates.
+
+``clk_cfg`` enters beside ``clk_core`` and drives a small tree for
+``xtc_axil`` at the top of the channels. A chain of buffers at its port
+brings its mean arrival to within 0.1 ns of the ``clk_core`` mean at both
+corners.
+
+The skew over all sinks at the slow corner is 0.890 ns on ``release-1.0``,
+over the 0.6 ns limit. The registers alone spread over 0.584 ns, and the SRAM
+clock pins lead by 0.19 to 0.48 ns. Run ``flow-10`` traced the register
+spread to trunk nets routed round the ends of the SRAM rows.
+
+Designed trunk
+~~~~~~~~~~~~~~
+
+The designed trunk carries ``clk_core`` on placed buffers to 64 taps, and the
+tree builder builds only the trees below the taps. Every trunk net runs
+straight, along a vertical channel or the lane band on Metal4, or across on
+Metal5, the only layer that crosses an SRAM row, so no trunk net depends on a
+way round the end of a row. ``make CLOCK_STRUCTURE=trunk`` builds it. It is
+not the released structure, because on ``trunk-3`` its latest register came
+to 3.008 ns on global routes, over the 3.0 ns limit (see the insertion delay
+budget below).
+
+Taps
+^^^^
+
+The taps stand on 8 columns and 8 rows. The columns split the core width of
+3181.44 um into eighths. The rows are the three channels between SRAM rows
+that are at least 60 um high, and five rows that split the lane band
+(3.78 to 895.86 um) evenly.
+
+==========  ==================================================================
+Axis        Tap positions (um)
+==========  ==================================================================
+columns     203.6, 601.3, 999.0, 1396.6, 1794.3, 2192.0, 2589.7, 2987.4
+lane rows   93.0, 271.4, 449.8, 628.2, 806.6
+channels    1104.2 (banks 3 and 4), 1531.3 (banks 0 to 2), 1780.8 (list entries)
+==========  ==================================================================
+
+No tap lies on an SRAM, because the channel rows hold cells across the whole
+width and the lane band has no SRAM. Each register goes to the nearest tap that
+it reaches without crossing an SRAM.
+
+Trunk
+^^^^^
+
+The trunk is a binary tree. A node lies midway between the nodes of its two
+halves, so both arms of a node are equal where its rows are evenly spaced.
+
+=====  ===============================  ==========================  =============  ===============
+Level  Split                            Arm (um)                    Layer          Driver
+=====  ===============================  ==========================  =============  ===============
+root   port to centre (1595.5, 833.2)   1,140 down, 600 across      Metal4, 5      ``buf_16``
+6      east-west to x = 800.2, 2391.2   795.4                       Metal5         ``buf_16``
+5      north-south in the channel       472.6                       Metal4         ``buf_16``
+4      north-south in the channel       178.4 lane, 350.3 upper     Metal4         ``buf_16``
+3      north-south to the rows          89.2 lane, 148.8 or 124.8   Metal4         ``buf_8``
+2      east-west along the row          397.7                       Metal5         ``buf_16``
+1      east-west along the row          198.8                       Metal5         ``buf_8``
+0      tap, drives the tree below       \-                          \-             ``buf_16``
+=====  ===============================  ==========================  =============  ===============
+
+The nodes of level 6 lie at the quarter points of the core width, which fall
+inside the west and east channels, so the north-south splits of levels 5 to 3
+all run in the channels or the lane band. The channel rows are not evenly
+spaced, so the paths from the centre to the taps are 2,132 to 2,364 um long.
+The 232 um of extra Metal4 costs about 0.03 ns, and the balance below makes it
+up. The trunk has 128 buffers. Its nets get a non-default rule of twice the
+width and spacing, and the router takes them first.
+
+Below the taps
+^^^^^^^^^^^^^^
+
+The tree builder first builds the trees behind the clock gates and then the
+tree of each tap, so that each tap's tree is balanced against the time behind
+its gates. Leaves drive at most 8 pins, the Liberty fanout limit, and a leaf cluster
+may span up to 400 um. On ``release-1.0`` the 6,787 routed leaf nets spanned
+68 um at the median and 336 um at most, with about 1.05 times their bounding
+box in wire. Leaves wider than 150 um mostly needed a ``buf_16`` to hold the
+register pin slew. Below a tap the registers of one gate lie within one tap's
+area of about 400 x 180 um, so the span limit seldom binds, and the fanout
+limit sets the clusters.
+
+The trees below the taps differ in depth with their register count. The flow
+measures the mean register arrival of each tap at the slow corner and puts
+``buf_8`` delay buffers between the early taps and their trees, until every
+tap is within 0.05 ns of the latest.
+
+Clock gates at the taps
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate stands at the tap that serves its registers. A gate whose
+registers lie under several taps gets one copy at each of them, and the
+original serves the largest group. The 340 gates get 2,830 copies. Almost all
+come from the 320 FIFO entry gates, whose 72 registers lie under about nine
+taps each. The registers stay where they are, because each bit column of the
+64 entries feeds one read multiplexer, and gathering an entry's registers
+would stretch every multiplexer across the FIFO. A gate at the tap sits up to
+200 um from its registers, so most gate instances need a tree of their own
+(3,768 more tree buffers than ``release-1.0`` on ``trunk-3``).
+
+The SRAM clock pins share one buffer at the pins, which hangs on the nearest
+tap. Delay buffers then bring the pins to the lead. ``clk_cfg`` keeps its
+tree and match chain.
+
+Insertion delay budget
+^^^^^^^^^^^^^^^^^^^^^^
+
+A register behind a gate is reached through the root, seven trunk levels
+with the tap, two or three levels of the tap's tree, the gate and the gate's
+own tree. At 0.15 to 0.2 ns a stage at slow, the trunk alone takes 1.2 to
+1.6 ns. ``trunk-3`` measured the taps' register means at 1.943 to 2.637 ns
+before the balance, and the balance lifts every tap to the slowest, so the
+latest register sits at about the slowest tap's mean plus half its own
+spread. On global routes that came to 3.008 ns. Routing adds about 0.1 ns
+(``flow-12``), so the trunk needs about 0.2 ns less above the taps or below
+them before it meets the limit. The skew budget is the same as for the
+released tree. With the SRAM lead held at 0.3 ns the latest register may
+come at most 0.3 ns after the mean, and the lead tolerance of 0.08 ns takes
+that down to 0.22 ns.
 
 Power grid
 ----------

@@ -20,6 +20,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# power on the workload test, a goal of release 1.1 and no limit of the
+# specification; release-1.0 read 68.24 mW, 38.60 mW of it in the clock network
+[[goal]]
+figure = "power_mw"
+max = 48
+
 [files]
 synth = "build/syn/xtc.v"
 def = "$layout/final.def"

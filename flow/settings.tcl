@@ -127,6 +127,9 @@ set cts_clock_match 0.05
 set cts_match_buffer sg13g2_buf_2
 set cts_match_limit 30
 
+# gate copies serve register groups no wider than about half a channel
+set cts_gate_group_span 300
+
 # clock structure: builder, the tree builder's own tree, or trunk, the
 # designed trunk of the clock_trunk trials
 set clock_structure [env_or XTC_CLOCK_STRUCTURE builder]

@@ -2,6 +2,11 @@
 # -no_inverters keeps the clock's polarity at every tree buffer
 set ::tool_cts_options [list -max_skew $::cts_max_skew -no_inverters]
 
+# the same for trees below the designed trunk's taps, with their own bound
+proc tool_tap_tree_options {skew} {
+  return [list -max_skew $skew -no_inverters]
+}
+
 # seed pinned so a placement repeats exactly at a fixed thread count
 set ::tool_place_options [list -random_seed $::place_seed]
 

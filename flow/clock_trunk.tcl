@@ -174,8 +174,8 @@ proc build_trunk {clock} {
 
 # sinks to taps
 # Each register goes to the nearest tap that it reaches without crossing an
-# SRAM. Each clock gate gets one instance at every tap that serves some of its
-# registers, placed at the tap, and the original serves the largest group.
+# SRAM. Each clock gate gets one instance for every tap that serves some of
+# its registers, and the original serves the largest group.
 
 proc nearest_tap {boxes x y} {
   set ranked {}
@@ -193,10 +193,19 @@ proc nearest_tap {boxes x y} {
   return [lindex $ranked 0 1]
 }
 
-proc place_at_tap {inst tap} {
-  lassign $tap net x y
+# a gate instance goes to the centre of the registers that it serves under
+# its tap, so that its own tree stays short
+proc place_at_registers {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
   set master [$inst getMaster]
-  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $sinks] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
 
@@ -236,7 +245,7 @@ proc hang_sinks_on_taps {loads} {
       }
     }
     $iterm connect [lindex $kept 0]
-    place_at_tap $inst $kept
+    place_at_registers $inst [dict get $groups $kept]
     dict for {tap sinks} $groups {
       if {$tap eq $kept} {
         continue
@@ -256,7 +265,7 @@ proc hang_sinks_on_taps {loads} {
         $sink disconnect
         $sink connect $copy_net
       }
-      place_at_tap $copy $tap
+      place_at_registers $copy $sinks
       incr copies
     }
   }

@@ -70,12 +70,12 @@ if {$::clock_structure eq "trunk"} {
   # time behind its gates
   set gated_nets [lrange [lmap net [tap_tree_nets] {$net getName}] [llength $::trunk_taps] end]
   clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::cts_cluster_size \
-    -sink_clustering_max_diameter $::cts_cluster_diameter {*}$::tool_cts_options
+    -sink_clustering_max_diameter $::cts_cluster_diameter {*}[tool_tap_tree_options $::trunk_tree_skew]
   set tap_nets [lmap tap $::trunk_taps {[lindex $tap 0] getName}]
   lappend tap_nets [[[$block findBTerm $::cts_match_clock] getNet] getName]
   clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $::cts_cluster_size \
     -sink_clustering_max_diameter $::cts_cluster_diameter \
-    -root_buf $::cts_root_buffer {*}$::tool_cts_options
+    -root_buf $::cts_root_buffer {*}[tool_tap_tree_options $::trunk_tree_skew]
   set_propagated_clock [all_clocks]
   balance_taps $::cts_sram_clock $::cts_balance_corner $::trunk_balance_tolerance $::trunk_pad_cell \
     $::trunk_balance_rounds $::trunk_balance_sample
@@ -223,7 +223,7 @@ for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
     lassign $branch macro iterm buffer x y
     set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
     set error [expr {[clock_pin_arrival $pin $corner] - $target}]
-    if {abs($error) <= $::cts_sram_tolerance} {
+    if {abs($error) <= [expr {$::clock_structure eq "trunk" ? $::trunk_sram_tolerance : $::cts_sram_tolerance}]} {
       continue
     }
     set settled 0

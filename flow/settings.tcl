@@ -150,6 +150,11 @@ set trunk_ndr_layers Metal4:Metal5
 set trunk_ndr_width *2
 set trunk_ndr_spacing *2
 
+# trees below the taps held to a tighter skew than the builder's own tree,
+# and the SRAM lead to a tighter band, since the trunk itself is matched
+set trunk_tree_skew 0.08
+set trunk_sram_tolerance 0.05
+
 # taps balanced on the registers below them
 set trunk_pad_cell sg13g2_buf_8
 set trunk_balance_tolerance 0.05

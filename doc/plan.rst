@@ -777,10 +777,11 @@ The designed trunk carries ``clk_core`` on placed buffers to 64 taps, and the
 tree builder builds only the trees below the taps. Every trunk net runs
 straight, along a vertical channel or the lane band on Metal4, or across on
 Metal5, the only layer that crosses an SRAM row, so no trunk net depends on a
-way round the end of a row. ``make CLOCK_STRUCTURE=trunk`` builds it. It is
-not the released structure, because on ``trunk-3`` its latest register came
-to 3.008 ns on global routes, over the 3.0 ns limit (see the insertion delay
-budget below).
+way round the end of a row. ``make CLOCK_STRUCTURE=trunk`` builds it. On
+``trunk-4`` it brought the skew over all sinks from 0.890 to 0.621 ns at slow,
+but its latest register came to 3.018 ns, over the 3.0 ns limit, and setup
+stayed at -0.434 ns after the routed repair, so it is not the released
+structure.
 
 Taps
 ^^^^
@@ -834,7 +835,7 @@ Below the taps
 
 The tree builder first builds the trees behind the clock gates and then the
 tree of each tap, so that each tap's tree is balanced against the time behind
-its gates. Leaves drive at most 8 pins, the Liberty fanout limit, and a leaf cluster
+its gates. Both are held to 0.08 ns of skew. Leaves drive at most 8 pins, the Liberty fanout limit, and a leaf cluster
 may span up to 400 um. On ``release-1.0`` the 6,787 routed leaf nets spanned
 68 um at the median and 336 um at most, with about 1.05 times their bounding
 box in wire. Leaves wider than 150 um mostly needed a ``buf_16`` to hold the
@@ -850,35 +851,35 @@ tap is within 0.05 ns of the latest.
 Clock gates at the taps
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Each gate stands at the tap that serves its registers. A gate whose
-registers lie under several taps gets one copy at each of them, and the
-original serves the largest group. The 340 gates get 2,830 copies. Almost all
-come from the 320 FIFO entry gates, whose 72 registers lie under about nine
-taps each. The registers stay where they are, because each bit column of the
-64 entries feeds one read multiplexer, and gathering an entry's registers
-would stretch every multiplexer across the FIFO. A gate at the tap sits up to
-200 um from its registers, so most gate instances need a tree of their own
-(3,768 more tree buffers than ``release-1.0`` on ``trunk-3``).
+Each gate hangs on the tap that serves its registers. A gate whose registers
+lie under several taps gets one instance for each of them, and the original
+serves the largest group. The 340 gates get 2,830 copies. Almost all come
+from the 320 FIFO entry gates, whose 72 registers lie under about nine taps
+each. The registers stay where they are, because each bit column of the 64
+entries feeds one read multiplexer, and gathering an entry's registers would
+stretch every multiplexer across the FIFO. Each instance stands at the centre
+of the registers that it serves, so that its own tree stays short. Standing
+at the tap, up to 200 um from its registers, each instance needed a tree of
+its own (``trunk-3``, about 1,060 more tree buffers than ``trunk-4``).
 
 The SRAM clock pins share one buffer at the pins, which hangs on the nearest
-tap. Delay buffers then bring the pins to the lead. ``clk_cfg`` keeps its
+tap. Delay buffers then bring the pins to the lead within 0.05 ns. ``clk_cfg`` keeps its
 tree and match chain.
 
 Insertion delay budget
 ^^^^^^^^^^^^^^^^^^^^^^
 
 A register behind a gate is reached through the root, seven trunk levels
-with the tap, two or three levels of the tap's tree, the gate and the gate's
-own tree. At 0.15 to 0.2 ns a stage at slow, the trunk alone takes 1.2 to
-1.6 ns. ``trunk-3`` measured the taps' register means at 1.943 to 2.637 ns
-before the balance, and the balance lifts every tap to the slowest, so the
-latest register sits at about the slowest tap's mean plus half its own
-spread. On global routes that came to 3.008 ns. Routing adds about 0.1 ns
-(``flow-12``), so the trunk needs about 0.2 ns less above the taps or below
-them before it meets the limit. The skew budget is the same as for the
+with the tap, up to six delay buffers of the balance, two or three levels of
+the tap's tree, the gate and the gate's own tree. At 0.15 to 0.2 ns a stage
+at slow, the trunk alone takes 1.2 to 1.6 ns. The balance lifts every tap to
+the slowest, so the latest register sits at about the slowest tap's mean plus
+half its own spread. On ``trunk-4`` that came to 2.769 ns on global routes and
+3.018 ns routed, 0.018 ns over the limit, so the trunk needs one stage fewer
+above the taps before it meets it. The skew budget is the same as for the
 released tree. With the SRAM lead held at 0.3 ns the latest register may
-come at most 0.3 ns after the mean, and the lead tolerance of 0.08 ns takes
-that down to 0.22 ns.
+come at most 0.3 ns after the mean, and the lead tolerance takes that down
+further (0.22 ns at 0.08 ns, 0.25 ns at 0.05 ns).
 
 Power grid
 ----------

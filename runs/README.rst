@@ -582,3 +582,25 @@ later runs to it.
      - 3.455 (tree stage)
      - -
      - trunk-1-designed-clock-trunk
+   * - ``trunk-4``
+     - release-1.0's placement, trunk of 3d90d6b without the tighter bounds
+     - GDS, in the trial's folder
+     - -0.434
+     - -9.908
+     - +0.084
+     - 4,061
+     - 0 (router)
+     - -
+     - -
+     - trunk-1-designed-clock-trunk
+   * - ``trunk-5``
+     - release-1.0's placement, trunk of 3d90d6b
+     - tree stage, global route
+     - -3.027
+     - -257.807
+     - -0.024
+     - -
+     - -
+     - 3.337 (tree stage)
+     - -
+     - trunk-1-designed-clock-trunk

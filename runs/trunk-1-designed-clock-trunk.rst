@@ -38,6 +38,16 @@ Trials
    The balance keeps the first round's target. This is the trunk of commit
    64754ba, run before the switch between clock structures was added.
 
+``trunk-4``
+   Each gate instance stands at the centre of the registers that it serves
+   under its tap, no longer at the tap. This trunk was routed and repaired
+   (route, routed repair and finishing stages of the flow, run on the trial's
+   folder).
+
+``trunk-5``
+   As ``trunk-4``, with the trees below the taps held to 0.08 ns of skew and
+   the SRAM leads to 0.05 ns. Tree stage only.
+
 .. image:: trunk-3-clock-trunk.png
    :alt: designed trunk of trunk-3 over the SRAMs
 
@@ -74,17 +84,59 @@ hold at fast (ns)                          -0.123           -0.110
 area with the SRAMs (um2)                  4,391,188        4,696,918
 =========================================  ===============  ===============
 
-The skew over all sinks fell by 0.06 ns at slow and 0.05 ns at fast, and the
-SRAM leads sit in a narrower band, but the latest register moved from 2.409
-to 3.008 ns, over the specification's 3.0 ns before routing, which adds about
-0.1 ns (``flow-12``). Routed figures, trunk wire and power were not measured,
-because no trial was routed.
+On ``trunk-3`` the skew over all sinks fell by 0.06 ns at slow and 0.05 ns
+at fast, and the SRAM leads sit in a narrower band, but the latest register
+moved from 2.409 to 3.008 ns, over the specification's 3.0 ns before routing.
+With the gates at their registers (``trunk-4``) the gates' own trees shrank
+by about 1,060 buffers, and the figures at the same stage became:
+
+=========================================  ===============  ===============
+Item                                       trunk-4          trunk-5
+=========================================  ===============  ===============
+registers at slow (ns)                     2.421 to 2.769   2.410 to 2.746
+skew over all sinks, slow (ns)             0.563            0.544
+skew over all sinks, fast (ns)             0.272            0.305
+SRAM lead at slow (ns)                     0.224 to 0.363   0.088 to 0.326
+``clk_cfg`` mean less ``clk_core``, slow   -0.015           0.031
+tree buffers from the builder              11,799           10,538
+tap delay buffers                          169              136
+setup at slow (ns)                         -2.539           -3.027
+=========================================  ===============  ===============
+
+Routed, ``trunk-4`` against ``release-1.0``, from the project's clock report
+on the final layout and the flow's own extraction:
+
+=========================================  ===============  ===============
+Item                                       release-1.0      trunk-4
+=========================================  ===============  ===============
+registers at slow (ns)                     1.927 to 2.510   2.580 to 3.018
+register span at slow (ns)                 0.584            0.438
+skew over all sinks, slow (ns)             0.890            0.621
+skew over all sinks, fast (ns)             0.462            0.362
+latest register at slow (ns)               2.510            3.018
+SRAM lead at slow (ns)                     0.19 to 0.48     0.225 to 0.352
+``clk_cfg`` mean less ``clk_core``         -0.023 / -0.080  -0.117 / -0.094
+global route overflow (tracks)             4,743            4,061
+setup at slow after routing (ns)           -1.225           -2.724
+setup at slow after the routed repair      +0.059           -0.434
+hold at fast after the routed repair       +0.090           +0.084
+=========================================  ===============  ===============
+
+The designed trunk brings the skew over all sinks from 0.890 to 0.621 ns at
+slow, but the latest register misses the 3.0 ns limit by 0.018 ns, the
+``clk_cfg`` match misses by 0.017 ns at slow, and the routed repair leaves
+setup at -0.434 ns. The worst path runs from ``u_gather.lane_operand`` to a
+lane's ``s5_derivative`` register, 5.9 ns of logic, and its launch clock
+comes 0.29 ns after its capture clock, because the two registers hang on
+different taps whose means agree while the registers themselves do not.
+The tree builder's timing-driven tree set such pairs in the capture's favour
+on ``release-1.0``.
 
 Cause
 -----
 
 The taps' register means spread from 1.943 to 2.637 ns before the balance on
-``trunk-3``. The trunk reaches the taps in eight buffer stages, root to tap,
+``trunk-3`` (1.944 to 2.580 ns on ``trunk-4``). The trunk reaches the taps in eight buffer stages, root to tap,
 at 0.15 to 0.2 ns each at slow. On ``trunk-1``, which had one more
 repeater at the root, the tap outputs came at 1.53 to 1.86 ns. Below a tap
 the path runs through the tap's tree to the gate, the gate and the gate's
@@ -99,10 +151,7 @@ What remains open
 -----------------
 
 The release keeps the tree builder's own tree (``CLOCK_STRUCTURE=builder``,
-the default), and ``CLOCK_STRUCTURE=trunk`` builds the designed trunk. A
-trunk that meets the insertion limit needs fewer stages above the taps and
-a shorter path below them. Two changes follow from the figures above and
-were not tried: nodes of four loads at the channel positions where the
-floorplan allows them, and gate copies placed at their registers' centre
-under each tap rather than at the tap. Neither was run, so neither is
-claimed here.
+the default), and ``CLOCK_STRUCTURE=trunk`` builds the designed trunk of
+``trunk-5``. A designed trunk that can be released needs about 0.1 ns less
+insertion delay, one stage fewer above the taps, and setup paths between taps
+timed by the tree below them. Neither change was run.

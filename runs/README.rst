@@ -604,3 +604,14 @@ later runs to it.
      - 3.337 (tree stage)
      - -
      - trunk-1-designed-clock-trunk
+   * - ``trunk-6``
+     - release-1.0's placement, trial of 3d90d6b with row nodes of four taps
+     - tree stage, global route
+     - -3.025
+     - -242.966
+     - -0.056
+     - -
+     - -
+     - 3.302 (tree stage)
+     - -
+     - trunk-1-designed-clock-trunk

@@ -48,6 +48,16 @@ Trials
    As ``trunk-4``, with the trees below the taps held to 0.08 ns of skew and
    the SRAM leads to 0.05 ns. Tree stage only.
 
+``trunk-6``
+   One node on the channel drives the four taps of each row half, one stage
+   fewer above the taps, and the trees below the taps may spend 0.15 ns of
+   skew on data paths. Tree stage only. On global routes its latest register
+   came to 2.829 ns and its skew over all sinks to 0.613 ns at slow, both
+   worse than ``trunk-4``. The row nets' outer taps lie 400 um farther out,
+   the balance needed 229 delay buffers against 169, and the skew spent on
+   data paths widened the registers' spread. It was not taken, and the flow
+   builds the trunk of ``trunk-5``.
+
 .. image:: trunk-3-clock-trunk.png
    :alt: designed trunk of trunk-3 over the SRAMs
 
@@ -120,7 +130,17 @@ global route overflow (tracks)             4,743            4,061
 setup at slow after routing (ns)           -1.225           -2.724
 setup at slow after the routed repair      +0.059           -0.434
 hold at fast after the routed repair       +0.090           +0.084
+power on the workload test (mW)            68.24            89.19
+clock network power (mW)                   38.60            59.46
 =========================================  ===============  ===============
+
+The power figures are the sign-off command's power check, run alone on the
+final layout of each (``--only power``). On ``trunk-4`` the trees from the
+taps to the 3,170 gate instances and the ungated registers take 42.95 mW in
+4,567 buffers, the gates 7.69 mW, the trunk 4.20 mW and the tap delay
+buffers 2.71 mW. With every gate instance at its registers, the ungated tree
+reaches as far as the registers do, so most of the clock network toggles in
+every cycle.
 
 The designed trunk brings the skew over all sinks from 0.890 to 0.621 ns at
 slow, but the latest register misses the 3.0 ns limit by 0.018 ns, the

@@ -779,9 +779,9 @@ straight, along a vertical channel or the lane band on Metal4, or across on
 Metal5, the only layer that crosses an SRAM row, so no trunk net depends on a
 way round the end of a row. ``make CLOCK_STRUCTURE=trunk`` builds it. On
 ``trunk-4`` it brought the skew over all sinks from 0.890 to 0.621 ns at slow,
-but its latest register came to 3.018 ns, over the 3.0 ns limit, and setup
-stayed at -0.434 ns after the routed repair, so it is not the released
-structure.
+but its latest register came to 3.018 ns, over the 3.0 ns limit, setup
+stayed at -0.434 ns after the routed repair, and the power on the workload
+test rose from 68.24 to 89.19 mW, so it is not the released structure.
 
 Taps
 ^^^^
@@ -860,7 +860,10 @@ entries feeds one read multiplexer, and gathering an entry's registers would
 stretch every multiplexer across the FIFO. Each instance stands at the centre
 of the registers that it serves, so that its own tree stays short. Standing
 at the tap, up to 200 um from its registers, each instance needed a tree of
-its own (``trunk-3``, about 1,060 more tree buffers than ``trunk-4``).
+its own (``trunk-3``, about 1,060 more tree buffers than ``trunk-4``). At
+its registers, though, the ungated tree reaches as far as the registers do,
+and on ``trunk-4`` the trees from the taps to the gates took 42.95 mW of the
+59.46 mW clock network.
 
 The SRAM clock pins share one buffer at the pins, which hangs on the nearest
 tap. Delay buffers then bring the pins to the lead within 0.05 ns. ``clk_cfg`` keeps its

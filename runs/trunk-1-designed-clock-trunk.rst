@@ -61,10 +61,15 @@ Trials
 .. image:: trunk-3-clock-trunk.png
    :alt: designed trunk of trunk-3 over the SRAMs
 
-The picture is drawn by ``scripts/trunk_picture.py`` from the data that
-``write_trunk_drawing`` in ``flow/clock_trunk.tcl`` writes for
-``trunk-3``'s tree stage database. Metal4 runs only in the two vertical
-channels and the lane band, and every east-west split is on Metal5.
+.. image:: trunk-4-clock-trunk.png
+   :alt: designed trunk of trunk-4, with the gate instances at their registers
+
+The pictures are drawn by ``scripts/trunk_picture.py`` from the data that
+``write_trunk_drawing`` in ``flow/clock_trunk.tcl`` writes, for ``trunk-3``
+from its saved tree stage and for ``trunk-4`` by its tree stage. Metal4 runs
+only in the two vertical channels and the lane band, and every east-west
+split is on Metal5. The grey dots are the clock gate instances, at the taps
+on ``trunk-3`` and at their registers on ``trunk-4``.
 
 Result
 ------

@@ -245,8 +245,8 @@ they select, and flow runs by the report that they come from.
        trunk and is held to Metal4 and Metal5, in both clock structures. The
        plan's clock tree section says so.
      - Rule report on the final layout
-     - 1.96% off Metal4 and Metal5 on ``release-1.0``, met; ``trunk-3`` held
-       8,464 such nets at the tree stage and was not routed
+     - 1.96% off Metal4 and Metal5 on ``release-1.0`` and 3.33% of 715 mm
+       on ``trunk-4``'s 6,924 trunk nets, met
    * - T2
      - The SRAM clock pins may lead the register mean by 0.3 + 0.08 ns, and
        the plan let registers come up to 0.3 ns after the mean, so the skew
@@ -276,8 +276,9 @@ they select, and flow runs by the report that they come from.
      - The plan now has the budget, from the measured tap means. The released
        layout keeps the tree builder's own tree.
      - Tree stage of ``trunk-3``; clock report on the final layout
-     - ``trunk-3``: 3.008 ns on global routes, over the limit, so not
-       released; ``release-1.0``: 2.510 ns, met
+     - ``trunk-3``: 3.008 ns on global routes; ``trunk-4``: 3.018 ns
+       routed, over the limit, so not released; ``release-1.0``: 2.510 ns,
+       met
    * - T5
      - The nodes of level 6 stand 10.9 um and 10.6 um inside the channels,
        and the plan gave no macro halo, so their placement could not be
@@ -302,6 +303,6 @@ they select, and flow runs by the report that they come from.
      - Low
      - Left to the router, which keeps the reserved tracks as blockages. On
        ``trunk-3`` the global router dropped the rule on 73 nets, 13 of them
-       designed trunk nets, to relieve congestion.
+       designed trunk nets, to relieve congestion, and on ``trunk-4`` on 2.
      - Rule report on a routed designed trunk
-     - not run, since ``trunk-3`` was not routed
+     - ``trunk-4``: 0 shapes on reserved tracks, 0 router violations

@@ -132,6 +132,8 @@ latest register at slow (ns)               2.510            3.018
 SRAM lead at slow (ns)                     0.19 to 0.48     0.225 to 0.352
 ``clk_cfg`` mean less ``clk_core``         -0.023 / -0.080  -0.117 / -0.094
 global route overflow (tracks)             4,743            4,061
+trunk nets and their wire                  5,508, 702 mm    6,924, 715 mm
+trunk wire off Metal4 and Metal5           1.96%            3.33%
 setup at slow after routing (ns)           -1.225           -2.724
 setup at slow after the routed repair      +0.059           -0.434
 hold at fast after the routed repair       +0.090           +0.084
@@ -140,7 +142,8 @@ clock network power (mW)                   38.60            59.46
 =========================================  ===============  ===============
 
 The power figures are the sign-off command's power check, run alone on the
-final layout of each (``--only power``). On ``trunk-4`` the trees from the
+final layout of each (``--only power``), and the trunk figures the rule
+report on the final database. On ``trunk-4`` the trees from the
 taps to the 3,170 gate instances and the ungated registers take 42.95 mW in
 4,567 buffers, the gates 7.69 mW, the trunk 4.20 mW and the tap delay
 buffers 2.71 mW. With every gate instance at its registers, the ungated tree

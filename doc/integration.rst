@@ -9,9 +9,11 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 rising edges aligned.
 
 The figures below come from the release run ``release-1.0`` of commit
-253b858, and each is marked with its run. The ports and their
-protocols are specified in the Sheratan-XTC interface, and the function in
-the Sheratan-XTC specification.
+253b858, and each is marked with its run. The release run ``release-1.1`` of
+commit 3d90d6b rebuilt the same layout, and its sign-off figures, clock
+report and hand-off views equal those of ``release-1.0``, the GDS apart from
+its date records. The ports and their protocols are specified in the
+Sheratan-XTC interface, and the function in the Sheratan-XTC specification.
 
 Outline
 -------

@@ -615,3 +615,14 @@ later runs to it.
      - 3.302 (tree stage)
      - -
      - trunk-1-designed-clock-trunk
+   * - ``release-1.1``
+     - 3d90d6b
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF OPEN (power goal)
+     - +0.069
+     - 0
+     - +0.090
+     - 4,743
+     - 0 (main rules), LVS pass
+     - 3.183
+     - 147,203
+     - release-1.1

@@ -835,8 +835,8 @@ Below the taps
 
 The tree builder first builds the trees behind the clock gates and then the
 tree of each tap, so that each tap's tree is balanced against the time behind
-its gates. Both are held to 0.08 ns of skew. Leaves drive at most 8 pins, the Liberty fanout limit, and a leaf cluster
-may span up to 400 um. On ``release-1.0`` the 6,787 routed leaf nets spanned
+its gates. Both are held to 0.08 ns of skew. Leaves drive at most 8 pins,
+the Liberty fanout limit, and a leaf cluster may span up to 400 um. On ``release-1.0`` the 6,787 routed leaf nets spanned
 68 um at the median and 336 um at most, with about 1.05 times their bounding
 box in wire. Leaves wider than 150 um mostly needed a ``buf_16`` to hold the
 register pin slew. Below a tap the registers of one gate lie within one tap's
@@ -866,8 +866,8 @@ and on ``trunk-4`` the trees from the taps to the gates took 42.95 mW of the
 59.46 mW clock network.
 
 The SRAM clock pins share one buffer at the pins, which hangs on the nearest
-tap. Delay buffers then bring the pins to the lead within 0.05 ns. ``clk_cfg`` keeps its
-tree and match chain.
+tap. Delay buffers then bring the pins to the lead within 0.05 ns.
+``clk_cfg`` keeps its tree and match chain.
 
 Insertion delay budget
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -878,8 +878,11 @@ the tap's tree, the gate and the gate's own tree. At 0.15 to 0.2 ns a stage
 at slow, the trunk alone takes 1.2 to 1.6 ns. The balance lifts every tap to
 the slowest, so the latest register sits at about the slowest tap's mean plus
 half its own spread. On ``trunk-4`` that came to 2.769 ns on global routes and
-3.018 ns routed, 0.018 ns over the limit, so the trunk needs one stage fewer
-above the taps before it meets it. The skew budget is the same as for the
+3.018 ns routed, 0.018 ns over the limit. One stage fewer above the taps
+(``trunk-6``, one node driving the four taps of a row half) did not bring it
+down. The row's outer taps needed more delay buffers (229 against 169), and
+the skew that the trial let the trees spend on data paths widened the
+registers' spread. The skew budget is the same as for the
 released tree. With the SRAM lead held at 0.3 ns the latest register may
 come at most 0.3 ns after the mean, and the lead tolerance takes that down
 further (0.22 ns at 0.08 ns, 0.25 ns at 0.05 ns).

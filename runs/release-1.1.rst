@@ -66,4 +66,8 @@ Hand-off
 check and its failure test passed (``VIEWS PASS``; 7 passed, 0 failed), with
 the same lines as on ``release-1.0``.
 
+Continuous integration (``.ci/run`` with an empty home folder) passed 9 of
+9 steps on commit a599bd2, the release record's commit, in 31 minutes with
+nothing else running.
+
 Not run: the kit's extra DRC rules (``signoff/xtc.toml`` gives the reason).

@@ -2,11 +2,6 @@
 # -no_inverters keeps the clock's polarity at every tree buffer
 set ::tool_cts_options [list -max_skew $::cts_max_skew -no_inverters]
 
-# the same for trees below the designed trunk's taps, with their own bound
-proc tool_tap_tree_options {skew} {
-  return [list -max_skew $skew -no_inverters]
-}
-
 # seed pinned so a placement repeats exactly at a fixed thread count
 set ::tool_place_options [list -random_seed $::place_seed]
 
@@ -24,12 +19,4 @@ proc tool_repair_price {area_per_period} {
 # and places new logic again.
 proc tool_repair_effort {level} {
   set_effort $level
-}
-
-# Nets with a length bound are routed first and give way last; the bound is
-# their designed length with some room.
-proc tool_route_first {nets lengths} {
-  foreach net $nets length $lengths {
-    set_net_routing -max_length $length [get_nets $net]
-  }
 }

@@ -39,13 +39,9 @@ place: floorplan
 	$(KEYED) place $(XTC_BUILD)/2_place.odb -- build/keys/floorplan.key $(FLOW_COMMON) flow/rules.tcl \
 	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
 
-# CLOCK_STRUCTURE=trunk builds the designed trunk of the clock_trunk trials
-CLOCK_STRUCTURE ?= builder
-
 cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl \
-	    flow/clock_trunk.tcl flow/cts.tcl scripts/trunk_picture.py \
-	    -- env XTC_CLOCK_STRUCTURE=$(CLOCK_STRUCTURE) $(PLACE_ROUTE) flow/cts.tcl
+	    flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
 	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/route.tcl \

@@ -17,7 +17,6 @@ foreach inst [$block getInsts] {
 
 source flow/clock_arrival.tcl
 source flow/clock_structure.tcl
-source flow/clock_trunk.tcl
 
 # SRAM clock pins off the register tree
 
@@ -42,72 +41,25 @@ foreach macro $macros {
 }
 puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
 
-# clock structure
-# The tree builder's own tree is the released structure. The designed trunk
-# (clock_structure trunk) carries the clock on placed buffers to a grid of
-# taps and leaves the builder the trees below them.
+# clock gates split by register group
 
-if {$::clock_structure eq "trunk"} {
-  # designed trunk, with registers and clock gates on its taps
+split_clock_gates $::cts_gate_group_span
+global_connect
+pad_listed_cells
+detailed_placement
 
-  set lead_clock $::cts_sram_clock
-  set sinks [build_trunk $lead_clock]
-  hang_sinks_on_taps $sinks
-  global_connect
-  pad_listed_cells
-  detailed_placement
+# register trees
 
-  # trees below the taps
-
-  set trunk_by_direction {}
-  foreach name $clock_trunk_layers {
-    dict set trunk_by_direction [[[ord::get_db_tech] findLayer $name] getDirection] $name
-  }
-  foreach corner [dict keys $corner_capacitance_scale] {
-    set_wire_rc -corner $corner -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
-  }
-  # gated trees first, so that each tap's tree is balanced against the
-  # time behind its gates
-  set gated_nets [lrange [lmap net [tap_tree_nets] {$net getName}] [llength $::trunk_taps] end]
-  clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $::cts_cluster_size \
-    -sink_clustering_max_diameter $::cts_cluster_diameter {*}[tool_tap_tree_options $::trunk_tree_skew]
-  set tap_nets [lmap tap $::trunk_taps {[lindex $tap 0] getName}]
-  lappend tap_nets [[[$block findBTerm $::cts_match_clock] getNet] getName]
-  clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $::cts_cluster_size \
-    -sink_clustering_max_diameter $::cts_cluster_diameter \
-    -root_buf $::cts_root_buffer {*}[tool_tap_tree_options $::trunk_tree_skew]
-  set_propagated_clock [all_clocks]
-  balance_taps $::cts_sram_clock $::cts_balance_corner $::trunk_balance_tolerance $::trunk_pad_cell \
-    $::trunk_balance_rounds $::trunk_balance_sample
-  foreach net $::trunk_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set_dont_touch [get_cells [[$iterm getInst] getName]]
-      }
-    }
-  }
-  rule_trunk_nets
-} else {
-  # clock gates split by register group
-
-  split_clock_gates $::cts_gate_group_span
-  global_connect
-  pad_listed_cells
-  detailed_placement
-
-  # register trees
-
-  set trunk_by_direction {}
-  foreach name $clock_trunk_layers {
-    dict set trunk_by_direction [[[ord::get_db_tech] findLayer $name] getDirection] $name
-  }
-  foreach corner [dict keys $corner_capacitance_scale] {
-    set_wire_rc -corner $corner -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
-  }
-  clock_tree_synthesis -sink_clustering_size $::cts_cluster_size \
-    -sink_clustering_max_diameter $::cts_cluster_diameter \
-    -root_buf $::cts_root_buffer {*}$::tool_cts_options
+set trunk_by_direction {}
+foreach name $clock_trunk_layers {
+  dict set trunk_by_direction [[[ord::get_db_tech] findLayer $name] getDirection] $name
 }
+foreach corner [dict keys $corner_capacitance_scale] {
+  set_wire_rc -corner $corner -clock -layers [list [dict get $trunk_by_direction HORIZONTAL] [dict get $trunk_by_direction VERTICAL]]
+}
+clock_tree_synthesis -sink_clustering_size $::cts_cluster_size \
+  -sink_clustering_max_diameter $::cts_cluster_diameter \
+  -root_buf $::cts_root_buffer {*}$::tool_cts_options
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -123,32 +75,25 @@ set register_mean [mean_register_arrival $lead_clock $corner]
 set target [expr {$register_mean - $::cts_sram_lead}]
 
 set taps {}
-if {$::clock_structure eq "trunk"} {
-  foreach tap $::trunk_taps {
-    lassign $tap net x y
-    lappend taps [list $net [sta_pin [$net getFirstOutput]] $x $y]
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
   }
-} else {
-  foreach inst [$block getInsts] {
-    if {![is_tree_buffer $inst]} {
-      continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-    if {![sta::is_clock $pin]} {
-      continue
-    }
-    # taps only on ungated branches of the clock
-    if {[ungated_source $inst] ne $lead_clock} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend taps [list $net $pin [$box xCenter] [$box yCenter]]
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
   }
+  set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  # taps only on ungated branches of the clock
+  if {[ungated_source $inst] ne $lead_clock} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend taps [list $net $pin [$box xCenter] [$box yCenter]]
 }
 puts "clock trees: [llength $taps] ungated taps on $lead_clock, register mean [format %.3f $register_mean] ns"
 
@@ -162,7 +107,7 @@ proc pick_tap {taps x y earliest latest corner unit {exclude ""}} {
   set best_distance 1e12
   foreach tap $taps {
     lassign $tap net pin tap_x tap_y
-    if {$net eq $exclude || ($::clock_structure ne "trunk" && [tap_loads $net] >= $::cts_cluster_size)} {
+    if {$net eq $exclude || [tap_loads $net] >= $::cts_cluster_size} {
       continue
     }
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
@@ -202,9 +147,6 @@ foreach entry $sram_clock_pins {
   $buffer setPlacementStatus PLACED
   set tap [pick_tap $taps $x $y [expr {$target - $::cts_sram_branch_delay - $::cts_sram_branch_window}] \
     [expr {$target - $::cts_sram_branch_delay}] $corner $unit]
-  if {$tap eq "" && $::clock_structure eq "trunk"} {
-    set tap [pick_tap $taps $x $y -1e9 1e9 $corner $unit]
-  }
   if {$tap eq ""} {
     error "clock trees: no tap near the clock pins of [$macro getName]"
   }
@@ -223,7 +165,7 @@ for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
     lassign $branch macro iterm buffer x y
     set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
     set error [expr {[clock_pin_arrival $pin $corner] - $target}]
-    if {abs($error) <= [expr {$::clock_structure eq "trunk" ? $::trunk_sram_tolerance : $::cts_sram_tolerance}]} {
+    if {abs($error) <= $::cts_sram_tolerance} {
       continue
     }
     set settled 0
@@ -400,12 +342,6 @@ lassign [mark_trunk_nets] trunk_nets leaf_nets
 
 write_db $build_dir/3_cts.odb
 write_def $build_dir/3_cts.def
-
-# trunk picture
-if {$::clock_structure eq "trunk"} {
-  write_trunk_drawing $build_dir/reports/3_cts_trunk.txt
-  exec $::env(PYTHON_EXE) scripts/trunk_picture.py $build_dir/reports/3_cts_trunk.txt $build_dir/reports/3_cts_trunk.png
-}
 
 # reports
 

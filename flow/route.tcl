@@ -30,22 +30,6 @@ foreach {layer adjustment} $route_layer_adjustments {
 # edges may exceed their adjusted capacity while real tracks remain, so the
 # final congestion total is the figure to judge
 
-# designed trunk nets first, each held near its direct length
-set trunk_names {}
-set trunk_lengths {}
-foreach net [[ord::get_db_block] getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clock_trunk* [[$driver getInst] getName]]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  set unit [[ord::get_db_block] getDbUnitsPerMicron]
-  lappend trunk_names [$net getName]
-  lappend trunk_lengths [expr {$trunk_route_slack * ([$box dx] + [$box dy]) / double($unit)}]
-}
-tool_route_first $trunk_names $trunk_lengths
-summary_line "global route: [llength $trunk_names] trunk nets routed first"
-
 set congestion_report $reports/4_route_congestion.rpt
 file delete $congestion_report
 set failed [catch {tee -file $reports/4_route_global.rpt [list global_route -verbose \

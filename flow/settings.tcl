@@ -130,40 +130,6 @@ set cts_match_limit 30
 # gate copies serve register groups no wider than about half a channel
 set cts_gate_group_span 300
 
-# clock structure: builder, the tree builder's own tree, or trunk, the
-# designed trunk of the clock_trunk trials
-set clock_structure [env_or XTC_CLOCK_STRUCTURE builder]
-
-# clock trunk
-# taps on 8 columns and 8 rows: the channel rows between SRAMs, and the lane
-# band split evenly into the rest. Cells by level from the taps up, the
-# larger ones on the nets of 800 um and more
-set trunk_rows 8
-set trunk_columns 8
-set trunk_row_channel_minimum 60.0
-set trunk_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
-set trunk_root_cell sg13g2_buf_16
-set trunk_root_offset 20.0
-
-# trunk nets at twice the width and spacing
-set trunk_ndr_layers Metal4:Metal5
-set trunk_ndr_width *2
-set trunk_ndr_spacing *2
-
-# trees below the taps held to a tighter skew than the builder's own tree,
-# and the SRAM lead to a tighter band, since the trunk itself is matched
-set trunk_tree_skew 0.08
-set trunk_sram_tolerance 0.05
-
-# taps balanced on the registers below them
-set trunk_pad_cell sg13g2_buf_8
-set trunk_balance_tolerance 0.05
-set trunk_balance_rounds 8
-set trunk_balance_sample 40
-
-# a trunk net may run this much longer than its bounding box
-set trunk_route_slack 1.3
-
 # timing repair after the tree
 set cts_setup_margin 0.05
 set cts_hold_margin 0.1

@@ -18,7 +18,7 @@ SIGNOFF := signoff run signoff/xtc.toml
 SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
-        function early floorplan-check ci signoff picture clean \
+        function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report \
         handoff
@@ -144,6 +144,14 @@ utilization-final: final
 
 signoff: final
 	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final
+
+# register clock arrival at the slow corner over the floorplan, SRAMs marked
+ARRIVAL_TITLE ?= clk_core arrival, slow corner
+arrival-picture: final
+	XTC_ARRIVAL_DB=$(XTC_BUILD)/final.odb XTC_ARRIVAL_SPEF=$(XTC_BUILD)/final_slow.spef \
+	    XTC_ARRIVAL_OUT=$(XTC_BUILD)/reports/clock_arrival.txt $(PLACE_ROUTE) scripts/clock_arrival_map.tcl
+	python3 scripts/arrival_picture.py $(XTC_BUILD)/reports/clock_arrival.txt $(XTC_BUILD)/reports/clock_arrival.png \
+	    --title "$(ARRIVAL_TITLE)"
 
 # the README's picture, reduced from the finishing stage's
 picture: final

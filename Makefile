@@ -44,7 +44,8 @@ cts: place
 	    flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
-	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/route.tcl \
+	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/clock_arrival.tcl \
+	    flow/clock_structure.tcl flow/route.tcl \
 	    -- $(PLACE_ROUTE) flow/route.tcl
 
 eco: route

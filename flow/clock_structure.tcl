@@ -278,3 +278,427 @@ proc match_clock_means {lead match buffer_cell limit} {
     $match $lead $slow_offset $fast_offset $best_count $slow_step $fast_step $best]
   return $changed
 }
+
+# clock pins of the registers that an SRAM's outputs reach through logic
+proc sram_read_clock_pins {macro} {
+  set pins {}
+  set seen [dict create]
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < $::sram_read_depth && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          dict set pins [$inst getName] $clock
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set output_net [$output getNet]
+          if {[$output isOutputSignal] && $output_net ne "NULL" && ![dict exists $seen [$output_net getName]]} {
+            dict set seen [$output_net getName] 1
+            lappend next $output_net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $pins]
+}
+
+proc earliest_arrival {iterms corner} {
+  set earliest ""
+  foreach iterm $iterms {
+    set time [clock_pin_arrival [sta_pin $iterm] $corner]
+    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+proc latest_register_arrival {clock corner} {
+  set latest ""
+  foreach pin [register_clock_pins $clock] {
+    set time [clock_pin_arrival $pin $corner]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# read registers that come less than the lead after their SRAM get delay
+# buffers in front of their clock pins, one stage a round
+proc delay_read_registers {needs corner buffer_cell rounds} {
+  set pads {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups [dict create]
+    foreach {iterms need} $needs {
+      foreach iterm $iterms {
+        set time [clock_pin_arrival [sta_pin $iterm] $corner]
+        if {$time ne "" && $time < $need} {
+          dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net iterms} $groups {
+      set iterms [lsort -unique $iterms]
+      set x 0.0
+      set y 0.0
+      foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+      }
+      set scale [expr {[llength $iterms] * double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      set pad [insert_buffer -buffer_cell $buffer_cell -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+        -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+        -buffer_name read_clock_pad -net_name read_clock_pad_net]
+      set_dont_touch $pad
+      lappend pads $pad
+    }
+    estimate_parasitics -placement
+  }
+  return $pads
+}
+
+# buffers and wire of the tree ahead of the clock gates
+proc ungated_tree_size {clock} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set buffers 0
+  set wire 0.0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+      incr gates
+      continue
+    }
+    if {![is_tree_buffer $inst] || [ungated_source $inst] ne $clock} {
+      continue
+    }
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || ![sta::is_clock [sta_pin [output_iterm $inst]]]} {
+      continue
+    }
+    incr buffers
+    set box [$net getTermBBox]
+    set wire [expr {$wire + double([$box dx] + [$box dy]) / $unit}]
+  }
+  return [list $buffers $wire $gates]
+}
+
+# subtree balance
+# The tree builder balances its tree on estimated wires, but routed trunk
+# nets detour round the SRAM rows. Subtrees of at most a given number of
+# registers are found below the clock port, and an early one gets delay
+# buffers at its head.
+
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# register clock pins below a net, with every tree buffer and clock gate on
+# the way, its register pins and the cells that it drives
+proc collect_subtrees {net} {
+  upvar subtree_pins subtree_pins subtree_children subtree_children
+  set pins {}
+  set children {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_clock_gate $inst]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[is_tree_buffer $inst]} {
+      set output [output_iterm $inst]
+    } else {
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend pins $iterm
+      }
+      continue
+    }
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [collect_subtrees [$output getNet]] below below_children
+    dict set subtree_pins [$inst getName] $below
+    dict set subtree_children [$inst getName] $below_children
+    lappend children [$inst getName]
+    lappend pins {*}$below
+  }
+  return [list $pins $children]
+}
+
+# subtrees of at most limit registers whose parent has more, each split into
+# the subtrees below it while its registers spread over more than spread
+proc subtree_heads {clock limit spread corner} {
+  set block [ord::get_db_block]
+  set subtree_pins [dict create]
+  set subtree_children [dict create]
+  lassign [collect_subtrees [[$block findBTerm $clock] getNet]] all top
+  set heads [dict create]
+  set queue $top
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue name]
+    set pins [dict get $subtree_pins $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $pins] > $limit} {
+      lappend queue {*}[dict get $subtree_children $name]
+      continue
+    }
+    dict set heads $name $pins
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set split 0
+    foreach name [dict keys $heads] {
+      set children [dict get $subtree_children $name]
+      if {[llength $children] == 0} {
+        continue
+      }
+      lassign [arrival_range [dict get $heads $name] $corner] low high
+      if {$high - $low <= $spread} {
+        continue
+      }
+      dict unset heads $name
+      foreach child $children {
+        if {[llength [dict get $subtree_pins $child]] > 0} {
+          dict set heads $child [dict get $subtree_pins $child]
+        }
+      }
+      incr split
+    }
+    if {$split == 0} {
+      break
+    }
+  }
+  return $heads
+}
+
+proc arrival_range {iterms corner} {
+  set times [lmap iterm $iterms {clock_pin_arrival [sta_pin $iterm] $corner}]
+  set times [lmap time $times {expr {$time eq "" ? [continue] : $time}}]
+  set sorted [lsort -real $times]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# a chain of count buffers in front of the given input pins, placed at x y
+proc pad_clock_input {pins count cell x y name} {
+  set pads {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend pads $pad
+    set pins [get_pins -of_objects $pad -filter "direction == input"]
+  }
+  foreach pad $pads {
+    set_dont_touch $pad
+  }
+  return $pads
+}
+
+# SRAM clock lead
+# the lead was set on estimated wires, so a branch can come out late or early
+# once routed, and the subtree balance moves the floor. Nets whose loads
+# changed are routed again
+proc sram_branch_head {buffer} {
+  set head $buffer
+  while {1} {
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sram_clock_pad* [[$driver getInst] getName]]} {
+      return $head
+    }
+    set head [$driver getInst]
+  }
+}
+
+proc remove_clock_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $pad} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $held
+    }
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  lappend ::clock_rewired_nets $input_net
+}
+
+# read registers later than need by delay buffers at their leaves, each by
+# no more than the setup slack of the paths that it launches allows
+proc pad_read_registers {iterms need corner} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  set short 0.0
+  foreach iterm $iterms {
+    set time [clock_pin_arrival [sta_pin $iterm] $corner]
+    if {$time eq "" || $time >= $need} {
+      continue
+    }
+    set room [expr {[launch_slack [$iterm getInst]] - $::read_delay_margin}]
+    set count [expr {max(0, min(int(ceil(($need - $time) / $::clock_balance_step)), int($room / $::clock_balance_step)))}]
+    set short [expr {max($short, $need - $time - $count * $::clock_balance_step)}]
+    if {$count == 0} {
+      continue
+    }
+    dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
+  }
+  set added 0
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $members {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + double([$box xCenter]) / $unit}]
+      set y [expr {$y + double([$box yCenter]) / $unit}]
+    }
+    set count [lindex $key 1]
+    pad_clock_input [lmap iterm $members {sta_pin $iterm}] $count $::cts_read_pad_buffer \
+      [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] read_clock_pad
+    incr added $count
+  }
+  return [list $added $short]
+}
+
+proc launch_slack {inst} {
+  set slack 1e9
+  foreach path_end [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [get_property $path_end slack])}]
+  }
+  return $slack
+}
+
+proc adjust_sram_clock_lead {window} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set floor [expr {[latest_register_arrival $::cts_sram_clock $corner] - $window}]
+  set removed 0
+  set added 0
+  set read_pads 0
+  set buffers [lmap inst [$block getInsts] {
+    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach buffer $buffers {
+    set sram_pins [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set sram_pin [lindex $sram_pins 0]
+    set macro [$sram_pin getInst]
+    set planned [dict get $::cts_sram_leads [[$macro getMaster] getName]]
+    set wanted [expr {$planned + $::sram_lead_margin}]
+    set reads [sram_read_clock_pins $macro]
+    set earliest [earliest_arrival $reads $corner]
+    set time [clock_pin_arrival [sta_pin $sram_pin] $corner]
+    set lead [expr {$earliest - $time}]
+    set target [expr {max($time, $floor)}]
+    if {$time < $floor - $::clock_sram_tolerance / 2.0} {
+      # early: delay buffers at the head up to the floor
+      set count [expr {int(ceil(($floor - $time) / $::clock_balance_step))}]
+      set head [sram_branch_head $buffer]
+      set location [$head getLocation]
+      $head setDoNotTouch 0
+      pad_clock_input [get_pins [$head getName]/A] $count $::cts_sram_pad_buffer \
+        [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}] sram_clock_pad
+      $head setDoNotTouch 1
+      incr added $count
+      set target [expr {$time + $count * $::clock_balance_step}]
+    }
+    if {$earliest - $target < $wanted} {
+      # read registers later, as far as the paths that they launch allow,
+      # and the SRAM earlier by the rest, below the floor if need be, since
+      # the read paths come first
+      lassign [pad_read_registers $reads [expr {$target + $wanted}] $corner] count owed
+      incr read_pads $count
+      while {$owed > 0.005} {
+        set head [sram_branch_head $buffer]
+        if {$head eq $buffer} {
+          break
+        }
+        set delay [expr {[clock_pin_arrival [get_pins [$head getName]/X] $corner]
+                         - [clock_pin_arrival [get_pins [$head getName]/A] $corner]}]
+        remove_clock_pad $head
+        set owed [expr {$owed - $delay}]
+        incr removed
+      }
+    }
+    summary_line [format "SRAM clock lead: %s at %.3f ns, %.3f ns ahead of its earliest read register (%.2f planned), floor %.3f ns" \
+      [$macro getName] $time $lead $planned $floor]
+  }
+  summary_line "SRAM clock lead: $removed delay buffers taken off, $added put in, $read_pads on read registers"
+}
+
+# subtree balance on routed wires
+# each subtree whose latest register comes early by more than a delay buffer
+# gets buffers at its head, as many as fit the gap. A buffer's delay is
+# measured on the subtrees padded in the round before
+set clock_balance_step $balance_first_step
+set clock_balance_padded [dict create]
+proc balance_subtrees {} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set corner $::cts_balance_corner
+  set heads [subtree_heads $::cts_sram_clock $::cts_balance_registers $::cts_balance_spread $corner]
+  set ranges [dict create]
+  set latest 0.0
+  dict for {name pins} $heads {
+    set range [arrival_range $pins $corner]
+    dict set ranges $name $range
+    set latest [expr {max($latest, [lindex $range 1])}]
+  }
+  set steps {}
+  dict for {name record} $::clock_balance_padded {
+    lassign $record before count pins
+    lappend steps [expr {([lindex [arrival_range $pins $corner] 1] - $before) / $count}]
+  }
+  if {[llength $steps] > 0} {
+    set ::clock_balance_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  }
+  set ::clock_balance_padded [dict create]
+  set added 0
+  dict for {name range} $ranges {
+    set gap [expr {$latest - [lindex $range 1]}]
+    if {$gap <= $::cts_balance_threshold || $gap < $::clock_balance_step} {
+      continue
+    }
+    set count [expr {min($::balance_limit, int($gap / $::clock_balance_step))}]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    pad_clock_input [sta_pin [input_iterm $inst]] $count $::cts_balance_pad \
+      [expr {double($x) / $unit}] [expr {double($y) / $unit}] clock_balance_pad
+    $inst setDoNotTouch $held
+    dict set ::clock_balance_padded $name [list [lindex $range 1] $count [dict get $heads $name]]
+    incr added $count
+  }
+  set lows [lmap range [dict values $ranges] {lindex $range 0}]
+  summary_line [format "subtree balance: %d subtrees, registers %.3f to %.3f ns, step %.3f ns, %d buffers at %d heads" \
+    [dict size $heads] [tcl::mathfunc::min {*}$lows] $latest $::clock_balance_step $added [dict size $::clock_balance_padded]]
+  return $added
+}

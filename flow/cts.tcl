@@ -64,15 +64,37 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM branches
-# each SRAM buffer hangs on an ungated trunk net well ahead of it, so its load
-# does not delay the registers below. Delay buffers then bring its pins to the
-# lead, and a branch that comes out late moves to an earlier net
+# SRAM schedule
+# skew counts every sink, so each SRAM clock pin must stay within the sink
+# window below the latest register. Its read registers must still come the
+# lead after it, and those that come earlier are delayed at their leaves
 
 set corner $::cts_balance_corner
 set lead_clock $::cts_sram_clock
-set register_mean [mean_register_arrival $lead_clock $corner]
-set target [expr {$register_mean - $::cts_sram_lead}]
+set latest_register [latest_register_arrival $lead_clock $corner]
+set sram_floor [expr {$latest_register - $::cts_sink_window}]
+set sram_targets [dict create]
+set read_needs {}
+foreach entry $sram_clock_pins {
+  lassign $entry macro pins
+  set reads [sram_read_clock_pins $macro]
+  if {[llength $reads] == 0} {
+    error "clock trees: no read registers found behind [$macro getName]"
+  }
+  set earliest [earliest_arrival $reads $corner]
+  set lead [dict get $::cts_sram_leads [[$macro getMaster] getName]]
+  set target [expr {max($sram_floor + $::cts_sram_tolerance, $earliest - $lead - $::cts_sram_tolerance)}]
+  dict set sram_targets [$macro getName] [list $target $reads $lead]
+  lappend read_needs $reads [expr {$target + $::cts_sram_tolerance + $lead}]
+}
+set read_pads [delay_read_registers $read_needs $corner $::cts_read_pad_buffer $::cts_read_pad_rounds]
+puts [format "clock trees: latest register %.3f ns, SRAM floor %.3f ns, %d delay buffers on read registers" \
+  $latest_register $sram_floor [llength $read_pads]]
+
+# SRAM branches
+# each SRAM buffer hangs on an ungated trunk net well ahead of it, so its load
+# does not delay the registers below. Delay buffers then bring its pins to
+# their target, and a branch that comes out late moves to an earlier net
 
 set taps {}
 foreach inst [$block getInsts] {
@@ -95,7 +117,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend taps [list $net $pin [$box xCenter] [$box yCenter]]
 }
-puts "clock trees: [llength $taps] ungated taps on $lead_clock, register mean [format %.3f $register_mean] ns"
+puts "clock trees: [llength $taps] ungated taps on $lead_clock"
 
 proc tap_loads {net} {
   return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
@@ -145,6 +167,7 @@ foreach entry $sram_clock_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  set target [lindex [dict get $sram_targets [$macro getName]] 0]
   set tap [pick_tap $taps $x $y [expr {$target - $::cts_sram_branch_delay - $::cts_sram_branch_window}] \
     [expr {$target - $::cts_sram_branch_delay}] $corner $unit]
   if {$tap eq ""} {
@@ -158,11 +181,10 @@ foreach entry $sram_clock_pins {
 set pads {}
 for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
   estimate_parasitics -placement
-  set register_mean [mean_register_arrival $lead_clock $corner]
-  set target [expr {$register_mean - $::cts_sram_lead}]
   set settled 1
   foreach branch $sram_branches {
     lassign $branch macro iterm buffer x y
+    set target [lindex [dict get $sram_targets [$macro getName]] 0]
     set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
     set error [expr {[clock_pin_arrival $pin $corner] - $target}]
     if {abs($error) <= $::cts_sram_tolerance} {
@@ -201,9 +223,10 @@ estimate_parasitics -placement
 foreach branch $sram_branches {
   lassign $branch macro iterm buffer
   set_dont_touch [get_cells [$buffer getName]]
-  set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
-  puts [format "clock trees: %s at %.3f ns, %.3f ns ahead of the register mean" \
-    [$macro getName] [clock_pin_arrival $pin $corner] [expr {$register_mean - [clock_pin_arrival $pin $corner]}]]
+  set time [clock_pin_arrival [sta_pin $iterm] $corner]
+  set reads [lindex [dict get $sram_targets [$macro getName]] 1]
+  puts [format "clock trees: %s at %.3f ns, %.3f ns ahead of its earliest read register (lead %.2f)" \
+    [$macro getName] $time [expr {[earliest_arrival $reads $corner] - $time}] [lindex [dict get $sram_targets [$macro getName]] 2]]
 }
 foreach pad $pads {
   set_dont_touch $pad
@@ -388,6 +411,19 @@ foreach corner_name {slow fast} {
   puts $report [format "%-5s %s mean less %s mean %.3f" $corner_name $match_clock $lead_clock \
     [expr {[dict get $means $corner_name $match_clock] - $core_mean}]]
 }
+foreach macro [lsort [dict keys $sram_targets]] {
+  lassign [dict get $sram_targets $macro] target reads lead
+  set iterm [lindex [lmap entry $sram_clock_pins {expr {[[lindex $entry 0] getName] eq $macro ? [lindex $entry 1 0] : [continue]}}] 0]
+  foreach corner_name {slow fast} {
+    set time [clock_pin_arrival [sta_pin $iterm] $corner_name]
+    puts $report [format "%-5s SRAM %-44s %d read registers from %.3f, lead %.3f (%.2f planned)" $corner_name $macro \
+      [llength $reads] [earliest_arrival $reads $corner_name] [expr {[earliest_arrival $reads $corner_name] - $time}] $lead]
+  }
+}
+puts $report "read register delay buffers [llength $read_pads]"
+lassign [ungated_tree_size $lead_clock] tree_buffers tree_wire gate_instances
+puts $report [format "ungated tree %d buffers, %.0f um of net bounding box, %d clock gate instances" \
+  $tree_buffers $tree_wire $gate_instances]
 puts $report "clk_cfg match buffers $match_count"
 puts $report "buffers on SRAM inputs before hold repair $sram_buffers_before after $sram_buffers_after"
 puts $report "trunk nets $trunk_nets leaf nets $leaf_nets"

@@ -148,7 +148,7 @@ proc split_clock_leaves {} {
     }
     $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $twin setPlacementStatus PLACED
-    lappend ::eco_rewired_nets $output_net
+    lappend ::clock_rewired_nets $output_net
     incr split
   }
   set ::eco_clock_largest [dict create]
@@ -257,7 +257,7 @@ proc rehang_port_registers {} {
       summary_line [format "port register clock: %s at %.3f ns, mean %.3f ns, has no leaf net with room" $name $time $mean]
       continue
     }
-    lappend ::eco_rewired_nets [$clock_iterm getNet] $best
+    lappend ::clock_rewired_nets [$clock_iterm getNet] $best
     $clock_iterm disconnect
     $clock_iterm connect $best
     incr moved
@@ -266,89 +266,8 @@ proc rehang_port_registers {} {
     $moved [dict size $registers] $mean]
 }
 
-# SRAM clock lead
-# the lead was set on estimated wires, so a branch can come out late or early
-# once routed. Nets whose loads changed are routed again
-set eco_rewired_nets {}
-proc sram_branch_head {buffer} {
-  set head $buffer
-  while {1} {
-    set driver [[[$head findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match sram_clock_pad* [[$driver getInst] getName]]} {
-      return $head
-    }
-    set head [$driver getInst]
-  }
-}
-
-proc remove_clock_pad {pad} {
-  set input_net [[$pad findITerm A] getNet]
-  set output_net [[$pad findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    set load [$iterm getInst]
-    if {$load ne $pad} {
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input_net
-      $load setDoNotTouch $held
-    }
-  }
-  $pad setDoNotTouch 0
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output_net
-  lappend ::eco_rewired_nets $input_net
-}
-
-proc adjust_sram_clock_lead {} {
-  set block [ord::get_db_block]
-  set corner $::cts_balance_corner
-  set mean [mean_register_arrival $::cts_sram_clock $corner]
-  set removed 0
-  set added 0
-  set buffers [lmap inst [$block getInsts] {
-    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}
-  }]
-  foreach buffer $buffers {
-    set sram_pins [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set sram_pin [lindex $sram_pins 0]
-    set pin [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
-    set lead [expr {$mean - [clock_pin_arrival $pin $corner]}]
-    set error [expr {$::cts_sram_lead - $lead}]
-    if {$error > $::eco_sram_tolerance} {
-      # late: take delay buffers off the head while their delay is owed
-      set owed $error
-      while {$owed > $::eco_sram_tolerance / 2.0} {
-        set head [sram_branch_head $buffer]
-        if {$head eq $buffer} {
-          break
-        }
-        set delay [expr {[clock_pin_arrival [get_pins [$head getName]/X] $corner]
-                         - [clock_pin_arrival [get_pins [$head getName]/A] $corner]}]
-        if {$delay > $owed + $::eco_sram_tolerance / 2.0} {
-          break
-        }
-        remove_clock_pad $head
-        set owed [expr {$owed - $delay}]
-        incr removed
-      }
-    } elseif {$error < -$::eco_sram_tolerance} {
-      # early: one more delay buffer at the head
-      set head [sram_branch_head $buffer]
-      set location [$head getLocation]
-      $head setDoNotTouch 0
-      set pad [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
-        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-        -buffer_name sram_clock_pad -net_name sram_clock_pad_net]
-      set_dont_touch $pad
-      $head setDoNotTouch 1
-      incr added
-    }
-    summary_line [format "SRAM clock lead: %s %.3f ns ahead of the register mean %.3f ns" \
-      [[$sram_pin getInst] getName] $lead $mean]
-  }
-  summary_line "SRAM clock lead: $removed delay buffers taken off, $added put in"
-}
+# nets whose loads changed, routed again
+set clock_rewired_nets {}
 
 # bare input ports
 # The scan inputs are unread until the chains are stitched, so the port
@@ -378,7 +297,7 @@ proc buffer_bare_inputs {} {
     set safe [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
       -buffer_name port_buffer_$safe -net_name port_net_$safe
-    lappend ::eco_rewired_nets $net
+    lappend ::clock_rewired_nets $net
     incr buffered
     summary_line "bare input: [$bterm getName] gets a port buffer"
   }
@@ -503,11 +422,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set eco_clock_largest [dict create]
   size_up_clock_drivers
   split_clock_leaves
+  set balanced 0
+  if {$round <= $eco_balance_rounds} {
+    set balanced [balance_subtrees]
+  }
+  set scheduled [expr {$round <= max(1, $eco_balance_rounds)}]
   if {$round == 1} {
     buffer_bare_inputs
-    adjust_sram_clock_lead
+  }
+  if {$scheduled} {
+    adjust_sram_clock_lead $eco_sink_window
+  }
+  if {$round == 1} {
     rehang_port_registers
-    lappend eco_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
+  }
+  if {$scheduled} {
+    lappend clock_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
   }
   if {$round > 1} {
     rescue_sram_reads
@@ -538,10 +468,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
-  foreach net $eco_rewired_nets {
+  foreach net $clock_rewired_nets {
     dict set touched [$net getName] $net
   }
-  set eco_rewired_nets {}
+  set clock_rewired_nets {}
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -581,7 +511,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set slow_pins [slow_clock_pins]
   summary_line "clock pin slew: $slow_pins register clock pins over $eco_clock_slew_limit ns at the slow corner"
   if {[sta::worst_slack -scene slow -max] >= $eco_round_target && [sta::worst_slack -scene fast -min] >= 0
-      && $slow_pins == 0} {
+      && $slow_pins == 0 && $balanced == 0} {
     break
   }
 }

@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source flow/rules.tcl
+source flow/clock_arrival.tcl
+source flow/clock_structure.tcl
 
 set reports $build_dir/reports
 set summary $reports/4_route_summary.rpt
@@ -50,6 +52,24 @@ if {$failed} {
 # timing at global route
 
 estimate_parasitics -global_routing
+
+# clock schedule on the global routes
+# the detailed routes follow these guides, so the subtrees, SRAMs and clk_cfg
+# are balanced here, ahead of the repair
+
+for {set round 1} {$round <= $route_balance_rounds} {incr round} {
+  global_route -start_incremental
+  set balanced [balance_subtrees]
+  adjust_sram_clock_lead $route_sink_window
+  match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit
+  pad_listed_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  if {$balanced == 0} {
+    break
+  }
+}
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 summary_line [format "global route: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]

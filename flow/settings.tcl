@@ -112,9 +112,15 @@ set cts_root_buffer sg13g2_buf_16
 set cts_balance_corner slow
 
 # SRAM clock branches
+# each SRAM clock pin comes its lead ahead of its earliest read register, by
+# SRAM type, and no earlier than the sink window below the latest register
 set cts_sram_clock clk_core
-set cts_sram_lead 0.3
-set cts_sram_tolerance 0.08
+set cts_sram_leads {RM_IHPSG13_2P_256x32_c2_bm_bist 0.15 RM_IHPSG13_1P_256x64_c2_bm_bist 0.3}
+set cts_sink_window 0.45
+set cts_sram_tolerance 0.05
+set sram_read_depth 8
+set cts_read_pad_buffer sg13g2_buf_2
+set cts_read_pad_rounds 6
 set cts_sram_buffer sg13g2_buf_8
 set cts_sram_pad_buffer sg13g2_buf_4
 set cts_sram_branch_delay 0.5
@@ -190,8 +196,33 @@ set eco_slow_net_buffer sg13g2_buf_8
 # slow one, so this keeps sign-off's typical corner near 142 ps against 150
 set eco_clock_slew_limit 0.175
 
-# SRAM clock lead on routed wires
-set eco_sram_tolerance 0.1
+# subtree balance on global routes
+# subtrees of up to 300 registers, split down to subtrees whose registers
+# spread over at most 0.15 ns, each brought within 0.06 ns of the latest
+# register by buf_4 steps, whose delay is taken as 0.12 ns until measured
+# (trials bal-1 and bal-2), at most 4 a round, in 2 rounds (sched-8). The
+# routed repair balances no further, because moving launch and capture apart
+# there cost 0.5 ns of setup that it could not win back (sched-5)
+set cts_balance_registers 300
+set cts_balance_spread 0.15
+set cts_balance_threshold 0.06
+set cts_balance_pad sg13g2_buf_4
+set balance_first_step 0.12
+set balance_limit 4
+set route_balance_rounds 2
+set route_sink_window 0.5
+set eco_balance_rounds 0
+
+# SRAM clock lead on global and routed wires
+# the sink window on routed wires is the specification's skew limit less
+# 0.05 ns for the tolerance and 0.05 ns for sign-off's extraction
+set clock_sram_tolerance 0.1
+set eco_sink_window 0.5
+# a read register is delayed by at most the setup slack of the paths that it
+# launches less this margin
+set read_delay_margin 0.1
+# the lead is set 0.03 ns over the plan's, for the later repair rounds
+set sram_lead_margin 0.03
 # an SRAM whose read paths keep less setup than this loses a delay buffer
 set eco_sram_read_margin 0.02
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/clock_structure.tcl
 
 set database [env_or XTC_CLOCK_DB $build_dir/3_cts.odb]
 set spef_dir [env_or XTC_SPEF_DIR ""]
@@ -9,7 +10,6 @@ set corners {slow fast}
 set insertion_limit 3.0
 set skew_limit 0.6
 set match_limit 0.1
-set planned_lead 0.3
 
 set failures 0
 
@@ -186,8 +186,35 @@ foreach corner $corners {
     }
     foreach item [dict get $leads $corner $clock] {
       lassign $item name time lead
-      puts [format "%-6s %-9s SRAM %-40s arrival %.3f lead %.3f (planned %.1f)" $corner $clock $name $time $lead \
-        $planned_lead]
+      puts [format "%-6s %-9s SRAM %-40s arrival %.3f, %.3f ahead of the mean" $corner $clock $name $time $lead]
+    }
+  }
+
+  # SRAM clock pins against their own read registers
+  # the planned lead is a slow-corner figure, and the fast corner is shown
+  foreach pin [lindex [dict get $sinks $core_name] 1] {
+    set macro [sta::sta_to_db_inst [$pin instance]]
+    set planned [dict get $cts_sram_leads [[$macro getMaster] getName]]
+    set reads [sram_read_clock_pins $macro]
+    set earliest ""
+    foreach iterm $reads {
+      set time [rise_arrival [sta_pin $iterm] $core_name $corner]
+      if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+        set earliest $time
+      }
+    }
+    set time [rise_arrival $pin $core_name $corner]
+    if {$earliest eq "" || $time eq ""} {
+      verdict "SRAM lead" 0 "$corner [get_full_name $pin]: no read register arrival"
+      continue
+    }
+    set lead [expr {$earliest - $time}]
+    set line [format "%s %s %d read registers from %.3f ns, lead %.3f ns (%.2f planned)" $corner \
+      [get_full_name $pin] [llength $reads] $earliest $lead $planned]
+    if {$corner eq "slow"} {
+      verdict "SRAM lead" [expr {$lead >= $planned}] $line
+    } else {
+      puts [format "%-12s      %s" "SRAM lead" $line]
     }
   }
 

@@ -5,10 +5,12 @@ read_db $::env(MUTATE_IN)
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# three delay cells in front of one clk_core register, about 2 ns late
+# three delay cells in front of one clk_core register, or of one SRAM's
+# clock pins with MUTATE_TARGET=sram, about 2 ns late
+set sram [expr {[info exists ::env(MUTATE_TARGET)] && $::env(MUTATE_TARGET) eq "sram"}]
 set names {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] == $sram} {
     lappend names [get_full_name $pin]
   }
 }
@@ -27,5 +29,5 @@ for {set index 0} {$index < 3} {incr index} {
   $cell setPlacementStatus PLACED
 }
 $target connect $net
-puts "clock of [$register getName] delayed by three delay cells"
+puts "clock of [$register getName] ([[$target getMTerm] getName]) delayed by three delay cells"
 write_db $::env(MUTATE_OUT)

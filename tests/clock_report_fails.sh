@@ -39,6 +39,9 @@ expect intact any "^CLOCKS (PASS|FAIL)" "$tree" "$sdc"
 MUTATE_IN=$tree MUTATE_OUT=$work/late_register.odb XTC_SDC=$sdc $place_route tests/clock_mutate.tcl \
   >"$work/mutate.log" 2>&1 || echo "     clock_mutate: $(tail -1 "$work/mutate.log")"
 expect late_register 1 "^skew +FAIL +slow clk_core over all sinks" "$work/late_register.odb" "$sdc"
+MUTATE_IN=$tree MUTATE_OUT=$work/late_sram.odb MUTATE_TARGET=sram XTC_SDC=$sdc $place_route tests/clock_mutate.tcl \
+  >"$work/mutate_sram.log" 2>&1 || echo "     clock_mutate: $(tail -1 "$work/mutate_sram.log")"
+expect late_sram 1 "^SRAM lead +FAIL +slow " "$work/late_sram.odb" "$sdc"
 expect no_tree 1 "^tree +FAIL .*no tree is built" "$placed" "$sdc"
 
 mkdir -p "$work/constraints"

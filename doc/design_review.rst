@@ -7,7 +7,8 @@ the first review and C1 to C3 from a second review of the changed plan. C4
 came from the first routing of the layout, which changed the floorplan, and
 C5 and C6 from the placed and routed layouts at full size. The plan was
 changed for every one of them. T1 to T7 come from a review of the designed
-clock trunk in the plan. M14, M103 and M105 are mutants that survived
+clock trunk in the plan, and S1 to S6 from a review of the SRAM schedule,
+the subtree balance and the gate instances. M14, M103 and M105 are mutants that survived
 the sign-off mutant check of run ``release-1.0``, numbered as in its mutant
 table. The testbench is locked for this release, so they are listed with the
 reason that the bench misses them. Bench runs are named by the test that
@@ -306,3 +307,58 @@ they select, and flow runs by the report that they come from.
        designed trunk nets, to relieve congestion, and on ``trunk-4`` on 2.
      - Rule report on a routed designed trunk
      - ``trunk-4``: 0 shapes on reserved tracks, 0 router violations
+   * - S1
+     - A list SRAM needs its entry registers at least 0.3 ns after it, and
+       they may not be delayed (the S3 paths keep +0.14 ns). With the floor
+       at the latest register less 0.5 ns, an entry register 0.32 ns before
+       the latest register puts its SRAM 0.62 ns before it.
+     - High
+     - None in this release. The SRAM goes below the floor, because the read
+       paths come before the skew, and the plan says so. Taking the load
+       multiplexer out of the read path is a change to the RTL.
+     - Clock report, SRAM lead and skew over all sinks
+     - RESULT_S1
+   * - S2
+     - The gather stage allowed a read register about 0.6 ns of delay, the
+       SRAM schedule its launch slack less 0.1 ns, and the entry registers
+       had no figure.
+     - Medium
+     - One rule, launch slack less 0.1 ns, in both sections, with the
+       figures of ``release-1.1`` (0.67 ns for bank read registers, none for
+       entry registers).
+     - Routed repair's SRAM clock lead lines; path report
+     - RESULT_S2
+   * - S3
+     - The plan gave no routed insertion delay for the 300 um span after the
+       balance, and at 1,000 um the latest register rose 0.51 ns from the
+       tree stage to 3.086 ns routed.
+     - Medium
+     - The balance fits whole buffers into the gap, at a delay measured on
+       the global route, and the plan gives the routed insertion of the
+       release run.
+     - Clock report, insertion at slow
+     - RESULT_S3
+   * - S4
+     - The balance lifts the west lane band by up to about 0.5 ns, and paths
+       from there to later subtrees lose that much setup.
+     - Medium
+     - The routing stage balances ahead of its repair, and the routed repair
+       does not balance again (``sched-5`` lost 0.5 ns there).
+     - Setup at the slow corner at sign-off
+     - RESULT_S4
+   * - S5
+     - An SRAM's delay buffers come in whole steps of about 0.12 ns, so a
+       count rounded down leaves it up to one step below the floor.
+     - Low
+     - The count is rounded up, an SRAM more than 0.05 ns below the floor
+       is moved, and the sink window leaves 0.05 ns for that tolerance.
+     - Clock report, skew over all sinks
+     - RESULT_S5
+   * - S6
+     - Figures disagreed: subtrees "up to 0.4 ns apart" against registers
+       from 1.93 to 2.51 ns, and 1,194 against 1,195 ungated tree buffers.
+     - Low
+     - The plan gives the subtree means and the register range, and says
+       which count comes from the power report.
+     - Plan text
+     - corrected

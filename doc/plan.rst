@@ -650,48 +650,55 @@ checked at the fast corner. Setup uncertainty is 0.19 ns and hold uncertainty
 SRAM read stage
 ~~~~~~~~~~~~~~~
 
-=====================================================  =================
-Item                                                   ns (estimate)
-=====================================================  =================
-clock period                                           6.25
-setup uncertainty                                      -0.19
-read register setup                                    -0.2
-SRAM clock-to-output, 5.3 with the 5% derate           -5.6
-SRAM clock lead                                        +0.3
-wire and clock derates                                 -0.2
-slack                                                  about +0.35
-=====================================================  =================
+Each read register lies within 30 um of its ``DOUT`` pin. A bank's read
+register takes ``DOUT`` directly, and a list entry register takes it through
+the entry's load multiplexer, two gate levels. The figures are those of the
+worst read paths of ``release-1.1`` at the slow corner, with the 5% derate.
 
-Without the lead only about 0.3 ns would remain for the wire and derates. Each
-read register is therefore placed within 30 um of its ``DOUT`` pin and driven
-by it directly, and every SRAM clock pin is clocked about 0.3 ns ahead of the
-mean register arrival. A larger lead would use up the skew limit.
+=====================================================  ============  ============
+Item (ns)                                              bank SRAM     list SRAM
+=====================================================  ============  ============
+clock period                                           6.25          6.25
+setup uncertainty                                      -0.19         -0.19
+read register setup                                    -0.32         -0.32
+SRAM clock-to-output                                   -5.56         -5.49
+load multiplexer                                       \-            -0.46
+slack with the SRAM and its read register together     +0.18         -0.21
+planned lead                                           +0.15         +0.3
+slack with the planned lead                            about +0.33   about +0.09
+=====================================================  ============  ============
+
+The lead is counted from the SRAM clock pin to the earliest of the SRAM's own
+read registers, found from the fan-out of its ``DOUT`` pins. A bank SRAM needs
+none, and 0.15 ns covers the extraction and the routed repair. A list SRAM
+needs at least 0.21 ns. Nothing asks for an SRAM to come ahead of the other
+registers, so every SRAM clock pin is kept inside the window that the
+registers span (Clock limits).
 
 SRAM inputs
 ~~~~~~~~~~~
 
 The SRAM inputs need up to 1.0 ns of setup on the enables and up to 1.4 ns of
-hold on address and data at the slow corner. The lead costs 0.3 ns of setup,
-which leaves S2 and the write port more than 4.5 ns. It takes 0.3 ns off the
-hold, and the rest, about 0.8 ns, is made up by delay cells placed in the bank
-and list channels. The hold repair is planned and budgeted in area, not left to
-the repair step's defaults.
-
-=========================================================  =================
-SRAM inputs with delay cells                               Count (estimate)
-=========================================================  =================
-bank SRAMs, write address, write data and read address     480
-list SRAMs, address, data and byte masks                   240
-enables                                                    about 10
-total                                                      about 730
-=========================================================  =================
+hold on address and data at the slow corner, and about 0.35 ns of hold at the
+fast corner. An SRAM clocked later gains setup on its inputs and loses hold by
+the same amount. On ``release-1.1`` the worst input setup slack was +0.23 ns
+(a list entry into bank 4) and the worst input hold slack at the fast corner
++0.14 ns, with the SRAMs 0.19 to 0.48 ns ahead of the register mean. Moving
+them into the register window takes up to 0.4 ns of hold relief at the slow
+corner and about half of that at the fast corner, which the hold repair makes
+up with delay cells in the bank and list channels.
 
 Gather stage
 ~~~~~~~~~~~~
 
 S4 has about 5.7 ns after uncertainty and derates. A 5:1 multiplexer and the
 two registers take about 1.5 ns, which leaves about 4 ns for up to 4 mm of
-buffered wire from the farthest bank to the farthest lane.
+buffered wire from the farthest bank to the farthest lane. A read register
+may be clocked later by the setup slack of the paths that it launches, less
+0.1 ns. On ``release-1.1`` the worst gather path kept +0.77 ns at the slow
+corner, which leaves a bank read register up to 0.67 ns. The list entry
+registers feed the S3 registers of the gather unit, whose worst path kept
++0.14 ns, which leaves less than one delay buffer, so they are not delayed.
 
 Ports
 ~~~~~
@@ -735,157 +742,124 @@ Clock limits
 ~~~~~~~~~~~~
 
 Insertion delay is at most 3.0 ns, because the hub's budgets assume it. Skew is
-at most 0.6 ns over all sinks of ``clk_core``, the SRAM lead included. With the
-SRAM clock pins 0.3 ns ahead of the mean, no register may arrive more than
-0.3 ns after it. The mean arrival of the ``clk_cfg`` tree is within 0.1 ns of
-the ``clk_core`` mean, because every path between the two is timed as a single
-cycle.
+at most 0.6 ns over all sinks of ``clk_core``, SRAM clock pins included. The
+SRAM clock pins are therefore scheduled inside the register window: each SRAM
+comes no earlier than the latest register less the sink window (0.45 ns at
+the tree stage and 0.5 ns on global and routed wires, which leaves 0.05 ns
+for the tolerance of the delay buffers and 0.05 ns for sign-off's
+extraction), and its planned lead ahead of its earliest read register. Where
+both cannot hold, the read registers are clocked later, as far as the paths
+that they launch allow (Gather stage). The mean arrival of the ``clk_cfg`` tree is
+within 0.1 ns of the ``clk_core`` mean, because every path between the two is
+timed as a single cycle.
 
 Clock tree
 ----------
 
-``clk_core`` enters at the top of the west channel. In the released layout
-the tree builder builds its tree from the port, with a skew bound of 0.15 ns,
-leaves of at most 8 pins (the Liberty fanout limit) and the tree's upper nets
-held to Metal4 and Metal5. Every clock net that drives no register or SRAM
-clock pin counts as trunk and is held to those layers. The 23 SRAM clock pins
-are kept off the register tree and get branches of their own, built to the
-0.3 ns lead within 0.08 ns.
+``clk_core`` enters at the top of the west channel. The tree builder builds
+its tree from the port, with a skew bound of 0.15 ns, leaves of at most 8 pins
+(the Liberty fanout limit) and the tree's upper nets held to Metal4 and
+Metal5. Every clock net that drives no register or SRAM clock pin counts as
+trunk and is held to those layers. The 23 SRAM clock pins are kept off the
+register tree and get branches of their own.
 
 Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
 ``scan_mode``) gate each lane's pipeline (three gates a lane), each bank's
 read register and each FIFO entry's write side, 340 gates in all. Before the
 tree is built, a gate whose registers lie in several groups that no SRAM
-separates and that span at most 300 um gets a copy at the centre of every
-group but the nearest. The 340 gates have 2,802 copies on ``release-1.0``,
-almost all of them from the 320 FIFO entry gates.
+separates gets a copy at the centre of every group but the nearest
+(Gate instances).
 
 ``clk_cfg`` enters beside ``clk_core`` and drives a small tree for
 ``xtc_axil`` at the top of the channels. A chain of buffers at its port
 brings its mean arrival to within 0.1 ns of the ``clk_core`` mean at both
 corners.
 
-The skew over all sinks at the slow corner is 0.890 ns on ``release-1.0``,
-over the 0.6 ns limit. The registers alone spread over 0.584 ns, and the SRAM
-clock pins lead by 0.19 to 0.48 ns. Run ``flow-10`` traced the register
-spread to trunk nets routed round the ends of the SRAM rows.
+Gate instances
+~~~~~~~~~~~~~~
+
+The gated trees toggle only when their gate opens, but the ungated tree must
+reach every gate instance. On ``release-1.1`` it took 29.7 mW of the 38.6 mW
+clock network and of the 68.2 mW on the workload test, against the goal of
+48 mW in the sign-off configuration. Its 1,194 buffers in the power report
+reach 3,142 gate instances and 2,722 ungated registers. The 320 FIFO entry gates make almost all the
+instances, because each entry's 72 registers stand in their bit columns
+across the whole FIFO (about 1,600 x 700 um), which each column's read
+multiplexer needs.
+
+How far one gated tree may reach is set by the latest register, which the
+subtree balance lifts every other subtree to, and by the FIFO area's routing.
+A gate instance serves registers that no SRAM separates within a span. The
+figures are at the tree stage, on ``release-1.1``'s placement.
+
+==================================  ===========  ===========  ===========
+Span                                300 um       1,000 um     no limit
+==================================  ===========  ===========  ===========
+gate instances                      3,142        664          395
+ungated tree buffers                1,195        849          809
+ungated tree capacitance (pF)       65.2         38.2         34.9
+registers (ns)                      1.97-2.41    2.06-2.58    2.39-2.92
+expected power (mW, estimate)       68           50           48
+==================================  ===========  ===========  ===========
+
+The power is estimated from ``release-1.1``'s power report: 30.96 mW outside
+the ungated tree and the gates, 0.455 mW for each pF of the ungated tree's
+capacitance on estimated wires and 2.4 uW for each gate instance. At
+1,000 um the global route overflowed by 7,072 tracks against 6,318 at 300 um
+(``sched-2``), and once balanced and routed the latest register came to
+3.086 ns (``sched-6``), over the 3.0 ns limit. The span therefore stays at
+300 um, and the power stays over its goal (``signoff/pending``).
+
+Subtree balance
+~~~~~~~~~~~~~~~
+
+The tree builder balances its tree on estimated wires, but the trunk nets
+that cross an SRAM row are routed round its end, so subtrees come out up to
+0.4 ns apart in their means and their registers from 1.93 to 2.51 ns
+(``release-1.1``: the west lane band from 1.93 ns, the east half 0.15 ns
+later, the north-west channels up to 2.51 ns). The routing stage
+therefore balances the tree on its global routes, which the detailed routes
+follow, before its timing repair. The routed repair does not balance again,
+because it could not win back the setup that moving launch and capture apart
+cost there (``sched-5``). The subtrees
+are the largest below the port with at most 300 registers, split further
+while their registers spread over more than 0.15 ns. Each subtree whose
+latest register comes more than a delay buffer (``buf_4``, about 0.12 ns)
+before the latest register overall gets as many delay buffers at its head as
+fit the gap. No subtree is made faster, so the latest register stays where
+it was.
+
+SRAM schedule
+~~~~~~~~~~~~~
+
+Each SRAM gets a branch buffer at its clock pins, hung on an ungated tree net
+and brought to its target with delay buffers. The tree stage sets the target
+from estimated wires. The routing stage and the routed repair then move each
+SRAM clock pin up to the floor, the latest register less the sink window
+(0.5 ns), with delay buffers. Read registers that then come less than the
+planned lead after their SRAM get delay buffers at their leaves, each by no
+more than the setup slack of the paths that it launches, less 0.1 ns. Where
+that is not enough, the SRAM takes delay buffers off again, below the floor
+if need be, because the read paths come before the skew. The routed repair
+also takes a delay buffer off an SRAM whose read paths still miss setup.
+
+A list SRAM's entry registers cannot be delayed (Gather stage), so the SRAM
+holds both its lead and the floor only where its earliest entry register
+comes within 0.2 ns of the latest register. Otherwise it sits below the floor,
+and the skew over all sinks exceeds the sink window by the difference. Taking
+the load multiplexer out of the list read path would remove the need for the
+lead, but that is a change to the RTL and is not part of this release.
 
 Designed trunk
 ~~~~~~~~~~~~~~
 
-The designed trunk carries ``clk_core`` on placed buffers to 64 taps, and the
-tree builder builds only the trees below the taps. Every trunk net runs
-straight, along a vertical channel or the lane band on Metal4, or across on
-Metal5, the only layer that crosses an SRAM row, so no trunk net depends on a
-way round the end of a row. ``make CLOCK_STRUCTURE=trunk`` builds it. On
-``trunk-4`` it brought the skew over all sinks from 0.890 to 0.621 ns at slow,
-but its latest register came to 3.018 ns, over the 3.0 ns limit, setup
-stayed at -0.434 ns after the routed repair, and the power on the workload
-test rose from 68.24 to 89.19 mW, so it is not the released structure.
-
-Taps
-^^^^
-
-The taps stand on 8 columns and 8 rows. The columns split the core width of
-3181.44 um into eighths. The rows are the three channels between SRAM rows
-that are at least 60 um high, and five rows that split the lane band
-(3.78 to 895.86 um) evenly.
-
-==========  ==================================================================
-Axis        Tap positions (um)
-==========  ==================================================================
-columns     203.6, 601.3, 999.0, 1396.6, 1794.3, 2192.0, 2589.7, 2987.4
-lane rows   93.0, 271.4, 449.8, 628.2, 806.6
-channels    1104.2 (banks 3 and 4), 1531.3 (banks 0 to 2), 1780.8 (list entries)
-==========  ==================================================================
-
-No tap lies on an SRAM, because the channel rows hold cells across the whole
-width and the lane band has no SRAM. Each register goes to the nearest tap that
-it reaches without crossing an SRAM.
-
-Trunk
-^^^^^
-
-The trunk is a binary tree. A node lies midway between the nodes of its two
-halves, so both arms of a node are equal where its rows are evenly spaced.
-
-=====  ===============================  ==========================  =============  ===============
-Level  Split                            Arm (um)                    Layer          Driver
-=====  ===============================  ==========================  =============  ===============
-root   port to centre (1595.5, 833.2)   1,140 down, 600 across      Metal4, 5      ``buf_16``
-6      east-west to x = 800.2, 2391.2   795.4                       Metal5         ``buf_16``
-5      north-south in the channel       472.6                       Metal4         ``buf_16``
-4      north-south in the channel       178.4 lane, 350.3 upper     Metal4         ``buf_16``
-3      north-south to the rows          89.2 lane, 148.8 or 124.8   Metal4         ``buf_8``
-2      east-west along the row          397.7                       Metal5         ``buf_16``
-1      east-west along the row          198.8                       Metal5         ``buf_8``
-0      tap, drives the tree below       \-                          \-             ``buf_16``
-=====  ===============================  ==========================  =============  ===============
-
-The nodes of level 6 lie at the quarter points of the core width, which fall
-inside the west and east channels, so the north-south splits of levels 5 to 3
-all run in the channels or the lane band. The channel rows are not evenly
-spaced, so the paths from the centre to the taps are 2,132 to 2,364 um long.
-The 232 um of extra Metal4 costs about 0.03 ns, and the balance below makes it
-up. The trunk has 128 buffers. Its nets get a non-default rule of twice the
-width and spacing, and the router takes them first.
-
-Below the taps
-^^^^^^^^^^^^^^
-
-The tree builder first builds the trees behind the clock gates and then the
-tree of each tap, so that each tap's tree is balanced against the time behind
-its gates. Both are held to 0.08 ns of skew. Leaves drive at most 8 pins,
-the Liberty fanout limit, and a leaf cluster may span up to 400 um. On ``release-1.0`` the 6,787 routed leaf nets spanned
-68 um at the median and 336 um at most, with about 1.05 times their bounding
-box in wire. Leaves wider than 150 um mostly needed a ``buf_16`` to hold the
-register pin slew. Below a tap the registers of one gate lie within one tap's
-area of about 400 x 180 um, so the span limit seldom binds, and the fanout
-limit sets the clusters.
-
-The trees below the taps differ in depth with their register count. The flow
-measures the mean register arrival of each tap at the slow corner and puts
-``buf_8`` delay buffers between the early taps and their trees, until every
-tap is within 0.05 ns of the latest.
-
-Clock gates at the taps
-^^^^^^^^^^^^^^^^^^^^^^^
-
-Each gate hangs on the tap that serves its registers. A gate whose registers
-lie under several taps gets one instance for each of them, and the original
-serves the largest group. The 340 gates get 2,830 copies. Almost all come
-from the 320 FIFO entry gates, whose 72 registers lie under about nine taps
-each. The registers stay where they are, because each bit column of the 64
-entries feeds one read multiplexer, and gathering an entry's registers would
-stretch every multiplexer across the FIFO. Each instance stands at the centre
-of the registers that it serves, so that its own tree stays short. Standing
-at the tap, up to 200 um from its registers, each instance needed a tree of
-its own (``trunk-3``, about 1,060 more tree buffers than ``trunk-4``). At
-its registers, though, the ungated tree reaches as far as the registers do,
-and on ``trunk-4`` the trees from the taps to the gates took 42.95 mW of the
-59.46 mW clock network.
-
-The SRAM clock pins share one buffer at the pins, which hangs on the nearest
-tap. Delay buffers then bring the pins to the lead within 0.05 ns.
-``clk_cfg`` keeps its tree and match chain.
-
-Insertion delay budget
-^^^^^^^^^^^^^^^^^^^^^^
-
-A register behind a gate is reached through the root, seven trunk levels
-with the tap, up to six delay buffers of the balance, two or three levels of
-the tap's tree, the gate and the gate's own tree. At 0.15 to 0.2 ns a stage
-at slow, the trunk alone takes 1.2 to 1.6 ns. The balance lifts every tap to
-the slowest, so the latest register sits at about the slowest tap's mean plus
-half its own spread. On ``trunk-4`` that came to 2.769 ns on global routes and
-3.018 ns routed, 0.018 ns over the limit. One stage fewer above the taps
-(``trunk-6``, one node driving the four taps of a row half) did not bring it
-down. The row's outer taps needed more delay buffers (229 against 169), and
-the skew that the trial let the trees spend on data paths widened the
-registers' spread. The skew budget is the same as for the
-released tree. With the SRAM lead held at 0.3 ns the latest register may
-come at most 0.3 ns after the mean, and the lead tolerance takes that down
-further (0.22 ns at 0.08 ns, 0.25 ns at 0.05 ns).
+A designed trunk to 64 taps on 8 columns and 8 rows, with the tree builder
+building only the trees below the taps, was tried in runs ``trunk-1`` to
+``trunk-6``. On ``trunk-4`` it brought the skew over all sinks from 0.890 to
+0.621 ns, but its latest register came to 3.018 ns, setup stayed at
+-0.434 ns after the routed repair, and the power on the workload test rose to
+89.19 mW, because every gate needed an instance under each tap. It is not
+part of the flow.
 
 Power grid
 ----------

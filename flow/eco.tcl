@@ -491,12 +491,42 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $reports/5_eco_router.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+  # nets left with violations are routed again from their guides, since the
+  # extraction keeps no parasitics on a layout with shorts (sched-7, sched-9)
   set violations_file $reports/5_eco_drc.rpt
-  drt::check_drc -output_file $violations_file
-  set file [open $violations_file]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  summary_line "detailed route: $violations violations in $violations_file"
+  for {set retry 0} {1} {incr retry} {
+    drt::check_drc -output_file $violations_file
+    set file [open $violations_file]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    summary_line "detailed route: $violations violations in $violations_file"
+    if {$violations == 0 || $retry >= $eco_route_retries} {
+      break
+    }
+    set nets [dict create]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    summary_line "detailed route: [dict size $nets] nets with violations routed again"
+    detailed_route -output_drc $reports/5_eco_router.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
   summary_line "detailed route: [check_antennas -report_file $reports/5_eco_antenna.rpt] antenna violations"
 
   write_db $build_dir/5_eco.odb

@@ -185,6 +185,8 @@ set eco_setup_effort high
 # buffers that the third one split, one of which failed slew on flow-8
 set eco_rounds 4
 set eco_round_target 0.08
+# routing again the nets that the router left with violations
+set eco_route_retries 2
 
 # slow nets on late paths
 set eco_slow_net_slew 0.6

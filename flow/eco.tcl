@@ -369,6 +369,55 @@ proc rescue_sram_reads {} {
   summary_line "SRAM read: $removed delay buffers taken off"
 }
 
+# useful skew on failing captures
+# A register that misses setup is clocked later by delay buffers at its
+# leaf, as far as the setup slack of the paths that it launches and the hold
+# slack at the fast corner of the paths into the failing pin allow. Hold on
+# its other pins, the scan input among them, is left to the hold repair. A
+# buffer is taken as 0.6 times as fast at the fast corner as at the slow one.
+proc delay_failing_captures {} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set step $::clock_balance_step
+  set groups [dict create]
+  foreach path_end [find_timing_paths -scene slow -path_delay max -slack_max 0.0 \
+      -group_path_count $::eco_port_path_count -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set hold 1e9
+    foreach hold_end [find_timing_paths -to $pin -scene fast -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      set hold [get_property $hold_end slack]
+    }
+    set room [expr {min([launch_slack $inst] - $::read_delay_margin, ($hold - $::eco_hold_margin) / 0.6)}]
+    set count [expr {min($::balance_limit, int(ceil(-[get_property $path_end slack] / $step)), int(max(0.0, $room) / $step))}]
+    if {$count > 0} {
+      dict lappend groups [list [[$clock getNet] getName] $count] $clock
+    }
+  }
+  set added 0
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $members {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + double([$box xCenter]) / $unit}]
+      set y [expr {$y + double([$box yCenter]) / $unit}]
+    }
+    set count [lindex $key 1]
+    pad_clock_input [lmap iterm $members {sta_pin $iterm}] $count $::cts_read_pad_buffer \
+      [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] capture_clock_pad
+    incr added $count
+  }
+  summary_line "failing captures: $added delay buffers at [dict size $groups] leaves"
+}
+
 # slow nets on late paths
 # the kit's XOR and XNOR cells come in one drive strength, and the repair on
 # routed wires takes back the buffers it tries on their long nets. A strong
@@ -441,6 +490,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {$round > 1} {
     rescue_sram_reads
+  }
+  if {[sta::worst_slack -max] < 0} {
+    delay_failing_captures
   }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   tool_repair_effort $eco_setup_effort

@@ -28,6 +28,11 @@ expect fail setup
 # a negative slack that signoff/pending lists under the sign-off corner's name passes
 echo "xtc:slack:setup/func/slow_1p08V_125C  listed" > "$work/pending"
 expect pass setup
+# and so does one that the flow's own key lists, but not the other kind's key
+echo "route_setup  listed" > "$work/pending"
+expect pass setup
+echo "route_hold  listed" > "$work/pending"
+expect fail setup
 : > "$work/pending"
 # in rounds, the last round is judged
 { echo "round 1 edits: 3 cells"; echo "$clean" | sed 's/slow max worst slack 0.010/slow max worst slack -0.200/'

@@ -626,3 +626,168 @@ later runs to it.
      - 3.183
      - 147,203
      - release-1.1
+   * - ``gates-1``
+     - release-1.1's placement, span without limit
+     - tree stage, global route
+     - -1.718
+     - -65.055
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``gates-2``
+     - release-1.1's placement, span 1,000 um
+     - tree stage, global route
+     - -3.067
+     - -42.685
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``bal-1``
+     - release-1.1's placement, balance at the tree stage
+     - tree stage, global route
+     - -2.644
+     - -266.864
+     - +0.049
+     - -
+     - -
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``bal-2``
+     - as bal-1, span 1,000 um
+     - tree stage, global route
+     - -1.327
+     - -175.656
+     - -0.174
+     - -
+     - -
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-1``
+     - SRAM schedule at the tree stage, span 300 um
+     - routed repair, round 1 (stopped)
+     - -
+     - -
+     - -
+     - 6,318
+     - -
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-2``
+     - as sched-1, span 1,000 um
+     - routed repair, round 1 (stopped)
+     - -0.512
+     - -137.804
+     - +0.058
+     - 7,072
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-4``
+     - balance on global routes and in the routed repair, 1,000 um
+     - routed repair, 4 rounds
+     - -0.200
+     - -15.254
+     - +0.083
+     - 7,072
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-5``
+     - as sched-4, subtrees split at 0.2 ns, 300 um
+     - routed repair, 4 rounds
+     - -0.548
+     - -15.367
+     - +0.075
+     - 6,318
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-6``
+     - as sched-5, 1,000 um
+     - routed, stopped
+     - -1.838
+     - -85.337
+     - -0.049
+     - 7,072
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-7``
+     - subtrees of 600 split at 0.2 ns, no routed balance
+     - routed repair, round 1 (extraction stopped)
+     - -
+     - -
+     - -
+     - 6,318
+     - 26 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-8``
+     - subtrees of 300 split at 0.15 ns, no routed balance
+     - routed repair, 4 rounds
+     - -0.451
+     - -8.435
+     - +0.081
+     - 6,318
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-9``
+     - as sched-8 without the balance
+     - routed repair, round 2 (extraction stopped)
+     - -0.535
+     - -5.606
+     - +0.089
+     - 6,318
+     - 1 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``sched-10``
+     - as sched-8, balance within launch slack
+     - routed repair, round 1 (stopped)
+     - -0.659
+     - -9.301
+     - +0.079
+     - 6,318
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``close-1``
+     - release flow's routed database, failing captures delayed
+     - routed repair, round 2 (stopped)
+     - -0.154
+     - -0.419
+     - +0.070
+     - 6,318
+     - 0 (router)
+     - -
+     - -
+     - sched-1-clock-schedule
+   * - ``release-1.2-candidate``
+     - 8fd54b2 to the route, 1fad0fa from the routed repair
+     - GDS and whole sign-off run: SIGNOFF FAIL (clocks, port register skew)
+     - +0.070
+     - 0
+     - +0.077
+     - 6,318
+     - 0 (main rules), LVS pass
+     - 3.215
+     - 148,444
+     - release-1.2-candidate

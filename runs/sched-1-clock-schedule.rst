@@ -103,3 +103,41 @@ at 7 threads.
    lane 1's S5 registers: the balance had put three delay buffers ahead of
    the operand registers, which then came 0.39 ns after the S5 registers
    that capture from them.
+
+``sched-9``, ``sched-10``
+   ``sched-9`` took the subtree balance out altogether, keeping the SRAM
+   schedule. After the first repair round setup stood at -0.535 ns on the
+   same lane 1 S5 registers as ``sched-8``, so that miss comes from this
+   trial family's tree stage, not from the balance. Its second round left one
+   router short, and the extraction stopped on it (RCX-0577). ``sched-10``
+   balanced only as far as each subtree's launched paths kept setup slack on
+   the global route. Fewer subtrees could be padded (503 buffers against
+   622 in the first pass), the registers still came from 1.958 ns on the
+   global route, and after the first repair round setup stood at -0.659 ns
+   on the same paths. It was stopped.
+
+The flow takes ``sched-8``'s settings, and the routed repair now routes
+again the nets that the detailed router leaves with violations, up to
+twice, before it extracts.
+
+Release flow and closure
+------------------------
+
+The first release flow of the new settings (commit 8fd54b2, 8 threads, every
+stage from the floorplan on built from empty) reproduced the trial family's
+miss: after four repair rounds setup stood at -0.498 ns (-8.467 ns in total)
+on 63 endpoints, all but a few of them lane 1's S5 derivative registers
+captured from the gather unit's operand registers. Those S5 registers
+launched paths with 2.1 to 2.9 ns of setup slack, and the paths into their
+``D`` pins kept 0.2 to 0.45 ns of hold at the fast corner.
+
+``close-1``
+   The routed repair clocks a register that misses setup later, by delay
+   buffers at its leaf, within the setup slack of the paths that it launches
+   less 0.1 ns and within the hold slack into the register at the fast
+   corner. On the release flow's routed database, setup went from -0.348 to
+   -0.238 ns after the first round (197 delay buffers at 103 leaves) and to
+   -0.154 ns after the second (-0.419 ns in total). The rest was held back by
+   the hold slack of the registers' scan inputs, which the hold repair can
+   mend, so the limit now counts only the hold slack into the failing pin.
+   The trial was stopped after its second round for the release run.

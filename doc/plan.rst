@@ -827,7 +827,15 @@ while their registers spread over more than 0.15 ns. Each subtree whose
 latest register comes more than a delay buffer (``buf_4``, about 0.12 ns)
 before the latest register overall gets as many delay buffers at its head as
 fit the gap. No subtree is made faster, so the latest register stays where
-it was.
+it was. On ``release-1.2-candidate`` 99% of the registers arrived within
+2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``.
+
+The routed repair clocks a register that still misses setup later, by delay
+buffers at its leaf, within the setup slack of the paths that it launches
+and the hold slack into the failing pin. It is not yet bounded by the latest
+register or the port register budget. On ``release-1.2-candidate`` it put
+12 of lane 1's S5 registers up to 3.194 ns, over the insertion limit, and
+three of them over the port register skew of 0.5 ns.
 
 SRAM schedule
 ~~~~~~~~~~~~~

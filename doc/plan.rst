@@ -575,7 +575,14 @@ below a channel block Metal1 to Metal4, so its buses can leave it only at its
 ends, and the placer also fills it with crossbar, gather and repair cells.
 Global routing overflowed by 36,220 tracks there, and by 9,340 at 90 and
 60 um (run ``route-1``). A strip of about 50 um above the columns carries the
-north pins' escape routes.
+north pins' escape routes. Above each list SRAM it is closed to cells: the
+SRAMs reach the core's west and east edges, so a cell placed there reaches
+the logic below only round the SRAM's end. On ``release-1.1`` and the
+release-1.2 candidate the placer had put about 2,400 cells there, among
+them lane 0's and lane 1's S5 registers, whose nets into the lane logic
+under the SRAM came to 0.22 to 0.30 pF and up to 1.4 ns at the slow corner.
+The strips above the two vertical channels stay open for the port logic
+under the north pins.
 
 ========  =====================  ==============================
 Column    List SRAM (lanes)      Bank sandwiches

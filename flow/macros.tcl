@@ -152,4 +152,19 @@ for {set column 0} {$column < 3} {incr column} {
     [expr {[lindex $column_x $column] + $list_width}] [lindex $low_y 0]]
 }
 
+# the strip above each list SRAM is closed to cells: it carries the north pins'
+# escape routes, and a cell placed there reaches the logic below only round
+# the SRAM's end (lane S5 nets of 0.22 to 0.30 pF on release-1.1 and the
+# release-1.2 candidate, plan: Floorplan). The strips above the channels stay
+# open to the port logic under the north pins.
+dict for {index inst} $list_srams {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max($core_lx, [microns [$box xMin]] - $macro_halo)}] \
+    [microns [$box yMax]] \
+    [expr {min($core_ux, [microns [$box xMax]] + $macro_halo)}] \
+    $core_uy]
+  puts [format "macros: strip above list SRAM %s closed to cells, %.2f um high" $index [expr {$core_uy - [microns [$box yMax]]}]]
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

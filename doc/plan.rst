@@ -837,12 +837,14 @@ fit the gap. No subtree is made faster, so the latest register stays where
 it was. On ``release-1.2-candidate`` 99% of the registers arrived within
 2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``.
 
-The routed repair clocks a register that still misses setup later, by delay
-buffers at its leaf, within the setup slack of the paths that it launches
-and the hold slack into the failing pin. It is not yet bounded by the latest
-register or the port register budget. On ``release-1.2-candidate`` it put
-12 of lane 1's S5 registers up to 3.194 ns, over the insertion limit, and
-three of them over the port register skew of 0.5 ns.
+After its logic repair, the routed repair clocks a register that still
+misses setup later, by delay buffers at its leaf, within the setup slack of
+the paths that it launches, the hold slack into the failing pin, 2.9 ns (the
+insertion limit less 0.1 ns for a routing pass) and, for a register on a port
+path, 0.4 ns after the mean (the port register budget of 0.5 ns less 0.1 ns).
+Before these bounds, on ``release-1.2-candidate``, it put 12 of lane 1's S5
+registers up to 3.194 ns, over the insertion limit, and three of them over
+the port register skew of 0.5 ns.
 
 SRAM schedule
 ~~~~~~~~~~~~~

@@ -165,14 +165,13 @@ proc skipped_port {name} {
   return 0
 }
 
-proc rehang_port_registers {} {
-  set block [ord::get_db_block]
-  set corner $::cts_balance_corner
-  set clock $::cts_sram_clock
-  set mean [mean_register_arrival $clock $corner]
+# registers on paths from data inputs or to data outputs, by name; with skip
+# 0 the scan and reset ports count too, as sign-off's port register skew
+# counts the registers at the ends of the scan chains
+proc port_registers {{skip 1}} {
   set registers [dict create]
   set data_inputs [lmap port [all_inputs -no_clocks] {
-    expr {[skipped_port [get_full_name $port]] ? [continue] : $port}
+    expr {$skip && [skipped_port [get_full_name $port]] ? [continue] : $port}
   }]
   foreach path_end [find_timing_paths -from $data_inputs -path_delay max \
       -group_path_count $::eco_port_path_count -endpoint_path_count 1] {
@@ -182,7 +181,7 @@ proc rehang_port_registers {} {
     }
   }
   set data_outputs [lmap port [all_outputs] {
-    expr {[skipped_port [get_full_name $port]] ? [continue] : $port}
+    expr {$skip && [skipped_port [get_full_name $port]] ? [continue] : $port}
   }]
   foreach path_end [find_timing_paths -to $data_outputs -path_delay max \
       -group_path_count $::eco_port_path_count -endpoint_path_count $::eco_port_path_count] {
@@ -191,6 +190,15 @@ proc rehang_port_registers {} {
       dict set registers [get_full_name [$pin instance]] [$pin instance]
     }
   }
+  return $registers
+}
+
+proc rehang_port_registers {} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set clock $::cts_sram_clock
+  set mean [mean_register_arrival $clock $corner]
+  set registers [port_registers]
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || ![is_tree_buffer $inst]} {
@@ -370,16 +378,25 @@ proc rescue_sram_reads {} {
 }
 
 # useful skew on failing captures
-# A register that misses setup is clocked later by delay buffers at its
-# leaf, as far as the setup slack of the paths that it launches and the hold
-# slack at the fast corner of the paths into the failing pin allow. Hold on
-# its other pins, the scan input among them, is left to the hold repair. A
-# buffer is taken as 0.6 times as fast at the fast corner as at the slow one.
+# A register that still misses setup after the logic repair is clocked later
+# by delay buffers at its leaf, as far as the setup slack of the paths that
+# it launches and the hold slack at the fast corner of the paths into the
+# failing pin allow. Hold on its other pins, the scan input among them, is
+# left to the hold repair. A buffer is taken as 0.6 times as fast at the fast
+# corner as at the slow one. No register is clocked after eco_capture_latest
+# (the specification's insertion limit less the shift of a routing pass), and
+# a port register no later than eco_port_skew_limit after the mean, the port
+# register budget (release-1.2 candidate: three chain-end registers among lane
+# 1's S5 registers at 0.69 ns after the mean).
 proc delay_failing_captures {} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set step $::clock_balance_step
+  set corner $::cts_balance_corner
+  set mean [mean_register_arrival $::cts_sram_clock $corner]
+  set ports [port_registers 0]
   set groups [dict create]
+  set bounded 0
   foreach path_end [find_timing_paths -scene slow -path_delay max -slack_max 0.0 \
       -group_path_count $::eco_port_path_count -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
@@ -396,6 +413,18 @@ proc delay_failing_captures {} {
       set hold [get_property $hold_end slack]
     }
     set room [expr {min([launch_slack $inst] - $::read_delay_margin, ($hold - $::eco_hold_margin) / 0.6)}]
+    set arrival [clock_pin_arrival [get_pins -of_objects [$pin instance] -filter "lib_pin_name == CLK"] $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set latest $::eco_capture_latest
+    if {[dict exists $ports [get_full_name [$pin instance]]]} {
+      set latest [expr {min($latest, $mean + $::eco_port_skew_limit)}]
+    }
+    if {$latest - $arrival < $room} {
+      set room [expr {$latest - $arrival}]
+      incr bounded
+    }
     set count [expr {min($::balance_limit, int(ceil(-[get_property $path_end slack] / $step)), int(max(0.0, $room) / $step))}]
     if {$count > 0} {
       dict lappend groups [list [[$clock getNet] getName] $count] $clock
@@ -415,7 +444,8 @@ proc delay_failing_captures {} {
       [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] capture_clock_pad
     incr added $count
   }
-  summary_line "failing captures: $added delay buffers at [dict size $groups] leaves"
+  summary_line [format "failing captures: %d delay buffers at %d leaves; %d registers held by the latest arrival or the port budget (mean %.3f ns)" \
+    $added [dict size $groups] $bounded $mean]
 }
 
 # slow nets on late paths
@@ -491,14 +521,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     rescue_sram_reads
   }
-  if {[sta::worst_slack -max] < 0} {
-    delay_failing_captures
-  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   tool_repair_effort $eco_setup_effort
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes
   tool_repair_effort normal
   drive_slow_nets
+  if {[sta::worst_slack -max] < 0} {
+    delay_failing_captures
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   pad_listed_cells
   detailed_placement

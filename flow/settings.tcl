@@ -231,6 +231,9 @@ set eco_sram_read_margin 0.02
 # port register clocks
 # sign-off holds port registers to 0.5 ns from the mean clock arrival
 set eco_port_skew_limit 0.4
+# no register clocked after this by the routed repair's delay buffers: the
+# specification's 3.0 ns insertion limit less 0.1 ns for a routing pass
+set eco_capture_latest 2.9
 set eco_port_tap_window 0.15
 # scan and reset ports carry no functional data
 set eco_port_skip_patterns {scan_* rst_*}

@@ -860,6 +860,18 @@ that is not enough, the SRAM takes delay buffers off again, below the floor
 if need be, because the read paths come before the skew. The routed repair
 also takes a delay buffer off an SRAM whose read paths still miss setup.
 
+The read registers' delay buffers are set before the subtree balance, which
+may then pad the same subtree's head, and a subtree that holds both delayed
+read registers and early registers is not padded. On trial ``strip-1`` that
+left list entry registers up to 2.82 ns and gather S3 registers from
+1.91 ns, a skew over all sinks of 0.911 ns while 98% of the registers lay
+within 2.382 to 2.647 ns. The routed repair's first round therefore takes
+read registers' delay buffers off where the registers keep the lead with its
+margin, the mean arrival and the hold slack of the paths that they launch,
+and then gives each leaf with registers below the floor delay buffers, as
+far as the setup slack of the paths that they launch less 0.1 ns, the hold
+slack into their data pins and the latest register allow.
+
 A list SRAM's entry registers cannot be delayed (Gather stage), so the SRAM
 holds both its lead and the floor only where its earliest entry register
 comes within 0.2 ns of the latest register. Otherwise it sits below the floor,

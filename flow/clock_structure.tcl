@@ -702,3 +702,174 @@ proc balance_subtrees {} {
     [dict size $heads] [tcl::mathfunc::min {*}$lows] $latest $::clock_balance_step $added [dict size $::clock_balance_padded]]
   return $added
 }
+
+# early registers lifted into the sink window
+# A register leaf whose registers come before the floor (the latest register
+# less the window) is left early when its subtree also holds late registers,
+# such as read registers behind their own delay buffers, so the subtree
+# balance passes it by (trial strip-1: gather S3 registers at 1.91 ns beside
+# list entry registers at 2.82 ns). Its registers get delay buffers at their
+# leaf, as far as the setup slack of the paths that they launch less
+# read_delay_margin, the hold slack into their data pins at the fast corner
+# and the latest register allow.
+proc lift_early_registers {window} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set corner $::cts_balance_corner
+  set step $::clock_balance_step
+  set latest [latest_register_arrival $::cts_sram_clock $corner]
+  set floor [expr {$latest - $window}]
+  set groups [dict create]
+  foreach pin [register_clock_pins $::cts_sram_clock] {
+    set time [clock_pin_arrival $pin $corner]
+    if {$time eq "" || $time >= $floor - $::clock_sram_tolerance / 2.0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $time]
+  }
+  set added 0
+  set padded 0
+  set short 0
+  dict for {net members} $groups {
+    set earliest 1e9
+    set room 1e9
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign $member iterm time
+      set inst [$iterm getInst]
+      set earliest [expr {min($earliest, $time)}]
+      set hold 1e9
+      set data [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == D"]
+      if {[llength $data]} {
+        foreach hold_end [find_timing_paths -to $data -scene fast -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+          set hold [get_property $hold_end slack]
+        }
+      }
+      set room [expr {min($room, [launch_slack $inst] - $::read_delay_margin,
+                          ($hold - $::eco_hold_margin) / 0.6, $latest - $time)}]
+      set box [$inst getBBox]
+      set x [expr {$x + double([$box xCenter]) / $unit}]
+      set y [expr {$y + double([$box yCenter]) / $unit}]
+    }
+    set wanted [expr {int(ceil(($floor - $earliest) / $step))}]
+    set count [expr {min($::balance_limit, $wanted, int(max(0.0, $room) / $step))}]
+    if {$count < $wanted} {
+      incr short
+    }
+    if {$count <= 0} {
+      continue
+    }
+    set pins [lmap member $members {sta_pin [lindex $member 0]}]
+    pad_clock_input $pins $count $::cts_balance_pad \
+      [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] clock_lift_pad
+    incr added $count
+    incr padded
+  }
+  summary_line [format "early registers: %d leaves below the floor %.3f ns (latest %.3f ns), %d buffers at %d, %d held short by their paths" \
+    [dict size $groups] $floor $latest $added $padded $short]
+  return $added
+}
+
+# read registers' delay buffers beyond their need taken off
+# The read registers' delay buffers are set before the subtree balance, which
+# may then pad the same subtree's head, so read registers can come well after
+# their SRAM's lead and form the late tail of the window (trial strip-1:
+# list entry registers up to 2.82 ns, 0.74 ns after list SRAM 0).
+# Delay buffers come off the end of each chain while every register that it
+# clocks keeps its SRAM's planned lead with the margin, stays at or after
+# the mean register arrival and keeps the hold slack of the paths that it
+# launches at the fast corner (a buffer taken as 0.6 times as fast there).
+proc trim_read_pads {} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set mean [mean_register_arrival $::cts_sram_clock $corner]
+  set needs [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set wanted [expr {[dict get $::cts_sram_leads [$master getName]] + $::sram_lead_margin}]
+    set time ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta_pin $iterm]]} {
+        set pin_time [clock_pin_arrival [sta_pin $iterm] $corner]
+        if {$pin_time ne "" && ($time eq "" || $pin_time > $time)} {
+          set time $pin_time
+        }
+      }
+    }
+    if {$time eq ""} {
+      continue
+    }
+    foreach iterm [sram_read_clock_pins $inst] {
+      set name [[$iterm getInst] getName]
+      set need [expr {$time + $wanted}]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+        dict set needs $name $need
+      }
+    }
+  }
+  set pads [lmap inst [$block getInsts] {
+    expr {[string match read_clock_pad* [$inst getName]] ? $inst : [continue]}
+  }]
+  set removed 0
+  set chains 0
+  foreach pad $pads {
+    # the pad at the end of a chain drives register clock pins
+    set registers {}
+    foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $needs [[$iterm getInst] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set room 1e9
+    set hold 1e9
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      set time [clock_pin_arrival [sta_pin $iterm] $corner]
+      if {$time eq ""} {
+        set room -1
+        break
+      }
+      set room [expr {min($room, $time - [dict get $needs [$inst getName]], $time - $mean)}]
+      foreach path_end [find_timing_paths -from [get_cells [$inst getName]] -scene fast -path_delay min \
+          -group_path_count 1 -endpoint_path_count 1] {
+        set hold [expr {min($hold, [get_property $path_end slack])}]
+      }
+    }
+    set room [expr {min($room, ($hold - $::eco_hold_margin) / 0.6)}]
+    set taken 0
+    while {$room > 0} {
+      set driver [[[$pad findITerm A] getNet] getFirstOutput]
+      set delay [expr {[clock_pin_arrival [get_pins [$pad getName]/X] $corner]
+                       - [clock_pin_arrival [get_pins [$pad getName]/A] $corner]}]
+      if {$delay > $room} {
+        break
+      }
+      set room [expr {$room - $delay}]
+      remove_clock_pad $pad
+      incr removed
+      incr taken
+      if {$driver eq "NULL" || ![string match read_clock_pad* [[$driver getInst] getName]]} {
+        break
+      }
+      set pad [$driver getInst]
+    }
+    if {$taken} {
+      incr chains
+    }
+  }
+  summary_line [format "read register delay buffers: %d taken off at %d leaves, the rest needed for the lead, the mean %.3f ns or hold" \
+    $removed $chains $mean]
+  return $removed
+}

@@ -510,6 +510,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     buffer_bare_inputs
   }
   if {$scheduled} {
+    trim_read_pads
+    lift_early_registers $eco_sink_window
     adjust_sram_clock_lead $eco_sink_window
   }
   if {$round == 1} {

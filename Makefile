@@ -20,7 +20,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
-        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report \
+        scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
         handoff
 
 all: place
@@ -139,6 +139,10 @@ clocks-final: final
 # worst slacks of the review's path groups on the final layout (a report)
 path-report: final
 	$(PLACE_ROUTE) scripts/path_report.tcl
+
+# clock tree and repair cell counts of the final layout (a report)
+clock-figures: final
+	XTC_FIGURES_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/clock_figures.tcl
 
 utilization-final: final
 	XTC_UTILIZATION_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl

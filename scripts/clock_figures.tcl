@@ -1,0 +1,98 @@
+# clock tree and repair cell counts of a layout, for the run records:
+# tree buffers by kind, gate instances, the ungated tree's size, hold and
+# delay cells, and the routed wire of the ungated tree
+source flow/settings.tcl
+source flow/platform.tcl
+source flow/clock_arrival.tcl
+source flow/clock_structure.tcl
+
+proc fail {message} {
+  puts stderr "clock figures: $message"
+  puts "CLOCK FIGURES FAIL"
+  exit 1
+}
+
+set database [env_or XTC_FIGURES_DB ""]
+if {$database eq ""} {
+  fail "XTC_FIGURES_DB is not set"
+}
+if {[catch {read_db $database} message]} {
+  fail "$database not read: $message"
+}
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc_file} message]} {
+  fail "$sdc_file not read: $message"
+}
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# cells named by the flow's clock edits, and the tree builder's buffers
+set kinds {
+  clkbuf_ "tree builder buffers"
+  clock_balance_pad "subtree balance delay buffers"
+  sram_clock_buffer_ "SRAM branch buffers"
+  sram_clock_pad "SRAM delay buffers"
+  read_clock_pad "read register delay buffers"
+  clock_lift_pad "early register delay buffers"
+  capture_clock_pad "failing capture delay buffers"
+  clock_match "clk_cfg match buffers"
+}
+set counts [dict create]
+foreach {prefix label} $kinds {
+  dict set counts $prefix 0
+}
+set hold 0
+set delay_cells 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set name [$inst getName]
+  foreach {prefix label} $kinds {
+    if {[string match ${prefix}* $name]} {
+      dict incr counts $prefix
+      break
+    }
+  }
+  if {[string match hold* $name]} {
+    incr hold
+  }
+  if {[string match *dlygate* [$master getName]]} {
+    incr delay_cells
+  }
+}
+if {$cells == 0} {
+  fail "$database holds no standard cells"
+}
+
+lassign [ungated_tree_size $cts_sram_clock] tree_buffers tree_box gate_instances
+set routed 0.0
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst] || [ungated_source $inst] ne $cts_sram_clock} {
+    continue
+  }
+  set net [[output_iterm $inst] getNet]
+  if {$net eq "NULL" || ![sta::is_clock [sta_pin [output_iterm $inst]]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set routed [expr {$routed + double([$wire getLength]) / $unit}]
+  }
+}
+
+puts "clock figures: $database"
+foreach {prefix label} $kinds {
+  puts [format "%-36s %8d" $label [dict get $counts $prefix]]
+}
+puts [format "%-36s %8d" "clock gate instances" $gate_instances]
+puts [format "%-36s %8d" "ungated tree buffers" $tree_buffers]
+puts [format "%-36s %8.0f" "ungated tree net bounding box (um)" $tree_box]
+puts [format "%-36s %8.0f" "ungated tree routed wire (um)" $routed]
+puts [format "%-36s %8d" "hold buffers (hold*)" $hold]
+puts [format "%-36s %8d" "delay cells (dlygate)" $delay_cells]
+puts [format "%-36s %8d" "standard cells" $cells]
+puts "CLOCK FIGURES DONE"

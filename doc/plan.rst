@@ -578,7 +578,7 @@ Global routing overflowed by 36,220 tracks there, and by 9,340 at 90 and
 north pins' escape routes. Above each list SRAM it is closed to cells: the
 SRAMs reach the core's west and east edges, so a cell placed there reaches
 the logic below only round the SRAM's end. On ``release-1.1`` and the
-release-1.2 candidate the placer had put about 2,400 cells there, among
+release-1.2 candidate the placer had put 2,639 cells there, among
 them lane 0's and lane 1's S5 registers, whose nets into the lane logic
 under the SRAM came to 0.22 to 0.30 pF and up to 1.4 ns at the slow corner.
 The strips above the two vertical channels stay open for the port logic

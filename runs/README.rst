@@ -791,3 +791,47 @@ later runs to it.
      - 3.215
      - 148,444
      - release-1.2-candidate
+   * - ``close-2``
+     - df670b7's routed repair on the candidate's routed database
+     - routed repair, 4 rounds
+     - -0.198
+     - -1.087
+     - +0.082
+     - 6,318
+     - 0 (router)
+     - -
+     - -
+     - strip-1-north-strip
+   * - ``strip-1``
+     - df670b7
+     - GDS (sign-off run of its clean clone stopped)
+     - +0.042
+     - 0
+     - +0.065
+     - 2,224
+     - 0 (router)
+     - -
+     - 153,336
+     - strip-1-north-strip
+   * - ``lift-1``
+     - as strip-1, early leaves lifted at the routing stage too
+     - GDS
+     - +0.038
+     - 0
+     - +0.067
+     - 2,224
+     - 0 (router)
+     - -
+     - -
+     - strip-1-north-strip
+   * - ``trim-1``
+     - c2ca535's routed repair on strip-1's routed database
+     - GDS
+     - +0.028
+     - 0
+     - +0.065
+     - 2,224
+     - 0 (router)
+     - -
+     - 153,258
+     - strip-1-north-strip

@@ -40,6 +40,8 @@ set groups [list \
   "cor_ready to the output register" [list -from [get_ports cor_ready]] \
   "SRAM inputs" [list -to $macro_inputs] \
   "SRAM read stage" [list -from $macro_outputs] \
+  "gather stage, to the lane operands" [list -to [get_pins {u_gather.lane_operand*/D}]] \
+  "list entries to gather S3" [list -to [get_pins {u_gather.s3_*/D}]] \
   "raw stream inputs" [list -from [get_ports {raw_valid raw_last raw_data[*] raw_tag[*]}]] \
   "corrected stream outputs" [list -to [get_ports {raw_ready cor_valid cor_last cor_data[*] cor_tag[*]}]] \
   "control port" [list -from [get_ports {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}]] \

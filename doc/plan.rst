@@ -834,8 +834,11 @@ while their registers spread over more than 0.15 ns. Each subtree whose
 latest register comes more than a delay buffer (``buf_4``, about 0.12 ns)
 before the latest register overall gets as many delay buffers at its head as
 fit the gap. No subtree is made faster, so the latest register stays where
-it was. On ``release-1.2-candidate`` 99% of the registers arrived within
-2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``.
+it was. On ``release-1.2-candidate`` 98% of the registers arrived within
+2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``, and
+on ``release-1.2``, with the north strips closed and the routed repair's
+first round below, within 2.411 to 2.641 ns, all of them within 2.175 to
+2.708 ns.
 
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of

@@ -317,7 +317,7 @@ they select, and flow runs by the report that they come from.
        paths come before the skew, and the plan says so. Taking the load
        multiplexer out of the read path is a change to the RTL.
      - Clock report, SRAM lead and skew over all sinks
-     - open: list SRAM 0 at 2.024 ns below the floor, skew over all sinks 1.170 ns (``release-1.2-candidate``)
+     - skew over all sinks met, 0.575 ns; list SRAMs at 2.132 to 2.275 ns with their entry registers delayed within their slack; list SRAM 1 open at 0.262 ns of lead (``release-1.2``); 1.170 ns on ``release-1.2-candidate``
    * - S2
      - The gather stage allowed a read register about 0.6 ns of delay, the
        SRAM schedule its launch slack less 0.1 ns, and the entry registers
@@ -327,7 +327,7 @@ they select, and flow runs by the report that they come from.
        figures of ``release-1.1`` (0.67 ns for bank read registers, none for
        entry registers).
      - Routed repair's SRAM clock lead lines; path report
-     - bank read registers delayed, no entry register delayed past its slack (``release-1.2-candidate``)
+     - read registers delayed within their launch slack less 0.1 ns; gather stage +0.633 ns, list entries to S3 +0.276 ns (``release-1.2``)
    * - S3
      - The plan gave no routed insertion delay for the 300 um span after the
        balance, and at 1,000 um the latest register rose 0.51 ns from the
@@ -337,7 +337,7 @@ they select, and flow runs by the report that they come from.
        the global route, and the plan gives the routed insertion of the
        release run.
      - Clock report, insertion at slow
-     - open: latest register 3.194 ns, from the routed repair's delay buffers on failing captures (``release-1.2-candidate``); 2.616 ns on ``sched-8``
+     - met: latest register 2.708 ns (``release-1.2``); 3.194 ns on ``release-1.2-candidate``, from unbounded delay buffers on failing captures
    * - S4
      - The balance lifts the west lane band by up to about 0.5 ns, and paths
        from there to later subtrees lose that much setup.
@@ -345,7 +345,7 @@ they select, and flow runs by the report that they come from.
      - The routing stage balances ahead of its repair, and the routed repair
        does not balance again (``sched-5`` lost 0.5 ns there).
      - Setup at the slow corner at sign-off
-     - open: setup -0.451 ns on ``sched-8`` after the routed repair; +0.070 ns at sign-off on ``release-1.2-candidate`` with delay buffers on failing captures
+     - met: setup +0.041 ns at sign-off with one delay buffer on a failing capture (``release-1.2``); the misses of ``sched-8`` came from the north strips (``strip-1``)
    * - S5
      - An SRAM's delay buffers come in whole steps of about 0.12 ns, so a
        count rounded down leaves it up to one step below the floor.
@@ -353,7 +353,7 @@ they select, and flow runs by the report that they come from.
      - The count is rounded up, an SRAM more than 0.05 ns below the floor
        is moved, and the sink window leaves 0.05 ns for that tolerance.
      - Clock report, skew over all sinks
-     - bank SRAMs at 2.336 to 2.493 ns, above the routing stage's floor of 2.174 ns (``release-1.2-candidate``)
+     - SRAMs at 2.132 to 2.337 ns, registers up to 2.708 ns, skew over all sinks 0.575 ns (``release-1.2``)
    * - S6
      - Figures disagreed: subtrees "up to 0.4 ns apart" against registers
        from 1.93 to 2.51 ns, and 1,194 against 1,195 ungated tree buffers.

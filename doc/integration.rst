@@ -8,11 +8,11 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.0`` of commit
-253b858, and each is marked with its run. The release run ``release-1.1`` of
-commit 3d90d6b rebuilt the same layout, and its sign-off figures, clock
-report and hand-off views equal those of ``release-1.0``, the GDS apart from
-its date records. The ports and their protocols are specified in the
+The figures below come from the release run ``release-1.2`` of commit
+d8bad35, and each is marked with its run. Figures marked ``release-1.0``
+were read on that run and hold for the later releases, whose pins, supplies
+and reserved tracks are the same: ``release-1.2``'s pin order file equals
+``release-1.0``'s. The ports and their protocols are specified in the
 Sheratan-XTC interface, and the function in the Sheratan-XTC specification.
 
 Outline
@@ -28,8 +28,8 @@ die                        3191.04 x 1995.84 um    release-1.0
 core                       3181.44 x 1988.28 um    release-1.0
 core margin, x and y       4.80 um, 3.78 um        release-1.0
 SRAM macros                13, from y = 895.86 um  release-1.0
-standard cells             147,203                 release-1.0
-utilization, no padding    70.0%                   release-1.0
+standard cells             153,258                 release-1.2
+utilization, no padding    71.0%                   release-1.2
 =========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
@@ -79,18 +79,17 @@ the hand-off (``release-1.0``).
 
 On some inputs the wire from the pin to the input buffer is long, and the
 input pin capacitance of the slow view reaches the values below
-(``release-1.0``). The hub's drivers must meet the input budgets with that
+(``release-1.2``). The hub's drivers must meet the input budgets with that
 load.
 
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
-``scan_in``            0.302 pF (``scan_in[15]``)
-``raw_valid``          0.221 pF
-``raw_last``           0.186 pF
-``raw_data``           0.105 pF (``raw_data[61]``)
-``cfg_wdata``          0.093 pF (``cfg_wdata[9]``)
-every other input      0.039 pF (``scan_mode``)
+``scan_in``            0.265 pF (``scan_in[13]``)
+``raw_valid``          0.188 pF
+``raw_last``           0.158 pF
+``raw_data``           0.103 pF (``raw_data[62]``)
+every other input      0.041 pF (``cor_ready``)
 =====================  =================================
 
 Supplies
@@ -120,11 +119,11 @@ pins, so the drop of the chip's grid down to those pins adds to it.
 ============================================  ===========================  =============
 Figure                                        Value                        Run
 ============================================  ===========================  =============
-total power, workload test, typical corner    68.24 mW                     release-1.0
-of which clock network                        38.60 mW                     release-1.0
-of which leakage                              0.05 mW                      release-1.0
-static IR drop, ``VDD``                       0.131% (1.57 mV)             release-1.0
-static IR drop, ``VSS``                       0.099% (1.19 mV)             release-1.0
+total power, workload test, typical corner    77.79 mW                     release-1.2
+of which clock network                        48.27 mW                     release-1.2
+of which leakage                              0.05 mW                      release-1.2
+static IR drop, ``VDD``                       0.096% (1.15 mV)             release-1.2
+static IR drop, ``VSS``                       0.087% (1.05 mV)             release-1.2
 limit, each rail                              3%                           specification
 ============================================  ===========================  =============
 
@@ -167,43 +166,47 @@ control port (``cfg_*``)                        ``clk_cfg``     test clock
 ==============================================  ==============  ==============
 
 Both clock trees are built inside the block. The trees balance the mean
-register arrival of ``clk_cfg`` to that of ``clk_core``, and the SRAM clock
-pins are built to arrive about 0.3 ns ahead of the register mean, which the
-SRAM read stage needs. The clock report gives the arrivals on the extracted
+register arrival of ``clk_cfg`` to that of ``clk_core``. The SRAM clock pins
+are scheduled inside the register window, each ahead of its own read
+registers by the lead that the SRAM read stage needs (0.15 ns for a bank
+SRAM, 0.30 ns for a list SRAM). The clock report gives the arrivals on the extracted
 wires without derates, with the driving cell of the constraints at the clock
 pins.
 
 ==================================================  ==============  ==============  =======
-Figure (``release-1.0``, clock report)              slow            fast            Limit
+Figure (``release-1.2``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     1.927 / 2.099   0.878 / 0.993
-                                                    / 2.510 ns      / 1.230 ns
-``clk_core`` skew over registers                    0.584 ns        0.352 ns
-``clk_core`` skew over all sinks, SRAMs included    0.890 ns        0.462 ns        0.6 ns
-``clk_core`` latest sink                            2.510 ns        1.230 ns        3.0 ns
-SRAM clock lead on the register mean                0.191 to        0.048 to        about
-                                                    0.479 ns        0.225 ns        0.3 ns
-``clk_cfg`` register arrival, min / mean / max      2.054 / 2.076   0.907 / 0.913
-                                                    / 2.096 ns      / 0.920 ns
-``clk_cfg`` mean less ``clk_core`` mean             -0.023 ns       -0.080 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     2.175 / 2.516   0.961 / 1.138
+                                                    / 2.708 ns      / 1.300 ns
+``clk_core`` skew over registers                    0.533 ns        0.338 ns
+``clk_core`` skew over all sinks, SRAMs included    0.575 ns        0.338 ns        0.6 ns
+``clk_core`` latest sink                            2.708 ns        1.300 ns        3.0 ns
+SRAM clock lead on the register mean                0.178 to        -0.021 to
+                                                    0.384 ns        0.156 ns
+SRAM clock lead on its earliest read register       0.162 to                        0.15 /
+                                                    0.379 ns                        0.30 ns
+``clk_cfg`` register arrival, min / mean / max      2.494 / 2.508   1.087 / 1.092
+                                                    / 2.538 ns      / 1.104 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.008 ns       -0.046 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
 SRAM clock pin. At a clock slew of 0.174 ns they read as follows
-(``release-1.0``, rising edge).
+(``release-1.2``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    1.660 / 2.549 ns    1.148 / 1.754 ns    0.806 / 1.267 ns
-clk_cfg     2.119 / 2.171 ns    1.372 / 1.403 ns    0.955 / 0.973 ns
+clk_core    2.112 / 2.687 ns    1.408 / 1.824 ns    0.982 / 1.321 ns
+clk_cfg     2.557 / 2.601 ns    1.637 / 1.664 ns    1.135 / 1.152 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
-``clk_cfg`` pins. The ``clk_core`` skew over all sinks is missed at the slow
-corner and stands open (section Open items). The latest sink and the
-``clk_cfg`` match are within their limits at both corners.
+``clk_cfg`` pins. The ``clk_core`` skew over all sinks, the latest sink and
+the ``clk_cfg`` match are within their limits at both corners. List SRAM 1
+keeps 0.262 ns of lead against its read registers, under the planned
+0.30 ns, and stands open (section Open items); its read paths pass setup.
 
 Resets
 ------
@@ -230,7 +233,7 @@ Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 placement. The SRAMs are not on the chains.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``release-1.0``)
+Chains    Flops in each           Notes (``release-1.2``)
 ========  ======================  ==========================================
 0 to 9    1851
 10        1851                    98 ``clk_cfg`` flops at the head, then one
@@ -255,7 +258,7 @@ Signal            Functional (func)    Shift (shift)
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it. The scan shift check through all 16 chains at
-40 ns gave SCAN PASS, all 16 chains on ``release-1.0``.
+40 ns gave SCAN PASS, all 16 chains on ``release-1.2``.
 
 Port budgets
 ------------
@@ -288,11 +291,11 @@ uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 ========================================  =================  =================  ===========
 Worst slack at the ports                  slow setup         fast hold          Run
 ========================================  =================  =================  ===========
-raw stream inputs                         +0.955 ns          +0.145 ns          release-1.0
-corrected stream outputs                  +0.713 ns          +0.044 ns          release-1.0
-``cor_ready`` to the output register      +0.407 ns          +0.281 ns          release-1.0
-control port                              +3.818 ns          +0.097 ns          release-1.0
-whole block, func and shift               +0.069 ns          +0.090 ns          release-1.0
+raw stream inputs                         +0.975 ns          +0.171 ns          release-1.2
+corrected stream outputs                  +1.098 ns          +0.138 ns          release-1.2
+``cor_ready`` to the output register      +0.424 ns          +0.284 ns          release-1.2
+control port                              +3.697 ns          +0.067 ns          release-1.2
+whole block, func and shift               +0.041 ns          +0.066 ns          release-1.2
 ========================================  =================  =================  ===========
 
 Views
@@ -344,31 +347,30 @@ every LEF pin shape must lie within 0.005 um of the database's, no reserved
 layer may be obstructed whole, the rule report must pass, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``release-1.0`` the largest difference
-was 22.8 ps, at the slow corner, in the setup of one of the inputs with the
-longest pin wires.
+the middle point of each table. On ``release-1.2`` the largest difference
+was 23.0 ps, at the slow corner (22.8 ps on ``release-1.0``).
 
 Open items
 ----------
 
 The pending list of sign-off (``signoff/pending``) holds four items, with
-figures of ``flow-9``. On ``release-1.0`` the clock report meets the latest
-sink and the ``clk_cfg`` match, and two items stay open.
+figures of ``release-1.2``. The clock figures of the specification are met.
 
-========================  ==============================  ==============  ======
-Item                      Figure (``release-1.0``)        Limit           Status
-========================  ==============================  ==============  ======
-``clk_core`` skew         0.890 ns slow, 0.462 ns fast    0.6 ns          open
-latest ``clk_core`` sink  2.510 ns slow                   3.0 ns          met
-``clk_cfg`` match         -0.023 ns slow, -0.080 ns fast  0.1 ns          met
-placed standard cells     147,203                         about 105,000   open
-========================  ==============================  ==============  ======
-
-The skew at the slow corner comes from the SRAM clock pins, which arrive up
-to 0.479 ns ahead of the register mean. Over the registers alone the skew is
-0.584 ns.
+===========================  ==============================  ==============  ======
+Item                         Figure (``release-1.2``)        Limit           Status
+===========================  ==============================  ==============  ======
+``clk_core`` skew            0.575 ns slow, 0.338 ns fast    0.6 ns          met
+latest ``clk_core`` sink     2.708 ns slow                   3.0 ns          met
+``clk_cfg`` match            -0.008 ns slow, -0.046 ns fast  0.1 ns          met
+list SRAM 1 lead             0.262 ns slow                   0.30 ns (plan)  open
+placed standard cells        153,258                         about 105,000   open
+global route overflow        2,224 tracks                    0               open
+power, workload test         77.79 mW                        48 mW (goal)    open
+===========================  ==============================  ==============  ======
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as
-the finishing stage writes it. On ``release-1.0`` that LEF has every pin
-shape and leaves the reserved Metal4 and Metal5 tracks open as channels.
+the finishing stage writes it. On ``release-1.2`` that LEF has every pin
+shape (382 shapes of 316 pins, within 0.005 um of the database's) and leaves
+the reserved Metal4 and Metal5 tracks open as channels (5,236 and 951
+rectangles), as on ``release-1.0``.

@@ -705,7 +705,10 @@ may be clocked later by the setup slack of the paths that it launches, less
 0.1 ns. On ``release-1.1`` the worst gather path kept +0.77 ns at the slow
 corner, which leaves a bank read register up to 0.67 ns. The list entry
 registers feed the S3 registers of the gather unit, whose worst path kept
-+0.14 ns, which leaves less than one delay buffer, so they are not delayed.
++0.14 ns, which leaves less than one delay buffer, so they are not delayed
+there. The rule is the same for them: on ``release-1.2``, whose S3 registers
+come later in the window, it delayed entry registers, and the worst path
+from an entry register into S3 kept +0.276 ns.
 
 Ports
 ~~~~~
@@ -875,7 +878,8 @@ and then gives each leaf with registers below the floor delay buffers, as
 far as the setup slack of the paths that they launch less 0.1 ns, the hold
 slack into their data pins and the latest register allow.
 
-A list SRAM's entry registers cannot be delayed (Gather stage), so the SRAM
+A list SRAM's entry registers can be delayed only as far as their paths
+into the gather unit's S3 registers allow (Gather stage), so the SRAM
 holds both its lead and the floor only where its earliest entry register
 comes within 0.2 ns of the latest register. Otherwise it sits below the floor,
 and the skew over all sinks exceeds the sink window by the difference. Taking

@@ -835,3 +835,14 @@ later runs to it.
      - -
      - 153,258
      - strip-1-north-strip
+   * - ``release-1.2``
+     - d8bad35 (layout stages as c2ca535)
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF OPEN (power goal)
+     - +0.041
+     - 0
+     - +0.066
+     - 2,224
+     - 0 (main rules), LVS pass
+     - 3.251
+     - 153,258
+     - release-1.2

@@ -818,7 +818,12 @@ capacitance on estimated wires and 2.4 uW for each gate instance. At
 1,000 um the global route overflowed by 7,072 tracks against 6,318 at 300 um
 (``sched-2``), and once balanced and routed the latest register came to
 3.086 ns (``sched-6``), over the 3.0 ns limit. The span therefore stays at
-300 um, and the power stays over its goal (``signoff/pending``).
+300 um, and the power stays over its goal (``signoff/pending``). On
+``release-1.2`` the flow made 3,082 gate instances, and the ungated tree
+had 2,814 buffers, 1,517 of them the subtree balance's delay buffers, with
+275,960 um of routed wire; the clock network took 48.27 mW of the 77.79 mW
+on the workload test, above the estimate of the table, which counts no
+delay buffers.
 
 Subtree balance
 ~~~~~~~~~~~~~~~

@@ -180,4 +180,10 @@ check and its failure test passed:
 The pin order file equals ``release-1.1``'s. The slow, typical and fast
 timing views were each written in a session of their own.
 
+Continuous integration (``.ci/run`` with an empty home folder) passed 9 of
+9 steps on commit 5b8fa43 in 22 minutes with nothing else running, and on
+commit 49551a5 in 31 minutes beside the first sign-off run. The flow to the
+routed repair now takes 11 minutes of it, against about 32 on the
+release-1.2 candidate, because the routed repair has little left to mend.
+
 Not run: the kit's extra DRC rules (``signoff/xtc.toml`` gives the reason).

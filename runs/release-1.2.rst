@@ -154,10 +154,11 @@ rule report, clock pin slew, scan shift, reset check    pass
 
 The misses stand in ``signoff/pending`` with their causes. The power and the
 cell count rose with the hold buffers (7,661 against 2,999) and with the
-ungated tree's delay buffers. Following each hold buffer to the pins that it
-drives, on each final layout, puts 7,150 of them on scan shift paths into a
-chain neighbour's scan input (2,525 on ``release-1.1``), 342 on data inputs
-(350) and 121 on SRAM inputs (72). The chains are stitched by placement
+ungated tree's delay buffers. The clock figures report (``make
+clock-figures``) follows each chain of hold buffers to the first pin that it
+drives, and on each final layout puts 7,148 of them on scan shift paths into a
+chain neighbour's scan input (2,518 on ``release-1.1``), 342 on data inputs
+(350), 121 on SRAM inputs (72) and 50 on other cells (59). The chains are stitched by placement
 before the tree is built; the likely cause, not checked, is that chain
 neighbours now hang more often on subtrees that the balance and the
 window's delay buffers set apart. Stitching the chains along the tree's

@@ -115,6 +115,6 @@ placed standard cells                        147,203          153,336          1
 The hold buffers more than doubled against ``release-1.1``: the routing
 stage's hold repair put in 2,695 and the routed repair's first round 3,665
 on ``strip-1``. They make most of the rise in the cell count; on
-``release-1.2``, whose routed repair is ``trim-1``'s, 7,150 of its 7,661 hold
+``release-1.2``, whose routed repair is ``trim-1``'s, 7,148 of its 7,661 hold
 buffers sit on scan shift paths into a chain neighbour's scan input
 (``runs/release-1.2.rst``).

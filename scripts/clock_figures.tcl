@@ -84,6 +84,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold buffers by the pin that their chain ends on: a chain neighbour's scan
+# input, a data input, an SRAM input or another cell
+proc hold_sink_kind {inst} {
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 50 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach buffer $frontier {
+      foreach iterm [$buffer getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          if {[string match hold* [$load_inst getName]]} {
+            lappend next $load_inst
+            continue
+          }
+          set pin [[$load getMTerm] getName]
+          if {[[$load_inst getMaster] isBlock]} {
+            return "SRAM inputs"
+          } elseif {$pin eq "SCD"} {
+            return "scan inputs"
+          } elseif {$pin eq "D"} {
+            return "data inputs"
+          }
+          return "other cells"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return "other cells"
+}
+set hold_kinds [dict create "scan inputs" 0 "data inputs" 0 "SRAM inputs" 0 "other cells" 0]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_kinds [hold_sink_kind $inst]
+  }
+}
+
 puts "clock figures: $database"
 foreach {prefix label} $kinds {
   puts [format "%-36s %8d" $label [dict get $counts $prefix]]
@@ -93,6 +136,9 @@ puts [format "%-36s %8d" "ungated tree buffers" $tree_buffers]
 puts [format "%-36s %8.0f" "ungated tree net bounding box (um)" $tree_box]
 puts [format "%-36s %8.0f" "ungated tree routed wire (um)" $routed]
 puts [format "%-36s %8d" "hold buffers (hold*)" $hold]
+dict for {kind count} $hold_kinds {
+  puts [format "%-36s %8d" "  hold buffers ending on $kind" $count]
+}
 puts [format "%-36s %8d" "delay cells (dlygate)" $delay_cells]
 puts [format "%-36s %8d" "standard cells" $cells]
 puts "CLOCK FIGURES DONE"

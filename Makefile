@@ -21,7 +21,7 @@ SIGNOFF_FLAGS ?=
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff
+        handoff counter-proof counter-proof-test
 
 all: place
 
@@ -97,6 +97,13 @@ own-check-tests: place cts synth
 	tests/rule_report_fails.sh
 	tests/check_route_fails.sh
 
+# window counters of the register file, proved from the RTL alone
+counter-proof:
+	python3 scripts/windows_in_proof.py
+
+counter-proof-test:
+	tests/windows_in_proof_fails.sh
+
 # reference model and bench cases
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -163,7 +170,7 @@ picture: final
 	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
-	scripts/ci.sh model-test check-cases function place early floorplan-check route-check equiv own-check-tests
+	scripts/ci.sh model-test check-cases counter-proof counter-proof-test function place early floorplan-check route-check equiv own-check-tests
 
 clean:
 	rm -rf build/*

@@ -21,7 +21,7 @@ SIGNOFF_FLAGS ?=
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff counter-proof counter-proof-test
+        handoff counter-proof counter-proof-test lanes3 lanes3-test
 
 all: place
 
@@ -104,6 +104,13 @@ counter-proof:
 counter-proof-test:
 	tests/windows_in_proof_fails.sh
 
+# the 3-lane bench, where the output sequencer's release of a stopped walk acts
+lanes3:
+	python3 scripts/lanes3_bench.py
+
+lanes3-test:
+	tests/lanes3_bench_fails.sh
+
 # reference model and bench cases
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -170,7 +177,7 @@ picture: final
 	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
-	scripts/ci.sh model-test check-cases counter-proof counter-proof-test function place early floorplan-check route-check equiv own-check-tests
+	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function place early floorplan-check route-check equiv own-check-tests
 
 clean:
 	rm -rf build/*

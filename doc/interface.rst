@@ -247,6 +247,22 @@ corrected beats in channel order, with ``cor_last`` on the beat of channel 255
 and the window's tag on ``cor_tag`` in every beat. Both streams stay idle until
 ``CTRL.RUN`` is set.
 
+Release of a blocked walk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its results into its own FIFO of 64 entries, and a list row
+is walked only while every FIFO has room for the rows in flight. With 5 or
+more lanes a lane owns at most 52 channels, and its FIFO always has room for
+the window being emitted. With 3 or 4 lanes a lane owns up to 86 or 64
+channels, more than its FIFO holds beside the rows in flight. A list that
+closes channels out of channel order, or leaves some unclosed, can then fill
+one FIFO while the next channel to be emitted belongs to a lane whose FIFO is
+empty, and the walk stops with no row in flight. The block then emits that
+channel as zero and counts it in ``ZERO_FILL``. It does the same for each
+following channel whose FIFO is empty for as long as the walk stays stopped,
+and emits channels whose results are waiting as usual. A result that arrives
+after its channel was emitted as zero is dropped.
+
 Control port
 ------------
 

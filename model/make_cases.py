@@ -466,6 +466,23 @@ def case_err_open_lane(random):
     return edited(base, edits), plain_windows(random, 4), 0
 
 
+def case_err_release(random):
+    # 3 lanes: lanes 0 and 1 never close and lane 2 closes all 85 of its channels,
+    # more than its FIFO holds, so the walk stops on credits with the awaited FIFO empty
+    lanes = 3
+    rows = [[IDLE] * lanes for _ in range(256)]
+    for k in range(lane_channels(2, lanes)):
+        c = k * lanes + 2
+        x = c - 1 if k % 2 == 0 else c + 1
+        _, signal, derivative = neighbour_entry(random, x, c)
+        rows[2 * k][2] = encode_entry(x % lanes, x // lanes, signal, derivative)
+        _, signal, derivative = own_entry(random, c)
+        rows[2 * k + 1][2] = encode_entry(2, k, signal, derivative, 1)
+    length = 2 * lane_channels(2, lanes)
+    walk_lead, walk_step = walk_parameters(rows, length, lanes)
+    return CompiledList(rows, length, walk_lead, walk_step), plain_windows(random, 1), 0
+
+
 def case_framing_early(random):
     tags = window_tags(random, 2)
     beats = window_beats(tags[0], [raw_channel(random) for _ in range(200)])
@@ -505,13 +522,17 @@ CASES = [
     ("framing_late", case_framing_late),
     ("err_dense", case_err_dense),
     ("err_open_lane", case_err_open_lane),
+    ("err_release", case_err_release),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 
+# cases whose lists are written for another number of lanes
+CASE_LANES = {"err_release": 3}
 
-def write_case(directory, name, compiled, beats, flags):
+
+def write_case(directory, name, compiled, beats, flags, lanes=LANES):
     output, counters, timing = run(compiled.rows, compiled.sched_len,
-                                   compiled.walk_lead, compiled.walk_step, beats)
+                                   compiled.walk_lead, compiled.walk_step, beats, lanes)
     if timing != bool(flags & 1):
         raise ListError(f"{name}: reads ahead of the window do not match its flags")
     windows = sum(beat[0] for beat in output)
@@ -531,9 +552,10 @@ def make_all(directory, verbose=False):
     for number, (name, build) in enumerate(CASES):
         # one fixed seed per case
         compiled, beats, flags = build(RandomSource(0x5854430000 + number))
-        config = write_case(directory, name, compiled, beats, flags)
+        lanes = CASE_LANES.get(name, LANES)
+        config = write_case(directory, name, compiled, beats, flags, lanes)
         if verbose:
-            rules = sorted({rule for rule, _ in check_list(compiled.rows, compiled.sched_len)})
+            rules = sorted({rule for rule, _ in check_list(compiled.rows, compiled.sched_len, lanes)})
             counters = " ".join(f"{counter}={value}" for counter, value
                                 in zip(COUNTERS, config[6:13]) if value)
             print(f"{name:16} SCHED_LEN {config[0]:3} WALK_LEAD {config[1]:3} "

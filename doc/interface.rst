@@ -421,6 +421,9 @@ access, and any access to a lane from ``LANES`` to 7, gives SLVERR and touches
 nothing. Byte strobes act on the entry's bytes. The list store is not reset, so
 its contents are unknown after power-up and survive both resets.
 
+The last bit of an entry counts as a close whether the entry is idle, bad, in
+conflict or served.
+
 Counters
 --------
 

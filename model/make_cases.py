@@ -6,9 +6,9 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from xtc_model import (CHANNELS, COUNTERS, IDLE, LANES, decode_entry,
-                       encode_entry, lane_channels, pack_beat, pack_raw, run,
-                       write_hex)
+from xtc_model import (CHANNELS, COUNTERS, IDLE, IDLE_BANK, LANES,
+                       decode_entry, encode_entry, lane_channels, pack_beat,
+                       pack_raw, run, write_hex)
 from list_compiler import (CompiledList, ListError, check_list, compile_list,
                            walk_parameters)
 
@@ -498,6 +498,22 @@ def case_framing_late(random):
     return good_small(random), beats, 0
 
 
+def case_err_all_bad(random):
+    # every entry is bad and closes, so a window adds 1280 to BAD_ENTRY and
+    # 1024 to EXTRA_CLOSE, and the bench repeats it past 0xFFFF
+    rows = []
+    for r in range(256):
+        row = []
+        for lane in range(LANES):
+            signal = random.integer(-512, 511)
+            derivative = random.integer(-512, 511)
+            word = encode_entry(IDLE_BANK, 0, signal, derivative)
+            row.append(with_fields(bad_word(word, lane, r + lane), last=1))
+        rows.append(row)
+    walk_lead, walk_step = walk_parameters(rows, 256)
+    return CompiledList(rows, 256, walk_lead, walk_step), plain_windows(random, 1), 0
+
+
 CASES = [
     ("workload_even", case_workload_even),
     ("workload_uneven", case_workload_uneven),
@@ -523,6 +539,7 @@ CASES = [
     ("err_dense", case_err_dense),
     ("err_open_lane", case_err_open_lane),
     ("err_release", case_err_release),
+    ("err_all_bad", case_err_all_bad),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 

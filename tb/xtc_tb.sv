@@ -908,6 +908,66 @@ module xtc_tb;
     run_case("random_3", CASE_LEAD, 3, 85);
   endtask
 
+  // counter limits
+
+  task automatic check_repeated_counters(int copies);
+    logic [31:0] value;
+    logic [31:0] expected;
+    wait_idle();
+    read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, copies * case_config[5], OKAY);
+    read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, copies * case_config[5], OKAY);
+    for (int i = 0; i < 7; i++) begin
+      expected = copies * case_config[6 + i];
+      if (expected > 32'hffff)
+        expected = 32'hffff;
+      read_register(ADDR_EARLY_LAST + 14'(4 * i), value);
+      if (value[15:0] !== expected[15:0])
+        fail($sformatf("case %s repeated %0d times: counter at %h expected %0d, got %0d", case_name, copies,
+                       ADDR_EARLY_LAST + 14'(4 * i), expected, value[15:0]));
+    end
+  endtask
+
+  // one window of bad entries that all close, repeated back to back without a clear. BAD_ENTRY
+  // passes 0xFFFF in window 52 and EXTRA_CLOSE reaches it in window 64
+  task automatic test_counter_limit();
+    int copies [2] = '{52, 66};
+    int raw_window;
+    int exp_window;
+    int start;
+    bit ok;
+    prepare_case("err_all_bad", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    raw_window = raw_count;
+    exp_window = exp_count;
+    if (copies[1] * raw_window > BEAT_DEPTH || copies[1] * exp_window > BEAT_DEPTH) begin
+      fail($sformatf("case %s: %0d copies do not fit the beat images", case_name, copies[1]));
+      return;
+    end
+    for (int copy = 1; copy < copies[1]; copy++) begin
+      for (int i = 0; i < raw_window; i++)
+        raw_image[copy * raw_window + i] = raw_image[i];
+      for (int i = 0; i < exp_window; i++)
+        exp_image[copy * exp_window + i] = exp_image[i];
+    end
+
+    start = cycle;
+    raw_count = copies[0] * raw_window;
+    exp_count = copies[0] * exp_window;
+    start_stream(0, 100);
+    finish_stream();
+    check_repeated_counters(copies[0]);
+
+    // more windows after the limit
+    raw_count = copies[1] * raw_window;
+    exp_count = copies[1] * exp_window;
+    raw_run = 1'b1;
+    finish_stream();
+    check_repeated_counters(copies[1]);
+    $display("INFO case %s repeated: %0d windows, %0d beats in %0d cycles", case_name, cor_windows, exp_ptr,
+             cycle - start);
+  endtask
+
   // control port
 
   task automatic arbitration_pair(logic [31:0] value, logic [31:0] expected);
@@ -1294,6 +1354,7 @@ module xtc_tb;
       "saturate": begin
         watchdog_cycles = 100000;
         run_case("saturate", CASE_LEAD, 0, 100);
+        test_counter_limit();
       end
       "reset_core": begin
         watchdog_cycles = 400000;

@@ -514,6 +514,44 @@ def case_err_all_bad(random):
     return CompiledList(rows, 256, walk_lead, walk_step), plain_windows(random, 1), 0
 
 
+def case_tail_paced(random):
+    # channel c closes alone in row c, so each result reaches its FIFO as the sequencer awaits it
+    compiled = compile_list([[own_entry(random, c)] for c in range(CHANNELS)],
+                            close_floor={c: c for c in range(CHANNELS)})
+    closing = all(compiled.rows[c][c % LANES] & 1 for c in range(CHANNELS))
+    require(compiled.sched_len == 256 and closing, "tail_paced does not close channel c in row c")
+    return compiled, plain_windows(random, 2), 0
+
+
+def case_err_lane_first(random):
+    # lane 1 closes all of its channels in rows 0 to 50, before any other lane closes
+    rows = [[IDLE] * LANES for _ in range(256)]
+    for lane in range(LANES):
+        first = 0 if lane == 1 else lane_channels(1)
+        for k in range(lane_channels(lane)):
+            _, signal, derivative = own_entry(random, k * LANES + lane)
+            rows[first + k][lane] = encode_entry(lane, k, signal, derivative, 1)
+    length = lane_channels(1) + lane_channels(0)
+    walk_lead, walk_step = walk_parameters(rows, length)
+    return CompiledList(rows, length, walk_lead, walk_step), plain_windows(random, 5), 0
+
+
+def case_slot_reuse(random):
+    # channels 0 to 254 close in rows 0 to 50 and channel 255 alone in row 255,
+    # and every full window is followed by four windows of one beat
+    rows = [[IDLE] * LANES for _ in range(256)]
+    for c in range(CHANNELS):
+        _, signal, derivative = own_entry(random, c)
+        r = c // LANES if c < CHANNELS - 1 else 255
+        rows[r][c % LANES] = encode_entry(c % LANES, c // LANES, signal, derivative, 1)
+    walk_lead, walk_step = walk_parameters(rows, 256)
+    beats = []
+    for w, tag in enumerate(window_tags(random, 20)):
+        length = CHANNELS if w % 5 == 0 else 1
+        beats += window_beats(tag, [raw_channel(random) for _ in range(length)])
+    return CompiledList(rows, 256, walk_lead, walk_step), beats, 0
+
+
 CASES = [
     ("workload_even", case_workload_even),
     ("workload_uneven", case_workload_uneven),
@@ -540,6 +578,9 @@ CASES = [
     ("err_open_lane", case_err_open_lane),
     ("err_release", case_err_release),
     ("err_all_bad", case_err_all_bad),
+    ("err_lane_first", case_err_lane_first),
+    ("slot_reuse", case_slot_reuse),
+    ("tail_paced", case_tail_paced),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 

@@ -151,6 +151,13 @@ module xtc_tb;
   int cor_last_cycle [0:WINDOW_DEPTH-1];
   int case_window_cycles = 0;
   int case_tail_cycles = 0;
+  int first_window_cycle [0:255];
+
+  // hub pauses
+  int cor_pause_from = -1;
+  int cor_pause_left = 0;
+  bit cor_pause_raw_low = 1'b0;
+  bit raw_hold_closing = 1'b0;
 
   // reset scheduling
   int core_reset_at = -1;
@@ -250,6 +257,8 @@ module xtc_tb;
       present = (raw_gap_percent == 0) || ((next_stream_random() % 100) >= raw_gap_percent);
       if (!raw_ready_before && raw_ready_now)
         present = 1'b0;
+      if (closing_beat_held())
+        present = 1'b0;
     end
     if (present) begin
       raw_valid = 1'b1;
@@ -277,6 +286,8 @@ module xtc_tb;
       cor_ready = 1'b1;
     else
       cor_ready = (next_stream_random() % 100) < cor_ready_percent;
+    if (cor_paused())
+      cor_ready = 1'b0;
     if (monitor_on && cor_valid === 1'b1 && cor_ready)
       take_corrected_beat();
   end
@@ -301,12 +312,35 @@ module xtc_tb;
       else
         errors++;
     end
+    if (exp_ptr < 256)
+      first_window_cycle[exp_ptr] = cycle;
     if (cor_last === 1'b1) begin
       if (cor_windows < WINDOW_DEPTH)
         cor_last_cycle[cor_windows] = cycle;
       cor_windows++;
     end
     exp_ptr++;
+  endfunction
+
+  // cor_ready low for cor_pause_left cycles once cor_pause_from beats of the case have left
+  function automatic bit cor_paused();
+    if (!raw_run || cor_pause_from < 0 || exp_ptr < cor_pause_from || cor_pause_left == 0)
+      return 1'b0;
+    cor_pause_left--;
+    if (raw_ready !== 1'b1)
+      cor_pause_raw_low = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // the 256th beat of a window waits until the block has sent the window's channel 254
+  function automatic bit closing_beat_held();
+    int first;
+    if (!raw_hold_closing || !raw_image[raw_ptr][80])
+      return 1'b0;
+    first = raw_ptr;
+    while (first > 0 && !raw_image[first - 1][80])
+      first--;
+    return raw_ptr - first == 255 && exp_ptr < 256 * raw_windows + 255;
   endfunction
 
   function automatic void restart_stream();
@@ -846,6 +880,7 @@ module xtc_tb;
     tail_cycles = -100000;
     for (int phase = 0; phase < 3; phase++) begin
       run_case(names[phase], phase == 0 ? RESET_LEAD : CASE_LEAD, 0, 100);
+      check_window_rate();
       $display("INFO phase %s: %s, largest window interval %0d cycles, largest tail %0d cycles past SCHED_LEN %0d",
                phase == 0 ? "A" : phase == 1 ? "B" : "C", names[phase], case_window_cycles, case_tail_cycles, sched_len);
       if (case_window_cycles > window_cycles)
@@ -858,16 +893,73 @@ module xtc_tb;
   endtask
 
   task automatic test_tail();
+    pace_first_window();
     run_case("tail_short", RESET_LEAD, 0, 100);
     $display("FIGURE tail_short_reset_cycles %0d", case_tail_cycles);
+    check_window_rate();
+    check_first_window_timing();
     run_case("tail_short", CASE_LEAD, 0, 100);
     $display("FIGURE tail_short_cycles %0d", case_tail_cycles);
+    check_window_rate();
     run_case("tail_latest", RESET_LEAD, 0, 100);
     $display("FIGURE tail_latest_reset_cycles %0d", case_tail_cycles);
+    check_window_rate();
+    check_first_window_timing();
     run_case("tail_latest", CASE_LEAD, 0, 100);
     $display("FIGURE tail_latest_cycles %0d", case_tail_cycles);
+    check_window_rate();
     run_case("workload_even", CASE_LEAD, 0, 100);
     $display("FIGURE tail_even_cycles %0d", case_tail_cycles);
+    check_window_rate();
+  endtask
+
+  // channel c closes in row c, so every result of the first window passes the empty FIFO of its
+  // lane straight to the output register
+  task automatic pace_first_window();
+    run_case("tail_paced", RESET_LEAD, 0, 100);
+    check_window_rate();
+    check_first_window_timing();
+  endtask
+
+  // with a valid list at full stream rate, windows leave 256 cycles apart
+  task automatic check_window_rate();
+    if (cor_windows > 1 && case_window_cycles > 256)
+      fail($sformatf("case %s: windows left up to %0d cycles apart, expected 256", case_name, case_window_cycles));
+  endtask
+
+  // with WALK_LEAD at 256 the walk of the case's first window starts on its last beat, one row a
+  // cycle, and a channel leaves 10 cycles after its closing row or a cycle after the channel before
+  task automatic check_first_window_timing();
+    int close_row [256];
+    int closes;
+    int expected;
+    if (cor_windows < 1 || raw_windows < 1) begin
+      fail($sformatf("case %s: no window left, so its timing went unchecked", case_name));
+      return;
+    end
+    close_row = '{default: -1};
+    for (int lane = 0; lane < LANES; lane++) begin
+      closes = 0;
+      for (int r = 0; r < sched_len; r++)
+        if (list_image[r * 8 + lane][0]) begin
+          if (closes * LANES + lane < 256)
+            close_row[closes * LANES + lane] = r;
+          closes++;
+        end
+    end
+    expected = -1000;
+    for (int c = 0; c < 256; c++) begin
+      if (raw_last_cycle[0] + close_row[c] + 10 > expected + 1)
+        expected = raw_last_cycle[0] + close_row[c] + 10;
+      else
+        expected++;
+      if (close_row[c] < 0 || first_window_cycle[c] != expected) begin
+        fail($sformatf("case %s: channel %0d closed in row %0d left %0d cycles after the last raw beat, expected %0d",
+                       case_name, c, close_row[c], first_window_cycle[c] - raw_last_cycle[0],
+                       expected - raw_last_cycle[0]));
+        return;
+      end
+    end
   endtask
 
   task automatic test_backpressure();
@@ -886,6 +978,21 @@ module xtc_tb;
 
     if (skid_total == 0)
       fail("no beat was presented in the cycle after raw_ready fell, so the skid rule went unchecked");
+
+    pause_corrected_stream();
+  endtask
+
+  // lane 1 closes all of its channels before any other lane closes, so with cor_ready held low
+  // its FIFO alone reaches the credit limit while every row in flight closes in lane 1
+  task automatic pause_corrected_stream();
+    cor_pause_from = 100;
+    cor_pause_left = 1500;
+    cor_pause_raw_low = 1'b0;
+    run_case("err_lane_first", CASE_LEAD, 0, 100);
+    if (cor_pause_left != 0 || !cor_pause_raw_low)
+      fail($sformatf("case %s: cor_ready pause of 1500 cycles %s", case_name,
+                     cor_pause_left != 0 ? "not completed" : "ended with raw_ready never low"));
+    cor_pause_from = -1;
   endtask
 
   task automatic test_list_errors();
@@ -900,6 +1007,16 @@ module xtc_tb;
   task automatic test_framing();
     run_case("framing_early", CASE_LEAD, 0, 100);
     run_case("framing_late", CASE_LEAD, 0, 100);
+    reuse_slots();
+  endtask
+
+  // each full window is followed by four windows of one beat, and its last beat is held until
+  // its channel 254 has left, so the fourth short window waits for the slot that the walk of
+  // the full window still reads until row 255. Twenty windows use each slot for a full window.
+  task automatic reuse_slots();
+    raw_hold_closing = 1'b1;
+    run_case("slot_reuse", CASE_LEAD, 0, 100);
+    raw_hold_closing = 1'b0;
   endtask
 
   task automatic test_random();

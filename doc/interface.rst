@@ -154,7 +154,7 @@ Ports
      - in
      - 1
      - test clock
-     - Scan shift enable, 0 in functional mode
+     - Scan shift enable, opens clock gates, 0 in functional mode
    * - ``scan_mode``
      - in
      - 1
@@ -564,3 +564,38 @@ while the logic behind it is in reset.
 Both resets together act as each alone, and the request handshake between the
 domains starts clean after them. After any core reset the hub starts over with
 the first beat of a window.
+
+Scan enable in functional mode
+------------------------------
+
+``scan_en`` must stay 0 while the block runs. Like ``scan_mode`` it opens
+every clock gate, so that every register shifts in test mode. The registers
+behind the gates are the lane pipeline registers, the read register of each
+bank and every entry of the lane FIFOs, and with ``scan_en`` high they load in
+every cycle. Once the scan stage connects the chains, ``scan_en`` also switches
+every scan register to its chain input, so the registers of both domains lose
+their contents. After ``scan_en`` or ``scan_mode`` has been high, both resets
+must be applied before the block is used again.
+
+Before the chains are connected, as in the RTL and the synthesized netlist,
+the outcome at the ports is definite in one case. When ``scan_en`` is high for
+at least two ``clk_core`` cycles with ``scan_mode`` 0, while ``cor_ready`` is
+low and the walk of the window being emitted has finished, every FIFO entry
+takes its lane's current output and the results waiting there are lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Outcome
+   * - Beat on the ``cor_*`` pins
+     - Kept, and transferred as usual
+   * - Later beats of that window
+     - Emitted with ``cor_data`` 0, ``cor_last`` on channel 255 and the
+       window's tag, each counted in ``ZERO_FILL``
+   * - ``WINDOWS_OUT``
+     - Counts the window
+   * - Later windows
+     - Not defined until a core reset. They can come out exact, as zeros or
+       not at all

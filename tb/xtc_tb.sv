@@ -16,6 +16,7 @@ module xtc_tb;
   localparam int RESET_LEAD = 1;
   localparam logic [31:0] ABSENT = 32'hdead_beef;
   localparam logic [83:0] ABSENT_BEAT = '1;
+  localparam int SHIFT_CYCLES = 4000;
 
   // register map
   localparam logic [13:0] ADDR_ID = 14'h0000;
@@ -962,6 +963,97 @@ module xtc_tb;
     end
   endtask
 
+  // both resets after a spell of test inputs, with the port checks off while the
+  // registers hold what the scan chains left in them
+  task automatic reset_after_test_inputs();
+    int at;
+    at = cycle + 2;
+    schedule_reset(1'b1, 1'b1, at);
+    wait_reset_release(at);
+    core_cycles(4);
+    held_pending = 1'b0;
+    monitor_on = 1'b1;
+  endtask
+
+  // scan_out stays low until the scan stage connects the chains, so a shift of ones
+  // in test mode tells a netlist with chains from the RTL
+  task automatic chains_connected(output bit connected);
+    connected = 1'b0;
+    monitor_on = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '1;
+    for (int i = 0; i < SHIFT_CYCLES && !connected; i++) begin
+      @(negedge clk_core);
+      if (scan_out !== 16'd0)
+        connected = 1'b1;
+    end
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    reset_after_test_inputs();
+  endtask
+
+  // scan_en alone while a walked window waits on cor_ready, for the shortest time
+  // that loses every waiting result and for longer
+  task automatic scan_enable_alone();
+    bit ok;
+    bit connected;
+    int held;
+    int at;
+    logic [13:0] address;
+    logic [31:0] expected;
+
+    // with the chains connected, scan_en alone shifts them and only the resets restore the block
+    chains_connected(connected);
+    if (connected) begin
+      monitor_on = 1'b0;
+      scan_en = 1'b1;
+      core_cycles(6);
+      scan_en = 1'b0;
+      reset_after_test_inputs();
+      run_case("good_small", CASE_LEAD, 5, 70);
+      $display("INFO scan chains connected: scan_en alone for 6 cycles, both resets, then good_small");
+      return;
+    end
+
+    for (int high_cycles = 2; high_cycles <= 6; high_cycles += 4) begin
+      prepare_case("good_small", CASE_LEAD, ok);
+      if (!ok)
+        return;
+      start_stream(5, 100);
+      wait (exp_ptr >= 96);
+      cor_ready_percent = 0;
+      wait (raw_ptr >= raw_count);
+      core_cycles(64);
+      if (cor_valid !== 1'b1)
+        fail("no corrected beat waiting on cor_ready when scan_en rises");
+      held = exp_ptr;
+      scan_en = 1'b1;
+      core_cycles(high_cycles);
+      scan_en = 1'b0;
+
+      // the beat on the pins is kept, every later beat of the window is zero filled
+      for (int i = held + 1; i < 256; i++)
+        exp_image[i][63:0] = '0;
+      cor_ready_percent = 60;
+      finish_stream();
+      for (int i = -2; i < 7; i++) begin
+        address = i == -2 ? ADDR_WINDOWS_IN : i == -1 ? ADDR_WINDOWS_OUT : ADDR_EARLY_LAST + 14'(4 * i);
+        expected = i < 0 ? 32'd1 : case_config[6 + i] + (i == 6 ? 32'(255 - held) : 32'd0);
+        read_expect(address, i < 0 ? 32'hffff_ffff : 32'hffff, expected, OKAY);
+      end
+      $display("INFO scan_en alone for %0d cycles with channel %0d on the pins: %0d later beats expected as zero, out as expected: %0s",
+               high_cycles, held, 255 - held, case_mismatches == 0 ? "yes" : "no");
+
+      // later windows are not defined until a core reset
+      at = cycle + 2;
+      schedule_reset(1'b1, 1'b0, at);
+      wait_reset_release(at);
+      run_case("good_small", CASE_LEAD, 5, 70);
+    end
+  endtask
+
   task automatic test_backpressure();
     int skid_total;
     skid_total = 0;
@@ -975,6 +1067,8 @@ module xtc_tb;
     // lane 4 never closes, so its FIFO stays empty while lanes 0 to 3 fill up to the credit limit
     run_case("err_open_lane", CASE_LEAD, 5, 25);
     skid_total += skid_beats;
+
+    scan_enable_alone();
 
     if (skid_total == 0)
       fail("no beat was presented in the cycle after raw_ready fell, so the skid rule went unchecked");

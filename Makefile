@@ -97,7 +97,7 @@ own-check-tests: place cts synth
 	tests/rule_report_fails.sh
 	tests/check_route_fails.sh
 
-# window counters of the register file, proved from the RTL alone
+# counters of the register file, proved from the RTL alone
 counter-proof:
 	python3 scripts/windows_in_proof.py
 

@@ -9,10 +9,15 @@ import sys
 import time
 
 RULES = "scripts/windows_in_proof.sv"
-ASSERTIONS = ["reset_in", "reset_out", "clear_in", "clear_out", "step_in", "step_out",
-              "read_in_answer", "read_out_answer"]
-COUNTERS = ["windows_in", "windows_out"]
-TRACED = ["rst_n", "window_start", "window_done", "windows_in", "windows_out"]
+SATURATING = ["early_last", "late_last", "bank_conflict", "bad_entry", "read_ahead", "extra_close", "zero_fill"]
+COUNTERS = ["windows_in", "windows_out"] + SATURATING
+ASSERTIONS = [f"{rule}_{name}" for rule in ("reset", "clear", "step") for name in ["in", "out"] + SATURATING] + \
+    [f"read_{name}_answer" for name in ["in", "out"] + SATURATING]
+WIDTHS = ["windows_in", "windows_out", "counter"]
+COLUMNS = [("rst_n", "rst_n", 1), ("start", "window_start", 1), ("done", "window_done", 1),
+           ("windows_in", "windows_in", 32), ("windows_out", "windows_out", 32), ("early", "rules.early_last", 16),
+           ("late", "rules.late_last", 16), ("conflict", "rules.bank_conflict", 16), ("bad", "rules.bad_entry", 16),
+           ("ahead", "rules.read_ahead", 16), ("extra", "rules.extra_close", 16), ("zero", "rules.zero_fill", 16)]
 TOOLS = ["sby", "yosys", "yosys-smtbmc", "z3"]
 DEPTH = 4
 TIMEOUT = 120
@@ -46,8 +51,9 @@ prep -top xtc_regs
 
 
 def read_trace(path):
+    traced = [signal for heading, signal, width in COLUMNS]
     names = {}
-    depth = 0
+    scope = []
     values = {}
     steps = []
     time_now = None
@@ -57,11 +63,11 @@ def read_trace(path):
             if not words:
                 continue
             if words[0] == "$scope":
-                depth += 1
+                scope.append(words[2])
             elif words[0] == "$upscope":
-                depth -= 1
-            elif words[0] == "$var" and depth == 1 and words[4] in TRACED:
-                names[words[3]] = words[4]
+                scope.pop()
+            elif words[0] == "$var" and ".".join(scope[1:] + [words[4]]) in traced:
+                names[words[3]] = ".".join(scope[1:] + [words[4]])
             elif words[0].startswith("#"):
                 if time_now is not None and time_now % 10 == 0:
                     steps.append(dict(values))
@@ -77,14 +83,16 @@ def read_trace(path):
 
 def show_trace(path, last):
     print(f"counter proof: counterexample {path}")
-    print(f"{'step':>4} {'rst_n':>5} {'start':>5} {'done':>5} {'windows_in':>12} {'windows_out':>12}")
+    sizes = [max(len(heading), 2 + width // 4 if width > 1 else 1) for heading, signal, width in COLUMNS]
+    print("step " + " ".join(f"{heading:>{size}}" for (heading, signal, width), size in zip(COLUMNS, sizes)))
     for step, values in enumerate(read_trace(path)[:last + 1]):
-        counters = []
-        for counter in COUNTERS:
-            bits = values.get(counter, "x")
-            counters.append(f"0x{int(bits, 2):08x}" if set(bits) <= set("01") else bits)
-        print(f"{step:>4} {values.get('rst_n', 'x'):>5} {values.get('window_start', 'x'):>5} "
-              f"{values.get('window_done', 'x'):>5} {counters[0]:>12} {counters[1]:>12}")
+        cells = []
+        for (heading, signal, width), size in zip(COLUMNS, sizes):
+            bits = values.get(signal, "x")
+            if width > 1 and set(bits) <= set("01"):
+                bits = f"0x{int(bits, 2):0{width // 4}x}"
+            cells.append(f"{bits:>{size}}")
+        print(f"{step:>4} " + " ".join(cells))
 
 
 def run(arguments):
@@ -126,7 +134,7 @@ def run(arguments):
         found = [line.split()[3].split(".")[-1] for line in lines if line.startswith("; yosys-smt2-assert ")]
         widths = {line.split()[2]: line.split()[3] for line in lines if line.startswith("; yosys-smt2-wire ")}
         print(f"counter proof: {len(found)} assertions: {' '.join(sorted(found))}")
-        print("counter proof: " + ", ".join(f"{counter} {widths.get(counter, '?')} bits" for counter in COUNTERS))
+        print("counter proof: " + ", ".join(f"{wire} {widths.get(wire, '?')} bits" for wire in WIDTHS))
 
     for result, part in RETURNED.findall(text):
         print(f"counter proof: {part} {result.lower()}")
@@ -170,7 +178,7 @@ def run(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Proof of the window counters of the register file.")
+    parser = argparse.ArgumentParser(description="Proof of the counters of the register file.")
     parser.add_argument("--rtl", default="rtl/xtc_regs.sv", help="register file source")
     parser.add_argument("--rules", default=RULES, help="checker bound into xtc_regs")
     parser.add_argument("--work", default=os.path.join(os.environ.get("XTC_CHECK_DIR", "build/checks"),
@@ -187,9 +195,9 @@ def main():
     for problem in problems:
         print(f"counter proof: {problem}")
     if problems:
-        print(f"PROOF FAIL windows_in windows_out: {problems[0]}")
+        print(f"PROOF FAIL {' '.join(COUNTERS)}: {problems[0]}")
         return 1
-    print(f"PROOF PASS windows_in windows_out: {len(ASSERTIONS)} assertions hold from every state")
+    print(f"PROOF PASS {' '.join(COUNTERS)}: {len(ASSERTIONS)} assertions hold from every state")
     return 0
 
 

@@ -30,6 +30,13 @@ sed 's/windows_in <= windows_in + {31.d0, window_start_seen};/windows_in <= (win
   "$rtl" >"$work/stuck_bit_13.sv"
 cmp -s "$rtl" "$work/stuck_bit_13.sv" && echo "     stuck_bit_13: the counter update was not found in $rtl"
 expect stuck_bit_13 1 "^PROOF FAIL .*step_in fails at step [0-9]+" --rtl "$work/stuck_bit_13.sv"
+
+# EARLY_LAST wraps from 0xFFFF to 0 instead of stopping, as mutant 98 does
+sed 's/counter\[index\] <= saturating_add(counter\[index\], increment\[index\]);/counter[index] <= index == EARLY_LAST ? counter[index] + 16'"'"'(increment[index]) : saturating_add(counter[index], increment[index]);/' \
+  "$rtl" >"$work/early_last_wraps.sv"
+cmp -s "$rtl" "$work/early_last_wraps.sv" && echo "     early_last_wraps: the counter update was not found in $rtl"
+expect early_last_wraps 1 "^PROOF FAIL .*step_early_last fails at step [0-9]+" --rtl "$work/early_last_wraps.sv"
+
 expect missing_rtl 1 "^PROOF FAIL .*none.sv not found" --rtl "$work/none.sv"
 
 echo "$passed passed, $failed failed"

@@ -9,9 +9,9 @@ C5 and C6 from the placed and routed layouts at full size. The plan was
 changed for every one of them. T1 to T7 come from a review of the designed
 clock trunk in the plan, and S1 to S6 from a review of the SRAM schedule,
 the subtree balance and the gate instances. M14, M103 and M105 are mutants that survived
-the sign-off mutant check of run ``release-1.0``, numbered as in its mutant
-table. The testbench is locked for this release, so they are listed with the
-reason that the bench misses them. Bench runs are named by the test that
+the sign-off mutant check from run ``release-1.0`` to ``release-1.2``,
+numbered as in its mutant table. Each now has a test, listed with the other
+survivors of a second draw in the testbench notes (``tests/README.rst``). Bench runs are named by the test that
 they select, and flow runs by the report that they come from.
 
 .. list-table::
@@ -199,42 +199,39 @@ they select, and flow runs by the report that they come from.
        (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock
        gates would no longer be held open.
      - Low
-     - No design change. The mutant differs from the design only with
-       ``scan_en`` high and ``scan_mode`` low, which is neither the functional
-       nor the shift mode.
-     - None yet, listed. Every bench run holds ``scan_en`` and ``scan_mode``
-       at 0. The scan chains are stitched in the layout, so in the RTL
-       ``scan_en`` reaches only the clock gates' test enable. The scan shift
-       check raises both pins together. A stronger test follows with the
-       renewed testbench
-     - survived (mutant check, ``release-1.0``)
+     - No design change. The interface now states what ``scan_en`` alone
+       does before the chains are connected: the FIFO entries load in every
+       cycle, so results waiting on ``cor_ready`` are lost and zero filled.
+     - Bench run ``backpressure`` (scan_en alone while a walked window waits
+       on ``cor_ready``)
+     - caught (mutant check, ``release-1.3``)
    * - M103
      - ``walk_blocked_delay[1]`` inverted in ``walk_stuck``
        (``rtl/xtc_out_seq.sv``). The credit-blocked release would act only in
        the second cycle of each blocked stretch, where it should act in every
        cycle from the third on.
      - Low
-     - No design change. The release matters only when the walk is blocked
+     - No design change. The release matters only when the walk is stopped
        on the window that the sequencer awaits. That cannot arise at 5 lanes,
        and the release is kept for 3 lanes (Sheratan-XTC specification, FIFO
-       depth).
-     - None yet, listed. The bench blocks the walk only in the
-       ``err_open_lane`` case of run ``backpressure``, and only after the walk
-       of the awaited window has left the pipeline. That alone starts the
-       zero fill there, so ``walk_stuck`` changes no beat. A test of the
-       release needs a 3-lane bench. A stronger test follows with the renewed
-       testbench
-     - survived (mutant check, ``release-1.0``)
+       depth). The interface now gives its outcome.
+     - The 3-lane bench (``make lanes3``, case ``err_release``) and its
+       failure test, which runs this change. The sign-off mutant check
+       builds 5 lanes only
+     - caught by the 3-lane bench's failure test; survives the 5-lane
+       mutant check (``release-1.3``)
    * - M105
      - Bit 13 of the 32-bit ``WINDOWS_IN`` counter (``windows_in`` in
        ``rtl/xtc_regs.sv``) stuck at 0. The count would go wrong once 8,192
        windows have entered since the last clear.
      - Low
      - No design change.
-     - None yet, listed. Every bench case clears the counters before it
-       starts and runs at most 8 windows, so bits 4 to 31 of ``windows_in``
-       never become 1. A stronger test follows with the renewed testbench
-     - survived (mutant check, ``release-1.0``)
+     - The counter proof (``make counter-proof``), which proves the step,
+       width, clear and read-back of every counter of the register file from
+       any start state, and its failure test, which holds this bit at 0. The
+       testbench would need 8,192 windows
+     - caught by the proof's failure test; survives the mutant check
+       (``release-1.3``)
    * - T1
      - The specification's trunk runs from the root to the last buffer above
        each leaf cluster. The designed trunk's rule covered only its own 128

@@ -960,3 +960,10 @@ measured at 256 rows, with the shortest list allowed, with ``WALK_LEAD`` at its
 reset value and at the list's value, and with a channel that closes at its
 latest allowed row. The runs that cover each review finding are listed in the
 Sheratan-XTC design review.
+
+The main bench builds 5 lanes, at which the credit-blocked release cannot
+arise. A second bench builds 3 lanes and runs a list whose lane 2 fills its
+FIFO while lanes 0 and 1 never close, so that every zero fill comes from the
+release. The counters of the register file are proved from the RTL, since
+the bench cannot count to the upper bits of ``WINDOWS_IN`` (8,192 windows)
+or saturate ``EARLY_LAST`` (65,536 windows) within its time.

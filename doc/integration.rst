@@ -9,7 +9,9 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 rising edges aligned.
 
 The figures below come from the release run ``release-1.2`` of commit
-d8bad35, and each is marked with its run. Figures marked ``release-1.0``
+d8bad35, and each is marked with its run. Release 1.3 (commit 1646c80, run
+``release-1.3``) hands over the same layout and views, rebuilt from the same
+stage outputs, with the same sign-off figures. Figures marked ``release-1.0``
 were read on that run and hold for the later releases, whose pins, supplies
 and reserved tracks are the same: ``release-1.2``'s pin order file equals
 ``release-1.0``'s. The ports and their protocols are specified in the

@@ -846,3 +846,36 @@ later runs to it.
      - 3.251
      - 153,258
      - release-1.2
+   * - ``probe-1``
+     - 245ad9c
+     - mutant check, second draw (``--seed 2``), release 1.2's testbench: all modules 23 of 30, below the bar of 85%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.3
+   * - ``probe-2``
+     - e37a43f
+     - mutant check, second draw (``--seed 2``), release 1.3's testbench: 27 of 30 and 17 of 20, both bars met
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.3
+   * - ``release-1.3``
+     - 1646c80 (every stage as ``release-1.2``)
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF OPEN (power goal)
+     - +0.041
+     - 0
+     - +0.066
+     - 2,224
+     - 0 (main rules), LVS pass
+     - 3.251
+     - 153,258
+     - release-1.3

@@ -157,4 +157,9 @@ passed:
    VIEWS PASS
    7 passed, 0 failed
 
+Continuous integration (``.ci/run`` with an empty home folder) passed 13 of
+13 steps on commit 1646c80 in 21 minutes with nothing else running. The four
+new steps (the counter proof, the 3-lane bench and their failure tests) took
+15 s of it, and the sign-off command's function checks 258 s.
+
 Not run: the kit's extra DRC rules (``signoff/xtc.toml`` gives the reason).

@@ -204,7 +204,9 @@ they select, and flow runs by the report that they come from.
        cycle, so results waiting on ``cor_ready`` are lost and zero filled.
      - Bench run ``backpressure`` (scan_en alone while a walked window waits
        on ``cor_ready``)
-     - caught (mutant check, ``release-1.3``)
+     - caught (mutant check, ``release-1.3``); not in the second draw
+       (``probe-2``), which drew ``scan_mode`` stuck at 1 in the same OR,
+       caught
    * - M103
      - ``walk_blocked_delay[1]`` inverted in ``walk_stuck``
        (``rtl/xtc_out_seq.sv``). The credit-blocked release would act only in
@@ -219,7 +221,8 @@ they select, and flow runs by the report that they come from.
        failure test, which runs this change. The sign-off mutant check
        builds 5 lanes only
      - caught by the 3-lane bench's failure test; survives the 5-lane
-       mutant check (``release-1.3``)
+       mutant check (``release-1.3``); not in the second draw (``probe-2``),
+       whose ``walk_blocked`` stuck at 0 (92) the same failure test catches
    * - M105
      - Bit 13 of the 32-bit ``WINDOWS_IN`` counter (``windows_in`` in
        ``rtl/xtc_regs.sv``) stuck at 0. The count would go wrong once 8,192
@@ -231,7 +234,8 @@ they select, and flow runs by the report that they come from.
        any start state, and its failure test, which holds this bit at 0. The
        testbench would need 8,192 windows
      - caught by the proof's failure test; survives the mutant check
-       (``release-1.3``)
+       (``release-1.3``); not in the second draw (``probe-2``), whose
+       ``EARLY_LAST`` wrap (98) the proof's failure test also catches
    * - T1
      - The specification's trunk runs from the root to the last buffer above
        each leaf cluster. The designed trunk's rule covered only its own 128

@@ -298,6 +298,7 @@ module xtc
   ) u_list_store (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (test_enable),
     .list_read      (list_read),
     .list_row       (list_row),
     .entries        (entries),

@@ -29,13 +29,24 @@ module xtc_lane_fifo #(
   logic [COUNT_BITS-1:0]   free_kept;
   logic [COUNT_BITS-1:0]   free_popped;
   logic [WIDTH-1:0]        storage [DEPTH];
+  logic                    write_clk;
   logic [DEPTH-1:0]        entry_clk;
+
+  // write clock, running only in the cycles in which the lane writes
+  // The entry gates hang below it, so the free-running tree stops at one gate a
+  // lane instead of reaching every entry gate across the fifo.
+  xtc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
 
   // storage, one gate per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     xtc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
+      .clk         (write_clk),
+      .enable      (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[i])
     );

@@ -3,6 +3,7 @@ module xtc_list_store #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                list_read,
   input  logic [7:0]          list_row,
   output logic [LANES*32-1:0] entries,
@@ -25,6 +26,7 @@ module xtc_list_store #(
   logic [SRAMS*64-1:0] sram_data;
 
   logic                read_made;
+  logic                entry_clk;
   logic                access_pending;
   logic                access_loaded;
   logic [2:0]          access_lane_held;
@@ -82,10 +84,17 @@ module xtc_list_store #(
   end
 
   // entry register, also the path of control reads so that DOUT feeds one register
-  always_ff @(posedge clk) begin
-    if (read_made) begin
-      entries <= sram_data[LANES*32-1:0];
-    end
+  // A gate holds it between reads, so DOUT reaches the register without a load
+  // multiplexer on the read stage's short path.
+  xtc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_made),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entries <= sram_data[LANES*32-1:0];
   end
 
   // requests come only while stopped and idle

@@ -117,13 +117,50 @@ proc register_groups {points boxes span} {
   return $groups
 }
 
-proc split_clock_gates {span} {
+# registers whose data comes straight from an SRAM
+proc reads_sram {sinks} {
+  foreach iterm $sinks {
+    set data [[$iterm getInst] findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc gates_below {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]] ? 1 : [continue]}}]]
+}
+
+# gates that drive registers are split first, and the lane write gates above
+# them then by the places of the entry gates and their copies, with a span of
+# their own
+proc split_clock_gates {span upper_span} {
+  set block [ord::get_db_block]
+  set gates [lmap inst [$block getInsts] {expr {[is_clock_gate $inst] ? $inst : [continue]}}]
+  set lower [lmap gate $gates {expr {[gates_below $gate] == 0 ? $gate : [continue]}}]
+  set upper [lmap gate $gates {expr {[gates_below $gate] > 0 ? $gate : [continue]}}]
+  set ::clock_gate_serial 0
+  set copies [copy_clock_gates $lower $span]
+  set upper_copies [copy_clock_gates $upper $upper_span]
+  puts "clock gates: [llength $lower] gates, $copies copies for register groups within $span um"
+  puts "clock gates: [llength $upper] gates above gates, $upper_copies copies for gate groups within $upper_span um"
+  return [expr {$copies + $upper_copies}]
+}
+
+proc copy_clock_gates {gates span} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set boxes [macro_boxes]
-  set gates [lmap inst [$block getInsts] {expr {[is_clock_gate $inst] ? $inst : [continue]}}]
   set copies 0
-  set serial 0
   foreach gate $gates {
     set output [$gate findITerm GCLK]
     set net [$output getNet]
@@ -135,6 +172,11 @@ proc split_clock_gates {span} {
     foreach iterm $sinks {
       set box [[$iterm getInst] getBBox]
       lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    # a gate of SRAM read registers stays one instance with its own tree, which
+    # the tree builder balances as a whole
+    if {[reads_sram $sinks]} {
+      continue
     }
     set groups [register_groups $points $boxes [expr {$span * $unit}]]
     if {[llength $groups] < 2} {
@@ -165,9 +207,10 @@ proc split_clock_gates {span} {
       }
       set members [lindex $groups $index]
       set centre [lindex $centres $index]
+      set serial $::clock_gate_serial
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$serial"]
       set copy_net [odb::dbNet_create $block "clock_gate_copy_$serial"]
-      incr serial
+      incr ::clock_gate_serial
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -185,7 +228,6 @@ proc split_clock_gates {span} {
       incr copies
     }
   }
-  puts "clock gates: [llength $gates] gates, $copies copies for register groups within $span um"
   return $copies
 }
 
@@ -341,6 +383,16 @@ proc latest_register_arrival {clock corner} {
   return $latest
 }
 
+# the latest register that the SRAM floor and the early registers' floor
+# follow, held to the limit where a few registers still lie above it
+proc schedule_latest {clock corner} {
+  set latest [latest_register_arrival $clock $corner]
+  if {[info exists ::schedule_latest_limit]} {
+    set latest [expr {min($latest, $::schedule_latest_limit)}]
+  }
+  return $latest
+}
+
 # read registers that come less than the lead after their SRAM get delay
 # buffers in front of their clock pins, one stage a round
 proc delay_read_registers {needs corner buffer_cell rounds} {
@@ -388,7 +440,12 @@ proc ungated_tree_size {clock} {
   set gates 0
   foreach inst [$block getInsts] {
     if {[is_clock_gate $inst]} {
-      incr gates
+      set upstream [[$inst findITerm CLK] getNet]
+      set driver [expr {$upstream eq "NULL" ? "NULL" : [$upstream getFirstOutput]}]
+      if {$upstream ne "NULL" && ([llength [$upstream getBTerms]] > 0
+          || ($driver ne "NULL" && [is_tree_buffer [$driver getInst]] && [ungated_source [$driver getInst]] eq $clock))} {
+        incr gates
+      }
       continue
     }
     if {![is_tree_buffer $inst] || [ungated_source $inst] ne $clock} {
@@ -403,6 +460,183 @@ proc ungated_tree_size {clock} {
     set wire [expr {$wire + double([$box dx] + [$box dy]) / $unit}]
   }
   return [list $buffers $wire $gates]
+}
+
+# ungated taps
+# output nets of the tree buffers that hang from the clock port through tree
+# buffers alone, with the output pin and the buffer's centre
+
+proc ungated_taps {clock} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin $output]
+    if {![sta::is_clock $pin] || [ungated_source $inst] ne $clock} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend taps [list [$output getNet] $pin [$box xCenter] [$box yCenter]]
+  }
+  return $taps
+}
+
+proc tap_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# nearest tap with room whose arrival lies in the window
+proc pick_tap {taps x y earliest latest corner unit {exclude ""}} {
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net pin tap_x tap_y
+    if {$net eq $exclude || [tap_loads $net] >= $::cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set time [clock_pin_arrival $pin $corner]
+    if {$time >= $earliest && $time <= $latest} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+
+# late branches
+# The tree builder sizes its buffers on estimated wires, and a branch whose
+# trunk detours round an SRAM row can come out far later on the global routes
+# than the rest. Every weaker tree buffer from the port down to the head of a
+# subtree that ends later than the given share of all subtrees takes the
+# largest size, so that the balance does not lift every other subtree to it.
+
+proc speed_late_branches {share cell} {
+  set block [ord::get_db_block]
+  set corner $::cts_balance_corner
+  set master [[ord::get_db] findMaster $cell]
+  set heads [subtree_heads $::cts_sram_clock $::cts_balance_registers $::cts_balance_spread $corner]
+  set latest_by_head [dict create]
+  dict for {name pins} $heads {
+    dict set latest_by_head $name [lindex [arrival_range $pins $corner] 1]
+  }
+  set sorted [lsort -real [dict values $latest_by_head]]
+  set bound [lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]]
+  set late 0
+  set sized [dict create]
+  dict for {name latest} $latest_by_head {
+    if {$latest - $bound <= $::cts_balance_threshold} {
+      continue
+    }
+    incr late
+    set probe [$block findInst $name]
+    while {1} {
+      if {[is_tree_buffer $probe] && ![$probe isDoNotTouch] && [$probe getMaster] ne $master} {
+        $probe swapMaster $master
+        dict set sized [$probe getName] 1
+      }
+      set input [input_iterm $probe]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] > 0} {
+        break
+      }
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set probe [$driver getInst]
+    }
+  }
+  return [list $late $bound [dict size $sized]]
+}
+
+# late registers
+# A delay buffer at the end of a long clock net can come out far slower once
+# routed than on the global routes, and put the registers below it over the
+# insertion limit. Such a buffer is taken off where the registers below keep
+# their setup, the paths that they launch keep their hold, and none of them
+# drops below the floor.
+
+proc clock_pad {inst} {
+  foreach pattern {clock_balance_pad* capture_clock_pad* read_clock_pad* clock_lift*} {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pads_above {iterm} {
+  set pads {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[clock_pad $inst]} {
+      lappend pads $inst
+    }
+    set input [input_iterm $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $pads
+}
+
+proc trim_late_pads {limit floor} {
+  set corner $::cts_balance_corner
+  set removed 0
+  set kept 0
+  set late 0
+  foreach pin [register_clock_pins $::cts_sram_clock] {
+    set time [clock_pin_arrival $pin $corner]
+    if {$time eq "" || $time <= $limit} {
+      continue
+    }
+    incr late
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    foreach pad [pads_above $iterm] {
+      set time [clock_pin_arrival $pin $corner]
+      if {$time <= $limit} {
+        break
+      }
+      set below [lindex [collect_subtrees [[$pad findITerm X] getNet]] 0]
+      set delay [expr {[clock_pin_arrival [get_pins [$pad getName]/X] $corner]
+                       - [clock_pin_arrival [get_pins [$pad getName]/A] $corner]}]
+      lassign [arrival_range $below $corner] low high
+      set cells [get_cells [lmap item $below {[$item getInst] getName}]]
+      set data_pins [get_pins [lmap item $below {expr {"[[$item getInst] getName]/D"}}]]
+      set setup 1e9
+      foreach path_end [find_timing_paths -to $data_pins -scene slow -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set setup [get_property $path_end slack]
+      }
+      set hold 1e9
+      foreach path_end [find_timing_paths -from $cells -scene fast -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set hold [get_property $path_end slack]
+      }
+      if {$low - $delay < $floor || $setup - $delay < $::late_pad_setup_margin || $hold - 0.6 * $delay < $::eco_hold_margin} {
+        incr kept
+        continue
+      }
+      remove_clock_pad $pad
+      incr removed
+    }
+  }
+  summary_line [format "late registers: %d over %.3f ns, %d delay buffers above them taken off, %d kept for setup, hold or the floor" \
+    $late $limit $removed $kept]
+  return $removed
 }
 
 # subtree balance
@@ -599,7 +833,7 @@ proc launch_slack {inst} {
 proc adjust_sram_clock_lead {window} {
   set block [ord::get_db_block]
   set corner $::cts_balance_corner
-  set floor [expr {[latest_register_arrival $::cts_sram_clock $corner] - $window}]
+  set floor [expr {[schedule_latest $::cts_sram_clock $corner] - $window}]
   set removed 0
   set added 0
   set read_pads 0
@@ -717,7 +951,7 @@ proc lift_early_registers {window} {
   set unit [$block getDbUnitsPerMicron]
   set corner $::cts_balance_corner
   set step $::clock_balance_step
-  set latest [latest_register_arrival $::cts_sram_clock $corner]
+  set latest [schedule_latest $::cts_sram_clock $corner]
   set floor [expr {$latest - $window}]
   set groups [dict create]
   foreach pin [register_clock_pins $::cts_sram_clock] {

@@ -43,7 +43,7 @@ puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
 
 # clock gates split by register group
 
-split_clock_gates $::cts_gate_group_span
+split_clock_gates $::cts_gate_group_span $::cts_lane_gate_span
 global_connect
 pad_listed_cells
 detailed_placement
@@ -96,54 +96,8 @@ puts [format "clock trees: latest register %.3f ns, SRAM floor %.3f ns, %d delay
 # does not delay the registers below. Delay buffers then bring its pins to
 # their target, and a branch that comes out late moves to an earlier net
 
-set taps {}
-foreach inst [$block getInsts] {
-  if {![is_tree_buffer $inst]} {
-    continue
-  }
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-  if {![sta::is_clock $pin]} {
-    continue
-  }
-  # taps only on ungated branches of the clock
-  if {[ungated_source $inst] ne $lead_clock} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend taps [list $net $pin [$box xCenter] [$box yCenter]]
-}
+set taps [ungated_taps $lead_clock]
 puts "clock trees: [llength $taps] ungated taps on $lead_clock"
-
-proc tap_loads {net} {
-  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-}
-
-# nearest tap with room whose arrival lies in the window
-proc pick_tap {taps x y earliest latest corner unit {exclude ""}} {
-  set best ""
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign $tap net pin tap_x tap_y
-    if {$net eq $exclude || [tap_loads $net] >= $::cts_cluster_size} {
-      continue
-    }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance >= $best_distance} {
-      continue
-    }
-    set time [clock_pin_arrival $pin $corner]
-    if {$time >= $earliest && $time <= $latest} {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  return $best
-}
 
 set unit [$block getDbUnitsPerMicron]
 set sram_branches {}

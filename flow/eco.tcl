@@ -408,6 +408,11 @@ proc delay_failing_captures {} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
+    # a gate's enable is mended in logic, because a later gate clock would
+    # move every register below it
+    if {[is_clock_gate $inst]} {
+      continue
+    }
     set hold 1e9
     foreach hold_end [find_timing_paths -to $pin -scene fast -path_delay min -group_path_count 1 -endpoint_path_count 1] {
       set hold [get_property $hold_end slack]
@@ -523,6 +528,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round > 1} {
     rescue_sram_reads
   }
+  trim_late_pads $eco_capture_latest [expr {$eco_capture_latest - $eco_sink_window}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   tool_repair_effort $eco_setup_effort
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_passes

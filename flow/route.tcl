@@ -57,6 +57,15 @@ estimate_parasitics -global_routing
 # the detailed routes follow these guides, so the subtrees, SRAMs and clk_cfg
 # are balanced here, ahead of the repair
 
+global_route -start_incremental
+lassign [speed_late_branches $route_late_share $route_late_buffer] late_heads late_bound late_sized
+summary_line [format "late branches: %d subtrees after %.3f ns, %d tree buffers sized up to %s" \
+  $late_heads $late_bound $late_sized $route_late_buffer]
+pad_listed_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
 for {set round 1} {$round <= $route_balance_rounds} {incr round} {
   global_route -start_incremental
   set balanced [balance_subtrees]

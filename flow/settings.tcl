@@ -115,7 +115,7 @@ set cts_balance_corner slow
 # each SRAM clock pin comes its lead ahead of its earliest read register, by
 # SRAM type, and no earlier than the sink window below the latest register
 set cts_sram_clock clk_core
-set cts_sram_leads {RM_IHPSG13_2P_256x32_c2_bm_bist 0.15 RM_IHPSG13_1P_256x64_c2_bm_bist 0.3}
+set cts_sram_leads {RM_IHPSG13_2P_256x32_c2_bm_bist 0.15 RM_IHPSG13_1P_256x64_c2_bm_bist 0.15}
 set cts_sink_window 0.45
 set cts_sram_tolerance 0.05
 set sram_read_depth 8
@@ -135,6 +135,9 @@ set cts_match_limit 30
 
 # gate copies serve register groups no wider than about half a channel
 set cts_gate_group_span 300
+# a lane write gate gets a copy for each group of entry gates within 600 um,
+# about a quarter of its fifo, which keeps its gated tree to three levels
+set cts_lane_gate_span 600
 
 # timing repair after the tree
 set cts_setup_margin 0.05
@@ -212,6 +215,10 @@ set cts_balance_pad sg13g2_buf_4
 set balance_first_step 0.12
 set balance_limit 4
 set route_balance_rounds 2
+# branches to subtrees later than nine in ten of all subtrees take the
+# largest buffer before the balance
+set route_late_share 0.9
+set route_late_buffer sg13g2_buf_16
 set route_sink_window 0.5
 set eco_balance_rounds 0
 
@@ -234,6 +241,14 @@ set eco_port_skew_limit 0.4
 # no register clocked after this by the routed repair's delay buffers: the
 # specification's 3.0 ns insertion limit less 0.1 ns for a routing pass
 set eco_capture_latest 2.9
+# the routed schedule sets its floors from the latest register, but no higher
+# than that bound, so that a few late registers do not lift the SRAMs and
+# their read registers after them
+set schedule_latest_limit 2.9
+# a delay buffer above registers over that bound comes off even where their
+# setup then misses by up to 0.2 ns, because the routed repair's logic repair
+# follows in the same round
+set late_pad_setup_margin -0.2
 set eco_port_tap_window 0.15
 # scan and reset ports carry no functional data
 set eco_port_skip_patterns {scan_* rst_*}

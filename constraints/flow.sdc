@@ -11,3 +11,12 @@ source [file join [file dirname [info script]] block.sdc]
 # the first synchronizer stage
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$control_clock -min 0.0 [get_ports rst_cfg_n]
+
+# scan enable
+# scan_en changes only between shift and capture of the 40 ns test clock, and
+# its buffer tree is built for that rather than for the functional clocks.
+# Both sign-off modes hold scan_en constant and time none of these paths. Here
+# they are held to 25 ns, which leaves the tree 22.5 ns after the input delay,
+# within the 24 ns that the test clock leaves after its 16 ns input budget.
+# Hold is checked as before
+set_max_delay 25 -from [get_ports scan_en]

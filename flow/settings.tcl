@@ -97,6 +97,18 @@ set place_setup_margin 0.0
 set picture_resolution 2
 set scan_chain_count 16
 
+# constants and scan_en
+# the Liberty fanout limit of 8 bounds every tie cell and tree buffer. The
+# repeater spacing keeps a wire's delay near that of a buffer on the
+# placement's wire values, and the slew target keeps the tree clear of the
+# routed repair's margin and its slow-net buffers
+set constant_fanout 8
+set scan_enable_fanout 8
+set scan_enable_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_repeater sg13g2_buf_8
+set scan_enable_repeater_spacing 500
+set scan_enable_slew_target 0.5
+
 # timing report groups
 set report_bank_registers {*u_bank.read_data*}
 set report_operand_registers {u_gather.lane_operand*}

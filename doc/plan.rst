@@ -657,9 +657,10 @@ checked at the fast corner. Setup uncertainty is 0.19 ns and hold uncertainty
 SRAM read stage
 ~~~~~~~~~~~~~~~
 
-Each read register lies within 30 um of its ``DOUT`` pin. A bank's read
-register takes ``DOUT`` directly, and a list entry register takes it through
-the entry's load multiplexer, two gate levels. The figures are those of the
+Each read register lies within 30 um of its ``DOUT`` pin and takes ``DOUT``
+directly. A list entry register holds its value between reads behind a clock
+gate of its own, enabled by the read of the cycle before, where it had a load
+multiplexer of two gate levels up to release 1.3. The figures are those of the
 worst read paths of ``release-1.1`` at the slow corner, with the 5% derate.
 
 =====================================================  ============  ============
@@ -669,18 +670,19 @@ clock period                                           6.25          6.25
 setup uncertainty                                      -0.19         -0.19
 read register setup                                    -0.32         -0.32
 SRAM clock-to-output                                   -5.56         -5.49
-load multiplexer                                       \-            -0.46
-slack with the SRAM and its read register together     +0.18         -0.21
-planned lead                                           +0.15         +0.3
-slack with the planned lead                            about +0.33   about +0.09
+slack with the SRAM and its read register together     +0.18         +0.25
+planned lead                                           +0.15         +0.15
+slack with the planned lead                            about +0.33   about +0.40
 =====================================================  ============  ============
 
 The lead is counted from the SRAM clock pin to the earliest of the SRAM's own
-read registers, found from the fan-out of its ``DOUT`` pins. A bank SRAM needs
-none, and 0.15 ns covers the extraction and the routed repair. A list SRAM
-needs at least 0.21 ns. Nothing asks for an SRAM to come ahead of the other
-registers, so every SRAM clock pin is kept inside the window that the
-registers span (Clock limits).
+read registers, found from the fan-out of its ``DOUT`` pins. No SRAM needs
+one, and 0.15 ns covers the extraction and the routed repair. With the load
+multiplexer (0.46 ns on ``release-1.1``) a list SRAM needed at least 0.21 ns,
+and its planned lead of 0.3 ns delayed the list entry registers so far that
+they were the latest subtree of the tree (Subtree balance). Nothing asks for
+an SRAM to come ahead of the other registers, so every SRAM clock pin is kept
+inside the window that the registers span (Clock limits).
 
 SRAM inputs
 ~~~~~~~~~~~
@@ -788,42 +790,58 @@ corners.
 Gate instances
 ~~~~~~~~~~~~~~
 
-The gated trees toggle only when their gate opens, but the ungated tree must
-reach every gate instance. On ``release-1.1`` it took 29.7 mW of the 38.6 mW
-clock network and of the 68.2 mW on the workload test, against the goal of
-48 mW in the sign-off configuration. Its 1,194 buffers in the power report
-reach 3,142 gate instances and 2,722 ungated registers. The 320 FIFO entry gates make almost all the
-instances, because each entry's 72 registers stand in their bit columns
-across the whole FIFO (about 1,600 x 700 um), which each column's read
-multiplexer needs.
+The gated trees toggle only when their gate opens, but the ungated tree
+toggles in every cycle and must reach every gate instance. On ``release-1.3``
+the clock network took 48.27 mW of the 77.79 mW on the workload test. The
+ungated tree's 2,814 buffers took 39.57 mW and reached 3,082 gate instances,
+2,932 of them FIFO entry gates and their copies, whose clock pins took
+7.02 mW. The branches that led to entry gates alone held 1,420 of the buffers
+and 18.52 mW. Each entry's 72 registers stand in their bit columns across
+their lane's FIFO (up to about 1,300 x 1,000 um), which each column's read
+multiplexer needs, so an entry gate has a copy for every group of its
+registers within 300 um.
 
-How far one gated tree may reach is set by the latest register, which the
-subtree balance lifts every other subtree to, and by the FIFO area's routing.
-A gate instance serves registers that no SRAM separates within a span. The
-figures are at the tree stage, on ``release-1.1``'s placement.
+Each lane's FIFO write clock is therefore gated in two levels. A lane write
+gate, enabled in the cycles in which the lane writes its FIFO, drives the
+lane's 64 entry gates and their copies through a gated tree of its own, and
+an entry gate is enabled by the write pointer alone. The ungated tree reaches
+the lane write gates, the lane pipeline gates, the bank read gates and the
+list entry gate with their copies.
 
-==================================  ===========  ===========  ===========
-Span                                300 um       1,000 um     no limit
-==================================  ===========  ===========  ===========
-gate instances                      3,142        664          395
-ungated tree buffers                1,195        849          809
-ungated tree capacitance (pF)       65.2         38.2         34.9
-registers (ns)                      1.97-2.41    2.06-2.58    2.39-2.92
-expected power (mW, estimate)       68           50           48
-==================================  ===========  ===========  ===========
+On the workload test a lane writes each of the 51 or 52 channels that it owns
+once in every window of 256 cycles, so its write gate is open in 20% of the
+cycles. Its gated tree and the entry gates' clock pins toggle at that rate,
+and an entry gate passes an edge in one of 64 of them. Taken from
+``release-1.3``'s power report branch by branch, the entry gates and their
+branches (25.54 mW) come to about 5.1 mW at that rate, and the expected clock
+network is about 28 mW and the workload total about 57 mW. Run ``gate-1``
+measured less, because the tree that reaches the remaining gates and the
+2,562 ungated registers has half the buffers and half the wire:
 
-The power is estimated from ``release-1.1``'s power report: 30.96 mW outside
-the ungated tree and the gates, 0.455 mW for each pF of the ungated tree's
-capacitance on estimated wires and 2.4 uW for each gate instance. At
-1,000 um the global route overflowed by 7,072 tracks against 6,318 at 300 um
-(``sched-2``), and once balanced and routed the latest register came to
-3.086 ns (``sched-6``), over the 3.0 ns limit. The span therefore stays at
-300 um, and the power stays over its goal (``signoff/pending``). On
-``release-1.2`` the flow made 3,082 gate instances, and the ungated tree
-had 2,814 buffers, 1,517 of them the subtree balance's delay buffers, with
-275,960 um of routed wire; the clock network took 48.27 mW of the 77.79 mW
-on the workload test, above the estimate of the table, which counts no
-delay buffers.
+==========================================  ==============  ==============
+Figure                                      ``release-1.3``  ``gate-1``
+==========================================  ==============  ==============
+gate instances on the ungated tree          3,082           140
+ungated tree buffers at the tree stage      1,204           746
+ungated tree net box at the tree stage      207,045 um      109,244 um
+ungated tree buffers, final                 2,814           1,266
+ungated tree power                          39.57 mW        16.01 mW
+lane write gate trees (1,763 buffers)       \-              0.32 mW
+entry gates' clock pins                     7.02 mW         0.12 mW
+clock network                               48.27 mW        18.20 mW
+workload total                              77.79 mW        47.22 mW
+==========================================  ==============  ==============
+
+The second gate level lies in series with the first. On ``gate-1``'s tree
+stage a lane write gate took 0.23 to 0.29 ns and its gated tree, which spans
+the lane's FIFO, another 0.65 ns to the entry gates. The tree builder
+balances the other branches to the FIFO branches, so every register came
+about 0.4 ns later than on ``release-1.3`` (2.31 to 2.91 ns against 1.93 to
+2.46 ns at the tree stage), and the latest register on the routed database
+came to 3.08 ns, over the 3.0 ns limit. A lane write gate therefore gets a
+copy for each group of its entry gates within 600 um, about a quarter of its
+FIFO, as the entry gates do for their registers, which keeps each gated tree
+to three buffer levels (run ``gate-3``).
 
 Subtree balance
 ~~~~~~~~~~~~~~~

@@ -37,11 +37,11 @@ floorplan: synth
 
 place: floorplan
 	$(KEYED) place $(XTC_BUILD)/2_place.odb -- build/keys/floorplan.key $(FLOW_COMMON) flow/rules.tcl \
-	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
+	    flow/place.tcl -- $(PLACE_ROUTE) flow/place.tcl
 
 cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl \
-	    flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
+	    flow/scan_stitch.tcl flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
 	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/clock_arrival.tcl \
@@ -74,7 +74,7 @@ equiv: synth
 	    -- $(EQUIVALENCE)
 
 # own checks that sign-off does not make
-scan-shift: place
+scan-shift: cts
 	python3 scripts/scan_shift.py
 
 reset-x: synth
@@ -128,8 +128,9 @@ function:
 early: place
 	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early
 
-floorplan-check: place
+floorplan-check: place cts
 	$(PLACE_ROUTE) scripts/check_floorplan.tcl
+	XTC_CHECK_STAGE=cts $(PLACE_ROUTE) scripts/check_floorplan.tcl
 
 route-check: eco
 	python3 scripts/check_route.py $(XTC_BUILD)/reports/5_eco_summary.rpt

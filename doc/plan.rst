@@ -957,14 +957,37 @@ trunk wire off Metal4 and Metal5            under 5%
 Scan
 ----
 
-Full scan uses 16 chains of balanced length, stitched by placement after the
-first global placement, from ``scan_in[i]`` to ``scan_out[i]``. A chain that
-passes from ``clk_cfg`` to ``clk_core`` registers gets a lockup latch. No chain
-ends on a synchronizer's first stage, because no port may be driven from a
-stage that can go metastable. In ``scan_mode`` the clock gates are open and the
-reset synchronizers are bypassed. The scan ports are declared in the RTL
-with ``scan_out`` tied low, and the scan stage rewires them. The SRAMs are not
-on the chains.
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, whose
+lengths differ by at most one flop. The SRAMs are not on the chains. The scan
+ports are declared in the RTL with ``scan_out`` tied low, and the tree stage
+stitches the chains once the clock trees and the SRAM schedule are built and
+before its timing repair, so that hold repair sees the final shift paths.
+Placement leaves every scan input on its own flop's output.
+
+The chains follow the leaves of the clock trees. The walk starts at each clock
+port and passes tree buffers, inverters and clock gates, gate copies and
+nested gates included. Of the leaves and subtrees that hang on one net, the
+next is the nearest of those whose mean clock arrival at the slow corner lies
+within 0.03 ns of the latest one left, and within a leaf the nearest flop
+comes next. Chain neighbours then mostly share a leaf, and a flop shifts into
+one clocked no later, so the shift path needs no hold buffer even with
+``scan_en`` free in the flow constraints. The subtree balance of the routing
+stage later pads subtree heads, so the order between subtrees counts for less
+than the shared leaf.
+
+The ``clk_cfg`` flops come first, so exactly one chain passes from ``clk_cfg``
+to ``clk_core`` registers. It gets a lockup latch (``sg13g2_dllrq_1``), open
+while the clock of the next flop is low and clocked from that flop's leaf or,
+where the leaf holds the fanout limit of 8 pins already, from the nearest net
+above it. No chain ends on a synchronizer's first stage, because no port may be
+driven from a stage that can go metastable. A chain that would end on one
+ends on the last flop before it that is none. Each scan input gets a port buffer
+(``sg13g2_buf_4``) and each scan output a ``sg13g2_buf_2``. In ``scan_mode``
+the clock gates are open and the reset synchronizers are bypassed.
+
+The stage writes the chain list ``scan_chains.txt`` (chain, position,
+register, clock), which the scan shift check reads with the tree stage's
+database and the hand-off turns into its scan order.
 
 Verification
 ------------

@@ -216,6 +216,14 @@ detailed_placement
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# scan chains in the order of the tree's leaves
+# stitched before the timing repair, so hold repair sees the final shift paths
+
+source flow/scan_stitch.tcl
+pad_listed_cells
+detailed_placement
+estimate_parasitics -placement
+
 # hold buffers on SRAM inputs
 
 proc sram_input_buffers {macros} {

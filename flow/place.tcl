@@ -137,13 +137,6 @@ set routability_options [list -routability_driven \
 pad_listed_cells
 global_placement -timing_driven {*}$routability_options -density $::place_density {*}$::tool_place_options
 
-# scan chains by location
-
-source flow/scan_stitch.tcl
-pad_listed_cells
-global_placement -incremental -timing_driven {*}$routability_options -density $::place_density \
-  {*}$::tool_place_options
-
 # read registers at their SRAMs
 # the read stage has about 0.3 ns left after the SRAM, so each read register is
 # locked beside its DOUT pin. Regions would fence the narrow channels off for

@@ -95,7 +95,6 @@ set scan_output_pattern {scan_out*}
 set read_register_gates 2
 set place_setup_margin 0.0
 set picture_resolution 2
-set scan_chain_count 16
 
 # constants and scan_en
 # the Liberty fanout limit of 8 bounds every tie cell and tree buffer. The
@@ -150,6 +149,12 @@ set cts_gate_group_span 300
 # a lane write gate gets a copy for each group of entry gates within 600 um,
 # about a quarter of its fifo, which keeps its gated tree to three levels
 set cts_lane_gate_span 600
+
+# scan chains, stitched in tree order
+# neighbours on a net whose clocks differ by less than the tolerance follow
+# each other by distance, since the shift path covers that skew
+set scan_chain_count 16
+set scan_arrival_tolerance 0.03
 
 # timing repair after the tree
 set cts_setup_margin 0.05

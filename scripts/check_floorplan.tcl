@@ -3,7 +3,7 @@ source flow/platform.tcl
 source flow/rules.tcl
 
 set stage [env_or XTC_CHECK_STAGE place]
-set database [env_or XTC_CHECK_DB $build_dir/[expr {$stage eq "place" ? "2_place.odb" : "1_floorplan.odb"}]]
+set database [env_or XTC_CHECK_DB $build_dir/[dict get {floorplan 1_floorplan.odb place 2_place.odb cts 3_cts.odb} $stage]]
 set failures 0
 
 proc report {item passed detail} {
@@ -604,7 +604,7 @@ report layers [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [jo
 
 if {$stage eq "floorplan"} {
   puts [format "%-16s %s" padding "no placed cells in a floorplan database"]
-  puts [format "%-16s %s" "scan chains" "stitched by the placement stage"]
+  puts [format "%-16s %s" "scan chains" "stitched by the tree stage"]
   finish
 }
 
@@ -644,6 +644,11 @@ dict for {y cells} $rows {
   }
 }
 report padding [expr {$unpadded == 0 && $checked > 0}] "$checked listed cells, $unpadded abutting a neighbour"
+
+if {$stage eq "place"} {
+  puts [format "%-16s %s" "scan chains" "stitched by the tree stage"]
+  finish
+}
 
 # scan chains from scan_in[i] to scan_out[i]
 # the search passes repair buffers and inverters, and the nearest scan input

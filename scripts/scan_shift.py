@@ -172,7 +172,7 @@ def check(arguments):
 def main():
     build = os.environ.get("XTC_BUILD", "build/flow")
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
-    parser.add_argument("--db", default=os.path.join(build, "2_place.odb"), help="database to write the netlist from")
+    parser.add_argument("--db", default=os.path.join(build, "3_cts.odb"), help="database to write the netlist from")
     parser.add_argument("--netlist", help="netlist to simulate instead of the database's")
     parser.add_argument("--chains", default=os.path.join(build, "scan_chains.txt"), help="chain list")
     parser.add_argument("--work", default=os.path.join(os.environ.get("XTC_CHECK_DIR", "build/checks"), "scan"),

@@ -5,14 +5,15 @@ place_route=${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route com
 build=${XTC_BUILD:-build/flow}
 floorplan=$build/1_floorplan.odb
 placed=$build/2_place.odb
+tree=$build/3_cts.odb
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 passed=0
 failed=0
 
-for database in "$floorplan" "$placed"; do
+for database in "$floorplan" "$placed" "$tree"; do
   if [ ! -f "$database" ]; then
-    echo "FAIL $database not found: run the floorplan and placement stages first"
+    echo "FAIL $database not found: run the floorplan, placement and tree stages first"
     echo "0 passed, 1 failed"
     exit 1
   fi
@@ -39,18 +40,19 @@ expect() {
 # intact databases
 expect floorplan_intact floorplan 0 "^CHECK PASS" "$floorplan"
 expect placement_intact place 0 "^CHECK PASS" "$placed"
+expect tree_intact cts 0 "^CHECK PASS" "$tree"
 
 # bad copies
 for kind in pin macro strap padding; do
   mutate "$floorplan" $kind
 done
-mutate "$placed" chain
+mutate "$tree" chain
 
 expect moved_pin floorplan 1 "^pins +FAIL .*south pin 0 is raw_data\[1\], expected raw_data\[0\]" "$work/pin.odb"
 expect flipped_macro floorplan 1 "^macros +FAIL .* is R0, not MX" "$work/macro.odb"
 expect strap_on_reserved_track floorplan 1 "^reserved +FAIL .*Metal5 shape of VDD" "$work/strap.odb"
 expect abutting_padded_cells place 1 "^padding +FAIL .* 1 abutting" "$work/padding.odb"
-expect broken_chain place 1 "^scan chains +FAIL .*chain 0 stops after 0 flops" "$work/chain.odb"
+expect broken_chain cts 1 "^scan chains +FAIL .*chain 0 stops after 0 flops" "$work/chain.odb"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -40,8 +40,12 @@ switch $::env(MUTATE_KIND) {
     }
   }
   chain {
-    # the first scan flop of chain 0 loses its scan input
+    # the first scan flop of chain 0 loses its scan input, behind the port buffer
     set net [[$block findBTerm {scan_in[0]}] getNet]
+    set port_buffer [[lindex [$net getITerms] 0] getInst]
+    if {[$port_buffer findITerm X] ne "NULL"} {
+      set net [[$port_buffer findITerm X] getNet]
+    }
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         $iterm disconnect

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 : "${XTC_SIMULATE:?XTC_SIMULATE must hold the simulator command of tools/tools.mk}"
 : "${XTC_PLACE_ROUTE:?XTC_PLACE_ROUTE must hold the place-and-route command of tools/tools.mk}"
 build=${XTC_BUILD:-build/flow}
-database=$build/2_place.odb
+database=$build/3_cts.odb
 chains=$build/scan_chains.txt
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -13,7 +13,7 @@ failed=0
 
 for file in "$database" "$chains"; do
   if [ ! -f "$file" ]; then
-    echo "FAIL $file not found: run the placement stage first"
+    echo "FAIL $file not found: run the tree stage first"
     echo "0 passed, 1 failed"
     exit 1
   fi

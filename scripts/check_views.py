@@ -6,6 +6,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import BUFFER, LATCH, SCAN_FLOP, plain, read_netlist
+
 CORNERS = ("slow", "typ", "fast")
 PIN_TOLERANCE_UM = 0.005
 
@@ -34,6 +37,62 @@ def finish():
 
 class Unparsed(Exception):
     pass
+
+
+# scan order against the netlist
+
+def scan_order(path):
+    chains = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("#") or line.startswith("chain,") or not line.strip():
+                continue
+            fields = line.strip().split(",")
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise Unparsed(f"{path}: unparsed line: {line.strip()}")
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), plain(fields[2])))
+    return {chain: [name for _, name in sorted(members)] for chain, members in chains.items()}
+
+
+def scan_lines(order_path, netlist_path):
+    order = scan_order(order_path)
+    masters, pins, drivers = read_netlist(netlist_path)
+
+    # net and cell that drive a net through buffers, inverters and delay cells
+    def driving(net):
+        while net in drivers and BUFFER.match(masters[drivers[net]]):
+            net = pins[drivers[net]].get("A")
+        return net, drivers.get(net)
+
+    lines = []
+    for chain in range(max(order) + 1 if order else 0):
+        members = order.get(chain, [])
+        if not members:
+            lines.append(f"chain {chain} is empty")
+            continue
+        previous = None
+        for position, name in enumerate(members):
+            if name not in pins:
+                lines.append(f"chain {chain} position {position}: {name} is not in the netlist")
+                break
+            net, driver = driving(pins[name].get("SCD"))
+            if driver is not None and LATCH.match(masters[driver]):
+                net, driver = driving(pins[driver].get("D"))
+            if previous is None and net != f"scan_in[{chain}]":
+                lines.append(f"chain {chain} position 0: {name} shifts from {driver or net}, not scan_in[{chain}]")
+            elif previous is not None and driver != previous:
+                lines.append(f"chain {chain} position {position}: {name} shifts from {driver or net}, "
+                             f"not from position {position - 1} ({previous})")
+            previous = name
+        if previous is not None and driving(f"scan_out[{chain}]")[1] != previous:
+            lines.append(f"chain {chain}: scan_out[{chain}] is not driven by the last position ({previous})")
+    listed = [name for members in order.values() for name in members]
+    flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    if len(set(listed)) != len(listed):
+        lines.append(f"{len(listed) - len(set(listed))} registers are listed twice")
+    if flops - set(listed):
+        lines.append(f"{len(flops - set(listed))} scan flops of the netlist are on no chain")
+    return len(order), len(listed), lines
 
 
 # RTL ports
@@ -445,7 +504,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     views = ["xtc.odb", "xtc.def", "xtc.gds", "xtc.lef", "xtc.v", "xtc_lvs.v", "xtc_func.sdc", "xtc_shift.sdc",
-             "xtc_pins.csv", "xtc_rules.txt"]
+             "xtc_pins.csv", "xtc_scan.csv", "xtc_rules.txt"]
     views += [f"xtc_{corner}.lib" for corner in CORNERS] + [f"xtc_{corner}.spef" for corner in CORNERS]
     absent = [name for name in views if not os.path.isfile(os.path.join(handoff, name))
               or os.path.getsize(os.path.join(handoff, name)) == 0]
@@ -527,6 +586,15 @@ def main():
     report("channels", bool(reserved) and not lines,
            (", ".join(counts) if reserved else "no reserved layers found in flow/settings.tcl")
            + "".join(f"\n    {line}" for line in lines))
+
+    # scan order against the netlist
+    try:
+        chains, registers, lines = scan_lines(os.path.join(handoff, "xtc_scan.csv"), os.path.join(handoff, "xtc.v"))
+        report("scan order", chains > 0 and not lines, f"{chains} chains of {registers} registers follow the netlist"
+               + "".join(f"\n    {line}" for line in lines[:8])
+               + (f"\n    and {len(lines) - 8} more" if len(lines) > 8 else ""))
+    except (Unparsed, OSError) as error:
+        report("scan order", False, f"cannot compare: {error}")
 
     # Liberty arcs against the timer
     for corner in arguments.corners:

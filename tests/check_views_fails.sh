@@ -59,6 +59,9 @@ expect changed_arc 1 "setup raw_valid clk_core rise: view" "$work/changed_arc" -
 copy_with unparsed_line xtc_slow.lib unparsed_line
 expect unparsed_line 1 "^arcs slow +FAIL +cannot compare: .*xtc_slow.lib" "$work/unparsed_line" --corners slow
 
+copy_with swapped_scan xtc_scan.csv swapped_scan
+expect swapped_scan 1 "chain 0 position 5: .* not from position 4" "$work/swapped_scan" --corners slow
+
 copy_with missing_view xtc_typ.lib missing
 expect missing_view 1 "^arcs typ +FAIL +cannot compare" "$work/missing_view" --corners typ
 

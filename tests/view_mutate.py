@@ -4,7 +4,8 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description="Write a bad copy of a hand-off view.")
-parser.add_argument("kind", choices=["moved_pin", "missing_pin", "blocked_channel", "changed_arc", "unparsed_line"])
+parser.add_argument("kind", choices=["moved_pin", "missing_pin", "blocked_channel", "changed_arc", "unparsed_line",
+                                     "swapped_scan"])
 parser.add_argument("source")
 parser.add_argument("target")
 arguments = parser.parse_args()
@@ -44,6 +45,9 @@ elif arguments.kind == "changed_arc":
     end = text.index(");", values)
     later = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) + 0.1:.5f}", text[values + 7:end])
     text = text[:values + 7] + later + text[end:]
+elif arguments.kind == "swapped_scan":
+    # positions 5 and 6 of chain 0 change places
+    replace_once(r"\n0,5,([^,\n]+),([^\n]+)\n0,6,([^,\n]+),", r"\n0,5,\3,\2\n0,6,\1,")
 elif arguments.kind == "unparsed_line":
     replace_once(r"(\n  cell \(\"xtc\"\) \{\n)", r"\1    area ~ 12 ;\n")
 

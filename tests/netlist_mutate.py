@@ -82,12 +82,23 @@ def main():
     else:
         chains = read_chains(arguments.chains)
         if arguments.kind == "short_chain":
-            # the scan output is taken from the register before the last
+            # the scan output is taken from the register before the last, at
+            # the first buffer or inverter after the last register
             members = chains[arguments.chain]
-            buffer = next(name for name in netlist.blocks
-                          if re.search(PIN.format(pin="X"), netlist.text(name))
-                          and plain(netlist.pin(name, "X")) == f"scan_out[{arguments.chain}]")
-            netlist.connect(buffer, "A", netlist.pin(members[-2][1], "Q"))
+            last = plain(netlist.pin(members[-1][1], "Q"))
+            net = f"scan_out[{arguments.chain}]"
+            for _ in range(20):
+                cell = next((name for name in netlist.blocks
+                             if any(re.search(PIN.format(pin=pin), netlist.text(name))
+                                    and plain(netlist.pin(name, pin)) == net for pin in ("X", "Y"))), None)
+                if cell is None:
+                    sys.exit(f"netlist_mutate: nothing drives {net}")
+                net = plain(netlist.pin(cell, "A"))
+                if net == last:
+                    break
+            else:
+                sys.exit(f"netlist_mutate: scan_out[{arguments.chain}] does not reach {members[-1][1]}")
+            netlist.connect(cell, "A", netlist.pin(members[-2][1], "Q"))
             print(f"scan_out[{arguments.chain}] taken from {members[-2][1]}")
         elif arguments.kind == "swap_inputs":
             first = chains[0][0][1]

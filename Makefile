@@ -37,7 +37,7 @@ floorplan: synth
 
 place: floorplan
 	$(KEYED) place $(XTC_BUILD)/2_place.odb -- build/keys/floorplan.key $(FLOW_COMMON) flow/rules.tcl \
-	    flow/place.tcl -- $(PLACE_ROUTE) flow/place.tcl
+	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
 
 cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl \

@@ -959,10 +959,14 @@ Scan
 
 Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, whose
 lengths differ by at most one flop. The SRAMs are not on the chains. The scan
-ports are declared in the RTL with ``scan_out`` tied low, and the tree stage
-stitches the chains once the clock trees and the SRAM schedule are built and
-before its timing repair, so that hold repair sees the final shift paths.
-Placement leaves every scan input on its own flop's output.
+ports are declared in the RTL with ``scan_out`` tied low. Placement stitches
+a first order by location after its first global placement, with the
+``clk_cfg`` flops heading chains from their median eastwards and each chain
+laid as a serpentine, so that its placement sees the chain wires. The tree
+stage takes that order out, with the lockup latch, the scan output buffers
+and the buffers that only the first order used, and stitches the final
+chains once the clock trees and the SRAM schedule are built and before its
+timing repair, so that hold repair sees the final shift paths.
 
 The chains follow the leaves of the clock trees. The walk starts at each clock
 port and passes tree buffers, inverters and clock gates, gate copies and

@@ -220,6 +220,8 @@ estimate_parasitics -placement
 # stitched before the timing repair, so hold repair sees the final shift paths
 
 source flow/scan_stitch.tcl
+scan_unstitch
+scan_connect [scan_tree_order] scan_clock_tap
 pad_listed_cells
 detailed_placement
 estimate_parasitics -placement

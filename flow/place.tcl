@@ -137,6 +137,17 @@ set routability_options [list -routability_driven \
 pad_listed_cells
 global_placement -timing_driven {*}$routability_options -density $::place_density {*}$::tool_place_options
 
+# scan chains by location
+# a first order, which the tree stage replaces by the order of the tree's
+# leaves. Without it the placement and the clock tree came out different, and
+# the tree 0.17 ns later
+
+source flow/scan_stitch.tcl
+scan_connect [scan_location_order] scan_port_clock
+pad_listed_cells
+global_placement -incremental -timing_driven {*}$routability_options -density $::place_density \
+  {*}$::tool_place_options
+
 # read registers at their SRAMs
 # the read stage has about 0.3 ns left after the SRAM, so each read register is
 # locked beside its DOUT pin. Regions would fence the narrow channels off for

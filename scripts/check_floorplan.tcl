@@ -604,7 +604,7 @@ report layers [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [jo
 
 if {$stage eq "floorplan"} {
   puts [format "%-16s %s" padding "no placed cells in a floorplan database"]
-  puts [format "%-16s %s" "scan chains" "stitched by the tree stage"]
+  puts [format "%-16s %s" "scan chains" "stitched by the placement stage"]
   finish
 }
 
@@ -644,11 +644,6 @@ dict for {y cells} $rows {
   }
 }
 report padding [expr {$unpadded == 0 && $checked > 0}] "$checked listed cells, $unpadded abutting a neighbour"
-
-if {$stage eq "place"} {
-  puts [format "%-16s %s" "scan chains" "stitched by the tree stage"]
-  finish
-}
 
 # scan chains from scan_in[i] to scan_out[i]
 # the search passes repair buffers and inverters, and the nearest scan input

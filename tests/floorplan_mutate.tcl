@@ -40,11 +40,11 @@ switch $::env(MUTATE_KIND) {
     }
   }
   chain {
-    # the first scan flop of chain 0 loses its scan input, behind the port buffer
+    # the first scan flop of chain 0 loses its scan input, behind a buffer if any
     set net [[$block findBTerm {scan_in[0]}] getNet]
-    set port_buffer [[lindex [$net getITerms] 0] getInst]
-    if {[$port_buffer findITerm X] ne "NULL"} {
-      set net [[$port_buffer findITerm X] getNet]
+    set first_cell [[lindex [$net getITerms] 0] getInst]
+    if {[$first_cell findITerm X] ne "NULL"} {
+      set net [[$first_cell findITerm X] getNet]
     }
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {

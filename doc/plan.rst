@@ -747,7 +747,7 @@ off the asynchronous resets. ``constraints/flow.sdc``, which synthesis and
 every layout stage read, leaves ``scan_en`` free so that the repairs see the
 shift paths too, and gives each reset the shift mode's minimum input delay of
 0, so that hold repair covers the reset's path into the first synchronizer
-stage. ``constraints/shift.sdc`` times every port against the 40 ns test
+stage. It holds the paths from ``scan_en`` to 25 ns (see Scan). ``constraints/shift.sdc`` times every port against the 40 ns test
 clocks with both scan inputs held high.
 
 Clock limits
@@ -992,6 +992,24 @@ the clock gates are open and the reset synchronizers are bypassed.
 The stage writes the chain list ``scan_chains.txt`` (chain, position,
 register, clock), which the scan shift check reads with the tree stage's
 database and the hand-off turns into its scan order.
+
+``scan_en`` reaches the 29,616 scan enable pins, and through its gate with
+``scan_mode`` the test enables of the 340 clock gates. Placement builds both
+trees by location: clusters of at most 8 pins, each buffer at the centre of
+its cluster, levels up to one root buffer, a repeater every 500 um of wire,
+and drivers sized until their loads see at most 0.5 ns of slew at the slow
+corner. The ``scan_en`` tree is kept from the later repairs. The clock gate
+tree stays open to them, since the tree stage adds gate copies to it. Both
+sign-off modes hold ``scan_en`` constant, so its tree needs only the test
+clock. The flow constraints hold the paths from ``scan_en`` to 25 ns, which
+leaves the tree 22.5 ns after the input budget of 2.5 ns, against the 24 ns
+that the shift mode's 40 ns clock leaves after its 16 ns.
+
+Every tie cell drives at most 8 pins. Placement replaces each tie net by
+clusters of its loads, with SRAM pins clustered by SRAM, and puts a tie cell
+at the centre of each cluster before the electrical repair. The tie nets are
+kept from the later repairs. The 28,000 ``RESET_B`` pins of the unreset
+registers and the constant SRAM pins take about 3,900 tie cells.
 
 Verification
 ------------

@@ -997,7 +997,7 @@ database and the hand-off turns into its scan order.
 ``scan_mode`` the test enables of the 340 clock gates. Placement builds both
 trees by location: clusters of at most 8 pins, each buffer at the centre of
 its cluster, levels up to one root buffer, a repeater every 500 um of wire,
-and drivers sized until their loads see at most 0.5 ns of slew at the slow
+and buffers sized up until their loads see at most 0.5 ns of slew at the slow
 corner. The ``scan_en`` tree is kept from the later repairs. The clock gate
 tree stays open to them, since the tree stage adds gate copies to it. Both
 sign-off modes hold ``scan_en`` constant, so its tree needs only the test

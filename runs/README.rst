@@ -879,3 +879,14 @@ later runs to it.
      - 3.251
      - 153,258
      - release-1.3
+   * - ``fanout-1``
+     - 139da60, from release 1.3's netlist and floorplan
+     - final layout and own checks (clock match fails at fast)
+     - +0.103
+     - 0
+     - +0.066
+     - 330
+     - 0
+     - 3.238
+     - 148,295
+     - fanout-1-constants-and-scan-enable

@@ -232,16 +232,17 @@ Scan
 ----
 
 Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-placement. The SRAMs are not on the chains.
+the tree stage in the order of the clock tree leaves, so chain neighbours
+mostly share a leaf. The SRAMs are not on the chains. The order of every
+chain is given in ``xtc_scan.csv`` of the hand-off.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``release-1.2``)
+Chains    Flops in each           Notes (``scan-2``)
 ========  ======================  ==========================================
-0 to 9    1851
-10        1851                    98 ``clk_cfg`` flops at the head, then one
+0         1851                    98 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
                                   the 1753 ``clk_core`` flops
-11 to 14  1851
+1 to 14   1851
 15        1850
 ========  ======================  ==========================================
 
@@ -260,7 +261,7 @@ Signal            Functional (func)    Shift (shift)
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it. The scan shift check through all 16 chains at
-40 ns gave SCAN PASS, all 16 chains on ``release-1.2``.
+40 ns gave SCAN PASS, all 16 chains on the final layout of ``scan-2``.
 
 Port budgets
 ------------
@@ -330,6 +331,7 @@ File                  Content                                      Corners
 ``xtc_func.sdc``      constraints of the functional mode
 ``xtc_shift.sdc``     constraints of the shift mode
 ``xtc_pins.csv``      pin order
+``xtc_scan.csv``      scan order: chain, position, register, clock
 ``xtc_rules.txt``     rule report of the routed database
 ====================  ===========================================  =============
 
@@ -346,7 +348,9 @@ cells.
 The target ends with a check that reads the views back, and it fails when
 the check fails. The LEF pins must equal the RTL ports in name and direction,
 every LEF pin shape must lie within 0.005 um of the database's, no reserved
-layer may be obstructed whole, the rule report must pass, and every setup,
+layer may be obstructed whole, the rule report must pass, the scan order
+must lead through the netlist from each ``scan_in`` to its ``scan_out`` over
+every scan flop, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
 the middle point of each table. On ``release-1.2`` the largest difference

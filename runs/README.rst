@@ -890,3 +890,25 @@ later runs to it.
      - 3.238
      - 148,295
      - fanout-1-constants-and-scan-enable
+   * - ``scan-1``
+     - 0775856
+     - GDS and hand-off, chains in tree order, none at placement; clock report fails (latest sink 3.028 ns, skew 0.602 ns)
+     - +0.093
+     - 0
+     - +0.057
+     - 2,282
+     - 0 (router)
+     - -
+     - 148,041
+     - scan-1-tree-order
+   * - ``scan-2``
+     - 278e125
+     - GDS and hand-off, chains in tree order over the placement's first order; clock report fails (skew 0.636 ns)
+     - +0.065
+     - 0
+     - +0.066
+     - 1,985
+     - 0 (router)
+     - 3.269
+     - 151,939
+     - scan-1-tree-order

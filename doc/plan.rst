@@ -985,9 +985,11 @@ while the clock of the next flop is low and clocked from that flop's leaf or,
 where the leaf holds the fanout limit of 8 pins already, from the nearest net
 above it. No chain ends on a synchronizer's first stage, because no port may be
 driven from a stage that can go metastable. A chain that would end on one
-ends on the last flop before it that is none. Each scan input gets a port buffer
-(``sg13g2_buf_4``) and each scan output a ``sg13g2_buf_2``. In ``scan_mode``
-the clock gates are open and the reset synchronizers are bypassed.
+ends on the last flop before it that is none. Each scan output is driven by
+a ``sg13g2_buf_2``, and the repair on the routed database gives every scan
+input that reaches logic directly a port buffer (``sg13g2_buf_4``). In
+``scan_mode`` the clock gates are open and the reset synchronizers are
+bypassed.
 
 The stage writes the chain list ``scan_chains.txt`` (chain, position,
 register, clock), which the scan shift check reads with the tree stage's

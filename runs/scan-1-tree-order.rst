@@ -171,8 +171,12 @@ word stays at 2.201 ns. The failing captures are bounded by
 ``eco_capture_latest`` (2.9 ns) alone. A trial (``scan-3``) that also held
 them to 0.5 ns after the earliest sink left setup at -0.012 ns after four
 rounds, and the SRAM read rescue of the later rounds then took an SRAM
-clock to 2.027 ns, for a skew of 0.772 ns. The trial was taken back, and the
-skew miss of the project's clock report stays open. The sign-off command's
+clock to 2.027 ns, for a skew of 0.772 ns. A second trial (``scan-4``) ran
+the SRAM clock lead again after the failing captures of the first round. It
+ended at setup +0.065 ns, but the lead step moved an SRAM clock to 2.115 ns
+(list SRAM 0), and the skew over all sinks came out at 0.728 ns on
+the repair's own extraction. Both trials were taken back, and the skew miss
+of the project's clock report stays open. The sign-off command's
 clock checks pass on the same layout (below). On release 1.3 the clock
 report failed on list SRAM 1's lead instead (0.262 ns against 0.30 ns),
 which ``scan-2`` meets with 0.336 ns.

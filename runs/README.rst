@@ -880,7 +880,7 @@ later runs to it.
      - 153,258
      - release-1.3
    * - ``fanout-1``
-     - 139da60, from release 1.3's netlist and floorplan
+     - 32be756, from release 1.3's netlist and floorplan
      - final layout and own checks (clock match fails at fast)
      - +0.103
      - 0
@@ -891,7 +891,7 @@ later runs to it.
      - 148,295
      - fanout-1-constants-and-scan-enable
    * - ``scan-1``
-     - 0775856
+     - 9db8af8
      - GDS and hand-off, chains in tree order, none at placement; clock report fails (latest sink 3.028 ns, skew 0.602 ns)
      - +0.093
      - 0
@@ -902,7 +902,7 @@ later runs to it.
      - 148,041
      - scan-1-tree-order
    * - ``scan-2``
-     - 278e125
+     - be9a091
      - GDS and hand-off, chains in tree order over the placement's first order; clock report fails (skew 0.636 ns)
      - +0.065
      - 0

@@ -2,7 +2,7 @@ Tie cells and the scan_en tree by location
 ==========================================
 
 Run ``fanout-1`` is ``make -o synth -o floorplan final THREADS=4`` at commit
-139da60 (whose flow files differ from the run's in comments alone), from
+32be756 (whose flow files differ from the run's in comments alone), from
 release 1.3's synthesized netlist and floorplan, followed by
 the own checks of the final layout and a sign-off run of the slack and
 electrical groups alone. A rebuild of release 1.3's placement at 4 threads

@@ -4,8 +4,8 @@ Scan chains in clock tree order
 Runs ``scan-1`` and ``scan-2`` take release 1.3's synthesis and floorplan
 and build placement, the tree stage, routing, the repair on the routed
 database, the finishing stage and the hand-off at 4 threads, with the
-chains stitched by the tree stage. ``scan-1`` (commit 0775856) stitched no
-chains at placement. ``scan-2`` (commit 278e125) keeps the placement stitch
+chains stitched by the tree stage. ``scan-1`` (commit 9db8af8) stitched no
+chains at placement. ``scan-2`` (commit be9a091) keeps the placement stitch
 by location as a first order, which the tree stage takes out and replaces.
 The figures before are those of ``release-1.3``, read from its stage
 databases with the same scripts.

@@ -372,9 +372,16 @@ proc scan_unstitch {} {
   foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend loose [[$iterm getNet] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
         }
+        lappend loose [$net getName]
+        # the latch's reset pin sits on a tie net that placement keeps from the repairs
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch $held
       }
       odb::dbInst_destroy $inst
     }

@@ -400,24 +400,45 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
-synthesized cells (run ``place-2``)       101,597 and 13 macros
-cells after the tree (run ``place-2``)    134,962 and 13 macros
-cell area after the tree (``place-2``)    2.97 mm2
+synthesized cells (run ``int-1``)         100,422 and 13 macros
+placed standard cells (run ``int-1``)     138,562 and 13 macros
 macro area                                1.24 mm2
 ========================================  ===============================
 
-The cell count is taken at the first synthesis, and ``LANES`` is then set
-within its range to come nearest 105,000 placed cells and 13 macros. Six lanes
-would give 15 macros and are taken only if 5 falls well short of the count.
-Three lanes take about a third off the size. The first synthesis gave 93,478
-cells at 5 lanes, so ``LANES`` stays at 5. The placed design has more cells and
-area than the estimate: the scan swap adds 0.44 mm2, the repairs at placement
-add about 27,000 buffers and inverters, and the tree adds about 6,300 clock
-buffers (run ``place-2``). Most of the repair buffers are what the Liberty
-fanout limit of 8 asks for on wide nets: ``scan_en`` and the tie-high net of
-the unreset registers with 30,000 and 28,000 pins, the lane results into the
-64 entries of their FIFO, and the FIFO read selects. The logic itself
-stays within 2% of its synthesized size.
+``LANES`` is 5 because the throughput needs it: a window of 256 channels
+with 1,280 list entries every 256 cycles takes 5 lanes at one entry a lane
+and cycle. Four lanes would come nearer the estimate of 105,000 cells but
+cannot keep that rate. The placed design has about a third more cells than
+the estimate. The logic and registers stay within 5% of their synthesized
+count, and the rest is what scan, the clock trees and the Liberty fanout
+limit of 8 add. By class of cell, on the final layouts:
+
+========================================  ===============  ===============
+Class (cells)                             ``release-1.3``  ``int-1``
+========================================  ===============  ===============
+logic and registers                       96,299           95,274
+repair buffers on logic nets              20,511           20,747
+clock tree buffers                        10,992           10,605
+``scan_en`` tree buffers                  6,807            4,267
+tie cells                                 2,969            3,923
+buffers on tie nets                       4,937            0
+clock gates and their copies              3,082            3,306
+hold buffers                              7,661            440
+antenna diodes                            27               14
+total                                     153,285          138,576
+========================================  ===============  ===============
+
+The repair buffers on logic nets serve mostly the lane results into the 64
+entries of their FIFO (360 nets with about 23,500 loads, which the fanout
+limit alone gives at least 3,233 buffers) and the FIFO read selects. The
+``scan_en`` tree has 29,616 loads, so the fanout limit needs at least 4,232
+buffers. A tie cell drives at most 8 pins, so about 28,000 reset pins and
+the constant SRAM pins take 3,923. The clock tree buffers are the tree
+builder's (9,666), the subtree balance's delay buffers (807) and those of
+the SRAM schedule. The hold buffers fell with the chains in clock tree order
+(Scan), 28 of them on scan inputs against 7,148. The derived placed size is
+therefore about 139,000 cells, against 147,203 on ``release-1.1`` and
+153,258 on ``release-1.3`` by the utilization report.
 
 Clocks, resets and modes
 ------------------------
@@ -777,7 +798,9 @@ register tree and get branches of their own.
 
 Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en`` or
 ``scan_mode``) gate each lane's pipeline (three gates a lane), each bank's
-read register and each FIFO entry's write side, 340 gates in all. Before the
+read register, each lane's FIFO writes and each FIFO entry's write side, and
+the list entry register, 346 gates in all (15, 5, 5, 320 and 1). Each takes
+the test enable. Before the
 tree is built, a gate whose registers lie in several groups that no SRAM
 separates gets a copy at the centre of every group but the nearest
 (Gate instances).
@@ -808,15 +831,20 @@ an entry gate is enabled by the write pointer alone. The ungated tree reaches
 the lane write gates, the lane pipeline gates, the bank read gates and the
 list entry gate with their copies.
 
-On the workload test a lane writes each of the 51 or 52 channels that it owns
-once in every window of 256 cycles, so its write gate is open in 20% of the
-cycles. Its gated tree and the entry gates' clock pins toggle at that rate,
-and an entry gate passes an edge in one of 64 of them. Taken from
-``release-1.3``'s power report branch by branch, the entry gates and their
-branches (25.54 mW) come to about 5.1 mW at that rate, and the expected clock
-network is about 28 mW and the workload total about 57 mW. Run ``gate-1``
-measured less, because the tree that reaches the remaining gates and the
-2,562 ungated registers has half the buffers and half the wire:
+A lane writes each of the 51 or 52 channels that it owns once in every window
+of 256 cycles, so while windows stream its write gate is open in 20% of the
+cycles, and an entry gate passes an edge in one of 64 of those. The workload
+test, whose activity the power check reads, streams 16 windows (4,096 cycles)
+in a run of 59,084 ``clk_core`` cycles, most of them loading its three lists
+through the control port. A lane then writes 819 results, so its write gate
+is open in 1.4% of the run, and the gated tree below it and the entry gates'
+clock pins toggle at that rate. Taken from ``release-1.3``'s power report
+branch by branch, the entry gates and their branches (25.54 mW) come to about
+0.36 mW at that rate, and the expected clock network is about 23 mW and the
+workload total about 53 mW. Run ``gate-1`` measured 0.44 mW for the lane
+write gates' trees and the entry gates together, and less in all, because the
+tree that reaches the remaining gates and the 2,562 ungated registers has
+half the buffers and half the wire:
 
 ==========================================  ==============  ==============
 Figure                                      ``release-1.3``  ``gate-1``
@@ -866,6 +894,33 @@ on ``release-1.2``, with the north strips closed and the routed repair's
 first round below, within 2.411 to 2.641 ns, all of them within 2.175 to
 2.708 ns.
 
+On ``release-1.3`` the balance gave 1,336 delay buffers to 405 of 407
+subtree heads in its first round and 181 in its second, 1,517 in all, and
+987 of them stood on branches that reach nothing but FIFO entry gates. The
+latest subtree was list SRAM 0's entry registers at 2.56 ns, against a median
+subtree of 2.06 ns and 2.43 ns for the next, because the read registers'
+delay buffers held them the planned lead of 0.3 ns after their SRAM, and
+every other subtree was lifted to them. Three changes take that cause out.
+The list read stage no longer needs more lead than a bank's (SRAM read
+stage). The FIFO entry registers now pass the lane write gates as well, so
+the tree builder balances the other branches to them and the balance itself
+has less to add. And before the balance the routing stage sizes the weaker
+tree buffers on the branches to the latest tenth of the subtrees up to
+``buf_16``, since a branch of small buffers whose wires detour round an SRAM
+row comes out far later on the global routes than the tree builder expected
+(``gate-3``: the list entry gate's copies at 3.044 ns behind ``buf_2``
+cells with 0.377 ns of slew, against 2.69 ns for every other subtree). A gate
+of SRAM read registers is kept as one instance with a tree of its own,
+because its copies in the SRAM strips were the latest subtree on every trial
+that copied them (``gate-1``, ``gate-3``, ``gate-4``). On ``gate-5`` the
+balance gave 594 and then 35 delay buffers.
+
+Extraction puts some registers up to 0.3 ns later than the global routes
+did. The routed repair therefore sets the SRAM floor and the early
+registers' floor from the latest register held to 2.9 ns, and ahead of its
+logic repair it takes delay buffers off above registers that lie over
+2.9 ns, where their setup, hold and the floor allow (``gate-7``).
+
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of
 the paths that it launches, the hold slack into the failing pin, 2.9 ns (the
@@ -904,10 +959,10 @@ slack into their data pins and the latest register allow.
 A list SRAM's entry registers can be delayed only as far as their paths
 into the gather unit's S3 registers allow (Gather stage), so the SRAM
 holds both its lead and the floor only where its earliest entry register
-comes within 0.2 ns of the latest register. Otherwise it sits below the floor,
-and the skew over all sinks exceeds the sink window by the difference. Taking
-the load multiplexer out of the list read path would remove the need for the
-lead, but that is a change to the RTL and is not part of this release.
+comes within 0.35 ns of the latest register. Otherwise it sits below the floor,
+and the skew over all sinks exceeds the sink window by the difference. Since the
+list read path lost its load multiplexer, a list SRAM needs no more lead than
+a bank SRAM (SRAM read stage).
 
 Designed trunk
 ~~~~~~~~~~~~~~
@@ -973,11 +1028,11 @@ port and passes tree buffers, inverters and clock gates, gate copies and
 nested gates included. Of the leaves and subtrees that hang on one net, the
 next is the nearest of those whose mean clock arrival at the slow corner lies
 within 0.03 ns of the latest one left, and within a leaf the nearest flop
-comes next. Chain neighbours then mostly share a leaf, and a flop shifts into
-one clocked no later, so the shift path needs no hold buffer even with
-``scan_en`` free in the flow constraints. The subtree balance of the routing
-stage later pads subtree heads, so the order between subtrees counts for less
-than the shared leaf.
+comes next. Chain neighbours then mostly share a leaf, where the shift path
+needs no hold buffer. Where the chain passes from one subtree to the next, the
+next subtree can still come up to its own spread later, and the subtree
+balance of the routing stage later pads subtree heads, so every hold repair
+keeps the shift paths (``scan_en`` is free in the flow constraints).
 
 The ``clk_cfg`` flops come first, so exactly one chain passes from ``clk_cfg``
 to ``clk_core`` registers. It gets a lockup latch (``sg13g2_dllrq_1``), open
@@ -996,7 +1051,7 @@ register, clock), which the scan shift check reads with the tree stage's
 database and the hand-off turns into its scan order.
 
 ``scan_en`` reaches the 29,616 scan enable pins, and through its gate with
-``scan_mode`` the test enables of the 340 clock gates. Placement builds both
+``scan_mode`` the test enables of the 346 clock gates. Placement builds both
 trees by location: clusters of at most 8 pins, each buffer at the centre of
 its cluster, levels up to one root buffer, a repeater every 500 um of wire,
 and buffers sized up until their loads see at most 0.5 ns of slew at the slow

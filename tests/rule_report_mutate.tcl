@@ -26,7 +26,8 @@ switch $::env(MUTATE_KIND) {
       set cells [lsort -integer -index 0 $cells]
       foreach this [lrange $cells 0 end-1] next [lrange $cells 1 end] {
         set inst [lindex $this 2]
-        if {![dict exists $listed [$inst getName]]} {
+        # a listed neighbour would count as a second unpadded cell
+        if {![dict exists $listed [$inst getName]] || [dict exists $listed [[lindex $next 2] getName]]} {
           continue
         }
         set x [expr {[lindex $next 0] - [[$inst getMaster] getWidth]}]

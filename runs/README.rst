@@ -912,3 +912,91 @@ later runs to it.
      - 3.269
      - 151,939
      - scan-1-tree-order
+   * - ``gate-1``
+     - 095ea43, flow as in the record
+     - final layout; latest register 3.971 ns
+     - -0.424
+     - -187.349
+     - +0.049
+     - 997
+     - 0
+     - -
+     - 157,690
+     - gate-1-fifo-write-clock
+   * - ``gate-2``
+     - 095ea43, flow as in the record
+     - detailed route, stopped
+     - -1.676
+     - -24.755
+     - +0.005
+     - 656
+     - 0
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``gate-3``
+     - 095ea43, flow as in the record
+     - global route, stopped
+     - -1.083 (global route)
+     - -
+     - +0.079
+     - 920
+     - -
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``gate-4``
+     - 095ea43, flow as in the record
+     - global route, stopped
+     - -0.902 (global route)
+     - -
+     - +0.069
+     - 900
+     - -
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``gate-5``
+     - 095ea43, flow as in the record
+     - final layout; latest register 3.089 ns
+     - -0.021
+     - -0.021
+     - +0.089
+     - 1,030
+     - 0
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``gate-6``
+     - 095ea43 with the load multiplexer, flow as in the record
+     - routed repair, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``gate-7``
+     - 095ea43, flow as in the record, from gate-5's routing stage
+     - final layout; latest register 3.085 ns
+     - +0.054
+     - 0
+     - +0.089
+     - 1,030
+     - 0
+     - -
+     - -
+     - gate-1-fifo-write-clock
+   * - ``int-1``
+     - 94c2d52
+     - final layout; clock report passes
+     - +0.176
+     - 0
+     - +0.082
+     - 176
+     - 0
+     - -
+     - 138,562
+     - gate-1-fifo-write-clock

@@ -8,7 +8,10 @@ came from the first routing of the layout, which changed the floorplan, and
 C5 and C6 from the placed and routed layouts at full size. The plan was
 changed for every one of them. T1 to T7 come from a review of the designed
 clock trunk in the plan, and S1 to S6 from a review of the SRAM schedule,
-the subtree balance and the gate instances. M14, M103 and M105 are mutants that survived
+the subtree balance and the gate instances. G1 to G9 come from a review of
+the FIFO write clock in two levels, the subtree balance's cause, the list
+read stage, the ``scan_en`` tree, the chains in clock tree order and the
+size. M14, M103 and M105 are mutants that survived
 the sign-off mutant check from run ``release-1.0`` to ``release-1.2``,
 numbered as in its mutant table. Each now has a test, listed with the other
 survivors of a second draw in the testbench notes (``tests/README.rst``). Bench runs are named by the test that
@@ -194,6 +197,92 @@ they select, and flow runs by the report that they come from.
      - latest register 2.510 ns at slow, met; skew over registers 0.584 ns;
        over all sinks 0.890 ns at slow, open (SRAM lead), and 0.462 ns at
        fast (clock report, ``release-1.0``)
+   * - G1
+     - The gated trees of ``gate-1`` (1,763 buffers) took 0.32 mW and the
+       entry gates' clock pins 0.12 mW, about 1.5% of their full-rate power,
+       against the 20% write duty that the plan gave.
+     - Medium
+     - None to the power analysis. The 20% holds while windows stream; the
+       workload test streams 16 windows in a run of 59,084 cycles, most of
+       it loading lists, so the write gates are open in 1.4% of the run. The
+       plan now gives both rates and the expected figures from them.
+     - Power check on the workload test
+     - RESULT_G1
+   * - G2
+     - No routed insertion delay was shown for the two-level FIFO clock;
+       ``gate-1`` came to 3.08 ns, and 2.69 ns on global routes plus up to
+       0.3 ns from extraction leaves nothing of the 3.0 ns limit.
+     - High
+     - Lane write gates copied by 600 um groups of entry gates, gates of
+       SRAM read registers kept whole, late branches sized up, and the
+       routed repair takes delay buffers off above registers over 2.9 ns.
+       The release is judged on its extracted latest register.
+     - Clock report, insertion at slow
+     - RESULT_G2
+   * - G3
+     - Floors set from a latest register held to 2.9 ns put the SRAMs at
+       2.4 ns, so a register left at 2.99 ns gives 0.59 ns of skew before the
+       delay buffers' tolerance.
+     - Medium
+     - The floor stays held, because a floor that follows a few late
+       registers lifts every SRAM and read register after them (``gate-5``:
+       85 registers over 3.0 ns). The skew over all sinks is checked on the
+       release's extraction.
+     - Clock report, skew over all sinks at slow
+     - RESULT_G3
+   * - G4
+     - The lockup latch between the ``clk_cfg`` and ``clk_core`` chain halves
+       is open while the capture clock is low, so it adds no half cycle of
+       hold margin; with the capture clock 0.35 ns after the launch clock the
+       margin is the latch's own delay.
+     - Medium
+     - None in this release. Sign-off times the crossing in the shift mode
+       at both corners and it passes hold there; the latch keeps its clock
+       as on releases 1.0 to 1.3.
+     - Sign-off hold in the shift mode
+     - RESULT_G4
+   * - G5
+     - Where the chain passes between subtrees whose means lie within
+       0.03 ns, the next subtree's entry leaf can come up to 0.12 ns after the
+       last leaf, and the balance can add a step, so a flop does not always
+       shift into one clocked no later.
+     - Low
+     - The plan no longer says so; every hold repair keeps the shift paths.
+     - Hold buffers on scan inputs (clock figures)
+     - RESULT_G5
+   * - G6
+     - A failing capture's leaf is delayed within the hold slack of the
+       failing pin alone, and a leaf-mate's scan input can then miss hold.
+     - Medium
+     - The routed repair's hold repair runs after the delay buffers in the
+       same round, over every pin.
+     - Hold at the fast corner at sign-off, both modes
+     - RESULT_G6
+   * - G7
+     - The plan counted 340 gates; the lane write gates and the list entry
+       gate make 346, and each needs the test enable.
+     - Low
+     - Count corrected; every gate takes the test enable from ``scan_en``
+       or ``scan_mode``.
+     - Scan shift check through all 16 chains
+     - RESULT_G7
+   * - G8
+     - The SRAM schedule kept the 0.2 ns condition of the old 0.3 ns lead
+       and said that removing the load multiplexer was not part of the
+       release.
+     - Low
+     - Condition 0.35 ns; the sentence follows the new read stage.
+     - Plan text
+     - corrected
+   * - G9
+     - The plan set ``LANES`` by the placed count while deciding on the
+       first synthesis; 4 lanes would come nearer 105,000 cells but miss the
+       throughput of 1,280 entries every 256 cycles.
+     - Low
+     - ``LANES`` is 5 for the throughput; the size table gives the placed
+       count by class of cell against the estimate.
+     - Utilization report of the release
+     - RESULT_G9
    * - M14
      - ``scan_en`` stuck at 0 in ``test_enable = scan_en | scan_mode``
        (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock

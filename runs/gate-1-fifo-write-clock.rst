@@ -114,9 +114,6 @@ setup at the end of the routed repair (ns)    +0.028           -0.424      -0.02
 placed standard cells                         153,258          157,690     -           138,562
 ============================================  ===============  ==========  ==========  ==========
 
-Not run on the trials: the rest of the sign-off command, DRC and LVS among
-it; those ran on the release (``release-1.4``).
-
 On ``int-1`` the power check read 45.40 mW on the workload test, 16.87 mW in
 the clock network: the ungated tree's 695 buffers 14.75 mW, the lane pipeline
 gates' trees 1.16 mW, the 22 lane write gate instances and their trees
@@ -124,3 +121,6 @@ gates' trees 1.16 mW, the 22 lane write gate instances and their trees
 0.17 mW. The workload total is under the goal of 48 mW. What remains is
 mostly the ungated tree that reaches the 2,562 ungated registers and 136 gate
 instances across the die, and the sequential cells (23.60 mW).
+
+Not run on the trials: the rest of the sign-off command, DRC and LVS among
+it; those ran on the release (``release-1.4``).

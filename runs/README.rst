@@ -1000,3 +1000,14 @@ later runs to it.
      - -
      - 138,562
      - gate-1-fifo-write-clock
+   * - ``release-1.4``
+     - bba6c00 (every stage built from empty)
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF PASS
+     - +0.219
+     - 0
+     - +0.083
+     - 176
+     - 0 (main rules), LVS pass
+     - 3.167
+     - 138,562
+     - release-1.4

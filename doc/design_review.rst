@@ -207,7 +207,7 @@ they select, and flow runs by the report that they come from.
        it loading lists, so the write gates are open in 1.4% of the run. The
        plan now gives both rates and the expected figures from them.
      - Power check on the workload test
-     - RESULT_G1
+     - 45.40 mW on the workload test, 16.87 mW in the clock network, 0.52 mW of it in the lane write gates, their trees, the entry gates and the trees below them (``release-1.4``)
    * - G2
      - No routed insertion delay was shown for the two-level FIFO clock;
        ``gate-1`` came to 3.08 ns, and 2.69 ns on global routes plus up to
@@ -218,7 +218,7 @@ they select, and flow runs by the report that they come from.
        routed repair takes delay buffers off above registers over 2.9 ns.
        The release is judged on its extracted latest register.
      - Clock report, insertion at slow
-     - RESULT_G2
+     - met: latest register 2.810 ns at slow (``release-1.4``); 3.971 ns on ``gate-1``, 3.085 ns on ``gate-7``
    * - G3
      - Floors set from a latest register held to 2.9 ns put the SRAMs at
        2.4 ns, so a register left at 2.99 ns gives 0.59 ns of skew before the
@@ -229,7 +229,7 @@ they select, and flow runs by the report that they come from.
        85 registers over 3.0 ns). The skew over all sinks is checked on the
        release's extraction.
      - Clock report, skew over all sinks at slow
-     - RESULT_G3
+     - met: skew over all sinks 0.535 ns at slow, SRAMs from 2.275 ns, registers 2.478 to 2.810 ns (``release-1.4``)
    * - G4
      - The lockup latch between the ``clk_cfg`` and ``clk_core`` chain halves
        is open while the capture clock is low, so it adds no half cycle of
@@ -240,7 +240,7 @@ they select, and flow runs by the report that they come from.
        at both corners and it passes hold there; the latch keeps its clock
        as on releases 1.0 to 1.3.
      - Sign-off hold in the shift mode
-     - RESULT_G4
+     - hold in the shift mode +0.254 ns at slow and +0.083 ns at fast over the block (``release-1.4``); the latch's clock is not changed
    * - G5
      - Where the chain passes between subtrees whose means lie within
        0.03 ns, the next subtree's entry leaf can come up to 0.12 ns after the
@@ -249,7 +249,7 @@ they select, and flow runs by the report that they come from.
      - Low
      - The plan no longer says so; every hold repair keeps the shift paths.
      - Hold buffers on scan inputs (clock figures)
-     - RESULT_G5
+     - 28 hold buffers on scan inputs, 7,148 on ``release-1.3`` (``release-1.4``)
    * - G6
      - A failing capture's leaf is delayed within the hold slack of the
        failing pin alone, and a leaf-mate's scan input can then miss hold.
@@ -257,7 +257,7 @@ they select, and flow runs by the report that they come from.
      - The routed repair's hold repair runs after the delay buffers in the
        same round, over every pin.
      - Hold at the fast corner at sign-off, both modes
-     - RESULT_G6
+     - hold +0.083 ns at fast in both modes at sign-off (``release-1.4``)
    * - G7
      - The plan counted 340 gates; the lane write gates and the list entry
        gate make 346, and each needs the test enable.
@@ -265,7 +265,7 @@ they select, and flow runs by the report that they come from.
      - Count corrected; every gate takes the test enable from ``scan_en``
        or ``scan_mode``.
      - Scan shift check through all 16 chains
-     - RESULT_G7
+     - scan shift through all 16 chains passes (``release-1.4``)
    * - G8
      - The SRAM schedule kept the 0.2 ns condition of the old 0.3 ns lead
        and said that removing the load multiplexer was not part of the
@@ -282,7 +282,7 @@ they select, and flow runs by the report that they come from.
      - ``LANES`` is 5 for the throughput; the size table gives the placed
        count by class of cell against the estimate.
      - Utilization report of the release
-     - RESULT_G9
+     - 138,562 placed standard cells by class in the plan, about 139,000 derived (``release-1.4``)
    * - M14
      - ``scan_en`` stuck at 0 in ``test_enable = scan_en | scan_mode``
        (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock

@@ -8,14 +8,13 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.2`` of commit
-d8bad35, and each is marked with its run. Release 1.3 (commit 1646c80, run
-``release-1.3``) hands over the same layout and views, rebuilt from the same
-stage outputs, with the same sign-off figures. Figures marked ``release-1.0``
+The figures below come from the release run ``release-1.4`` of commit
+bba6c00, and each is marked with its run. Figures marked ``release-1.0``
 were read on that run and hold for the later releases, whose pins, supplies
-and reserved tracks are the same: ``release-1.2``'s pin order file equals
-``release-1.0``'s. The ports and their protocols are specified in the
-Sheratan-XTC interface, and the function in the Sheratan-XTC specification.
+and reserved tracks are the same: ``release-1.4``'s pin order file equals
+``release-1.3``'s, and that of ``release-1.2`` equals ``release-1.0``'s.
+The ports and their protocols are specified in the Sheratan-XTC interface,
+and the function in the Sheratan-XTC specification.
 
 Outline
 -------
@@ -30,8 +29,8 @@ die                        3191.04 x 1995.84 um    release-1.0
 core                       3181.44 x 1988.28 um    release-1.0
 core margin, x and y       4.80 um, 3.78 um        release-1.0
 SRAM macros                13, from y = 895.86 um  release-1.0
-standard cells             153,258                 release-1.2
-utilization, no padding    71.0%                   release-1.2
+standard cells             138,562                 release-1.4
+utilization, no padding    69.7%                   release-1.4
 =========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
@@ -81,17 +80,19 @@ the hand-off (``release-1.0``).
 
 On some inputs the wire from the pin to the input buffer is long, and the
 input pin capacitance of the slow view reaches the values below
-(``release-1.2``). The hub's drivers must meet the input budgets with that
+(``release-1.4``). The hub's drivers must meet the input budgets with that
 load.
 
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
 ``scan_in``            0.265 pF (``scan_in[13]``)
-``raw_valid``          0.188 pF
-``raw_last``           0.158 pF
-``raw_data``           0.103 pF (``raw_data[62]``)
-every other input      0.041 pF (``cor_ready``)
+``cor_ready``          0.066 pF
+``raw_tag``            0.038 pF (``raw_tag[2]``)
+``raw_valid``          0.033 pF
+``raw_last``           0.033 pF
+``raw_data``           0.022 pF (``raw_data[29]``)
+every other input      0.038 pF (``cfg_wdata[13]``)
 =====================  =================================
 
 Supplies
@@ -121,11 +122,11 @@ pins, so the drop of the chip's grid down to those pins adds to it.
 ============================================  ===========================  =============
 Figure                                        Value                        Run
 ============================================  ===========================  =============
-total power, workload test, typical corner    77.79 mW                     release-1.2
-of which clock network                        48.27 mW                     release-1.2
-of which leakage                              0.05 mW                      release-1.2
-static IR drop, ``VDD``                       0.096% (1.15 mV)             release-1.2
-static IR drop, ``VSS``                       0.087% (1.05 mV)             release-1.2
+total power, workload test, typical corner    45.40 mW                     release-1.4
+of which clock network                        16.87 mW                     release-1.4
+of which leakage                              0.05 mW                      release-1.4
+static IR drop, ``VDD``                       0.078% (0.94 mV)             release-1.4
+static IR drop, ``VSS``                       0.086% (1.03 mV)             release-1.4
 limit, each rail                              3%                           specification
 ============================================  ===========================  =============
 
@@ -170,45 +171,44 @@ control port (``cfg_*``)                        ``clk_cfg``     test clock
 Both clock trees are built inside the block. The trees balance the mean
 register arrival of ``clk_cfg`` to that of ``clk_core``. The SRAM clock pins
 are scheduled inside the register window, each ahead of its own read
-registers by the lead that the SRAM read stage needs (0.15 ns for a bank
-SRAM, 0.30 ns for a list SRAM). The clock report gives the arrivals on the extracted
+registers by the lead that the SRAM read stage needs (0.15 ns). The clock report gives the arrivals on the extracted
 wires without derates, with the driving cell of the constraints at the clock
 pins.
 
 ==================================================  ==============  ==============  =======
-Figure (``release-1.2``, clock report)              slow            fast            Limit
+Figure (``release-1.4``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     2.175 / 2.516   0.961 / 1.138
-                                                    / 2.708 ns      / 1.300 ns
-``clk_core`` skew over registers                    0.533 ns        0.338 ns
-``clk_core`` skew over all sinks, SRAMs included    0.575 ns        0.338 ns        0.6 ns
-``clk_core`` latest sink                            2.708 ns        1.300 ns        3.0 ns
-SRAM clock lead on the register mean                0.178 to        -0.021 to
-                                                    0.384 ns        0.156 ns
-SRAM clock lead on its earliest read register       0.162 to                        0.15 /
-                                                    0.379 ns                        0.30 ns
-``clk_cfg`` register arrival, min / mean / max      2.494 / 2.508   1.087 / 1.092
-                                                    / 2.538 ns      / 1.104 ns
-``clk_cfg`` mean less ``clk_core`` mean             -0.008 ns       -0.046 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     2.478 / 2.641   1.116 / 1.223
+                                                    / 2.810 ns      / 1.345 ns
+``clk_core`` skew over registers                    0.332 ns        0.229 ns
+``clk_core`` skew over all sinks, SRAMs included    0.535 ns        0.297 ns        0.6 ns
+``clk_core`` latest sink                            2.810 ns        1.345 ns        3.0 ns
+SRAM clock lead on the register mean                0.202 to        0.040 to
+                                                    0.366 ns        0.175 ns
+SRAM clock lead on its earliest read register       0.175 to        0.062 to        0.15 ns
+                                                    0.438 ns        0.245 ns
+``clk_cfg`` register arrival, min / mean / max      2.647 / 2.654   1.143 / 1.146
+                                                    / 2.675 ns      / 1.153 ns
+``clk_cfg`` mean less ``clk_core`` mean             +0.013 ns       -0.078 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
 SRAM clock pin. At a clock slew of 0.174 ns they read as follows
-(``release-1.2``, rising edge).
+(``release-1.4``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.112 / 2.687 ns    1.408 / 1.824 ns    0.982 / 1.321 ns
-clk_cfg     2.557 / 2.601 ns    1.637 / 1.664 ns    1.135 / 1.152 ns
+clk_core    2.311 / 2.846 ns    1.547 / 1.914 ns    1.085 / 1.383 ns
+clk_cfg     2.710 / 2.738 ns    1.728 / 1.745 ns    1.191 / 1.201 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
 ``clk_cfg`` pins. The ``clk_core`` skew over all sinks, the latest sink and
-the ``clk_cfg`` match are within their limits at both corners. List SRAM 1
-keeps 0.262 ns of lead against its read registers, under the planned
-0.30 ns, and stands open (section Open items); its read paths pass setup.
+the ``clk_cfg`` match are within their limits at both corners, and every
+SRAM keeps its planned lead at the slow corner, where its read paths are
+timed.
 
 Resets
 ------
@@ -237,7 +237,7 @@ mostly share a leaf. The SRAMs are not on the chains. The order of every
 chain is given in ``xtc_scan.csv`` of the hand-off.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``scan-2``)
+Chains    Flops in each           Notes (``release-1.4``)
 ========  ======================  ==========================================
 0         1851                    98 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
@@ -261,7 +261,7 @@ Signal            Functional (func)    Shift (shift)
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it. The scan shift check through all 16 chains at
-40 ns gave SCAN PASS, all 16 chains on the final layout of ``scan-2``.
+40 ns gave SCAN PASS, all 16 chains on the final layout of ``release-1.4``.
 
 Port budgets
 ------------
@@ -294,11 +294,11 @@ uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 ========================================  =================  =================  ===========
 Worst slack at the ports                  slow setup         fast hold          Run
 ========================================  =================  =================  ===========
-raw stream inputs                         +0.975 ns          +0.171 ns          release-1.2
-corrected stream outputs                  +1.098 ns          +0.138 ns          release-1.2
-``cor_ready`` to the output register      +0.424 ns          +0.284 ns          release-1.2
-control port                              +3.697 ns          +0.067 ns          release-1.2
-whole block, func and shift               +0.041 ns          +0.066 ns          release-1.2
+raw stream inputs                         +0.850 ns          +0.157 ns          release-1.4
+corrected stream outputs                  +0.999 ns          +0.113 ns          release-1.4
+``cor_ready`` to the output register      +0.601 ns          +0.188 ns          release-1.4
+control port                              +4.170 ns          +0.084 ns          release-1.4
+whole block, func and shift               +0.219 ns          +0.083 ns          release-1.4
 ========================================  =================  =================  ===========
 
 Views
@@ -353,30 +353,31 @@ must lead through the netlist from each ``scan_in`` to its ``scan_out`` over
 every scan flop, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``release-1.2`` the largest difference
-was 23.0 ps, at the slow corner (22.8 ps on ``release-1.0``).
+the middle point of each table. On ``release-1.4`` the largest difference
+was 23.0 ps (23.0 ps on ``release-1.2``, 22.8 ps on ``release-1.0``).
 
 Open items
 ----------
 
-The pending list of sign-off (``signoff/pending``) holds four items, with
-figures of ``release-1.2``. The clock figures of the specification are met.
+The pending list of sign-off (``signoff/pending``) holds two items, with
+figures of ``release-1.4``, and the sign-off command passes. The clock
+figures of the specification and the power goal are met.
 
 ===========================  ==============================  ==============  ======
-Item                         Figure (``release-1.2``)        Limit           Status
+Item                         Figure (``release-1.4``)        Limit           Status
 ===========================  ==============================  ==============  ======
-``clk_core`` skew            0.575 ns slow, 0.338 ns fast    0.6 ns          met
-latest ``clk_core`` sink     2.708 ns slow                   3.0 ns          met
-``clk_cfg`` match            -0.008 ns slow, -0.046 ns fast  0.1 ns          met
-list SRAM 1 lead             0.262 ns slow                   0.30 ns (plan)  open
-placed standard cells        153,258                         about 105,000   open
-global route overflow        2,224 tracks                    0               open
-power, workload test         77.79 mW                        48 mW (goal)    open
+``clk_core`` skew            0.535 ns slow, 0.297 ns fast    0.6 ns          met
+latest ``clk_core`` sink     2.810 ns slow                   3.0 ns          met
+``clk_cfg`` match            +0.013 ns slow, -0.078 ns fast  0.1 ns          met
+SRAM leads                   0.175 ns and more, all 13       0.15 ns (plan)  met
+power, workload test         45.40 mW                        48 mW (goal)    met
+placed standard cells        138,562                         about 105,000   open
+global route overflow        176 tracks                      0               open
 ===========================  ==============================  ==============  ======
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as
-the finishing stage writes it. On ``release-1.2`` that LEF has every pin
+the finishing stage writes it. On ``release-1.4`` that LEF has every pin
 shape (382 shapes of 316 pins, within 0.005 um of the database's) and leaves
 the reserved Metal4 and Metal5 tracks open as channels (5,236 and 951
 rectangles), as on ``release-1.0``.

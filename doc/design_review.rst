@@ -403,11 +403,12 @@ they select, and flow runs by the report that they come from.
        at the latest register less 0.5 ns, an entry register 0.32 ns before
        the latest register puts its SRAM 0.62 ns before it.
      - High
-     - None in this release. The SRAM goes below the floor, because the read
-       paths come before the skew, and the plan says so. Taking the load
-       multiplexer out of the read path is a change to the RTL.
+     - Release 1.2: none; the SRAM went below the floor, because the read
+       paths come before the skew. Release 1.4: the list entry register
+       takes ``DOUT`` behind a clock gate instead of the load multiplexer,
+       so a list SRAM needs the lead of a bank SRAM, 0.15 ns.
      - Clock report, SRAM lead and skew over all sinks
-     - skew over all sinks met, 0.575 ns; list SRAMs at 2.132 to 2.275 ns with their entry registers delayed within their slack; list SRAM 1 open at 0.262 ns of lead (``release-1.2``); 1.170 ns on ``release-1.2-candidate``
+     - met: list SRAMs 0.359 to 0.418 ns ahead of their entry registers, all 13 SRAMs with their lead, skew over all sinks 0.535 ns (``release-1.4``); list SRAM 1 at 0.262 ns on ``release-1.2``
    * - S2
      - The gather stage allowed a read register about 0.6 ns of delay, the
        SRAM schedule its launch slack less 0.1 ns, and the entry registers

@@ -95,3 +95,10 @@ standard cells against the specification's estimate of about 105,000 (the
 plan derives about 139,000 by class of cell), and 176 tracks of global route
 overflow, which the detailed router clears. The kit's extra DRC rules were
 not run (reason in ``signoff/xtc.toml``), and density was not checked.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone at bba6c00, with an empty ``HOME``, on a quiet
+machine: 13 of 13 steps passed in 16 minutes 47 seconds (``ci: 13 passed, 0
+failed``), the flow to the routed repair included.

@@ -37,7 +37,7 @@ floorplan: synth
 
 place: floorplan
 	$(KEYED) place $(XTC_BUILD)/2_place.odb -- build/keys/floorplan.key $(FLOW_COMMON) flow/rules.tcl \
-	    flow/place.tcl flow/scan_stitch.tcl -- $(PLACE_ROUTE) flow/place.tcl
+	    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl -- $(PLACE_ROUTE) flow/place.tcl
 
 cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl \
@@ -53,7 +53,7 @@ eco: route
 	    -- $(PLACE_ROUTE) flow/eco.tcl
 
 final: eco
-	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py \
+	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl scripts/merge_gds.py \
 	    -- $(PLACE_ROUTE) flow/finish.tcl
 
 # views for chip integration, read back by the view check

@@ -8,6 +8,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 
+# spare flops held now that the tree and its routed balance are done
+source flow/spares.tcl
+hold_spares flops
+
 # sign-off database, netlist and constraints
 
 write_db $build_dir/final.odb

@@ -137,12 +137,19 @@ set routability_options [list -routability_driven \
 pad_listed_cells
 global_placement -timing_driven {*}$routability_options -density $::place_density {*}$::tool_place_options
 
+# spare cells
+# placed into the first placement, so that the scan chains, the tie cells and
+# the scan_en tree take them in like any other cell
+
+source flow/scan_stitch.tcl
+source flow/spares.tcl
+insert_spares $enable_net
+
 # scan chains by location
 # a first order, which the tree stage replaces by the order of the tree's
 # leaves. Without it the placement and the clock tree came out different, and
 # the tree 0.17 ns later
 
-source flow/scan_stitch.tcl
 scan_connect [scan_location_order] scan_port_clock
 pad_listed_cells
 global_placement -incremental -timing_driven {*}$routability_options -density $::place_density \
@@ -463,6 +470,7 @@ foreach net $tree_nets {
 foreach buffer [concat $port_buffer $tree_buffers] {
   $buffer setDoNotTouch 1
 }
+hold_spares gates
 
 # electrical repair
 

@@ -329,9 +329,9 @@ proc scan_tree_order {} {
   return $chains
 }
 
-# clk_core port net for the lockup latch, before the tree exists
+# the flop's own clock port net, before the tree exists
 proc scan_port_clock {inst} {
-  return [scan_port_net [ord::get_db_block] clk_core]
+  return [scan_port_net [ord::get_db_block] [scan_property $inst scan_domain]]
 }
 
 # no chain ends on a synchronizer's first stage
@@ -419,7 +419,7 @@ proc scan_unstitch {} {
 }
 
 # stitch, with the lockup latch clocked from the net that latch_clock gives for
-# the flop after it
+# the flop ahead of it
 proc scan_connect {chains latch_clock} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -435,6 +435,7 @@ proc scan_connect {chains latch_clock} {
     set previous_net [scan_port_net $block "scan_in\[$chain\]"]
     set previous_place ""
     set previous_domain ""
+    set previous_inst ""
     set position 0
     foreach item [lindex $chains $chain] {
       lassign $item inst domain
@@ -443,13 +444,14 @@ proc scan_connect {chains latch_clock} {
         if {$previous_domain ne "clk_cfg"} {
           error "scan stitching: chain $chain passes from $previous_domain to $domain"
         }
-        # lockup latch, open while clk_core is low
+        # lockup latch on the launching flop's clock, open while that clock is
+        # low, so that the shifted bit moves on half a test clock after launch
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
         set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$chain"]
         set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_$chain"]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
-        [$latch findITerm GATE_N] connect [{*}$latch_clock $inst]
+        [$latch findITerm GATE_N] connect [{*}$latch_clock $previous_inst]
         [$latch findITerm D] connect $previous_net
         set latch_net [odb::dbNet_create $block "scan_lockup_net_$chain"]
         [$latch findITerm Q] connect $latch_net
@@ -471,6 +473,7 @@ proc scan_connect {chains latch_clock} {
       }
       set previous_place [list $x $y]
       set previous_domain $domain
+      set previous_inst $inst
       lappend listing [list $chain $position [$inst getName] $domain]
       incr position
     }

@@ -108,6 +108,23 @@ set scan_enable_repeater sg13g2_buf_8
 set scan_enable_repeater_spacing 500
 set scan_enable_slew_target 0.5
 
+# spare cells
+# The distance keeps the wire of a change within its delay budget (plan,
+# Spare cells). Sampling and the spread of a group's cells take the margin off
+# it when the groups are laid out, so that every cell is inside it afterwards
+set spare_distance 200
+set spare_sample_step 20
+set spare_cover_margin 20
+set spare_lattice_offsets 4
+set spare_blockage_clearance 12
+set spare_config_share 0.1
+set spare_group_cells {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1}
+set spare_group_flops 2
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
 # timing report groups
 set report_bank_registers {*u_bank.read_data*}
 set report_operand_registers {u_gather.lane_operand*}

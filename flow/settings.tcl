@@ -112,9 +112,9 @@ set scan_enable_slew_target 0.5
 # The distance keeps the wire of a change within its delay budget (plan,
 # Spare cells). Sampling and the spread of a group's cells take the margin off
 # it when the groups are laid out, so that every cell is inside it afterwards
-set spare_distance 200
+set spare_distance 210
 set spare_sample_step 20
-set spare_cover_margin 20
+set spare_cover_margin 25
 set spare_lattice_offsets 4
 set spare_blockage_clearance 12
 set spare_config_share 0.1

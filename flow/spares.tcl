@@ -36,16 +36,58 @@ proc spare_box_free {boxes x_min y_min x_max y_max} {
   return 1
 }
 
-# free points on a square grid of the given step, inside the core
+# free points on a square grid of the given step, inside the core, with a
+# last row and column half a step inside the core's edges
+proc spare_steps {low high step} {
+  set values {}
+  for {set value [expr {$low + $step / 2}]} {$value <= $high - $step / 2} {incr value $step} {
+    lappend values $value
+  }
+  if {[lindex $values end] < $high - $step / 2} {
+    lappend values [expr {$high - $step / 2}]
+  }
+  return $values
+}
+
 proc spare_free_points {step margin} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set boxes [spare_blocked_boxes $margin]
   set points {}
-  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  foreach y [spare_steps [$core yMin] [$core yMax] $step] {
+    foreach x [spare_steps [$core xMin] [$core xMax] $step] {
       if {[spare_box_free $boxes $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
         lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# free points just outside every blocked box, one a step along each side,
+# where the grid's own points can lie a step away from the free area
+proc spare_edge_points {step} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes [spare_blocked_boxes 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set xs [spare_steps [expr {max($x_min, [$core xMin])}] [expr {min($x_max, [$core xMax])}] $step]
+    set ys [spare_steps [expr {max($y_min, [$core yMin])}] [expr {min($y_max, [$core yMax])}] $step]
+    set candidates {}
+    foreach x $xs {
+      lappend candidates [list $x [expr {$y_min - $dbu}]] [list $x [expr {$y_max + $dbu}]]
+    }
+    foreach y $ys {
+      lappend candidates [list [expr {$x_min - $dbu}] $y] [list [expr {$x_max + $dbu}] $y]
+    }
+    foreach point $candidates {
+      lassign $point x y
+      if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]
+          && [spare_box_free $boxes $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
+        lappend points $point
       }
     }
   }
@@ -70,7 +112,7 @@ proc spare_nodes {distance offset_x offset_y} {
   set dbu [$block getDbUnitsPerMicron]
   set step [expr {round($::spare_sample_step * $dbu)}]
   set cover [expr {$distance - round($::spare_cover_margin * $dbu)}]
-  set cells [spare_free_points $step 0]
+  set cells [concat [spare_free_points $step 0] [spare_edge_points $step]]
   set sites [spare_free_points $step [expr {round($::spare_blockage_clearance * $dbu)}]]
   set free [dict create]
   foreach site $sites {

@@ -645,6 +645,122 @@ dict for {y cells} $rows {
 }
 report padding [expr {$unpadded == 0 && $checked > 0}] "$checked listed cells, $unpadded abutting a neighbour"
 
+# spare groups: the full mix, held inputs, open outputs, and every standard
+# cell within the spare distance of a group's centre
+proc spare_check {} {
+  set block $::block
+  set db [ord::get_db]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && ![string match *_tie_* [$inst getName]]} {
+      dict lappend groups $group $inst
+    }
+  }
+  if {[dict size $groups] == 0} {
+    report spares 0 "no spare groups"
+    return
+  }
+  set mix [dict create]
+  foreach {name count} $::spare_group_cells {
+    dict incr mix $name $count
+  }
+  dict incr mix $::spare_flop $::spare_group_flops
+  set problems {}
+  set centres {}
+  set cells 0
+  dict for {group insts} $groups {
+    set found [dict create]
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      dict incr found [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr cells
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [$inst findITerm SCD] eq "NULL"} {
+            lappend problems "[$inst getName] drives $pin"
+          }
+          continue
+        }
+        if {![$iterm isInputSignal] || $pin in {CLK SCD SCE}} {
+          if {$pin eq "CLK" && $net eq "NULL"} {
+            lappend problems "[$inst getName] has no clock"
+          }
+          continue
+        }
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend problems "[$inst getName]/$pin is not held by a tie cell"
+        }
+      }
+      # flops take dont_touch only in the finishing stage
+      if {![$inst isDoNotTouch] && [$inst findITerm SCD] eq "NULL"} {
+        lappend problems "[$inst getName] is not dont_touch"
+      }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+      lappend problems "group $group holds [lsort -stride 2 $found]"
+    }
+    lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+  }
+
+  # groups binned by the distance, so each cell looks at the nine bins about it
+  set distance [expr {$::spare_distance * $::dbu}]
+  set bins [dict create]
+  foreach centre $centres {
+    lassign $centre x y
+    dict lappend bins [expr {int($x / $distance)}],[expr {int($y / $distance)}] $centre
+  }
+  set far 0
+  set farthest 0.0
+  set example ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set column [expr {int($x / $distance)}]
+    set row [expr {int($y / $distance)}]
+    set nearest inf
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach centre [dict get $bins $key] {
+          set gap [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+          if {$gap < $nearest} {
+            set nearest $gap
+          }
+        }
+      }
+    }
+    if {$nearest > $distance} {
+      incr far
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set example [format "%s at %.0f %.0f um" [$inst getName] [um $x] [um $y]]
+      }
+    }
+  }
+  if {$far > 0} {
+    lappend problems [format "%d cells farther than %.0f um from a group, the farthest %s (%s um)" \
+      $far $::spare_distance $example [expr {$farthest == inf ? "no group near" : [format %.0f [um $farthest]]}]]
+  }
+  report spares [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] :
+    "[dict size $groups] groups of [expr {$cells / [dict size $groups]}] cells, every cell within $::spare_distance um of one"}]
+}
+spare_check
+
 # scan chains from scan_in[i] to scan_out[i]
 # the search passes repair buffers and inverters, and the nearest scan input
 # or latch wins

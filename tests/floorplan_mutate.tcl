@@ -39,6 +39,23 @@ switch $::env(MUTATE_KIND) {
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
   }
+  spare {
+    # the spare groups of the western third go
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] && [[$inst getBBox] xMax] < 1000 * $dbu} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+          }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "mutate: $removed spare cells removed"
+  }
   chain {
     # the first scan flop of chain 0 loses its scan input, behind a buffer if any
     set net [[$block findBTerm {scan_in[0]}] getNet]

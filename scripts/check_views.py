@@ -207,6 +207,71 @@ ORIENTATIONS = {
 }
 
 
+# spare list against the DEF's components and the scan order
+
+def def_spares(path):
+    scale = None
+    spares = {}
+    inside = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                inside = False
+                break
+            elif inside and line.lstrip().startswith("- spare_"):
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if not match:
+                    raise Unparsed(f"{path}: spare component line {line.strip()[:80]}")
+                name, cell, x, y, orientation = match.groups()
+                spares[name] = (cell, int(x) / scale, int(y) / scale, orientation)
+    if scale is None or inside:
+        raise Unparsed(f"{path}: no units or no complete COMPONENTS section")
+    return spares
+
+
+def spare_lines(spares_path, def_path, scan_path):
+    placed = {name: value for name, value in def_spares(def_path).items() if "_tie_" not in name}
+    clocks = {}
+    with open(scan_path) as file:
+        for line in file:
+            fields = line.strip().split(",")
+            if len(fields) == 4 and fields[0].isdigit():
+                clocks[plain(fields[2])] = fields[3]
+    listed = {}
+    groups = set()
+    with open(spares_path) as file:
+        for line in file:
+            if line.startswith("#") or line.startswith("group,") or not line.strip():
+                continue
+            fields = line.strip().split(",")
+            if len(fields) != 7 or not fields[0].isdigit():
+                raise Unparsed(f"{spares_path}: unparsed line: {line.strip()}")
+            group, name, cell, x, y, orientation, clock = fields
+            listed[name] = (cell, float(x), float(y), orientation, clock)
+            groups.add(group)
+    lines = []
+    for name in sorted(set(placed) - set(listed)):
+        lines.append(f"{name} is a spare cell of the DEF and not listed")
+    for name in sorted(set(listed) - set(placed)):
+        lines.append(f"{name} is listed and not a spare cell of the DEF")
+    for name in sorted(set(listed) & set(placed)):
+        cell, x, y, orientation, clock = listed[name]
+        def_cell, def_x, def_y, def_orientation = placed[name]
+        if cell != def_cell:
+            lines.append(f"{name} is {cell} in the list and {def_cell} in the DEF")
+        if abs(x - def_x) > PIN_TOLERANCE_UM or abs(y - def_y) > PIN_TOLERANCE_UM or orientation != def_orientation:
+            lines.append(f"{name} at {x:.3f} {y:.3f} {orientation} in the list, "
+                         f"{def_x:.3f} {def_y:.3f} {def_orientation} in the DEF")
+        scan_clock = clocks.get(name, "none")
+        if clock != scan_clock:
+            lines.append(f"{name} has clock {clock} in the list and {scan_clock} in the scan order")
+    return len(groups), len(listed), lines
+
+
 def def_pins(path):
     scale = None
     text = []
@@ -504,7 +569,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     views = ["xtc.odb", "xtc.def", "xtc.gds", "xtc.lef", "xtc.v", "xtc_lvs.v", "xtc_func.sdc", "xtc_shift.sdc",
-             "xtc_pins.csv", "xtc_scan.csv", "xtc_rules.txt"]
+             "xtc_pins.csv", "xtc_scan.csv", "xtc_spares.csv", "xtc_rules.txt"]
     views += [f"xtc_{corner}.lib" for corner in CORNERS] + [f"xtc_{corner}.spef" for corner in CORNERS]
     absent = [name for name in views if not os.path.isfile(os.path.join(handoff, name))
               or os.path.getsize(os.path.join(handoff, name)) == 0]
@@ -595,6 +660,16 @@ def main():
                + (f"\n    and {len(lines) - 8} more" if len(lines) > 8 else ""))
     except (Unparsed, OSError) as error:
         report("scan order", False, f"cannot compare: {error}")
+
+    # spare list against the DEF and the scan order
+    try:
+        groups, cells, lines = spare_lines(os.path.join(handoff, "xtc_spares.csv"), arguments.def_file,
+                                           os.path.join(handoff, "xtc_scan.csv"))
+        report("spare list", cells > 0 and not lines, f"{cells} spare cells in {groups} groups match the DEF"
+               + "".join(f"\n    {line}" for line in lines[:8])
+               + (f"\n    and {len(lines) - 8} more" if len(lines) > 8 else ""))
+    except (Unparsed, OSError, ValueError) as error:
+        report("spare list", False, f"cannot compare: {error}")
 
     # Liberty arcs against the timer
     for corner in arguments.corners:

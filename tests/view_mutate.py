@@ -5,7 +5,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="Write a bad copy of a hand-off view.")
 parser.add_argument("kind", choices=["moved_pin", "missing_pin", "blocked_channel", "changed_arc", "unparsed_line",
-                                     "swapped_scan"])
+                                     "swapped_scan", "moved_spare"])
 parser.add_argument("source")
 parser.add_argument("target")
 arguments = parser.parse_args()
@@ -48,6 +48,10 @@ elif arguments.kind == "changed_arc":
 elif arguments.kind == "swapped_scan":
     # positions 5 and 6 of chain 0 change places
     replace_once(r"\n0,5,([^,\n]+),([^\n]+)\n0,6,([^,\n]+),", r"\n0,5,\3,\2\n0,6,\1,")
+elif arguments.kind == "moved_spare":
+    # the first spare cell of the list 10 um further east
+    replace_once(r"\n(\d+),(spare_[^,]+),([^,]+),(-?[\d.]+),",
+                 lambda match: f"\n{match.group(1)},{match.group(2)},{match.group(3)},{float(match.group(4)) + 10:.3f},")
 elif arguments.kind == "unparsed_line":
     replace_once(r"(\n  cell \(\"xtc\"\) \{\n)", r"\1    area ~ 12 ;\n")
 

@@ -41,7 +41,7 @@ place: floorplan
 
 cts: place
 	$(KEYED) cts $(XTC_BUILD)/3_cts.odb -- build/keys/place.key $(SDC) $(FLOW_COMMON) flow/clock_arrival.tcl flow/clock_structure.tcl \
-	    flow/scan_stitch.tcl flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
+	    flow/scan_stitch.tcl flow/spares.tcl flow/cts.tcl -- $(PLACE_ROUTE) flow/cts.tcl
 
 route: cts
 	$(KEYED) route $(XTC_BUILD)/4_route.odb -- build/keys/cts.key $(FLOW_COMMON) flow/rules.tcl flow/clock_arrival.tcl \

@@ -41,6 +41,25 @@ foreach macro $macros {
 }
 puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
 
+# spare flops off the register tree
+# Scattered over the whole core, the spare flops took the tree builder's
+# ungated tree from 511 to 1,132 buffers and every register about 0.3 ns later
+# (run spare-1). Each group gets a branch of its own once the tree is built.
+
+source flow/spares.tcl
+set spare_clock_pins [dict create]
+foreach inst [spare_cells] {
+  set iterm [$inst findITerm CLK]
+  set property [odb::dbProperty_find $inst scan_domain]
+  if {$iterm eq "NULL" || $property eq "NULL" || [$property getValue] ne $::cts_sram_clock} {
+    continue
+  }
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  dict lappend spare_clock_pins $group $iterm
+  $iterm disconnect
+}
+puts "clock trees: [dict size $spare_clock_pins] spare groups held off the register tree"
+
 # clock gates split by register group
 
 split_clock_gates $::cts_gate_group_span $::cts_lane_gate_span
@@ -186,6 +205,47 @@ foreach pad $pads {
   set_dont_touch $pad
 }
 puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
+
+# spare flop branches
+# a buffer at each group's flops, on the nearest ungated tap with room whose
+# arrival brings the flops to about the register mean
+
+set core_mean [mean_register_arrival $lead_clock $corner]
+set spare_buffer_master [$db findMaster $::cts_spare_buffer]
+set spare_pins {}
+dict for {group pins} $spare_clock_pins {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set buffer [odb::dbInst_create $block $spare_buffer_master "clock_spare_buffer_$group"]
+  set net [odb::dbNet_create $block "clock_spare_net_$group"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+    lappend spare_pins $iterm
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap [pick_tap $taps $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
+    [expr {$core_mean - $::cts_spare_branch_delay}] $corner $unit]
+  if {$tap eq ""} {
+    error "clock trees: no tap near spare group $group"
+  }
+  [$buffer findITerm A] connect $tap
+  set_dont_touch [get_cells [$buffer getName]]
+}
+estimate_parasitics -placement
+set spare_times [lmap iterm $spare_pins {clock_pin_arrival [sta_pin $iterm] $corner}]
+if {[llength $spare_times] > 0} {
+  puts [format "clock trees: %d spare flops on their own branches, %.3f to %.3f ns against the mean %.3f ns" \
+    [llength $spare_times] [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $core_mean]
+}
 
 # clk_cfg matched to the clk_core mean
 # every path between the domains is timed as a single clk_core cycle

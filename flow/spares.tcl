@@ -394,7 +394,7 @@ proc insert_spares {enable_net} {
 
 proc spare_cells {} {
   return [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]] ? $inst : [continue]}
+    expr {[regexp {^spare_\d+_} [$inst getName]] && ![string match *_tie_* [$inst getName]] ? $inst : [continue]}
   }]
 }
 

@@ -380,6 +380,10 @@ proc insert_spares {enable_net} {
       $inst setLocation $place_x $place_y
       $inst setPlacementStatus LOCKED
       incr cells
+      # later groups keep clear of this one, padding included
+      set box [$inst getBBox]
+      set site [expr {round($::site_width * $dbu)}]
+      lappend boxes [list [expr {[$box xMin] - 2 * $site}] [$box yMin] [expr {[$box xMax] + 2 * $site}] [$box yMax]]
     }
     foreach tie [list $low_tie $high_tie] {
       $tie setLocation $x $y

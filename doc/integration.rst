@@ -301,6 +301,53 @@ control port                              +4.170 ns          +0.084 ns          
 whole block, func and shift               +0.219 ns          +0.083 ns          release-1.4
 ========================================  =================  =================  ===========
 
+Spare cells
+-----------
+
+The block holds 125 groups of 14 spare cells (Sheratan-XTC specification,
+Spare cells), so that a change to the function can be made in the metal
+layers alone on the base layers of a release. Every standard cell lies within
+210 um (Manhattan) of a group's centre, which the floorplan check holds on
+the placement and tree databases. ``xtc_spares.csv`` of the hand-off lists
+every spare instance with its group, cell, placed origin, orientation and
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Inputs
+     - Outputs, clock and scan
+   * - 2 INV, 2 NAND2, 2 NOR2, AOI21, AOI22, OAI21, MUX2, XOR2, BUF4
+     - held low by tie cells
+     - open
+   * - 2 scan flops (``sg13g2_sdfrbpq_1``)
+     - ``D`` held low, ``RESET_B`` held high
+     - ``Q`` on the scan chain only, ``CLK`` on an ungated branch of the
+       group's domain, ``SCE`` on the ``scan_en`` tree
+
+Two groups beside the register file have ``clk_cfg`` flops (4 flops), and the
+other 123 groups ``clk_core`` flops (246 flops). Each ``clk_core`` group's
+flops hang on a buffer of their own (``clock_spare_buffer_N``, N the group),
+so a change finds them clocked near the register mean. Every spare cell is
+``dont_touch`` in the routed database.
+
+A change that uses spares:
+
+#. takes the groups nearest the logic that it changes, from the list,
+#. moves each input that it needs from its tie net to the new net, and leaves
+   a tie cell whose loads are all gone in place,
+#. takes a spare flop's ``D`` from the new logic and drives the new loads from
+   its ``Q``, which stays on its scan chain, so shift order and length do not
+   change; where the new bit needs a reset, ``RESET_B`` moves from its tie
+   net to the domain's synchronized reset net,
+#. is an ECO script on the release's routed database, with its own sign-off
+   configuration: the same limits, a ``[frozen]`` table whose start is the
+   release's final database and that keeps the base layers, pins and
+   outline, and its own targets.
+
+Views
+-----
 Views
 -----
 
@@ -332,6 +379,8 @@ File                  Content                                      Corners
 ``xtc_shift.sdc``     constraints of the shift mode
 ``xtc_pins.csv``      pin order
 ``xtc_scan.csv``      scan order: chain, position, register, clock
+``xtc_spares.csv``    spare cells: group, instance, cell, origin,
+                      orientation, clock
 ``xtc_rules.txt``     rule report of the routed database
 ====================  ===========================================  =============
 
@@ -350,7 +399,8 @@ the check fails. The LEF pins must equal the RTL ports in name and direction,
 every LEF pin shape must lie within 0.005 um of the database's, no reserved
 layer may be obstructed whole, the rule report must pass, the scan order
 must lead through the netlist from each ``scan_in`` to its ``scan_out`` over
-every scan flop, and every setup,
+every scan flop, the spare list must match the DEF's spare cells and the scan
+order's clocks, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
 the middle point of each table. On ``release-1.4`` the largest difference

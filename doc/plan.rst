@@ -846,19 +846,19 @@ write gates' trees and the entry gates together, and less in all, because the
 tree that reaches the remaining gates and the 2,562 ungated registers has
 half the buffers and half the wire:
 
-==========================================  ==============  ==============
+==========================================  ===============  ==============
 Figure                                      ``release-1.3``  ``gate-1``
-==========================================  ==============  ==============
-gate instances on the ungated tree          3,082           140
-ungated tree buffers at the tree stage      1,204           746
-ungated tree net box at the tree stage      207,045 um      109,244 um
-ungated tree buffers, final                 2,814           1,266
-ungated tree power                          39.57 mW        16.01 mW
-lane write gate trees (1,763 buffers)       \-              0.32 mW
-entry gates' clock pins                     7.02 mW         0.12 mW
-clock network                               48.27 mW        18.20 mW
-workload total                              77.79 mW        47.22 mW
-==========================================  ==============  ==============
+==========================================  ===============  ==============
+gate instances on the ungated tree          3,082            140
+ungated tree buffers at the tree stage      1,204            746
+ungated tree net box at the tree stage      207,045 um       109,244 um
+ungated tree buffers, final                 2,814            1,266
+ungated tree power                          39.57 mW         16.01 mW
+lane write gate trees (1,763 buffers)       \-               0.32 mW
+entry gates' clock pins                     7.02 mW          0.12 mW
+clock network                               48.27 mW         18.20 mW
+workload total                              77.79 mW         47.22 mW
+==========================================  ===============  ==============
 
 The second gate level lies in series with the first. On ``gate-1``'s tree
 stage a lane write gate took 0.23 to 0.29 ns and its gated tree, which spans
@@ -1009,6 +1009,106 @@ block shapes on reserved tracks             0
 trunk wire off Metal4 and Metal5            under 5%
 ==========================================  ========
 
+Spare cells
+-----------
+
+Spare cells let the next change to the function be made in the metal layers
+alone, on the base layers of a release. They stand in groups over the
+standard cell area, each group with the cells that the likely changes need.
+
+Mix
+~~~
+
+The changes that the block can need fall into three kinds: the register
+file, with the control port's decode and read data, the lanes' arithmetic
+and rounding, and the control of the walk and the output sequencer. Each group
+holds the same 14 cells, 243 um2 in all.
+
+====================  =====  ====================================================
+Cell                  Count  Use
+====================  =====  ====================================================
+``sg13g2_inv_1``      2      polarity of a select or an enable
+``sg13g2_nand2_1``    2      address decode, walk and sequencer conditions
+``sg13g2_nor2_1``     2      address decode, walk and sequencer conditions
+``sg13g2_a21oi_1``    1      carry and rounding terms, an enable with a hold term
+``sg13g2_a22oi_1``    1      a read data select of two sources
+``sg13g2_o21ai_1``    1      carry and rounding terms
+``sg13g2_mux2_1``     1      read data and operand selects
+``sg13g2_xor2_1``     1      sums, rounding and sign
+``sg13g2_buf_4``      1      a long wire of a change
+``sg13g2_sdfrbpq_1``  2      a new register bit or state, with reset
+====================  =====  ====================================================
+
+Reach
+~~~~~
+
+The wire of a change sets the distance from a cell to its nearest group. A
+change that takes a spare gate adds two wires, one from the signal that the
+gate reads and one from the gate to the pin that it drives. At the slow corner
+a wire has about 0.194 fF/um on the placement's wire values, so 210 um is
+about 41 fF. Driven by a NAND2 of the group that adds 0.18 ns over an unloaded
+output, and by a NOR2, AOI or OAI 0.37 to 0.43 ns. A change through one
+NAND2 or NOR2 at that distance therefore adds 0.35 to 0.75 ns of wire, up to
+about a tenth of the 6.25 ns cycle, and a longer reach goes through the
+group's ``sg13g2_buf_4``, which drives the same wire in 0.04 ns. The spare
+distance is 210 um, measured as the Manhattan distance from the centre of
+any standard cell to the centre of a group.
+
+Distribution
+~~~~~~~~~~~~
+
+Placement lays the groups out after its first global placement. The nodes of
+a diamond lattice (rows of nodes one pitch apart, each row shifted by a
+pitch) lie within one pitch of every point of the plane. The lattice takes a
+pitch of 185 um, the spare distance less 25 um for sampling the free area on
+a 20 um grid and for the spread of a group's cells about its node. Nodes that
+fall on an SRAM, its 4 um keep-out or a closed strip are dropped, and the
+free points that are then left uncovered take further groups, each at the
+free site near the farthest uncovered point that covers most of the rest. Of
+16 lattice offsets, the one that needs the fewest groups is used. On this
+floorplan that gives 125 groups, 78 of them on the lattice (run ``spare-1``),
+and 1,750 cells, 1.7% of the 100,422 synthesized cells. The narrow channels
+between the SRAM rows and the strips along the SRAM columns need more groups
+than their area alone would.
+
+A group's cells are laid in rows about its node with two free sites between
+cells, so that the padding of the flops and of the AOI22 holds, on the first
+shift where no cell meets a keep-out, and are locked. Every input is held by
+a tie cell (``RESET_B`` of the flops high, the rest low), which the placement
+then clusters with the other tie cells, and every output but a flop's is
+left open. The gates take ``dont_touch`` once the tie and ``scan_en`` nets
+are built. The flops take it in the finishing stage, because the tree
+builder and the routing stage's subtree balance reconnect clock pins, which
+``dont_touch`` forbids.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A metal-only change can add no clock tree cell, so the spare flops are on the
+ungated clock trees from the start. As ordinary sinks of the tree builder they
+grew the ungated ``clk_core`` tree from 511 to 1,132 buffers and put every
+register about 0.3 ns later (trial ``spare-1``), which would leave the latest
+register above the 3.0 ns limit. The tree stage therefore holds the
+``clk_core`` spare flops off the tree builder and, once the tree is built,
+gives each group a buffer of its own (``sg13g2_buf_4``) on the nearest ungated
+tree net with room whose arrival brings the flops to about the register mean.
+The ``clk_cfg`` spare flops stand beside the register file and join the
+``clk_cfg`` tree like its registers. A group whose
+node has ``clk_cfg`` registers for at least a tenth of the registers within
+the spare distance takes ``clk_cfg`` flops, and every other group takes
+``clk_core`` flops. On this floorplan the two groups beside the control port's
+register file take ``clk_cfg`` flops (4 flops), and the other groups 246
+``clk_core`` flops. The spare flops are on the scan chains like every other
+flop, so a flop that a change takes into use has been tested, and the 16
+chains stay within one flop of each other. Their ``D`` pins are held low, so
+capture loads a known 0.
+
+The spare flops are clocked every cycle. At about 10 fF of clock pin, leaf
+wire and leaf buffer share each, the 250 flops add about 0.6 mW to the
+workload power at 1.2 V and 160 MHz. The floorplan check holds the mix, the
+held inputs, the open outputs and the reach on the placement and tree
+databases, and the hand-off lists every spare cell (Integration).
+
 Scan
 ----
 
@@ -1035,10 +1135,16 @@ balance of the routing stage later pads subtree heads, so every hold repair
 keeps the shift paths (``scan_en`` is free in the flow constraints).
 
 The ``clk_cfg`` flops come first, so exactly one chain passes from ``clk_cfg``
-to ``clk_core`` registers. It gets a lockup latch (``sg13g2_dllrq_1``), open
-while the clock of the next flop is low and clocked from that flop's leaf or,
-where the leaf holds the fanout limit of 8 pins already, from the nearest net
-above it. No chain ends on a synchronizer's first stage, because no port may be
+to ``clk_core`` registers. It gets a lockup latch (``sg13g2_dllrq_1``) after
+the last ``clk_cfg`` flop, clocked from that flop's leaf or, where the leaf
+holds the fanout limit of 8 pins already, from the nearest net above it, and
+open while that clock is low. The latch closes at the launching edge and opens
+half a test clock later, so the shifted bit reaches the ``clk_core`` flop 20 ns
+after launch and the crossing's hold margin in the shift mode is about 20 ns
+rather than the latch's own delay. In the functional mode the latch opens at
+the falling ``clk_cfg`` edge, which meets a rising ``clk_core`` edge, so the
+crossing has a whole ``clk_core`` cycle for setup and the latch's delay for
+hold, which the flow's hold repair covers. No chain ends on a synchronizer's first stage, because no port may be
 driven from a stage that can go metastable. A chain that would end on one
 ends on the last flop before it that is none. Each scan output is driven by
 a ``sg13g2_buf_2``, and the repair on the routed database gives every scan

@@ -379,8 +379,7 @@ File                  Content                                      Corners
 ``xtc_shift.sdc``     constraints of the shift mode
 ``xtc_pins.csv``      pin order
 ``xtc_scan.csv``      scan order: chain, position, register, clock
-``xtc_spares.csv``    spare cells: group, instance, cell, origin,
-                      orientation, clock
+``xtc_spares.csv``    spare cells: group, cell, origin, clock
 ``xtc_rules.txt``     rule report of the routed database
 ====================  ===========================================  =============
 

@@ -207,12 +207,24 @@ foreach pad $pads {
 puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
 
 # spare flop branches
-# a buffer at each group's flops, on the nearest ungated tap with room whose
-# arrival brings the flops to about the register mean
+# A buffer at each group's flops hangs on the nearest trunk net of the
+# ungated tree with room that is early enough. A first trial on the nearest
+# tap whose arrival fitted put the flops between 1.95 and 3.02 ns, because the
+# nearest such tap lay up to a millimetre away, so delay buffers bring an
+# early branch up to the register mean and a late one moves to an earlier net
 
 set core_mean [mean_register_arrival $lead_clock $corner]
 set spare_buffer_master [$db findMaster $::cts_spare_buffer]
-set spare_pins {}
+set trunk_taps [lmap tap $taps {
+  set registers 0
+  foreach iterm [[lindex $tap 0] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      incr registers
+    }
+  }
+  expr {$registers == 0 ? $tap : [continue]}
+}]
+set spare_branches {}
 dict for {group pins} $spare_clock_pins {
   set x 0
   set y 0
@@ -228,23 +240,72 @@ dict for {group pins} $spare_clock_pins {
   [$buffer findITerm X] connect $net
   foreach iterm $pins {
     $iterm connect $net
-    lappend spare_pins $iterm
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set tap [pick_tap $taps $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
+  set tap [pick_tap $trunk_taps $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
     [expr {$core_mean - $::cts_spare_branch_delay}] $corner $unit]
   if {$tap eq ""} {
     error "clock trees: no tap near spare group $group"
   }
   [$buffer findITerm A] connect $tap
-  set_dont_touch [get_cells [$buffer getName]]
+  lappend spare_branches [list $group [lindex $pins 0] $buffer $x $y]
+}
+
+set spare_pads {}
+for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
+  estimate_parasitics -placement
+  set settled 1
+  foreach branch $spare_branches {
+    lassign $branch group iterm buffer x y
+    set error [expr {[clock_pin_arrival [sta_pin $iterm] $corner] - $core_mean}]
+    if {abs($error) <= $::cts_spare_tolerance} {
+      continue
+    }
+    set settled 0
+    set head $buffer
+    while {1} {
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_spare_pad* [[$driver getInst] getName]]} {
+        break
+      }
+      set head [$driver getInst]
+    }
+    if {$error < 0} {
+      lappend spare_pads [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name clock_spare_pad -net_name clock_spare_pad_net]
+    } else {
+      set latest [expr {[clock_pin_arrival [get_pins [$head getName]/A] $corner] - $error}]
+      set input [$head findITerm A]
+      set current [$input getNet]
+      $input disconnect
+      set tap [pick_tap $trunk_taps $x $y [expr {$latest - $::cts_spare_branch_window}] $latest $corner $unit $current]
+      $input connect [expr {$tap eq "" ? $current : $tap}]
+    }
+  }
+  if {$settled} {
+    break
+  }
 }
 estimate_parasitics -placement
-set spare_times [lmap iterm $spare_pins {clock_pin_arrival [sta_pin $iterm] $corner}]
+set spare_times {}
+foreach branch $spare_branches {
+  lassign $branch group iterm buffer
+  set_dont_touch [get_cells [$buffer getName]]
+  foreach pin [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend spare_times [clock_pin_arrival [sta_pin $pin] $corner]
+    }
+  }
+}
+foreach pad $spare_pads {
+  set_dont_touch $pad
+}
 if {[llength $spare_times] > 0} {
-  puts [format "clock trees: %d spare flops on their own branches, %.3f to %.3f ns against the mean %.3f ns" \
-    [llength $spare_times] [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $core_mean]
+  puts [format "clock trees: %d spare flops on %d branches with %d delay buffers, %.3f to %.3f ns against the mean %.3f ns" \
+    [llength $spare_times] [llength $spare_branches] [llength $spare_pads] \
+    [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $core_mean]
 }
 
 # clk_cfg matched to the clk_core mean

@@ -15,8 +15,8 @@ set_input_delay {*}$control_clock -min 0.0 [get_ports rst_cfg_n]
 # scan enable
 # scan_en changes only between shift and capture of the 40 ns test clock, and
 # its buffer tree is built for that rather than for the functional clocks.
-# Both sign-off modes hold scan_en constant and time none of these paths. Here
-# they are held to 25 ns, which leaves the tree 22.5 ns after the input delay,
-# within the 24 ns that the test clock leaves after its 16 ns input budget.
-# Hold is checked as before
+# The shift mode times these paths against the test clock. Here they are
+# held to 25 ns, which leaves the tree 22.5 ns after the input delay, within
+# the 24 ns that the test clock leaves after its 16 ns input budget. Hold is
+# checked as before
 set_max_delay 25 -from [get_ports scan_en]

@@ -11,8 +11,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan held on
-set_case_analysis 1 [get_ports scan_en]
+# test mode
+# scan_mode is held high throughout the test. scan_en is left free, so this
+# mode also times its buffer tree and the capture cycles, with the 16 ns
+# budget of the other ports
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] ports.tcl]

@@ -21,7 +21,7 @@ SIGNOFF_FLAGS ?=
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff counter-proof counter-proof-test lanes3 lanes3-test
+        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test
 
 all: place
 
@@ -154,6 +154,25 @@ clocks-final: final
 # worst slacks of the review's path groups on the final layout (a report)
 path-report: final
 	$(PLACE_ROUTE) scripts/path_report.tcl
+
+# worst path of each group on sign-off's layout, parasitics and constraints,
+# one mode and corner a session (a report)
+WORST_SIGNOFF ?= build/signoff/xtc
+WORST_OUT := $(WORST_SIGNOFF)/worst_paths
+WORST_PATHS = XTC_WORST_SIGNOFF=$(WORST_SIGNOFF) $(PLACE_ROUTE) scripts/worst_paths.tcl
+
+worst-paths:
+	XTC_WORST_MODE=func XTC_WORST_CORNER=slow $(WORST_PATHS)
+	XTC_WORST_MODE=func XTC_WORST_CORNER=fast $(WORST_PATHS)
+	XTC_WORST_MODE=shift XTC_WORST_CORNER=slow $(WORST_PATHS)
+	XTC_WORST_MODE=shift XTC_WORST_CORNER=fast $(WORST_PATHS)
+	( printf '%-16s %-5s %-4s %-5s %8s  %s  %s\n' group mode corner check slack start end; \
+	  cat $(WORST_OUT)/func_slow.summary $(WORST_OUT)/func_fast.summary \
+	      $(WORST_OUT)/shift_slow.summary $(WORST_OUT)/shift_fast.summary ) > $(WORST_OUT)/summary.txt
+	cat $(WORST_OUT)/summary.txt
+
+worst-paths-test:
+	XTC_WORST_SIGNOFF=$(WORST_SIGNOFF) tests/worst_paths_fails.sh
 
 # clock tree and repair cell counts of the final layout (a report)
 clock-figures: final

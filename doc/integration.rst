@@ -253,7 +253,7 @@ The chains hold 29,615 flops. The lockup latch adds no shift cycle, so each
 Signal            Functional (func)    Shift (shift)
 ================  ===================  ===================
 ``scan_mode``     0                    1
-``scan_en``       0                    1
+``scan_en``       0                    0 or 1, timed
 ``clk_core``      160 MHz              25 MHz test clock
 ``clk_cfg``       80 MHz               25 MHz test clock
 ================  ===================  ===================

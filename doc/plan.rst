@@ -452,8 +452,8 @@ Name            Kind         Value
 ``rst_core_n``  reset port   core domain, active low, asynchronous at the port
 ``rst_cfg_n``   reset port   control domain, active low, asynchronous at the port
 ``func``        mode         functional, ``scan_en`` = 0, ``scan_mode`` = 0
-``shift``       mode         scan shift, both clock ports at 25 MHz (40 ns) from the
-                             test clock, ``scan_en`` = 1, ``scan_mode`` = 1
+``shift``       mode         scan shift and capture, both clock ports at 25 MHz (40 ns)
+                             from the test clock, ``scan_mode`` = 1, ``scan_en`` timed
 ==============  ===========  ===========================================================
 
 Every path between the two related clocks is an ordinary single-cycle path of
@@ -768,8 +768,38 @@ off the asynchronous resets. ``constraints/flow.sdc``, which synthesis and
 every layout stage read, leaves ``scan_en`` free so that the repairs see the
 shift paths too, and gives each reset the shift mode's minimum input delay of
 0, so that hold repair covers the reset's path into the first synchronizer
-stage. It holds the paths from ``scan_en`` to 25 ns (see Scan). ``constraints/shift.sdc`` times every port against the 40 ns test
-clocks with both scan inputs held high.
+stage. It holds the paths from ``scan_en`` to 25 ns (see Scan enable bound).
+``constraints/shift.sdc`` times every port against the 40 ns test clocks with
+``scan_mode`` held high and ``scan_en`` free, so the shift mode covers the
+shift paths, the capture cycle and the ``scan_en`` tree.
+
+Scan enable bound
+~~~~~~~~~~~~~~~~~
+
+``scan_en`` changes only between the shift and capture cycles of the 40 ns
+test clock. In the shift mode it has the ports' 16 ns input delay, counted
+from the mean clock arrival like every port budget. A path from ``scan_en``
+starts at the mean arrival plus 16 ns and must reach its scan enable pin the
+0.19 ns setup uncertainty and the pin's setup time before the next test clock
+edge at that register. The tree therefore gets 40 - 16 - 0.19 = 23.81 ns, less
+the setup time (up to 0.49 ns at the slow corner on ``release-1.4``) and less
+the time by which the register's clock comes before the mean arrival, which
+the 0.6 ns skew limit bounds. At least 22.7 ns are left.
+
+The flow constraints time the functional clocks, against which the tree would
+be repaired to 6.25 ns, and bound the paths from ``scan_en`` by
+``set_max_delay 25`` instead. The input keeps its 2.5 ns functional budget
+against the same mean arrival, and the bound counts the capturing clock's
+latency, uncertainty and setup time as a clock edge would. The tree then gets
+25 - 2.5 - 0.19 = 22.31 ns less the same two terms, which is 1.5 ns less than
+in the shift mode. A tree that meets the flow's bound keeps at least 1.5 ns of
+setup slack in the shift mode at the same corner and with the same wires.
+Both give ``scan_en`` a minimum input delay of 0, and the flow's hold repair
+covers its hold check as well.
+
+Sign-off times these paths in the shift mode. In its timing checks on the
+``release-1.4`` layout with ``scan_en`` free, the worst kept +18.34 ns of setup
+slack at the slow corner and +1.04 ns of hold slack at the fast one.
 
 Clock limits
 ~~~~~~~~~~~~
@@ -1056,11 +1086,9 @@ trees by location: clusters of at most 8 pins, each buffer at the centre of
 its cluster, levels up to one root buffer, a repeater every 500 um of wire,
 and buffers sized up until their loads see at most 0.5 ns of slew at the slow
 corner. The ``scan_en`` tree is kept from the later repairs. The clock gate
-tree stays open to them, since the tree stage adds gate copies to it. Both
-sign-off modes hold ``scan_en`` constant, so its tree needs only the test
-clock. The flow constraints hold the paths from ``scan_en`` to 25 ns, which
-leaves the tree 22.5 ns after the input budget of 2.5 ns, against the 24 ns
-that the shift mode's 40 ns clock leaves after its 16 ns.
+tree stays open to them, since the tree stage adds gate copies to it. The
+``scan_en`` tree needs only the test clock, and the flow constraints hold its
+paths to 25 ns (see Scan enable bound).
 
 Every tie cell drives at most 8 pins. Placement replaces each tie net by
 clusters of its loads, with SRAM pins clustered by SRAM, and puts a tie cell

@@ -252,17 +252,37 @@ dict for {group pins} $spare_clock_pins {
   lappend spare_branches [list $group [lindex $pins 0] $buffer $x $y]
 }
 
+# nearest tap with room whose arrival, read before the round's edits, lies in the window
+proc spare_tap {taps times x y earliest latest exclude} {
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net pin tap_x tap_y
+    set time [dict get $times $net]
+    if {$net eq $exclude || $time eq "" || $time < $earliest || $time > $latest || [tap_loads $net] >= $::cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+# every arrival of a round is read before its first edit, since each edit
+# makes the next query time the whole design again
 set spare_pads {}
 for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
   estimate_parasitics -placement
-  set settled 1
+  set edits {}
   foreach branch $spare_branches {
     lassign $branch group iterm buffer x y
     set error [expr {[clock_pin_arrival [sta_pin $iterm] $corner] - $core_mean}]
     if {abs($error) <= $::cts_spare_tolerance} {
       continue
     }
-    set settled 0
     set head $buffer
     while {1} {
       set driver [[[$head findITerm A] getNet] getFirstOutput]
@@ -271,21 +291,29 @@ for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
       }
       set head [$driver getInst]
     }
+    lappend edits [list $head $error $x $y [clock_pin_arrival [get_pins [$head getName]/A] $corner]]
+  }
+  if {[llength $edits] == 0} {
+    break
+  }
+  set tap_times [dict create]
+  foreach tap $trunk_taps {
+    dict set tap_times [lindex $tap 0] [clock_pin_arrival [lindex $tap 1] $corner]
+  }
+  foreach edit $edits {
+    lassign $edit head error x y head_time
     if {$error < 0} {
       lappend spare_pads [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
         -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
         -buffer_name clock_spare_pad -net_name clock_spare_pad_net]
     } else {
-      set latest [expr {[clock_pin_arrival [get_pins [$head getName]/A] $corner] - $error}]
+      set latest [expr {$head_time - $error}]
       set input [$head findITerm A]
       set current [$input getNet]
       $input disconnect
-      set tap [pick_tap $trunk_taps $x $y [expr {$latest - $::cts_spare_branch_window}] $latest $corner $unit $current]
+      set tap [spare_tap $trunk_taps $tap_times $x $y [expr {$latest - $::cts_spare_branch_window}] $latest $current]
       $input connect [expr {$tap eq "" ? $current : $tap}]
     }
-  }
-  if {$settled} {
-    break
   }
 }
 estimate_parasitics -placement

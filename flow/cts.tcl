@@ -206,12 +206,31 @@ foreach pad $pads {
 }
 puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
 
+# nearest tap with room whose arrival, read before the round's edits, lies in the window
+proc spare_tap {taps times x y earliest latest exclude} {
+  set best ""
+  set best_distance 1e12
+  foreach tap $taps {
+    lassign $tap net pin tap_x tap_y
+    set time [dict get $times $net]
+    if {$net eq $exclude || $time eq "" || $time < $earliest || $time > $latest || [tap_loads $net] >= $::cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
 # spare flop branches
 # A buffer at each group's flops hangs on the nearest trunk net of the
-# ungated tree with room that is early enough. A first trial on the nearest
-# tap whose arrival fitted put the flops between 1.95 and 3.02 ns, because the
-# nearest such tap lay up to a millimetre away, so delay buffers bring an
-# early branch up to the register mean and a late one moves to an earlier net
+# ungated tree with room that is early enough. Hung once on the nearest tap
+# whose arrival fitted, the flops came between 1.95 and 3.02 ns (trial
+# spare-2), so delay buffers bring an early branch up to the register mean
+# and a late one moves to an earlier net
 
 set core_mean [mean_register_arrival $lead_clock $corner]
 set spare_buffer_master [$db findMaster $::cts_spare_buffer]
@@ -224,6 +243,10 @@ set trunk_taps [lmap tap $taps {
   }
   expr {$registers == 0 ? $tap : [continue]}
 }]
+set tap_times [dict create]
+foreach tap $trunk_taps {
+  dict set tap_times [lindex $tap 0] [clock_pin_arrival [lindex $tap 1] $corner]
+}
 set spare_branches {}
 dict for {group pins} $spare_clock_pins {
   set x 0
@@ -243,32 +266,13 @@ dict for {group pins} $spare_clock_pins {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set tap [pick_tap $trunk_taps $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
-    [expr {$core_mean - $::cts_spare_branch_delay}] $corner $unit]
+  set tap [spare_tap $trunk_taps $tap_times $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
+    [expr {$core_mean - $::cts_spare_branch_delay}] ""]
   if {$tap eq ""} {
     error "clock trees: no tap near spare group $group"
   }
   [$buffer findITerm A] connect $tap
   lappend spare_branches [list $group [lindex $pins 0] $buffer $x $y]
-}
-
-# nearest tap with room whose arrival, read before the round's edits, lies in the window
-proc spare_tap {taps times x y earliest latest exclude} {
-  set best ""
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign $tap net pin tap_x tap_y
-    set time [dict get $times $net]
-    if {$net eq $exclude || $time eq "" || $time < $earliest || $time > $latest || [tap_loads $net] >= $::cts_cluster_size} {
-      continue
-    }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  return $best
 }
 
 # every arrival of a round is read before its first edit, since each edit

@@ -1120,8 +1120,11 @@ grew the ungated ``clk_core`` tree from 511 to 1,132 buffers and put every
 register about 0.3 ns later (trial ``spare-1``), which would leave the latest
 register above the 3.0 ns limit. The tree stage therefore holds the
 ``clk_core`` spare flops off the tree builder and, once the tree is built,
-gives each group a buffer of its own (``sg13g2_buf_4``) on the nearest ungated
-tree net with room whose arrival brings the flops to about the register mean.
+gives each group a buffer of its own (``sg13g2_buf_4``) on the nearest trunk
+net of the ungated tree with room and an arrival 0.2 to 0.8 ns before the
+register mean. Delay buffers (``sg13g2_buf_4``) then bring each branch to within
+0.08 ns of the mean, and a branch that comes out late moves to an earlier net,
+as the SRAM branches do.
 The ``clk_cfg`` spare flops stand beside the register file and join the
 ``clk_cfg`` tree like its registers. A group whose
 node has ``clk_cfg`` registers for at least a tenth of the registers within

@@ -44,14 +44,14 @@ puts "clock trees: [llength $sram_clock_pins] SRAMs held off the register tree"
 # spare flops off the register tree
 # Scattered over the whole core, the spare flops took the tree builder's
 # ungated tree from 511 to 1,132 buffers and every register about 0.3 ns later
-# (run spare-1). Each group gets a branch of its own once the tree is built.
+# (trial spare-1). They join leaves once the tree is built.
 
 source flow/spares.tcl
 set spare_clock_pins [dict create]
 foreach inst [spare_cells] {
   set iterm [$inst findITerm CLK]
   set property [odb::dbProperty_find $inst scan_domain]
-  if {$iterm eq "NULL" || $property eq "NULL" || [$property getValue] ne $::cts_sram_clock} {
+  if {$iterm eq "NULL" || $property eq "NULL"} {
     continue
   }
   regexp {^spare_(\d+)_} [$inst getName] -> group
@@ -206,138 +206,59 @@ foreach pad $pads {
 }
 puts "clock trees: [llength $pads] buffers in front of the SRAM branches"
 
-# nearest tap with room whose arrival, read before the round's edits, lies in the window
-proc spare_tap {taps times x y earliest latest exclude} {
-  set best ""
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign $tap net pin tap_x tap_y
-    set time [dict get $times $net]
-    if {$net eq $exclude || $time eq "" || $time < $earliest || $time > $latest || [tap_loads $net] >= $::cts_cluster_size} {
-      continue
-    }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  return $best
-}
+# spare flops on leaves
+# Each spare flop joins the nearest leaf net of its domain with room, so it
+# comes at that leaf's arrival and adds no tree cell. Branches of their own on
+# the ungated tree's trunk nets loaded the trunk and put the register mean
+# 0.6 ns later (trial spare-3)
 
-# spare flop branches
-# A buffer at each group's flops hangs on the nearest trunk net of the
-# ungated tree with room that is early enough. Hung once on the nearest tap
-# whose arrival fitted, the flops came between 1.95 and 3.02 ns (trial
-# spare-2), so delay buffers bring an early branch up to the register mean
-# and a late one moves to an earlier net
-
-set core_mean [mean_register_arrival $lead_clock $corner]
-set spare_buffer_master [$db findMaster $::cts_spare_buffer]
-set trunk_taps [lmap tap $taps {
-  set registers 0
-  foreach iterm [[lindex $tap 0] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-      incr registers
-    }
+set leaf_loads {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {[$inst findITerm SCD] eq "NULL" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
   }
-  expr {$registers == 0 ? $tap : [continue]}
-}]
-set tap_times [dict create]
-foreach tap $trunk_taps {
-  dict set tap_times [lindex $tap 0] [clock_pin_arrival [lindex $tap 1] $corner]
+  set property [odb::dbProperty_find $inst scan_domain]
+  if {$property eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend leaf_loads [list [$iterm getNet] [$property getValue] [$box xCenter] [$box yCenter]]
 }
-set spare_branches {}
+set spare_pins {}
+set spare_wire 0
 dict for {group pins} $spare_clock_pins {
-  set x 0
-  set y 0
   foreach iterm $pins {
-    set box [[$iterm getInst] getBBox]
-    incr x [$box xCenter]
-    incr y [$box yCenter]
-  }
-  set x [expr {$x / [llength $pins]}]
-  set y [expr {$y / [llength $pins]}]
-  set buffer [odb::dbInst_create $block $spare_buffer_master "clock_spare_buffer_$group"]
-  set net [odb::dbNet_create $block "clock_spare_net_$group"]
-  [$buffer findITerm X] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set tap [spare_tap $trunk_taps $tap_times $x $y [expr {$core_mean - $::cts_spare_branch_delay - $::cts_spare_branch_window}] \
-    [expr {$core_mean - $::cts_spare_branch_delay}] ""]
-  if {$tap eq ""} {
-    error "clock trees: no tap near spare group $group"
-  }
-  [$buffer findITerm A] connect $tap
-  lappend spare_branches [list $group [lindex $pins 0] $buffer $x $y]
-}
-
-# every arrival of a round is read before its first edit, since each edit
-# makes the next query time the whole design again
-set spare_pads {}
-for {set round 0} {$round < $::cts_sram_rounds} {incr round} {
-  estimate_parasitics -placement
-  set edits {}
-  foreach branch $spare_branches {
-    lassign $branch group iterm buffer x y
-    set error [expr {[clock_pin_arrival [sta_pin $iterm] $corner] - $core_mean}]
-    if {abs($error) <= $::cts_spare_tolerance} {
-      continue
-    }
-    set head $buffer
-    while {1} {
-      set driver [[[$head findITerm A] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match clock_spare_pad* [[$driver getInst] getName]]} {
-        break
+    set inst [$iterm getInst]
+    set domain [[odb::dbProperty_find $inst scan_domain] getValue]
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best ""
+    set best_distance 1e12
+    foreach load $leaf_loads {
+      lassign $load net load_domain load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best_distance && $load_domain eq $domain && [tap_loads $net] < $::cts_cluster_size} {
+        set best $net
+        set best_distance $distance
       }
-      set head [$driver getInst]
     }
-    lappend edits [list $head $error $x $y [clock_pin_arrival [get_pins [$head getName]/A] $corner]]
-  }
-  if {[llength $edits] == 0} {
-    break
-  }
-  set tap_times [dict create]
-  foreach tap $trunk_taps {
-    dict set tap_times [lindex $tap 0] [clock_pin_arrival [lindex $tap 1] $corner]
-  }
-  foreach edit $edits {
-    lassign $edit head error x y head_time
-    if {$error < 0} {
-      lappend spare_pads [insert_buffer -buffer_cell $::cts_sram_pad_buffer -load_pins [get_pins [$head getName]/A] \
-        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-        -buffer_name clock_spare_pad -net_name clock_spare_pad_net]
-    } else {
-      set latest [expr {$head_time - $error}]
-      set input [$head findITerm A]
-      set current [$input getNet]
-      $input disconnect
-      set tap [spare_tap $trunk_taps $tap_times $x $y [expr {$latest - $::cts_spare_branch_window}] $latest $current]
-      $input connect [expr {$tap eq "" ? $current : $tap}]
+    if {$best eq ""} {
+      error "clock trees: no $domain leaf with room for [$inst getName]"
     }
+    $iterm connect $best
+    lappend leaf_loads [list $best $domain $x $y]
+    lappend spare_pins $iterm
+    set spare_wire [expr {max($spare_wire, $best_distance)}]
   }
 }
 estimate_parasitics -placement
-set spare_times {}
-foreach branch $spare_branches {
-  lassign $branch group iterm buffer
-  set_dont_touch [get_cells [$buffer getName]]
-  foreach pin [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend spare_times [clock_pin_arrival [sta_pin $pin] $corner]
-    }
-  }
-}
-foreach pad $spare_pads {
-  set_dont_touch $pad
-}
+set spare_times [lmap iterm $spare_pins {clock_pin_arrival [sta_pin $iterm] $corner}]
 if {[llength $spare_times] > 0} {
-  puts [format "clock trees: %d spare flops on %d branches with %d delay buffers, %.3f to %.3f ns against the mean %.3f ns" \
-    [llength $spare_times] [llength $spare_branches] [llength $spare_pads] \
-    [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $core_mean]
+  puts [format "clock trees: %d spare flops on leaves, at most %.0f um from a load of the leaf, %.3f to %.3f ns" \
+    [llength $spare_times] [expr {$spare_wire / double($unit)}] \
+    [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times]]
 }
 
 # clk_cfg matched to the clk_core mean

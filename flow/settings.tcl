@@ -154,12 +154,6 @@ set cts_sram_pad_buffer sg13g2_buf_4
 set cts_sram_branch_delay 0.5
 set cts_sram_branch_window 0.6
 
-# spare flop branches
-# the delay covers the branch buffer and the wire from its tap
-set cts_spare_buffer sg13g2_buf_4
-set cts_spare_branch_delay 0.2
-set cts_spare_branch_window 0.6
-set cts_spare_tolerance 0.08
 set cts_sram_rounds 12
 
 # clk_cfg match

@@ -94,10 +94,42 @@ proc spare_edge_points {step} {
   return $points
 }
 
+# Reach counts only where the rectangle between two points holds no SRAM,
+# since a wire must otherwise go round the SRAM's end. Both L-shaped routes
+# then have the Manhattan length
+proc spare_reach {x y node_x node_y} {
+  set x_min [expr {min($x, $node_x)}]
+  set x_max [expr {max($x, $node_x)}]
+  set y_min [expr {min($y, $node_y)}]
+  set y_max [expr {max($y, $node_y)}]
+  foreach box $::spare_macro_boxes {
+    lassign $box bx_min by_min bx_max by_max
+    if {$x_min < $bx_max && $x_max > $bx_min && $y_min < $by_max && $y_max > $by_min} {
+      return inf
+    }
+  }
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+
+proc spare_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 proc spare_nearest {x y nodes} {
   set best inf
   foreach node $nodes {
-    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    lassign $node node_x node_y
+    if {abs($node_x - $x) + abs($node_y - $y) >= $best} {
+      continue
+    }
+    set distance [spare_reach $x $y $node_x $node_y]
     if {$distance < $best} {
       set best $distance
     }
@@ -161,7 +193,8 @@ proc spare_nodes {distance offset_x offset_y} {
       }
       set count 0
       foreach point $open {
-        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $cover} {
+        lassign $point point_x point_y
+        if {abs($point_x - $x) + abs($point_y - $y) <= $cover && [spare_reach $point_x $point_y $x $y] <= $cover} {
           incr count
         }
       }
@@ -176,7 +209,8 @@ proc spare_nodes {distance offset_x offset_y} {
     lappend nodes $best
     lassign $best x y
     set open [lmap point $open {
-      expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $cover ? [continue] : $point}
+      lassign $point point_x point_y
+      expr {abs($point_x - $x) + abs($point_y - $y) <= $cover && [spare_reach $point_x $point_y $x $y] <= $cover ? [continue] : $point}
     }]
   }
   return [list $nodes $lattice]
@@ -185,6 +219,7 @@ proc spare_nodes {distance offset_x offset_y} {
 # the lattice offset that needs the fewest groups
 proc spare_layout_nodes {distance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::spare_macro_boxes [spare_macro_boxes]
   set cover [expr {$distance - round($::spare_cover_margin * $dbu)}]
   set fewest ""
   for {set step_x 0} {$step_x < $::spare_lattice_offsets} {incr step_x} {
@@ -337,17 +372,30 @@ proc insert_spares {enable_net} {
 
   set group 0
   set cells 0
-  set domains [dict create clk_core 0 clk_cfg 0]
+  set config_groups 0
   foreach node [spare_layout_nodes $distance] {
     lassign $node x y
-    set domain [spare_domain $x $y $distance]
-    dict incr domains $domain
+    # groups beside the control port keep their clk_core flops and add
+    # clk_cfg ones, since the register file runs on clk_core
+    set group_masters $masters
+    set domains [lrepeat $::spare_group_flops clk_core]
+    if {[spare_domain $x $y $distance] eq "clk_cfg"} {
+      lappend group_masters {*}[lrepeat $::spare_group_flops $flop]
+      lappend domains {*}[lrepeat $::spare_group_flops clk_cfg]
+      incr config_groups
+    }
     set prefix [format "spare_%03d" $group]
     lassign [spare_tie $block $low ${prefix}_tie_low] low_tie low_net
     lassign [spare_tie $block $high ${prefix}_tie_high] high_tie high_net
-    set places [spare_layout $masters $x $y $boxes]
+    set places [spare_layout $group_masters $x $y $boxes]
     set serial 0
-    foreach master $masters place $places {
+    set flop_serial 0
+    foreach master $group_masters place $places {
+      set domain ""
+      if {$master eq $flop} {
+        set domain [lindex $domains $flop_serial]
+        incr flop_serial
+      }
       lassign $place place_x place_y orient
       set kind [regsub {^sg13g2_} [$master getName] {}]
       set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$serial]
@@ -393,7 +441,7 @@ proc insert_spares {enable_net} {
     $high_net setDoNotTouch 1
     incr group
   }
-  puts "spares: $cells cells in $group groups ([dict get $domains clk_cfg] with clk_cfg flops)"
+  puts "spares: $cells cells in $group groups ($config_groups with clk_cfg flops as well)"
 }
 
 proc spare_cells {} {

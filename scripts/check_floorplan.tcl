@@ -703,13 +703,27 @@ proc spare_check {} {
         lappend problems "[$inst getName] is not dont_touch"
       }
     }
-    if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+    # groups beside the control port hold clk_cfg flops as well
+    set expected $mix
+    if {[dict get $found $::spare_flop] == 2 * $::spare_group_flops} {
+      dict incr expected $::spare_flop $::spare_group_flops
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
       lappend problems "group $group holds [lsort -stride 2 $found]"
     }
     lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
   }
 
-  # groups binned by the distance, so each cell looks at the nine bins about it
+  # groups binned by the distance, so each cell looks at the nine bins about
+  # it. A group counts only where the rectangle between it and the cell holds
+  # no SRAM, since a wire must otherwise go round the SRAM
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set distance [expr {$::spare_distance * $::dbu}]
   set bins [dict create]
   foreach centre $centres {
@@ -737,8 +751,24 @@ proc spare_check {} {
           continue
         }
         foreach centre [dict get $bins $key] {
-          set gap [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
-          if {$gap < $nearest} {
+          lassign $centre centre_x centre_y
+          set gap [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+          if {$gap >= $nearest} {
+            continue
+          }
+          set x_min [expr {min($x, $centre_x)}]
+          set x_max [expr {max($x, $centre_x)}]
+          set y_min [expr {min($y, $centre_y)}]
+          set y_max [expr {max($y, $centre_y)}]
+          set clear 1
+          foreach box $macro_boxes {
+            lassign $box bx_min by_min bx_max by_max
+            if {$x_min < $bx_max && $x_max > $bx_min && $y_min < $by_max && $y_max > $by_min} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
             set nearest $gap
           }
         }

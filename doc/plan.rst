@@ -1082,7 +1082,10 @@ NAND2 or NOR2 at that distance therefore adds 0.35 to 0.75 ns of wire, up to
 about a tenth of the 6.25 ns cycle, and a longer reach goes through the
 group's ``sg13g2_buf_4``, which drives the same wire in 0.04 ns. The spare
 distance is 210 um, measured as the Manhattan distance from the centre of
-any standard cell to the centre of a group.
+any standard cell to the centre of a group. A group counts for a cell only
+where the rectangle between the two holds no SRAM, because the SRAMs block
+Metal1 to Metal4 and the wire would otherwise run round an SRAM's end, up to
+850 um from the middle of a column.
 
 Distribution
 ~~~~~~~~~~~~
@@ -1094,19 +1097,22 @@ pitch of 185 um, the spare distance less 25 um for sampling the free area on
 a 20 um grid and for the spread of a group's cells about its node. Nodes that
 fall on an SRAM, its 4 um keep-out or a closed strip are dropped, and the
 free points that are then left uncovered take further groups, each at the
-free site near the farthest uncovered point that covers most of the rest. Of
-16 lattice offsets, the one that needs the fewest groups is used. On this
-floorplan that gives 125 groups, 78 of them on the lattice (run ``spare-1``),
-and 1,750 cells, 1.7% of the 100,422 synthesized cells. The narrow channels
-between the SRAM rows and the strips along the SRAM columns need more groups
-than their area alone would.
+free site near the farthest uncovered point that covers most of the rest.
+Coverage follows the same rule round the SRAMs. Of 16 lattice offsets, the
+one that needs the fewest groups is used. On this floorplan that gives 129
+groups, 73 of them on the lattice, and 1,810 cells, 1.8% of the 100,422
+synthesized cells (trial ``spare-4``). The channels between the SRAM rows and
+beside the SRAM columns need more groups than their area alone would, since
+no group reaches into them across an SRAM.
 
 A group's cells are laid in rows about its node with two free sites between
 cells, so that the padding of the flops and of the AOI22 holds, on the first
-shift where no cell meets a keep-out, and are locked. Every input is held by
-a tie cell (``RESET_B`` of the flops high, the rest low), which the placement
-then clusters with the other tie cells, and every output but a flop's is
-left open. The gates take ``dont_touch`` once the tie and ``scan_en`` nets
+shift where no cell meets a keep-out, and are locked. Every input of a spare
+gate is held low by a tie cell, and so are the flops' ``D`` pins, while their
+``RESET_B`` pins are held high. The placement then clusters these tie cells
+with the others. The flops' clock, scan enable and scan input are connected
+as on every other scan flop. Every output but a flop's ``Q``, which feeds the
+next flop of its chain, is left open. The gates take ``dont_touch`` once the tie and ``scan_en`` nets
 are built. The flops take it in the finishing stage, because the tree
 builder and the routing stage's subtree balance reconnect clock pins, which
 ``dont_touch`` forbids.
@@ -1115,32 +1121,34 @@ Clocks and scan
 ~~~~~~~~~~~~~~~
 
 A metal-only change can add no clock tree cell, so the spare flops are on the
-ungated clock trees from the start. As ordinary sinks of the tree builder they
-grew the ungated ``clk_core`` tree from 511 to 1,132 buffers and put every
+clock trees from the start. As ordinary sinks of the tree builder they grew
+the ungated ``clk_core`` tree from 511 to 1,132 buffers and put every
 register about 0.3 ns later (trial ``spare-1``), which would leave the latest
-register above the 3.0 ns limit. The tree stage therefore holds the
-``clk_core`` spare flops off the tree builder and, once the tree is built,
-gives each group a buffer of its own (``sg13g2_buf_4``) on the nearest trunk
-net of the ungated tree with room and an arrival 0.2 to 0.8 ns before the
-register mean. Delay buffers (``sg13g2_buf_4``) then bring each branch to within
-0.08 ns of the mean, and a branch that comes out late moves to an earlier net,
-as the SRAM branches do.
-The ``clk_cfg`` spare flops stand beside the register file and join the
-``clk_cfg`` tree like its registers. A group whose
-node has ``clk_cfg`` registers for at least a tenth of the registers within
-the spare distance takes ``clk_cfg`` flops, and every other group takes
-``clk_core`` flops. On this floorplan the two groups beside the control port's
-register file take ``clk_cfg`` flops (4 flops), and the other groups 246
-``clk_core`` flops. The spare flops are on the scan chains like every other
-flop, so a flop that a change takes into use has been tested, and the 16
-chains stay within one flop of each other. Their ``D`` pins are held low, so
-capture loads a known 0.
+register above the 3.0 ns limit, and branches of their own on the trunk nets
+loaded the trunk and put the register mean 0.6 ns later (trial ``spare-3``).
+The tree stage therefore holds the spare flops off the tree builder and, once
+the tree is built, connects each to the nearest leaf net of its domain with
+room for one more pin. A spare flop then comes at a leaf's arrival and adds
+no tree cell. Most leaves are behind a clock gate, so a change that needs
+another gate's clock, or the ungated clock, moves the flop's ``CLK`` pin to a
+leaf of that clock in metal, which the spare list makes easy to find
+(Integration). A group whose node has ``clk_cfg`` registers for at least a
+tenth of the registers within the spare distance takes two ``clk_cfg`` flops
+as well as its two ``clk_core`` flops, because the register file beside the
+control port runs on ``clk_core`` and its front end on ``clk_cfg``. On this
+floorplan two groups do, so there are 258 ``clk_core`` and 4 ``clk_cfg``
+spare flops. The spare flops are on the scan chains like every other flop, so
+a flop that a change takes into use has been tested, and the 16 chains stay
+within one flop of each other. Their ``D`` pins are held low, so capture
+loads a known 0.
 
-The spare flops are clocked every cycle. At about 10 fF of clock pin, leaf
-wire and leaf buffer share each, the 250 flops add about 0.6 mW to the
-workload power at 1.2 V and 160 MHz. The floorplan check holds the mix, the
-held inputs, the open outputs and the reach on the placement and tree
-databases, and the hand-off lists every spare cell (Integration).
+A spare flop draws clock power only when its leaf's gate opens. On a leaf
+that runs every cycle it takes about 6 uW at 1.2 V and 160 MHz: about 0.03 pJ
+of internal clock energy a cycle (typical Liberty view) and 1.8 uW for its
+2.7 fF clock pin and about 5 fF of added leaf wire. The 262 spare flops
+therefore add at most about 1.6 mW, and less where their leaves are gated. The floorplan check holds the
+mix, the held inputs, the open outputs and the reach on the placement and
+tree databases, and the hand-off lists every spare cell (Integration).
 
 Scan
 ----

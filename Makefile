@@ -19,7 +19,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture arrival-picture clean \
-        signoff-run scan-shift-final clocks-final utilization-final \
+        signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
         handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test
 
@@ -191,6 +191,14 @@ arrival-picture: final
 	    XTC_ARRIVAL_OUT=$(XTC_BUILD)/reports/clock_arrival.txt $(PLACE_ROUTE) scripts/clock_arrival_map.tcl
 	python3 scripts/arrival_picture.py $(XTC_BUILD)/reports/clock_arrival.txt $(XTC_BUILD)/reports/clock_arrival.png \
 	    --title "$(ARRIVAL_TITLE)"
+
+# spare groups and their reach over the floorplan
+SPARE_TITLE ?= spare groups
+spare-picture: final
+	XTC_SPARE_DB=$(XTC_BUILD)/final.odb XTC_SPARE_OUT=$(XTC_BUILD)/reports/spare_map.txt \
+	    $(PLACE_ROUTE) scripts/spare_map.tcl
+	python3 scripts/spare_picture.py $(XTC_BUILD)/reports/spare_map.txt $(XTC_BUILD)/reports/spares.png \
+	    --title "$(SPARE_TITLE)"
 
 # the README's picture, reduced from the finishing stage's
 picture: final

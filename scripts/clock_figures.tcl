@@ -127,6 +127,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# placed standard cells by class, fill and taps left out
+set classes [dict create "spare cells" 0 "tie cells" 0 "scan_en tree buffers" 0 "clock gates" 0 \
+  "clock tree buffers" 0 "hold buffers" 0 "antenna diodes" 0 "repair buffers on logic nets" 0 "logic and registers" 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set name [$inst getName]
+  set cell [$master getName]
+  if {[regexp {^spare_\d+_} $name] && ![string match *_tie_* $name]} {
+    set class "spare cells"
+  } elseif {[string match sg13g2_tie* $cell]} {
+    set class "tie cells"
+  } elseif {[string match scan_enable_* $name] || [string match scan_gate_enable_* $name]} {
+    set class "scan_en tree buffers"
+  } elseif {[$master findMTerm GCLK] ne "NULL"} {
+    set class "clock gates"
+  } elseif {[string match hold* $name]} {
+    set class "hold buffers"
+  } elseif {[string match *antenna* $cell]} {
+    set class "antenna diodes"
+  } elseif {[is_tree_buffer $inst] && [output_iterm $inst] ne "NULL" && [sta::is_clock [sta_pin [output_iterm $inst]]]} {
+    set class "clock tree buffers"
+  } elseif {[regexp {^(rebuffer|fanout|load_slew|split|wire|max_length)} $name]} {
+    # named by the repairs
+    set class "repair buffers on logic nets"
+  } else {
+    set class "logic and registers"
+  }
+  dict incr classes $class
+}
+
 puts "clock figures: $database"
 foreach {prefix label} $kinds {
   puts [format "%-36s %8d" $label [dict get $counts $prefix]]
@@ -141,4 +174,7 @@ dict for {kind count} $hold_kinds {
 }
 puts [format "%-36s %8d" "delay cells (dlygate)" $delay_cells]
 puts [format "%-36s %8d" "standard cells" $cells]
+dict for {class count} $classes {
+  puts [format "%-36s %8d" "  $class" $count]
+}
 puts "CLOCK FIGURES DONE"

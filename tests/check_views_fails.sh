@@ -63,7 +63,7 @@ copy_with swapped_scan xtc_scan.csv swapped_scan
 expect swapped_scan 1 "chain 0 position 5: .* not from position 4" "$work/swapped_scan" --corners slow
 
 copy_with moved_spare xtc_spares.csv moved_spare
-expect moved_spare 1 "^spare list +FAIL .*spare_000_[^ ]+ at .* in the list, .* in the DEF" "$work/moved_spare" --corners slow
+expect moved_spare 1 "^ +spare_000_[^ ]+ at .* in the list, .* in the DEF" "$work/moved_spare" --corners slow
 
 copy_with missing_view xtc_typ.lib missing
 expect missing_view 1 "^arcs typ +FAIL +cannot compare" "$work/missing_view" --corners typ

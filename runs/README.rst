@@ -1011,3 +1011,69 @@ later runs to it.
      - 3.167
      - 138,562
      - release-1.4
+   * - ``spare-1``
+     - 0e5746f
+     - routed repair, stopped: register mean 3.107 ns
+     - +0.229 (routing stage)
+     - 0
+     - -0.075 (routing stage)
+     - 172
+     - 0
+     - -
+     - -
+     - spare-1-spare-cells
+   * - ``spare-2``
+     - 6069a90
+     - routed repair, stopped: spare branches 1.95 to 3.02 ns
+     - -0.528 (routing stage)
+     - -2.029
+     - +0.047 (routing stage)
+     - 167
+     - 0
+     - -
+     - -
+     - spare-1-spare-cells
+   * - ``spare-3``
+     - 5ee91c0
+     - tree stage, stopped: register mean 2.841 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - spare-1-spare-cells
+   * - ``spare-4``
+     - 8298448
+     - final layout; clock report passes
+     - +0.187
+     - 0
+     - +0.086
+     - 127
+     - 0
+     - -
+     - 141,478
+     - spare-1-spare-cells
+   * - ``overflow-1`` to ``overflow-5``
+     - release 1.4's flow, scratch global route
+     - global route after placement and tree stage
+     - -0.249 to -2.042 (first global route)
+     - -
+     - -0.001 to -0.267
+     - 116 to 725
+     - -
+     - -
+     - -
+     - overflow-1-bank-2-strip
+   * - ``release-1.5``
+     - d5dd5dc (every stage built from empty)
+     - GDS, hand-off and whole sign-off run, recorded: SIGNOFF PASS
+     - +0.228
+     - 0
+     - +0.078
+     - 127
+     - 0 (main rules), LVS pass
+     - 3.200
+     - 141,478
+     - release-1.5

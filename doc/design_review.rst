@@ -11,7 +11,9 @@ clock trunk in the plan, and S1 to S6 from a review of the SRAM schedule,
 the subtree balance and the gate instances. G1 to G9 come from a review of
 the FIFO write clock in two levels, the subtree balance's cause, the list
 read stage, the ``scan_en`` tree, the chains in clock tree order and the
-size. M14, M103 and M105 are mutants that survived
+size. E1 to E4 come from a review of the spare cells, the lockup latch on the
+launching clock, the shift mode with ``scan_en`` free and the scan enable
+bound. M14, M103 and M105 are mutants that survived
 the sign-off mutant check from run ``release-1.0`` to ``release-1.2``,
 numbered as in its mutant table. Each now has a test, listed with the other
 survivors of a second draw in the testbench notes (``tests/README.rst``). Bench runs are named by the test that
@@ -236,11 +238,50 @@ they select, and flow runs by the report that they come from.
        hold margin; with the capture clock 0.35 ns after the launch clock the
        margin is the latch's own delay.
      - Medium
-     - None in this release. Sign-off times the crossing in the shift mode
-       at both corners and it passes hold there; the latch keeps its clock
-       as on releases 1.0 to 1.3.
-     - Sign-off hold in the shift mode
-     - hold in the shift mode +0.254 ns at slow and +0.083 ns at fast over the block (``release-1.4``); the latch's clock is not changed
+     - From release 1.5 the latch takes the launching ``clk_cfg`` flop's
+       leaf clock and is open while that clock is low (plan, Scan). Its input
+       is then held against the launching edge on the same leaf, and the
+       ``clk_core`` flop after it gets about half a test clock of hold.
+     - Sign-off hold of the crossing in the shift mode, both corners
+     - hold of the crossing into the ``clk_core`` flop +20.794 ns at fast and +22.606 ns at slow, into the latch +0.161 and +0.454 ns on one leaf (``release-1.5``; +20.361, +21.024, +0.197 and +0.843 ns across the two trees on ``release-1.4``)
+   * - E1
+     - Reach was the Manhattan distance alone, so a group above a 137 um
+       high SRAM counted for a cell in the channel below it, about 150 um
+       away, while the wire must run round the SRAM's end (up to 850 um and
+       165 fF).
+     - Medium
+     - A group counts for a cell only where the rectangle between them holds
+       no SRAM, in the layout of the groups and in the floorplan check; the
+       channels get groups of their own.
+     - Floorplan check, placement and tree databases
+     - 129 groups, every standard cell within 210 um of one without crossing an SRAM, on the placement and tree databases; the failure test without the western groups fails (``release-1.5``)
+   * - E2
+     - The groups beside the control port held only ``clk_cfg`` flops, while
+       the register file runs on ``clk_core``; its nearest ``clk_core`` spare
+       flop was 370 um away.
+     - Medium
+     - Those groups take two ``clk_cfg`` flops besides their two ``clk_core``
+       flops.
+     - Spare list of the hand-off, view check
+     - 258 ``clk_core`` and 4 ``clk_cfg`` spare flops in the spare list, which the view check reads back against the DEF and the scan order (``release-1.5``)
+   * - E3
+     - The plan held every input of a group by a tie cell, flops' scan data,
+       scan enable and clock included, which would stop the chains.
+     - Low
+     - Text corrected: gates' inputs and the flops' ``D`` low, ``RESET_B``
+       high; clock, scan enable and scan input as on every scan flop. The
+       floorplan check holds exactly that.
+     - Scan shift check through all 16 chains, floorplan check
+     - scan shift through all 16 chains of 1,867 and 1,868 flops, the 262 spare flops included; floorplan check passes (``release-1.5``)
+   * - E4
+     - The spare clock power left out the spare flops' own clock branches
+       (a buffer and up to six delay buffers for each of 123 groups), about 1
+       to 5 mW rather than 0.6 mW.
+     - Low
+     - Spare flops join existing leaves and add no tree cell; the plan's
+       figure counts their internal clock energy as well (at most 1.6 mW).
+     - Sign-off power on the workload test
+     - the 1,810 spare cells take 0.38 mW of the 45.63 mW on the workload test by sign-off's power per instance (``release-1.5``)
    * - G5
      - Where the chain passes between subtrees whose means lie within
        0.03 ns, the next subtree's entry leaf can come up to 0.12 ns after the

@@ -400,7 +400,7 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
-synthesized cells (run ``int-1``)         100,422 and 13 macros
+synthesized cells (``release-1.5``)       100,409 and 13 macros
 placed standard cells (``release-1.5``)   141,478 and 13 macros
 macro area                                1.24 mm2
 ========================================  ===============================
@@ -1107,8 +1107,8 @@ free points that are then left uncovered take further groups, each at the
 free site near the farthest uncovered point that covers most of the rest.
 Coverage follows the same rule round the SRAMs. Of 16 lattice offsets, the
 one that needs the fewest groups is used. On this floorplan that gives 129
-groups, 73 of them on the lattice, and 1,810 cells, 1.8% of the 100,422
-synthesized cells (trial ``spare-4``). The channels between the SRAM rows and
+groups, 73 of them on the lattice, and 1,810 cells, 1.8% of the 100,409
+synthesized cells (trial ``spare-4`` and ``release-1.5``). The channels between the SRAM rows and
 beside the SRAM columns need more groups than their area alone would, since
 no group reaches into them across an SRAM.
 
@@ -1153,7 +1153,10 @@ A spare flop draws clock power only when its leaf's gate opens. On a leaf
 that runs every cycle it takes about 6 uW at 1.2 V and 160 MHz: about 0.03 pJ
 of internal clock energy a cycle (typical Liberty view) and 1.8 uW for its
 2.7 fF clock pin and about 5 fF of added leaf wire. The 262 spare flops
-therefore add at most about 1.6 mW, and less where their leaves are gated. The floorplan check holds the
+therefore add at most about 1.6 mW, and less where their leaves are gated,
+as 211 of them are. On ``release-1.5`` sign-off's power of each instance
+gives the 1,810 spare cells 0.38 mW of the 45.63 mW on the workload test;
+the leaf wire that they add counts with the leaf buffers that drive it. The floorplan check holds the
 mix, the held inputs, the open outputs and the reach on the placement and
 tree databases, and the hand-off lists every spare cell (Integration).
 

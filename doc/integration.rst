@@ -8,11 +8,12 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.4`` of commit
-bba6c00, and each is marked with its run. Figures marked ``release-1.0``
+The figures below come from the release run ``release-1.5`` of commit
+d5dd5dc, and each is marked with its run. Figures marked ``release-1.0``
 were read on that run and hold for the later releases, whose pins, supplies
-and reserved tracks are the same: ``release-1.4``'s pin order file equals
-``release-1.3``'s, and that of ``release-1.2`` equals ``release-1.0``'s.
+and reserved tracks are the same: ``release-1.5``'s pin order file equals
+``release-1.4``'s and ``release-1.3``'s, and that of ``release-1.2`` equals
+``release-1.0``'s.
 The ports and their protocols are specified in the Sheratan-XTC interface,
 and the function in the Sheratan-XTC specification.
 
@@ -29,8 +30,8 @@ die                        3191.04 x 1995.84 um    release-1.0
 core                       3181.44 x 1988.28 um    release-1.0
 core margin, x and y       4.80 um, 3.78 um        release-1.0
 SRAM macros                13, from y = 895.86 um  release-1.0
-standard cells             138,562                 release-1.4
-utilization, no padding    69.7%                   release-1.4
+standard cells             141,478                 release-1.5
+utilization, no padding    70.2%                   release-1.5
 =========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
@@ -80,19 +81,20 @@ the hand-off (``release-1.0``).
 
 On some inputs the wire from the pin to the input buffer is long, and the
 input pin capacitance of the slow view reaches the values below
-(``release-1.4``). The hub's drivers must meet the input budgets with that
+(``release-1.5``). The hub's drivers must meet the input budgets with that
 load.
 
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
-``scan_in``            0.265 pF (``scan_in[13]``)
-``cor_ready``          0.066 pF
-``raw_tag``            0.038 pF (``raw_tag[2]``)
-``raw_valid``          0.033 pF
-``raw_last``           0.033 pF
-``raw_data``           0.022 pF (``raw_data[29]``)
-every other input      0.038 pF (``cfg_wdata[13]``)
+``scan_in``            0.191 pF (``scan_in[14]``)
+``scan_en``            0.058 pF
+``cor_ready``          0.037 pF
+``raw_tag``            0.034 pF (``raw_tag[2]``)
+``raw_valid``          0.032 pF
+``raw_last``           0.025 pF
+``raw_data``           0.028 pF (``raw_data[28]``)
+every other input      0.036 pF (``cfg_wdata[12]``)
 =====================  =================================
 
 Supplies
@@ -122,11 +124,11 @@ pins, so the drop of the chip's grid down to those pins adds to it.
 ============================================  ===========================  =============
 Figure                                        Value                        Run
 ============================================  ===========================  =============
-total power, workload test, typical corner    45.40 mW                     release-1.4
-of which clock network                        16.87 mW                     release-1.4
-of which leakage                              0.05 mW                      release-1.4
-static IR drop, ``VDD``                       0.078% (0.94 mV)             release-1.4
-static IR drop, ``VSS``                       0.086% (1.03 mV)             release-1.4
+total power, workload test, typical corner    45.63 mW                     release-1.5
+of which clock network                        16.77 mW                     release-1.5
+of which leakage                              0.05 mW                      release-1.5
+static IR drop, ``VDD``                       0.072% (0.86 mV)             release-1.5
+static IR drop, ``VSS``                       0.075% (0.90 mV)             release-1.5
 limit, each rail                              3%                           specification
 ============================================  ===========================  =============
 
@@ -176,32 +178,34 @@ wires without derates, with the driving cell of the constraints at the clock
 pins.
 
 ==================================================  ==============  ==============  =======
-Figure (``release-1.4``, clock report)              slow            fast            Limit
+Figure (``release-1.5``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     2.478 / 2.641   1.116 / 1.223
-                                                    / 2.810 ns      / 1.345 ns
-``clk_core`` skew over registers                    0.332 ns        0.229 ns
-``clk_core`` skew over all sinks, SRAMs included    0.535 ns        0.297 ns        0.6 ns
-``clk_core`` latest sink                            2.810 ns        1.345 ns        3.0 ns
-SRAM clock lead on the register mean                0.202 to        0.040 to
-                                                    0.366 ns        0.175 ns
-SRAM clock lead on its earliest read register       0.175 to        0.062 to        0.15 ns
-                                                    0.438 ns        0.245 ns
-``clk_cfg`` register arrival, min / mean / max      2.647 / 2.654   1.143 / 1.146
-                                                    / 2.675 ns      / 1.153 ns
-``clk_cfg`` mean less ``clk_core`` mean             +0.013 ns       -0.078 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     2.561 / 2.716   1.120 / 1.213
+                                                    / 2.887 ns      / 1.307 ns
+``clk_core`` skew over registers                    0.326 ns        0.187 ns
+``clk_core`` skew over all sinks, SRAMs included    0.535 ns        0.263 ns        0.6 ns
+``clk_core`` latest sink                            2.887 ns        1.307 ns        3.0 ns
+SRAM clock lead on the register mean                0.195 to        0.074 to
+                                                    0.365 ns        0.169 ns
+SRAM clock lead on its earliest read register       0.207 to        0.063 to        0.15 ns
+                                                    0.415 ns        0.182 ns
+``clk_cfg`` register arrival, min / mean / max      2.712 / 2.721   1.196 / 1.208
+                                                    / 2.732 ns      / 1.214 ns
+``clk_cfg`` mean less ``clk_core`` mean             +0.005 ns       -0.005 ns       0.1 ns
 ==================================================  ==============  ==============  =======
+
+The registers include the 262 spare flops, which sit on existing leaves.
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
 SRAM clock pin. At a clock slew of 0.174 ns they read as follows
-(``release-1.4``, rising edge).
+(``release-1.5``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.311 / 2.846 ns    1.547 / 1.914 ns    1.085 / 1.383 ns
-clk_cfg     2.710 / 2.738 ns    1.728 / 1.745 ns    1.191 / 1.201 ns
+clk_core    2.350 / 2.885 ns    1.535 / 1.890 ns    1.071 / 1.334 ns
+clk_cfg     2.666 / 2.787 ns    1.728 / 1.806 ns    1.206 / 1.260 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
@@ -237,17 +241,20 @@ mostly share a leaf. The SRAMs are not on the chains. The order of every
 chain is given in ``xtc_scan.csv`` of the hand-off.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``release-1.4``)
+Chains    Flops in each           Notes (``release-1.5``)
 ========  ======================  ==========================================
-0         1851                    98 ``clk_cfg`` flops at the head, then one
+0         1868                    102 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
-                                  the 1753 ``clk_core`` flops
-1 to 14   1851
-15        1850
+                                  the 1766 ``clk_core`` flops
+1 to 4    1868
+5 to 15   1867
 ========  ======================  ==========================================
 
-The chains hold 29,615 flops. The lockup latch adds no shift cycle, so each
-``scan_out[i]`` follows ``scan_in[i]`` by exactly its chain's flop count.
+The chains hold 29,877 flops, the 262 spare flops among them. The lockup latch
+adds no shift cycle, so each ``scan_out[i]`` follows ``scan_in[i]`` by exactly
+its chain's flop count. The latch takes the clock of the last ``clk_cfg``
+flop before it and is open while that clock is low, so the ``clk_core`` flop
+after it sees the shifted bit half a test clock after the launching edge.
 
 ================  ===================  ===================
 Signal            Functional (func)    Shift (shift)
@@ -260,8 +267,11 @@ Signal            Functional (func)    Shift (shift)
 
 ``scan_mode`` opens every clock gate and bypasses both reset synchronizers.
 In shift both clock pins carry the same 40 ns test clock, and every port has
-a budget of 16 ns against it. The scan shift check through all 16 chains at
-40 ns gave SCAN PASS, all 16 chains on the final layout of ``release-1.4``.
+a budget of 16 ns against it, ``scan_en`` included. Sign-off therefore
+times the ``scan_en`` tree into every scan enable pin and the capture cycle
+(``scan_en`` low with ``scan_mode`` high) at both corners. The scan shift
+check through all 16 chains at 40 ns gave SCAN PASS, all 16 chains on the
+final layout of ``release-1.5``.
 
 Port budgets
 ------------
@@ -291,26 +301,29 @@ Inputs are driven by ``sg13g2_buf_4``. The hub and scan outputs drive 10 fF
 and the control outputs 20 fF. Setup uncertainty is 0.19 ns, hold
 uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 
-========================================  =================  =================  ===========
+========================================  =================  =================  ==========================
 Worst slack at the ports                  slow setup         fast hold          Run
-========================================  =================  =================  ===========
-raw stream inputs                         +0.850 ns          +0.157 ns          release-1.4
-corrected stream outputs                  +0.999 ns          +0.113 ns          release-1.4
-``cor_ready`` to the output register      +0.601 ns          +0.188 ns          release-1.4
-control port                              +4.170 ns          +0.084 ns          release-1.4
-whole block, func and shift               +0.219 ns          +0.083 ns          release-1.4
-========================================  =================  =================  ===========
+========================================  =================  =================  ==========================
+raw stream inputs                         +0.830 ns          +0.103 ns          release-1.5, path report
+corrected stream outputs                  +1.062 ns          +0.158 ns          release-1.5, path report
+``cor_ready`` to the output register      +0.595 ns          +0.244 ns          release-1.5, path report
+control port                              +4.177 ns          +0.087 ns          release-1.5, path report
+whole block, func and shift               +0.228 ns          +0.078 ns          release-1.5, sign-off
+========================================  =================  =================  ==========================
+
+The port rows come from ``make path-report`` on the final layout with the
+flow's extraction and constraints, the last row from sign-off.
 
 Spare cells
 -----------
 
-The block holds 125 groups of 14 spare cells (Sheratan-XTC specification,
+The block holds 129 groups of spare cells (Sheratan-XTC specification,
 Spare cells), so that a change to the function can be made in the metal
 layers alone on the base layers of a release. Every standard cell lies within
 210 um (Manhattan) of a group's centre, which the floorplan check holds on
 the placement and tree databases. ``xtc_spares.csv`` of the hand-off lists
-every spare instance with its group, cell, placed origin, orientation and
-clock domain.
+every spare instance with its group, cell, placement as in the DEF and clock
+domain.
 
 .. list-table::
    :header-rows: 1
@@ -323,14 +336,16 @@ clock domain.
      - open
    * - 2 scan flops (``sg13g2_sdfrbpq_1``)
      - ``D`` held low, ``RESET_B`` held high
-     - ``Q`` on the scan chain only, ``CLK`` on an ungated branch of the
-       group's domain, ``SCE`` on the ``scan_en`` tree
+     - ``Q`` on the scan chain only, ``CLK`` on the nearest clock leaf of
+       its domain that had room, ``SCE`` on the ``scan_en`` tree
 
-Two groups beside the register file have ``clk_cfg`` flops (4 flops), and the
-other 123 groups ``clk_core`` flops (246 flops). Each ``clk_core`` group's
-flops hang on a buffer of their own (``clock_spare_buffer_N``, N the group),
-so a change finds them clocked near the register mean. Every spare cell is
-``dont_touch`` in the routed database.
+Every group holds 14 cells, and the two groups beside the register file
+hold two ``clk_cfg`` flops as well, so there are 1,810 spare cells, 258
+``clk_core`` and 4 ``clk_cfg`` flops among them. Each spare flop sits on the
+nearest clock leaf of its domain that had room, 211 of them behind a clock
+gate and 51 on the ungated tree (``release-1.5``), so a change that needs another gate's clock, or the ungated clock,
+moves the flop's ``CLK`` pin to a leaf of that clock nearby. Every spare cell
+is ``dont_touch`` in the routed database.
 
 A change that uses spares:
 
@@ -340,7 +355,8 @@ A change that uses spares:
 #. takes a spare flop's ``D`` from the new logic and drives the new loads from
    its ``Q``, which stays on its scan chain, so shift order and length do not
    change; where the new bit needs a reset, ``RESET_B`` moves from its tie
-   net to the domain's synchronized reset net,
+   net to the domain's synchronized reset net, and where it needs another
+   clock, ``CLK`` moves to a leaf of that clock with room for one more pin,
 #. is an ECO script on the release's routed database, with its own sign-off
    configuration: the same limits, a ``[frozen]`` table whose start is the
    release's final database and that keeps the base layers, pins and
@@ -402,31 +418,32 @@ every scan flop, the spare list must match the DEF's spare cells and the scan
 order's clocks, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``release-1.4`` the largest difference
-was 23.0 ps (23.0 ps on ``release-1.2``, 22.8 ps on ``release-1.0``).
+the middle point of each table. On ``release-1.5`` the largest difference
+was 22.5 ps (23.0 ps on ``release-1.4`` and ``release-1.2``, 22.8 ps on
+``release-1.0``).
 
 Open items
 ----------
 
 The pending list of sign-off (``signoff/pending``) holds two items, with
-figures of ``release-1.4``, and the sign-off command passes. The clock
+figures of ``release-1.5``, and the sign-off command passes. The clock
 figures of the specification and the power goal are met.
 
 ===========================  ==============================  ==============  ======
-Item                         Figure (``release-1.4``)        Limit           Status
+Item                         Figure (``release-1.5``)        Limit           Status
 ===========================  ==============================  ==============  ======
-``clk_core`` skew            0.535 ns slow, 0.297 ns fast    0.6 ns          met
-latest ``clk_core`` sink     2.810 ns slow                   3.0 ns          met
-``clk_cfg`` match            +0.013 ns slow, -0.078 ns fast  0.1 ns          met
-SRAM leads                   0.175 ns and more, all 13       0.15 ns (plan)  met
-power, workload test         45.40 mW                        48 mW (goal)    met
-placed standard cells        138,562                         about 105,000   open
-global route overflow        176 tracks                      0               open
+``clk_core`` skew            0.535 ns slow, 0.263 ns fast    0.6 ns          met
+latest ``clk_core`` sink     2.887 ns slow                   3.0 ns          met
+``clk_cfg`` match            +0.005 ns slow, -0.005 ns fast  0.1 ns          met
+SRAM leads                   0.207 ns and more, all 13       0.15 ns (plan)  met
+power, workload test         45.63 mW                        48 mW (goal)    met
+placed standard cells        141,478                         about 105,000   open
+global route overflow        127 tracks                      0               open
 ===========================  ==============================  ==============  ======
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as
-the finishing stage writes it. On ``release-1.4`` that LEF has every pin
+the finishing stage writes it. On ``release-1.5`` that LEF has every pin
 shape (382 shapes of 316 pins, within 0.005 um of the database's) and leaves
 the reserved Metal4 and Metal5 tracks open as channels (5,236 and 951
 rectangles), as on ``release-1.0``.

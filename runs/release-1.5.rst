@@ -147,6 +147,14 @@ path a group:
    hub_inputs       setup    +0.607  cor_ready                                     u_out_seq.g_fifo[4]...read_select[0]/D
    hub_outputs      setup    +1.016  u_out_seq.cor_data[49]/Q                      cor_data[49]
 
+The report's internal paths agree with sign-off's timing reports to within
+1 ps (+0.228 ns on the output sequencer in both). Its port paths do not: the
+constraints count port budgets from the register nearest the mean clock
+arrival, and the report's own session picked another register than sign-off
+did, so hub outputs read +1.016 ns there and +1.205 ns in sign-off at the
+same pin. The port rows are therefore a bound, and sign-off's own figure
+stands.
+
 What limits each:
 
 - SRAM read: the SRAM's clock-to-output (5.56 ns at slow, ``B_CLK`` to

@@ -806,7 +806,12 @@ covers its hold check as well.
 
 Sign-off times these paths in the shift mode. In its timing checks on the
 ``release-1.4`` layout with ``scan_en`` free, the worst kept +18.34 ns of setup
-slack at the slow corner and +1.04 ns of hold slack at the fast one.
+slack at the slow corner and +1.04 ns of hold slack at the fast one, and on
+``release-1.5`` +18.47 ns and +0.95 ns. The path from ``scan_en`` through its
+gate with ``scan_mode`` to the clock gates' test enables is timed in no
+sign-off mode, since each mode holds one of the two signals. It matters only
+with ``scan_en`` high and ``scan_mode`` low, and the flow constraints hold it
+to 25 ns like the rest of the tree.
 
 Clock limits
 ~~~~~~~~~~~~

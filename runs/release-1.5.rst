@@ -227,3 +227,10 @@ Hold at the fast corner, and the ``scan_en`` paths of the shift mode:
 - Worst setup of the shift mode: the lockup latch opens at the falling
   ``clk_cfg`` edge, 20 ns after launch, so the path from its output has the
   second half of the test clock.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone at d5dd5dc, with an empty ``HOME``, with no
+other run on the machine: 13 of 13 steps passed in 18 minutes 13 seconds
+(``ci: 13 passed, 0 failed``), the flow to the routed repair included.

@@ -23,7 +23,11 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set_routing_layers -signal $signal_layer_range -clock [join $clock_trunk_layers -]
+# the change's global routes stay on Metal2 and Metal3, so that Metal4,
+# Metal5 and their vias, which hold the reserved tracks, the grid and the
+# clock trunk, keep the base's shapes
+set eco_layer_range Metal2-Metal3
+set_routing_layers -signal $eco_layer_range -clock [join $clock_trunk_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -72,7 +76,11 @@ proc eco_connect {inst_name pin_name net_name} {
   $net setDoNotTouch 0
   $iterm connect $net
   dict set ::touched [$net getName] $net
+  if {$pin_name eq "D"} {
+    lappend ::eco_endpoints "$inst_name/D"
+  }
 }
+set eco_endpoints {}
 
 global_route -start_incremental
 source $plan_dir/eco_edits.tcl
@@ -128,3 +136,13 @@ set new_nets [get_nets -quiet eco_*]
 report_checks -scenes slow -path_delay max -through $new_nets -group_path_count 10 -format full_clock_expanded -digits 3 > $timing
 report_checks -scenes fast -path_delay min -through $new_nets -group_path_count 10 -format full_clock_expanded -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+# each register input that the change drives, worst setup and hold over the corners
+set file [open $reports/5_eco_endpoints.rpt w]
+puts $file [format "%-44s %9s %9s" endpoint setup hold]
+foreach endpoint $eco_endpoints {
+  set pin [get_pins [string map {[ \\[ ] \\]} $endpoint]]
+  puts $file [format "%-44s %9.3f %9.3f" $endpoint \
+    [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+close $file

@@ -76,11 +76,15 @@ proc eco_connect {inst_name pin_name net_name} {
   $net setDoNotTouch 0
   $iterm connect $net
   dict set ::touched [$net getName] $net
-  if {$pin_name eq "D"} {
-    lappend ::eco_endpoints "$inst_name/D"
+  if {$pin_name in {D RESET_B}} {
+    lappend ::eco_endpoints "$inst_name/$pin_name"
+  }
+  if {[string match spare_* $inst_name] && ![string match eco_* $net_name] && [$iterm isInputSignal]} {
+    dict set ::eco_taps $net_name 1
   }
 }
 set eco_endpoints {}
+set eco_taps [dict create]
 
 global_route -start_incremental
 source $plan_dir/eco_edits.tcl
@@ -92,6 +96,9 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 summary_line "edits: [dict size $touched] nets routed again"
+set file [open $reports/5_eco_touched.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
 
 # no cell may be added, removed, resized or moved
 set cells_changed 0
@@ -113,13 +120,15 @@ lassign [split $signal_layer_range -] bottom_layer top_layer
 detailed_route -output_drc $reports/5_eco_router.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# no diode can be added, so an antenna violation fails the stage
 set violations_file $reports/5_eco_drc.rpt
 drt::check_drc -output_file $violations_file
 set file [open $violations_file]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 summary_line "detailed route: $violations violations in $violations_file"
-summary_line "detailed route: [check_antennas -report_file $reports/5_eco_antenna.rpt] antenna violations"
+set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+summary_line "detailed route: $antennas antenna violations"
 
 write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
@@ -137,7 +146,8 @@ report_checks -scenes slow -path_delay max -through $new_nets -group_path_count 
 report_checks -scenes fast -path_delay min -through $new_nets -group_path_count 10 -format full_clock_expanded -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
-# each register input that the change drives, worst setup and hold over the corners
+# each register input that the change drives, worst setup or recovery and
+# hold or removal over the corners
 set file [open $reports/5_eco_endpoints.rpt w]
 puts $file [format "%-44s %9s %9s" endpoint setup hold]
 foreach endpoint $eco_endpoints {
@@ -146,3 +156,40 @@ foreach endpoint $eco_endpoints {
     [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 close $file
+
+# each base net that the change taps, at its driver, before and after
+set before [dict create]
+set file [open $plan_dir/tap_slack.tsv]
+while {[gets $file line] >= 0} {
+  lassign $line net slack
+  dict set before $net $slack
+}
+close $file
+set file [open $reports/5_eco_taps.rpt w]
+puts $file [format "%-40s %6s %9s %9s" net loads before after]
+set tap_failures 0
+foreach name [lsort [dict keys $eco_taps]] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq ""} {
+    puts $file [format "%-40s %6d %9s %9s" $name [llength [$net getITerms]] - -]
+    continue
+  }
+  set after [get_property $driver slack_max]
+  if {$after < 0} {
+    incr tap_failures
+  }
+  puts $file [format "%-40s %6d %9s %9.3f" $name [expr {[llength [$net getITerms]] - 1}] \
+    [expr {[dict exists $before $name] ? [dict get $before $name] : "-"}] $after]
+}
+close $file
+summary_line "taps: [dict size $eco_taps] base nets, $tap_failures with negative setup slack at their driver"
+
+if {$violations > 0 || $antennas > 0 || $tap_failures > 0} {
+  error "eco: $violations router violations, $antennas antenna violations, $tap_failures failing taps"
+}

@@ -15,7 +15,9 @@ import math
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 VECTORS = 4096
@@ -36,6 +38,8 @@ OUTPUT_OF = {"mux2": "X", "buf4": "X", "flop": "Q"}
 
 # a net longer than this between two of the change's cells gets a spare buf_4
 BUFFER_DISTANCE_UM = 300.0
+# the Liberty fanout limit: a tap or reset net must have room for one more pin
+FANOUT_LIMIT = 8
 
 
 def fail(message):
@@ -105,6 +109,8 @@ class Netlist:
         self.instances = instances
         self.functions = functions
         self.driver = {}
+        self.input_bits = {}
+        self.rounding = 512
         self.loads = collections.defaultdict(list)
         for name, (master, pins) in instances.items():
             for pin, net in pins.items():
@@ -174,6 +180,61 @@ def matches(simulated, reference, leaves_values=None):
     return positive, negative
 
 
+# proofs
+# a net that matches the vectors is proved equal to its function over every
+# input of its cone with the SAT solver of the open synthesis tool
+
+def verilog_expression(expression, names):
+    text = expression.replace("MASK", "1'b1")
+    return re.sub(r'v\["(\w+)"\]', lambda match: names[match.group(1)], text)
+
+
+def prove(netlist, inside, leaves, inputs, references, candidates, label):
+    """candidates: list of (key, net, polarity); returns the set of proved (key, net, polarity)."""
+    ids = {}
+    for net in sorted(inside | leaves):
+        ids[net] = f"n{len(ids)}"
+    lines = ["module cone("]
+    ports = [f"  input [{width - 1}:0] {name}" for name, width in inputs]
+    ports += [f"  input {ids[net]}" for net in sorted(leaves) if net not in netlist.input_bits]
+    ports += [f"  output proved_{index}" for index in range(len(candidates))]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    for net in sorted(leaves):
+        if net in netlist.input_bits:
+            lines.append(f"  wire {ids[net]} = {netlist.input_bits[net]};")
+    for net in sorted(inside):
+        name, pin = netlist.driver[net]
+        master, pins = netlist.instances[name]
+        names = {p: ids[value] for p, value in pins.items() if p not in OUTPUT_PINS}
+        lines.append(f"  wire {ids[net]} = {verilog_expression(netlist.functions[master][pin], names)};")
+    lines += references
+    for index, (key, net, polarity) in enumerate(candidates):
+        inverted = "~" if polarity == "-" else ""
+        lines.append(f"  assign proved_{index} = ({inverted}{ids[net]}) == reference_{key};")
+    lines.append("endmodule")
+    script = ["read_verilog -sv cone.v", "hierarchy -top cone", "proc", "flatten", "opt_clean"]
+    script += [f"sat -prove proved_{index} 1" for index in range(len(candidates))]
+    with tempfile.TemporaryDirectory() as folder:
+        with open(os.path.join(folder, "cone.v"), "w") as file:
+            file.write("\n".join(lines) + "\n")
+        with open(os.path.join(folder, "proof.ys"), "w") as file:
+            file.write("\n".join(script) + "\n")
+        result = subprocess.run(["yosys", "-q", "-l", "proof.log", "-s", "proof.ys"], cwd=folder,
+                                capture_output=True, text=True)
+        log = open(os.path.join(folder, "proof.log")).read() if os.path.exists(os.path.join(folder, "proof.log")) else ""
+    if result.returncode != 0:
+        fail(f"{label}: the proof did not run: {result.stderr.strip()[-400:]}")
+    outcomes = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", log)
+    if len(outcomes) != len(candidates):
+        fail(f"{label}: {len(outcomes)} proof results for {len(candidates)} candidates")
+    proved = set()
+    for candidate, outcome in zip(candidates, outcomes):
+        if "SUCCESS" in outcome:
+            proved.add(candidate)
+    return proved
+
+
 # taps
 
 def lane_count(netlist):
@@ -201,10 +262,15 @@ def lane_taps(netlist, lane, generator):
                 accumulator = generator.randrange(-2 ** 31, 2 ** 31)
             elif kind == 1:
                 accumulator = generator.randrange(-2 ** 27, 2 ** 27)
-            else:
+            elif kind == 2:
                 rounded = generator.choice([32766, 32767, 32768, -32767, -32768, -32769])
                 accumulator = own * 4096 + 512 - (rounded * 1024 + generator.randrange(-1500, 1500))
                 accumulator = max(-2 ** 31, min(2 ** 31 - 1, accumulator))
+            else:
+                # the edges of the rounding windows, where a carry decides the bound
+                rounded = generator.choice([32767, 32768, -32768, -32769])
+                fraction = generator.choice([0, 1, 511, 512, 513, 1022, 1023])
+                accumulator = own * 4096 + 512 - (rounded * 1024 + fraction)
             owns[sample][index] = own
             accumulators[sample][index] = accumulator
         for bit in range(32):
@@ -219,12 +285,39 @@ def lane_taps(netlist, lane, generator):
     for net in leaves:
         values.setdefault(net, generator.getrandbits(VECTORS))
     simulated = netlist.simulate(inside, values)
-    taps = {}
+    found = {}
     for key, reference in references.items():
         positive, negative = matches(simulated, reference)
-        if not positive and not negative:
-            fail(f"lane {lane} sample {key[0]}: no net carries the {key[1]} saturation select")
-        taps[key] = {"+": sorted(positive), "-": sorted(negative)}
+        found[key] = {"+": sorted(positive), "-": sorted(negative)}
+
+    netlist.input_bits = {}
+    inputs = []
+    definitions = []
+    for sample in range(4):
+        inputs += [(f"accumulator_{sample}", 32), (f"own_{sample}", 12)]
+        for bit in range(32):
+            net = netlist.output(netlist.register(f"g_lane[{lane}].u_lane.accumulator[{sample}][{bit}]"))
+            netlist.input_bits[net] = f"accumulator_{sample}[{bit}]"
+        for bit in range(12):
+            net = netlist.output(netlist.register(f"g_lane[{lane}].u_lane.own_sample[{sample}][{bit}]"))
+            netlist.input_bits[net] = f"own_{sample}[{bit}]"
+        definitions += [
+            f"  wire signed [33:0] difference_{sample} = $signed({{10'd0, own_{sample}, 12'd{netlist.rounding}}}) - $signed({{{{2{{accumulator_{sample}[31]}}}}, accumulator_{sample}}});",
+            f"  wire signed [23:0] rounded_{sample} = difference_{sample}[33:10];",
+            f"  wire reference_{sample}_high = rounded_{sample} > 24'sd32767;",
+            f"  wire reference_{sample}_low = rounded_{sample} < -24'sd32768;",
+        ]
+    candidates = [(f"{sample}_{kind}", net, polarity) for (sample, kind), nets in sorted(found.items())
+                  for polarity in ("+", "-") for net in nets[polarity]]
+    proved = prove(netlist, inside, leaves, inputs, definitions, candidates, f"lane {lane}")
+    taps = {}
+    for (sample, kind), nets in found.items():
+        taps[(sample, kind)] = {polarity: [net for net in nets[polarity] if (f"{sample}_{kind}", net, polarity) in proved]
+                                for polarity in ("+", "-")}
+        if not taps[(sample, kind)]["+"] and not taps[(sample, kind)]["-"]:
+            fail(f"lane {lane} sample {sample}: no net is proved to carry the {kind} saturation select")
+    rejected = len(candidates) - len(proved)
+    print(f"eco plan: lane {lane}: {len(proved)} tap copies proved, {rejected} rejected")
     return taps
 
 
@@ -249,12 +342,31 @@ def register_taps(netlist, generator):
     new_request = (values[request_toggle] ^ values[seen_toggle]) & ~active & ~values[list_wait] & MASK
     clear_word = vector(word == 0x008 for word in words)
     simulated = netlist.simulate(inside, values)
-    taps = {}
+    found = {}
     for key, reference in (("new_request", new_request), ("write_clear", new_request & values[request_write] & clear_word)):
         positive, negative = matches(simulated, reference)
-        if not positive:
-            fail(f"register file: no net carries {key}")
-        taps[key] = {"+": sorted(positive), "-": sorted(negative)}
+        found[key] = {"+": sorted(positive), "-": sorted(negative)}
+
+    netlist.input_bits = {request_toggle: "request_toggle", seen_toggle: "seen_toggle", list_wait: "list_wait",
+                          request_write: "request_write", reset_active: "reset_register"}
+    for bit, net in enumerate(address):
+        netlist.input_bits[net] = f"word[{bit}]"
+    active = "~reset_register" if netlist.register("u_axil.cfg_reset_active").endswith("_PP1_") else "reset_register"
+    inputs = [("request_toggle", 1), ("seen_toggle", 1), ("list_wait", 1), ("request_write", 1),
+              ("reset_register", 1), ("word", 12)]
+    definitions = [
+        f"  wire reference_new_request = (request_toggle ^ seen_toggle) & ~({active}) & ~list_wait;",
+        "  wire reference_write_clear = reference_new_request & request_write & (word == 12'h008);",
+    ]
+    candidates = [(key, net, polarity) for key, nets in sorted(found.items()) for polarity in ("+", "-")
+                  for net in nets[polarity]]
+    proved = prove(netlist, inside, leaves, inputs, definitions, candidates, "register file")
+    taps = {}
+    for key, nets in found.items():
+        taps[key] = {polarity: [net for net in nets[polarity] if (key, net, polarity) in proved] for polarity in ("+", "-")}
+        if not taps[key]["+"]:
+            fail(f"register file: no net is proved to carry {key}")
+    print(f"eco plan: register file: {len(proved)} tap copies proved, {len(candidates) - len(proved)} rejected")
     return taps
 
 
@@ -304,6 +416,8 @@ def core_reset_net(netlist, places, point):
     best = None
     for name, (master, pins) in netlist.instances.items():
         if not name.startswith(("g_lane[", "u_regs.")) or "_PP0" not in name or "RESET_B" not in pins:
+            continue
+        if len(netlist.loads.get(pins["RESET_B"], [])) >= FANOUT_LIMIT:
             continue
         candidate = distance(location(places, name), point)
         if best is None or candidate < best[0]:
@@ -403,12 +517,14 @@ class Change:
         return net + "_buffered"
 
 
-def choose(candidates, slack, minimum):
-    """the copy of a tap with the most slack, or None if below minimum."""
+def choose(candidates, slack, minimum, netlist=None):
+    """the copy of a tap with the most slack and room for a pin, or None if below minimum."""
     best = None
     for net in candidates:
         value = slack.get(net)
         if value is None:
+            continue
+        if netlist is not None and len(netlist.loads.get(net, [])) >= FANOUT_LIMIT:
             continue
         if best is None or value > best[1]:
             best = (net, value)
@@ -423,8 +539,31 @@ def plan(netlist, places, taps, slack, minimum_slack):
     lanes = len(taps["lanes"])
     edits = []
 
+    def split(net, name):
+        """a full tap net hands its nearest load to a spare buf_4, which then has room for the change"""
+        point = change.point_of_net(net)
+        buffered = f"eco_{name}_split"
+        change.add(name + "_split", "buf4", {"A": net}, buffered, point)
+        buffer_point = change.where[buffered]
+        loads = [(distance(location(places, instance), buffer_point), instance, pin)
+                 for instance, pin in netlist.loads[net] if instance in places]
+        if not loads:
+            fail(f"tap {net} has no placed load to hand over")
+        _, instance, pin = min(loads)
+        edits.append((instance, pin, buffered))
+        return buffered
+
+    def tap_copy(candidates, name):
+        chosen = choose(candidates, slack, minimum_slack, netlist)
+        if chosen is not None:
+            return chosen
+        full = choose(candidates, slack, minimum_slack)
+        if full is None:
+            return None
+        return (split(full[0], name), full[1])
+
     # register file: the delayed clear
-    clear_tap = choose(taps["registers"]["write_clear"]["+"], slack, minimum_slack)
+    clear_tap = tap_copy(taps["registers"]["write_clear"]["+"], "write_clear")
     if clear_tap is None:
         fail("no copy of write_clear with enough slack")
     regs_point = mean([location(places, netlist.register(f"u_regs.ack_rdata[{bit}]")) for bit in range(lanes)])
@@ -459,7 +598,7 @@ def plan(netlist, places, taps, slack, minimum_slack):
         flag_spare = flag_spares[lane]
         flag_point = flag_spare[2]
         flag = netlist.instances[flag_spare[0]][1]["Q"]
-        close_valid = choose(taps["lanes"][lane]["close_valid"]["+"], slack, minimum_slack)
+        close_valid = tap_copy(taps["lanes"][lane]["close_valid"]["+"], f"lane{lane}_close_valid")
         if close_valid is None:
             fail(f"lane {lane}: no copy of close_valid with enough slack")
         close_valid = close_valid[0]
@@ -467,8 +606,19 @@ def plan(netlist, places, taps, slack, minimum_slack):
         for sample in range(4):
             high = taps["lanes"][lane][(sample, "high")]
             low = taps["lanes"][lane][(sample, "low")]
-            both_positive = (choose(high["+"], slack, minimum_slack), choose(low["+"], slack, minimum_slack))
-            both_negative = (choose(high["-"], slack, minimum_slack), choose(low["-"], slack, minimum_slack))
+            both_positive = (choose(high["+"], slack, minimum_slack, netlist), choose(low["+"], slack, minimum_slack, netlist))
+            both_negative = (choose(high["-"], slack, minimum_slack, netlist), choose(low["-"], slack, minimum_slack, netlist))
+            if not ((all(both_positive) or all(both_negative))
+                    or ((both_positive[0] or both_negative[0]) and (both_positive[1] or both_negative[1]))):
+                # a select whose every copy is full hands a load over to a spare buffer
+                high_pick = both_positive[0] or both_negative[0] or tap_copy(high["+"], f"lane{lane}_sample{sample}_high") \
+                    or tap_copy(high["-"], f"lane{lane}_sample{sample}_high_n")
+                low_pick = both_positive[1] or both_negative[1] or tap_copy(low["+"], f"lane{lane}_sample{sample}_low") \
+                    or tap_copy(low["-"], f"lane{lane}_sample{sample}_low_n")
+                positive_high = both_positive[0] is not None or (high_pick is not None and high["+"] and high_pick[0].endswith("_high_split"))
+                positive_low = both_positive[1] is not None or (low_pick is not None and low["+"] and low_pick[0].endswith("_low_split"))
+                both_positive = (high_pick if positive_high else None, low_pick if positive_low else None)
+                both_negative = (None if positive_high else high_pick, None if positive_low else low_pick)
             name = f"lane{lane}_sample{sample}"
             if all(both_positive):
                 pair = both_positive
@@ -513,7 +663,7 @@ def plan(netlist, places, taps, slack, minimum_slack):
     # register file: read decode of word 0x010 from the request registers
     request_write = netlist.output(netlist.register("u_axil.request_write"))
     address = {bit: netlist.output(netlist.register(f"u_axil.request_address[{bit}]")) for bit in range(2, 14)}
-    new_request = choose(taps["registers"]["new_request"]["+"], slack, minimum_slack)
+    new_request = tap_copy(taps["registers"]["new_request"]["+"], "new_request")
     if new_request is None:
         fail("no copy of new_request with enough slack")
     zero_pairs = [(request_write, address[9]), (address[13], address[12]), (address[11], address[10]),
@@ -586,9 +736,68 @@ def write_table(path, change):
                              f"{cell['point'][0]:.1f}", f"{cell['point'][1]:.1f}", cell["output"], inputs])
 
 
+# wiring of the base against the change
+
+def read_wiring(path):
+    """net name to its routing text, for the regular and the special nets."""
+    wiring = {"NETS": {}, "SPECIALNETS": {}}
+    section = None
+    name = None
+    text = []
+    with open(path) as file:
+        for line in file:
+            if line.startswith(("NETS ", "SPECIALNETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith(("END NETS", "END SPECIALNETS")):
+                section = None
+                continue
+            if section is None:
+                continue
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1].replace("\\", "")
+                text = []
+            text.append(stripped)
+            if stripped.endswith(";") and name is not None:
+                wiring[section][name] = " ".join(text)
+                name = None
+    if not wiring["NETS"]:
+        fail(f"{path}: no nets read")
+    return wiring
+
+
+def compare(start_path, final_path, touched_path, report_path):
+    start = read_wiring(start_path)
+    final = read_wiring(final_path)
+    touched = {line.strip().replace("\\", "") for line in open(touched_path) if line.strip()}
+    if not touched:
+        fail(f"{touched_path}: no touched net listed")
+    special = sorted(name for name in set(start["SPECIALNETS"]) | set(final["SPECIALNETS"])
+                     if start["SPECIALNETS"].get(name) != final["SPECIALNETS"].get(name))
+    changed = sorted(name for name in set(start["NETS"]) | set(final["NETS"])
+                     if start["NETS"].get(name) != final["NETS"].get(name))
+    moved = [name for name in changed if name not in touched]
+    clock = [name for name in changed if "USE CLOCK" in final["NETS"].get(name, "")
+             or re.search(r"\(\s*\S+\s+CLK\s*\)", final["NETS"].get(name, ""))]
+    with open(report_path, "w") as file:
+        file.write(f"nets routed again by the change: {len(touched)}\n")
+        file.write(f"nets whose wires changed: {len(changed)}\n")
+        file.write(f"nets moved by the router beside them: {len(moved)}\n")
+        for name in moved:
+            file.write(f"  {name}\n")
+        file.write(f"clock nets among them: {len(clock)}\n")
+        file.write(f"supply nets changed: {len(special)}\n")
+    print(f"eco plan: {len(changed)} nets changed, {len(moved)} moved beside the change, "
+          f"{len(clock)} clock nets, {len(special)} supply nets")
+    if clock or special:
+        fail(f"the change moved {len(clock)} clock nets and {len(special)} supply nets (see {report_path})")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["find", "assign"])
+    parser.add_argument("step", choices=["find", "assign", "compare"])
+    parser.add_argument("--final-def", default="build/eco/flow/5_eco.def")
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
@@ -596,15 +805,24 @@ def main():
     parser.add_argument("--out", default="build/eco")
     parser.add_argument("--minimum-slack", type=float, default=0.4)
     parser.add_argument("--seed", type=int, default=1)
+    # the proof's rounding constant, changed only by the failure test
+    parser.add_argument("--proof-rounding", type=int, default=512)
+    parser.add_argument("--lanes", type=int, default=0, help="lanes to search, all when 0")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.step == "compare":
+        reports = os.path.join(os.path.dirname(arguments.final_def), "reports")
+        compare(arguments.def_file, arguments.final_def, os.path.join(reports, "5_eco_touched.txt"),
+                os.path.join(reports, "5_eco_wiring.rpt"))
+        return
     netlist = Netlist(read_netlist(arguments.netlist), read_functions(arguments.liberty))
+    netlist.rounding = arguments.proof_rounding
     candidates_file = os.path.join(arguments.out, "tap_candidates.tsv")
 
     if arguments.step == "find":
         generator = random.Random(arguments.seed)
-        lanes = lane_count(netlist)
+        lanes = arguments.lanes or lane_count(netlist)
         with open(candidates_file, "w") as file:
             for lane in range(lanes):
                 for (sample, kind), found in sorted(lane_taps(netlist, lane, generator).items()):
@@ -649,7 +867,7 @@ def main():
     write_tcl(os.path.join(arguments.out, "eco_edits.tcl"), change, edits)
     write_table(os.path.join(arguments.out, "eco_plan.csv"), change)
     groups = sorted({cell["group"] for cell in change.cells})
-    print(f"eco plan: {len(change.cells)} spare cells in {len(groups)} groups, {len(edits)} register inputs moved")
+    print(f"eco plan: {len(change.cells)} spare cells in {len(groups)} groups, {len(edits)} base pins moved onto the change")
 
 
 if __name__ == "__main__":

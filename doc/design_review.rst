@@ -13,7 +13,8 @@ the FIFO write clock in two levels, the subtree balance's cause, the list
 read stage, the ``scan_en`` tree, the chains in clock tree order and the
 size. E1 to E4 come from a review of the spare cells, the lockup latch on the
 launching clock, the shift mode with ``scan_en`` free and the scan enable
-bound. M14, M103 and M105 are mutants that survived
+bound. V1 to V9 come from a review of revision 1.6, the ``SATURATED``
+register made in the metal layers with spare cells. M14, M103 and M105 are mutants that survived
 the sign-off mutant check from run ``release-1.0`` to ``release-1.2``,
 numbered as in its mutant table. Each now has a test, listed with the other
 survivors of a second draw in the testbench notes (``tests/README.rst``). Bench runs are named by the test that
@@ -324,6 +325,87 @@ they select, and flow runs by the report that they come from.
        count by class of cell against the estimate.
      - Utilization report of the release
      - 138,562 placed standard cells by class in the plan, about 139,000 derived (``release-1.4``)
+   * - V1
+     - A net that compares the rounded value with a bound but leaves out the
+       +512 rounding carry differs from the select only in two windows of 512
+       values (own 0, accumulator -33,553,920 clamps, but that net reads 0),
+       passes 4,096 random vectors most of the time, and arrives earlier, so
+       the rule of most slack would take it.
+     - High
+     - Every matching copy is proved equal to its function over its whole
+       cone by a SAT solver before it can be chosen, and the vectors include
+       the edges of the rounding windows. Sign-off's equivalence check of the
+       final netlist with the patched RTL covers the taps again.
+     - ``tests/eco_plan_fails.sh`` (the proof rejects every copy against a
+       reference that rounds with 511); ECO stage, copies proved
+     - 225 of 225 lane copies and 31 of 32 register file copies proved (``sat-5``)
+   * - V2
+     - An unbuffered tap of up to 300 um adds about 58 fF to a select whose
+       slack into the FIFO entries can be as low as 0.4 ns, and the plan gave
+       no slack of a base path after the change.
+     - Medium
+     - The stage reports each tapped net's setup slack at its driver before
+       and after the change and fails if one is negative.
+     - ECO stage, tap report
+     - 81 tapped nets lose up to 0.39 ns and keep at least +0.334 ns (``sat-5``)
+   * - V3
+     - Tap copies and reset nets on repair trees already drive 8 pins, the
+       Liberty fanout limit, so one more load breaks it, and the nearest core
+       register may have its reset tied off.
+     - Medium
+     - Taps and reset nets are taken only with room for one more pin, the
+       reset net must lead back to the core synchronizer, and a select whose
+       every copy is full hands its nearest load to a spare buffer.
+     - ECO stage; sign-off electrical check
+     - lane 4 sample 3 relieved through a spare BUF4 (``sat-5``)
+   * - V4
+     - The distances from selects to flags and from flags to the read data
+       were given as up to 1 mm and 2 mm, while the plan's own groups put
+       lane 4's flag 2,271 um from its read multiplexer.
+     - Medium
+     - The plan gives each path's longest distance and its slack.
+     - ECO stage, endpoint report
+     - flag to read data up to 2,271 um, +3.892 ns (``sat-5``)
+   * - V5
+     - The delayed clear's net of about 2.5 mm had no stated driver, no budget
+       and no timing, and the new flops' recovery and removal were not given.
+     - Medium
+     - The clear drives the lanes through a spare BUF4, and the plan gives the
+       clear and reset paths.
+     - ECO stage, endpoint report
+     - clear to flags +3.223 ns, recovery +1.655 ns, removal +0.910 ns (``sat-5``)
+   * - V6
+     - The select budget of 2.3 to 3.6 ns needed two different setup times,
+       and left out the derate on the capture clock.
+     - Low
+     - Restated with one setup time and the 5% derate: about 1.9 to 3.5 ns.
+     - Plan text
+     - corrected
+   * - V7
+     - The table of spare groups did not add up to the stated counts, and
+       group 039 seemed to give three NOR2.
+     - Low
+     - The table has one row per group from the stage's plan file.
+     - Plan text
+     - corrected
+   * - V8
+     - The frozen table holds only the top layers, so nothing showed that the
+       grid and the clock wires on Metal1 to Metal5 stay as they were.
+     - Medium
+     - A layer named in the frozen table must not change, and the change uses
+       every signal layer. The stage compares every net's wires with the
+       base's and fails if a clock or supply net changed, and lists the nets
+       that the router moved beside the change.
+     - ECO stage, wiring comparison; ``tests/eco_plan_fails.sh`` (a moved
+       clock net fails it)
+     - 8 nets moved beside the change, no clock or supply net (``sat-5``)
+   * - V9
+     - No diode can be added, and the claim of no antenna violation rested on
+       one trial.
+     - Medium
+     - The stage fails on any antenna violation after its detailed route.
+     - ECO stage; sign-off antenna check
+     - 0 antenna violations (``sat-5``)
    * - M14
      - ``scan_en`` stuck at 0 in ``test_enable = scan_en | scan_mode``
        (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock

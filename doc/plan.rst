@@ -1228,6 +1228,232 @@ at the centre of each cluster before the electrical repair. The tie nets are
 kept from the later repairs. The 28,000 ``RESET_B`` pins of the unreset
 registers and the constant SRAM pins take about 3,900 tie cells.
 
+Revision 1.6
+------------
+
+Release 1.6 adds the ``SATURATED`` register (Interface, Register map) as a
+change in the metal layers on the base layers of release 1.5. The RTL,
+constraints and flow of release 1.5 stay as they are, so that the flow still
+builds its routed database. The change to the RTL and the testbench is a patch
+that the build applies to a copy (``eco/saturated.patch``), and the layout
+change is a stage that runs on release 1.5's final database (``make
+eco-layout``). It has a sign-off configuration of its own, with the same
+limits and a frozen table that holds the ports, placement, base layers, pins,
+pin order, outline and clock tree of release 1.5.
+
+Function
+~~~~~~~~
+
+Each lane gets a flag register and the register file a delayed clear.
+
+=====================  ======================================================  ==================
+Register               Next state                                              Clock and reset
+=====================  ======================================================  ==================
+lane ``i`` flag        ``close_valid & clamp | flag & ~saturated_clear``       ``clk_core``,
+                                                                               ungated, core reset
+``saturated_clear``    ``write_clear``                                         ``clk_core``,
+                                                                               ungated, core reset
+=====================  ======================================================  ==================
+
+``close_valid`` is the lane's FIFO write, and ``clamp`` is true when any of
+the beat's four rounded samples lies outside -32768 to 32767, which is the
+condition that selects ``0x7FFF`` or ``0x8000`` at S8. A flag is therefore set
+at the edge that writes the beat. ``write_clear`` is the register file's
+decode of a write to ``COUNT_CLEAR``, so the flags clear one cycle after the
+counters, and a clamp in that cycle sets its flag again. A read of word
+``0x010`` gives the flags in the low bits of the read data and an OKAY
+response. Both registers are reset by the core reset, like the counters.
+
+Taps
+~~~~
+
+The change reads only signals that the base already has as nets, and finds
+them from register and pin names, so that a rebuild of the base, which renames
+generated gates and nets, finds them again.
+
+- The saturation selects of each sample are nets of the S8 logic. The stage
+  simulates the data cone of the lane's first FIFO entry from its named
+  accumulator and own-sample registers with 4,096 vectors, half of them at
+  or near a bound of the rounded value and a quarter on the edges of the
+  rounding windows, and takes every net that equals ``rounded > 32767`` or
+  ``rounded < -32768``, or its complement. A net that matches is then proved
+  equal to its function over every input of its cone by a SAT solver, so a
+  net that differs only in a rounding window, where the +512 carry decides
+  the bound, is rejected. On release 1.5 each select has 3 to 9 proved
+  copies.
+- ``close_valid`` is taken from the register or from a buffer copy of it,
+  and ``write_clear`` and ``new_request`` from the copies that simulation
+  and proof of the register file's cone give (31 of 32 matching copies
+  proved). The request address and write flag come from their registers in
+  ``xtc_axil``.
+- The read data and response take the change through the ``D`` pins of
+  ``ack_rdata[0]`` to ``ack_rdata[4]`` and ``ack_error``, whose old nets
+  become one input of a multiplexer.
+- Each flop's ``RESET_B`` joins the reset net of the nearest core register
+  with an asynchronous clear, and the stage checks that this net leads back
+  to the core synchronizer.
+
+Of the proved copies the stage takes the one with the most setup slack at the
+slow corner, at least 0.4 ns, among those with room for one more pin under
+the Liberty fanout limit of 8. Where every copy of a select is full (lane 4,
+sample 3), the copy with the most slack hands its nearest load to a spare
+``sg13g2_buf_4``, which then drives that load and the change. A tap more than
+300 um from the spare that reads it is buffered by a spare ``sg13g2_buf_4``
+beside its driver, so that the base net gains one short load. The stage
+reports every tapped net's slack before and after the change and fails if one
+is left negative. On release 1.5 the 81 tapped nets lose up to 0.39 ns and
+keep at least +0.334 ns (trial ``sat-5``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each sample's two selects meet in a NOR2, or a NAND2 and an INV where the
+complements are taken, in the group nearest to them, followed by the group's
+BUF4 where the lane's flag is over 300 um away. At the flag group two NAND2
+gather the four samples, an O21AI adds ``close_valid``, an INV takes the
+clear, an A21OI forms the hold term and an A22OI the next state, and a BUF4
+drives the flag to the register file. The delayed clear drives the five INVs
+through a BUF4. The read decode is six NOR2 of the address bits that must be 0
+and the write flag, four NAND2 with ``new_request`` and address bit 4, two
+NOR2 and a NAND2, buffered by a BUF4 to the six MUX2 of the read data and
+response. The stage assigns each cell to the nearest free spare of its type,
+110 cells in 34 of the 129 groups on release 1.5 (``build/eco/eco_plan.csv``
+of trial ``sat-5``):
+
+=====  ============  ==============================================  ==============================
+Group  Location um   Cells                                           Use
+=====  ============  ==============================================  ==============================
+080    2015, 1818    SDFRBPQ, BUF4, MUX2, NOR2                       delayed clear and its driver,
+                                                                     read decode, read data bit 0
+127    2028, 1848    BUF4, MUX2, 2 NAND2, 2 NOR2                     read decode and select driver,
+                                                                     read data bit 3
+072    2306, 1848    MUX2, NAND2, 2 NOR2                             read decode, read data bit 2
+095    2226, 1969    BUF4, MUX2, 2 NAND2, 2 NOR2                     read decode, read data bit 4,
+                                                                     ``ack_error`` tap
+070    2122, 1671    MUX2                                            read response
+124    2226, 1746    SDFRBPQ, A21OI, A22OI, INV, 2 NAND2, O21AI,     lane 3 flag, read decode,
+                     MUX2, NOR2                                      read data bit 1
+049    827, 1108     2 SDFRBPQ, A21OI, A22OI, BUF4, 2 INV, 2 NAND2,  lane 0 flag, lane 4 flag
+                     O21AI
+108    823, 1187     A21OI, A22OI, BUF4, 2 NAND2, O21AI              lane 4 flag logic
+051    1566, 1108    SDFRBPQ, A21OI, A22OI, BUF4, INV, 2 NAND2,      lane 1 flag
+                     O21AI
+084    1766, 828     SDFRBPQ, A21OI, A22OI, BUF4, INV, 2 NAND2,      lane 2 flag
+                     O21AI
+043    1012, 930     BUF4, NOR2                                      lane 0 sample 0
+037    1212, 748     BUF4, NOR2                                      lane 0 sample 1
+104    275, 1051     BUF4, NOR2                                      lane 0 sample 2
+100    332, 786      BUF4, NOR2                                      lane 0 sample 3
+119    1835, 488     BUF4, NOR2                                      lane 1 sample 0
+039    1955, 748     BUF4, 2 NOR2                                    lane 1 sample 1, lane 2
+                                                                     sample 3
+063    1212, 1489    BUF4, NOR2                                      lane 1 sample 2
+064    1572, 1489    BUF4, NOR2                                      lane 1 sample 3
+029    1386, 548     BUF4, INV, NAND2                                lane 2 sample 0
+038    1575, 748     BUF4, NOR2                                      lane 2 sample 1, lane 4
+                                                                     ``close_valid`` tap
+101    1749, 1051    INV, NAND2                                      lane 2 sample 2
+057    2129, 1289    BUF4, INV, NAND2                                lane 3 sample 0
+053    2312, 1108    BUF4, NOR2                                      lane 3 sample 1
+066    2312, 1489    BUF4, NOR2                                      lane 3 sample 2
+067    2692, 1489    BUF4, NOR2                                      lane 3 sample 3
+035    469, 748      BUF4, INV, NAND2                                lane 4 sample 0
+036    835, 748      BUF4, NOR2                                      lane 4 sample 1
+112    792, 786      BUF4, NOR2                                      lane 4 sample 2
+118    1032, 556     BUF4, INV, NOR2                                 lane 4 sample 3 and its
+                                                                     relieved select
+028    1012, 552     BUF4                                            lane 4 sample 3 driver
+121    1232, 771     BUF4                                            lane 0 ``close_valid`` tap
+042    3052, 752     BUF4                                            lane 1 ``close_valid`` tap
+022    1952, 370     BUF4                                            lane 2 ``close_valid`` tap
+044    2132, 934     BUF4                                            lane 3 ``close_valid`` tap
+=====  ============  ==============================================  ==============================
+
+In all the change takes 30 BUF4, 24 NOR2, 19 NAND2, 10 INV, 6 flops, 6 MUX2
+and 5 each of O21AI, A21OI and A22OI. The groups near each lane hold far more
+than a lane needs, and the register file's decode and read data take six
+groups within 250 um of it.
+
+Clocks
+~~~~~~
+
+A flag must see every edge, because its clear can come while its lane is idle
+and the lane's clock gates are shut. The stage therefore takes only spare
+flops whose leaf has no clock gate between it and the ``clk_core`` port, 47 of
+the 258 ``clk_core`` spare flops, and no ``CLK`` pin moves. The clock tree is
+left as it is, and the frozen table holds it without exception. Each flag
+takes the free flop nearest to the centre of its lane's selects. Lanes 0 and
+4 take the two flops of group 049, and lane 3's flag sits in group 124 beside
+the register file, about 510 um from the centre of its selects.
+
+Paths
+~~~~~
+
+=================================  ===============================  =============
+Path                               Distance and budget              ``sat-5``
+=================================  ===============================  =============
+saturation select to flag          up to 901 um from a sample's     +0.996 ns
+                                   gate to its flag (lane 1),
+                                   same cycle, see below
+``close_valid`` to flag            up to 1,854 um from the tap's    (in the row
+                                   BUF4 (lane 1), one cycle less    above)
+                                   the register's clock-to-Q
+delayed clear to flags             up to 1,904 um through one       +3.223 ns
+                                   BUF4, one cycle
+flag to ``ack_rdata``              up to 2,271 um through one       +3.892 ns
+                                   BUF4 (lane 4), one cycle
+request registers to               one cycle from ``clk_cfg``       +1.696 ns
+``ack_rdata``, ``ack_error``       as the base's decode
+``write_clear`` to delayed clear   one cycle                        +2.159 ns
+core reset to the six flops        as every core register           +1.655 ns
+                                   (recovery), +0.910 (removal)
+hold of every new path             no hold buffer can be added      +0.305 ns
+=================================  ===============================  =============
+
+The selects arrive 4.9 to 6.3 ns after the launching edge at the slow corner,
+which includes the launching register's 2.7 ns of clock insertion. A flag
+captures 6.25 ns after the launching edge at its own leaf's arrival of 2.7 to
+2.9 ns, less the 0.19 ns of uncertainty, the flop's setup time of about
+0.3 ns and 5% derate on the capture clock (0.14 ns), which leaves about 1.9 to
+3.5 ns for a NOR2, a BUF4, two NAND2 levels, the O21AI and the A22OI with
+their wires. The worst select path meets with 0.996 ns to spare. The figures
+are the stage's own report on the flow's extraction (trial ``sat-5``). Sign-off's
+figures are in the release record.
+
+Layers
+~~~~~~
+
+The spare cells' pins are on Metal1 and the change's nets take Via1 to them.
+Its global routes are held to Metal2 and Metal3, but the detailed router still
+uses Metal4 and Metal5 to join the new loads to tap nets that run there and on
+some long nets, so the change needs Metal1 to Metal5 and Via1 to Via4. The
+detailed router held to Metal3 as well left shorts among the base's own
+nets (trial ``sat-4``), so it routes on the full signal range. A layer named
+in the frozen table is held unchanged, so the table names TopVia1, TopMetal1,
+TopVia2 and TopMetal2, which carry the upper grid. On the layers that the
+change uses, the stage compares every net's wires with the base's and fails
+if a supply or clock net changed: on release 1.5 the router moved 8 nets
+beside the change, none of them a clock or supply net (trial ``sat-5``). The
+rule report checks the reserved tracks on Metal4 and Metal5 on the final
+layout as on the base.
+
+Hazards
+~~~~~~~
+
+- No diode can be added. The stage fails on any antenna violation after its
+  detailed route, so a net that broke the rule would have to be routed again.
+  None has.
+- No hold buffer can be added. Every new path holds at least 0.3 ns at the
+  fast corner without one.
+- No pin may pass the fanout limit, so taps and reset nets are taken only
+  where there is room, and a full select hands a load to a spare buffer.
+- The flops that the change takes keep their scan input, scan enable and
+  output net, so the chains keep their lengths and order. A flag's output
+  also feeds the next flop of its chain, and the scan shift check runs on the
+  final layout of the change.
+- Sign-off's equivalence check proves the final netlist of the change equal
+  to the patched RTL resynthesized, which covers every tap and gate again.
+
 Verification
 ------------
 

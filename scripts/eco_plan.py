@@ -729,11 +729,12 @@ def write_tcl(path, change, edits):
 def write_table(path, change):
     with open(path, "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["function", "kind", "spare", "group", "x_um", "y_um", "output", "inputs"])
+        writer.writerow(["function", "kind", "spare", "group", "x_um", "y_um", "output", "inputs", "sources"])
         for cell in change.cells:
             inputs = " ".join(f"{pin}={net}" for pin, net in sorted({**cell["inputs"], **cell["extra"]}.items()))
+            sources = " ".join("{:.1f},{:.1f}".format(*change.point_of_net(net)) for pin, net in sorted(cell["inputs"].items()))
             writer.writerow([cell["function"], cell["kind"], cell["spare"], cell["group"],
-                             f"{cell['point'][0]:.1f}", f"{cell['point'][1]:.1f}", cell["output"], inputs])
+                             f"{cell['point'][0]:.1f}", f"{cell['point'][1]:.1f}", cell["output"], inputs, sources])
 
 
 # wiring of the base against the change

@@ -21,7 +21,8 @@ SIGNOFF_FLAGS ?=
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test
+        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
+        feed-points feed-points-test
 
 all: place
 
@@ -138,6 +139,14 @@ route-check: eco
 rules: eco
 	XTC_RULES_DB=$(XTC_BUILD)/5_eco.odb $(PLACE_ROUTE) scripts/rule_report.tcl
 
+# feed points of the chip's TopMetal2 straps on the TopMetal1 straps, for
+# the IR drop of both sign-off configurations
+feed-points: final
+	python3 scripts/feed_points.py --def $(XTC_BUILD)/final.def --out signoff/xtc_feed.toml
+
+feed-points-test:
+	tests/feed_points_fails.sh
+
 # whole flow, sign-off command and own checks on the final layout
 signoff-run: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc
@@ -205,7 +214,7 @@ picture: final
 	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
-	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function place early floorplan-check route-check equiv own-check-tests
+	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test feed-points-test function place early floorplan-check route-check equiv own-check-tests
 
 clean:
 	rm -rf build/*

@@ -148,7 +148,7 @@ feed-points-test:
 	tests/feed_points_fails.sh
 
 # whole flow, sign-off command and own checks on the final layout
-signoff-run: final
+signoff-run: final feed-points
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc
 
 scan-shift-final: final

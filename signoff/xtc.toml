@@ -1,4 +1,6 @@
-include = "signoff/xtc.limits.toml"
+# IR drop feed points at the chip's TopMetal2 crossings, written by make
+# feed-points; the ECO's configuration includes the same file
+include = ["signoff/xtc.limits.toml", "signoff/xtc_feed.toml"]
 design = "design.json"
 
 # clk_cfg is clk_core divided by two outside the block, rising edges aligned

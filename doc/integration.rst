@@ -115,22 +115,61 @@ Net      Layer        Shapes  Strap centres (x, um)
 ``VSS``  TopMetal1    33      76.8 + 96 k, k = 0 to 32
 =======  ===========  ======  ============================================
 
-TopMetal2 is left whole to the chip. The chip's TopMetal2 grid must drop
-vias onto every TopMetal1 strap of both nets.
+TopMetal2 is left whole to the chip. The block is signed off for a chip
+grid of horizontal TopMetal2 straps 30 um wide, with a ``VDD`` strap every
+200 um and a ``VSS`` strap midway between, at the centres below counted
+from the block origin. The chip's grid must drop TopVia2 vias wherever one of
+its straps crosses a TopMetal1 strap of the same net, and must cross every
+TopMetal1 strap of both nets, the two short ``VDD`` straps included.
 
-Sign-off measured the static IR drop with ideal supplies on the TopMetal1
-pins, so the drop of the chip's grid down to those pins adds to it.
+=======  ==========================  ======================  ===========
+Net      TopMetal2 centres (y, um)   Straps over the block   Crossings
+=======  ==========================  ======================  ===========
+``VDD``  50 + 200 k, k = 0 to 9      10                      332
+``VSS``  150 + 200 k, k = 0 to 9     10                      330
+=======  ==========================  ======================  ===========
 
-============================================  ===========================  =============
-Figure                                        Value                        Run
-============================================  ===========================  =============
-total power, workload test, typical corner    45.63 mW                     release-1.5
-of which clock network                        16.77 mW                     release-1.5
-of which leakage                              0.05 mW                      release-1.5
-static IR drop, ``VDD``                       0.072% (0.86 mV)             release-1.5
-static IR drop, ``VSS``                       0.075% (0.90 mV)             release-1.5
-limit, each rail                              3%                           specification
-============================================  ===========================  =============
+The width is the largest that a TopMetal2 line may have without slits
+(30 um), and a pair of such straps every 200 um covers 30% of the layer,
+over the kit's minimum TopMetal2 density of 25%. The straps of the two nets
+stand 70 um apart, far more than the 5 um that the kit requires beside a
+TopMetal2 line wider than 5 um. No point of a TopMetal1 strap lies more than
+150 um from a crossing of its net. The block draws 38 mA on the workload
+test (45.63 mW at 1.2 V, ``release-1.5``), about 3.8 mA for each TopMetal2
+strap of a net, against the kit's direct current limit of 16 mA for each um
+of width. A strap across the block has 1.54 ohm (3191 um at 0.0145 ohm a
+square and 30 um), so fed from both block edges it drops about 0.7 mV
+(0.06%) at its middle from the block's current alone. That estimate leaves
+out every other load of the chip's grid.
+
+The crossings are computed from the TopMetal1 pins of the final DEF by
+``make feed-points``, and the sign-off configuration feeds each net at its
+crossings as ideal sources. A chip grid at another pitch, width or position
+gives other crossings, which the same generator computes from its options.
+The drop of the chip's grid and of its TopVia2 vias down to the TopMetal1
+straps adds to the block's figure, and the two together must stay within
+the limit of 3%.
+
+==============================================  ===========================  =============
+Figure                                          Value                        Run
+==============================================  ===========================  =============
+total power, workload test, typical corner      45.63 mW                     release-1.5
+of which clock network                          16.77 mW                     release-1.5
+of which leakage                                0.05 mW                      release-1.5
+static IR drop, ``VDD``, fed at the crossings   0.073% (0.88 mV)             feed-1
+static IR drop, ``VSS``, fed at the crossings   0.076% (0.91 mV)             feed-1
+static IR drop, ``VDD``, fed over every strap   0.072% (0.86 mV)             release-1.5
+static IR drop, ``VSS``, fed over every strap   0.075% (0.90 mV)             release-1.5
+limit, each rail, block and chip grid           3%                           specification
+==============================================  ===========================  =============
+
+Run ``feed-1`` is the sign-off command's IR check (``--only
+grid,power,ir``) on the layout of ``release-1.5`` with these crossings as
+its feed points. The worst pin of both nets is the clock leaf buffer
+``clkbuf_leaf_0_clk_core`` near (1979, 1345) um, as with every strap fed,
+because the drop lies in the Metal1 rails, the lower straps and their vias.
+Feeding at the crossings adds 0.02 mV at most to the worst figures and
+0.09 mV to any pin, at the north edge beyond the last ``VDD`` crossing.
 
 Feedthrough tracks
 ------------------
@@ -364,8 +403,6 @@ A change that uses spares:
 
 Views
 -----
-Views
------
 
 ``make handoff`` builds the flow to its finishing stage if needed and then
 gathers every view in ``build/handoff``. To gather them from a finished
@@ -376,28 +413,28 @@ finishing stage as done::
 
 On ``release-1.0`` the view check alone took 22 s on 2 threads.
 
-====================  ===========================================  =============
-File                  Content                                      Corners
-====================  ===========================================  =============
+====================  =============================================  =============
+File                  Content                                        Corners
+====================  =============================================  =============
 ``xtc.odb``           routed database of the place-and-route tool
 ``xtc.def``           the same layout as DEF, for other tools
 ``xtc.gds``           layout with the cells' own layouts merged
 ``xtc.lef``           abstract: pins, obstructions, open channels
-``xtc_slow.lib``      timing view                                  1.08 V, 125 C
-``xtc_typ.lib``       timing view                                  1.20 V, 25 C
-``xtc_fast.lib``      timing view                                  1.32 V, -40 C
+``xtc_slow.lib``      timing view                                    1.08 V, 125 C
+``xtc_typ.lib``       timing view                                    1.20 V, 25 C
+``xtc_fast.lib``      timing view                                    1.32 V, -40 C
 ``xtc.v``             netlist for timing, without fill cells
 ``xtc_lvs.v``         netlist with supplies for LVS
-``xtc_slow.spef``     parasitics, capacitance times 1.12           slow
-``xtc_typ.spef``      parasitics as extracted                      typical
-``xtc_fast.spef``     parasitics, capacitance times 0.88           fast
+``xtc_slow.spef``     parasitics, capacitance times 1.12             slow
+``xtc_typ.spef``      parasitics as extracted                        typical
+``xtc_fast.spef``     parasitics, capacitance times 0.88             fast
 ``xtc_func.sdc``      constraints of the functional mode
 ``xtc_shift.sdc``     constraints of the shift mode
 ``xtc_pins.csv``      pin order
 ``xtc_scan.csv``      scan order: chain, position, register, clock
 ``xtc_spares.csv``    spare cells: group, cell, origin, clock
 ``xtc_rules.txt``     rule report of the routed database
-====================  ===========================================  =============
+====================  =============================================  =============
 
 The SRAM views of the fast corner are characterized at -55 C, those of the
 standard cells at -40 C. The netlist for LVS leaves out the fill cells,

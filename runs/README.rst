@@ -1077,3 +1077,14 @@ later runs to it.
      - 3.200
      - 141,478
      - release-1.5
+   * - ``feed-1``
+     - 82d1cd9 on release 1.5's layout
+     - sign-off grid, power and IR drop, fed at the chip's TopMetal2 crossings: 0.073% VDD, 0.076% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - feed-1-chip-feed-points

@@ -1026,8 +1026,12 @@ so that each fits between two reserved Metal5 tracks (2.1 um apart at the
 0.42 um pitch). They cross the SRAMs' Metal4 supply pins, and ``VDDARRAY!``
 joins ``VDD``. TopMetal2 is left to the chip, so its spacing rule has nothing
 to judge in the block. The static IR drop is at most 3% on each of ``VDD`` and
-``VSS``. The block is one level with no hierarchy. The whole limit belongs to
-it, and flat timing across levels does not apply.
+``VSS``. The block is one level with no hierarchy, so flat timing across
+levels does not apply, but the chip's own drop from its pads to the block's
+pins adds to the block's. Sign-off therefore feeds each rail only where the
+chip's TopMetal2 straps cross the block's TopMetal1 straps, under the chip
+grid that the integration notes assume, and the block's drop must leave the
+chip the rest of the limit.
 
 Manufacturability rules
 -----------------------

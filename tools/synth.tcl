@@ -1,5 +1,6 @@
 set out_dir [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/syn"}]
 set threads [expr {[llength $argv] > 1 ? [lindex $argv 1] : 4}]
+set design_file [expr {[llength $argv] > 2 ? [lindex $argv 2] : "design.json"}]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -27,7 +28,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # sources in the order of the design description
-set description [open design.json]
+set description [open $design_file]
 set text [read $description]
 close $description
 regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> listed

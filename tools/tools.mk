@@ -1,5 +1,7 @@
 # synthesis: netlist, stages and reports in build/syn
 SYNTHESIZE = gatesyn tools/synth.tcl build/syn $(THREADS)
+# another design file into its own folder: $(call SYNTHESIZE_DESIGN,FOLDER,DESIGN_FILE)
+SYNTHESIZE_DESIGN = gatesyn tools/synth.tcl $(1) $(THREADS) $(2)
 
 # equivalence of the synthesized netlist with the RTL, passing only on exit 0
 EQUIVALENCE = tools/equiv.sh build/syn/xtc.v build/equiv

@@ -18,8 +18,10 @@ TIMEOUT = 1800
 LINE = re.compile(r"output (\w+) unknown (\d+) first (\S+) last (\S+) settled (\S+)")
 
 
-def rtl_sources():
-    with open("design.json") as design:
+def rtl_sources(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"design file {path} not found")
+    with open(path) as design:
         files = json.load(design)["files"]
     return files
 
@@ -64,6 +66,7 @@ def stamp(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation: no control output unknown after reset.")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--netlist", default="build/syn/xtc.v", help="synthesized netlist")
     parser.add_argument("--only", choices=["rtl", "netlist"], help="run one of the two designs")
     parser.add_argument("--work", default=os.path.join(os.environ.get("XTC_CHECK_DIR", "build/checks"), "reset_x"),
@@ -74,7 +77,7 @@ def main():
     problems = []
     try:
         if arguments.only in (None, "rtl"):
-            problems += run("rtl", rtl_sources(), arguments.work)
+            problems += run("rtl", rtl_sources(arguments.design), arguments.work)
         if arguments.only in (None, "netlist"):
             if not os.path.isfile(arguments.netlist):
                 raise CheckError(f"netlist {arguments.netlist} not found")

@@ -35,6 +35,7 @@ python3 tests/netlist_mutate.py loose_register "$netlist" "$work/loose.v" --port
   || echo "     loose_register: $(tail -1 "$work/mutate.log")"
 expect unreset_cfg_bvalid 1 "netlist: cfg_bvalid unknown in [0-9]+ samples" --only netlist --netlist "$work/loose.v"
 expect missing_netlist 1 "netlist .* not found" --only netlist --netlist "$work/none.v"
+expect missing_design 1 "design file .* not found" --only rtl --design "$work/none.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,6 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import BUFFER, LATCH, SCAN_FLOP, plain, read_netlist
 
 CORNERS = ("slow", "typ", "fast")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_OUTPUTS = ("Q", "X", "Y")
+SPARE_FREE_PINS = ("CLK", "SCE", "SCD")
 PIN_TOLERANCE_UM = 0.005
 
 # setup and the late clock-to-output differ by up to 23 ps (flow-9), mostly on
@@ -233,7 +236,17 @@ def def_spares(path):
     return spares
 
 
-def spare_lines(spares_path, def_path, scan_path):
+# a spare is in use once an input other than its clock and scan pins leaves
+# the tie cells; a gate also once its output is connected
+def spare_use(cell, connections, tied):
+    outputs = [net for pin, net in connections.items() if pin in SPARE_OUTPUTS]
+    inputs = [net for pin, net in connections.items() if pin not in SPARE_OUTPUTS and pin not in SPARE_FREE_PINS]
+    if any(net not in tied for net in inputs) or (outputs and not SCAN_FLOP.match(cell)):
+        return outputs[0] if outputs else "open"
+    return ""
+
+
+def spare_lines(spares_path, def_path, scan_path, netlist_path):
     placed = {name: value for name, value in def_spares(def_path).items() if "_tie_" not in name}
     clocks = {}
     with open(scan_path) as file:
@@ -241,25 +254,28 @@ def spare_lines(spares_path, def_path, scan_path):
             fields = line.strip().split(",")
             if len(fields) == 4 and fields[0].isdigit():
                 clocks[plain(fields[2])] = fields[3]
+    masters, pins, _ = read_netlist(netlist_path)
+    tied = {net for name, master in masters.items() if TIE.match(master) for net in pins[name].values()}
     listed = {}
     groups = set()
     with open(spares_path) as file:
         for line in file:
             if line.startswith("#") or line.startswith("group,") or not line.strip():
                 continue
-            fields = line.strip().split(",")
-            if len(fields) != 7 or not fields[0].isdigit():
+            fields = line.rstrip("\n").split(",")
+            if len(fields) != 8 or not fields[0].isdigit():
                 raise Unparsed(f"{spares_path}: unparsed line: {line.strip()}")
-            group, name, cell, x, y, orientation, clock = fields
-            listed[name] = (cell, float(x), float(y), orientation, clock)
+            group, name, cell, x, y, orientation, clock, used = fields
+            listed[name] = (cell, float(x), float(y), orientation, clock, used)
             groups.add(group)
     lines = []
     for name in sorted(set(placed) - set(listed)):
         lines.append(f"{name} is a spare cell of the DEF and not listed")
     for name in sorted(set(listed) - set(placed)):
         lines.append(f"{name} is listed and not a spare cell of the DEF")
+    in_use = 0
     for name in sorted(set(listed) & set(placed)):
-        cell, x, y, orientation, clock = listed[name]
+        cell, x, y, orientation, clock, used = listed[name]
         def_cell, def_x, def_y, def_orientation = placed[name]
         if cell != def_cell:
             lines.append(f"{name} is {cell} in the list and {def_cell} in the DEF")
@@ -269,7 +285,16 @@ def spare_lines(spares_path, def_path, scan_path):
         scan_clock = clocks.get(name, "none")
         if clock != scan_clock:
             lines.append(f"{name} has clock {clock} in the list and {scan_clock} in the scan order")
-    return len(groups), len(listed), lines
+        if name not in pins:
+            lines.append(f"{name} is not in the netlist")
+            continue
+        netlist_use = spare_use(cell, pins[name], tied)
+        in_use += bool(used)
+        if used != netlist_use:
+            lines.append(f"{name} is " + (f"in use on {used}" if used else "unused")
+                         + " in the list and " + (f"in use on {netlist_use}" if netlist_use else "unused")
+                         + " in the netlist")
+    return len(groups), len(listed), in_use, lines
 
 
 def def_pins(path):
@@ -552,7 +577,7 @@ def main():
                                      "and the timer.")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--flow", default=os.environ.get("XTC_BUILD", "build/flow"))
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", default=os.environ.get("XTC_DESIGN", "design.json"))
     parser.add_argument("--lef", help="LEF to check, the hand-off's by default")
     parser.add_argument("--def", dest="def_file", help="DEF with the pins, the hand-off's by default")
     parser.add_argument("--database", help="routed database for the timer, the hand-off's by default")
@@ -661,11 +686,13 @@ def main():
     except (Unparsed, OSError) as error:
         report("scan order", False, f"cannot compare: {error}")
 
-    # spare list against the DEF and the scan order
+    # spare list against the DEF, the scan order and the netlist
     try:
-        groups, cells, lines = spare_lines(os.path.join(handoff, "xtc_spares.csv"), arguments.def_file,
-                                           os.path.join(handoff, "xtc_scan.csv"))
-        report("spare list", cells > 0 and not lines, f"{cells} spare cells in {groups} groups match the DEF"
+        groups, cells, in_use, lines = spare_lines(os.path.join(handoff, "xtc_spares.csv"), arguments.def_file,
+                                                   os.path.join(handoff, "xtc_scan.csv"),
+                                                   os.path.join(handoff, "xtc.v"))
+        report("spare list", cells > 0 and not lines, f"{cells} spare cells in {groups} groups match the DEF, "
+               f"{in_use} in use as the netlist shows"
                + "".join(f"\n    {line}" for line in lines[:8])
                + (f"\n    and {len(lines) - 8} more" if len(lines) > 8 else ""))
     except (Unparsed, OSError, ValueError) as error:

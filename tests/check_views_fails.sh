@@ -65,6 +65,9 @@ expect swapped_scan 1 "chain 0 position 5: .* not from position 4" "$work/swappe
 copy_with moved_spare xtc_spares.csv moved_spare
 expect moved_spare 1 "^ +spare_000_[^ ]+ at .* in the list, .* in the DEF" "$work/moved_spare" --corners slow
 
+copy_with marked_spare xtc_spares.csv marked_spare
+expect marked_spare 1 "^ +spare_[^ ]+ is in use on made_up_net in the list and unused in the netlist" "$work/marked_spare" --corners slow
+
 copy_with missing_view xtc_typ.lib missing
 expect missing_view 1 "^arcs typ +FAIL +cannot compare" "$work/missing_view" --corners typ
 

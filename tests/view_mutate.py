@@ -5,7 +5,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="Write a bad copy of a hand-off view.")
 parser.add_argument("kind", choices=["moved_pin", "missing_pin", "blocked_channel", "changed_arc", "unparsed_line",
-                                     "swapped_scan", "moved_spare"])
+                                     "swapped_scan", "moved_spare", "marked_spare"])
 parser.add_argument("source")
 parser.add_argument("target")
 arguments = parser.parse_args()
@@ -52,6 +52,9 @@ elif arguments.kind == "moved_spare":
     # the first spare cell of the list 10 um further east
     replace_once(r"\n(\d+),(spare_[^,]+),([^,]+),(-?[\d.]+),",
                  lambda match: f"\n{match.group(1)},{match.group(2)},{match.group(3)},{float(match.group(4)) + 10:.3f},")
+elif arguments.kind == "marked_spare":
+    # the first unused spare cell of the list marked as in use
+    replace_once(r"\n(\d+,spare_[^\n]*,)\n", r"\n\1made_up_net\n")
 elif arguments.kind == "unparsed_line":
     replace_once(r"(\n  cell \(\"xtc\"\) \{\n)", r"\1    area ~ 12 ;\n")
 

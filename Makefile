@@ -17,11 +17,24 @@ SIGNOFF := signoff run signoff/xtc.toml
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# the ECO of release 1.6 on release 1.5's final database, from a patched copy
+# of the sources in build/eco/src
+ECO_BUILD := build/eco/flow
+ECO_DESIGN := eco/design.json
+ECO_SIGNOFF := signoff run signoff/xtc_eco.toml
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+export XTC_ECO_BASE := $(XTC_BUILD)/final.odb
+export XTC_ECO_SPARES := build/eco/spares.csv
+export XTC_ECO_TAPS := build/eco/taps.tcl
+export XTC_ECO_OUT := $(ECO_BUILD)
+
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test
+        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
+        eco-source eco-synth eco-spares eco-taps eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
+        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen handoff-base ci-eco-layout verdicts
 
 all: place
 
@@ -56,17 +69,23 @@ final: eco
 	$(KEYED) final $(XTC_BUILD)/final.gds -- build/keys/eco.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl scripts/merge_gds.py \
 	    -- $(PLACE_ROUTE) flow/finish.tcl
 
-# views for chip integration, read back by the view check
-HANDOFF := build/handoff
+# views for chip integration, read back by the view check: $(call handoff_views,LAYOUT,FOLDER,DESIGN_FILE)
+define handoff_views
+rm -rf $(2)
+XTC_BUILD=$(1) XTC_HANDOFF=$(2) $(PLACE_ROUTE) scripts/handoff.tcl
+XTC_RULES_DB=$(1)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl > $(2)/xtc_rules.txt; \
+    status=$$?; grep -E "PASS|FAIL" $(2)/xtc_rules.txt; \
+    [ $$status -eq 0 ] && grep -q "^RULES PASS" $(2)/xtc_rules.txt
+XTC_DESIGN=$(3) python3 scripts/check_views.py --handoff $(2) --flow $(1)
+XTC_DESIGN=$(3) XTC_BUILD=$(1) XTC_HANDOFF=$(2) tests/check_views_fails.sh
+endef
 
-handoff: final
-	rm -rf $(HANDOFF)
-	XTC_HANDOFF=$(HANDOFF) $(PLACE_ROUTE) scripts/handoff.tcl
-	XTC_RULES_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl > $(HANDOFF)/xtc_rules.txt; \
-	    status=$$?; grep -E "PASS|FAIL" $(HANDOFF)/xtc_rules.txt; \
-	    [ $$status -eq 0 ] && grep -q "^RULES PASS" $(HANDOFF)/xtc_rules.txt
-	python3 scripts/check_views.py --handoff $(HANDOFF) --flow $(XTC_BUILD)
-	XTC_HANDOFF=$(HANDOFF) tests/check_views_fails.sh
+# release 1.6 hands off the ECO's layout
+handoff: eco-final eco-source
+	$(call handoff_views,$(ECO_BUILD),build/handoff,$(ECO_DESIGN))
+
+handoff-base: final
+	$(call handoff_views,$(XTC_BUILD),build/handoff-base,design.json)
 
 # equivalence of the synthesized netlist with the RTL
 equiv: synth
@@ -139,8 +158,10 @@ rules: eco
 	XTC_RULES_DB=$(XTC_BUILD)/5_eco.odb $(PLACE_ROUTE) scripts/rule_report.tcl
 
 # whole flow, sign-off command and own checks on the final layout
+# the log beside each out folder keeps the verdict for the end of make signoff
 signoff-run: final
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc
+	mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc 2>&1 | tee build/signoff/xtc.log
 
 scan-shift-final: final
 	python3 scripts/scan_shift.py --db $(XTC_BUILD)/final.odb --work build/checks/scan-final
@@ -181,8 +202,17 @@ clock-figures: final
 utilization-final: final
 	XTC_UTILIZATION_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl
 
+# release 1.5's layout, then the ECO's, and both verdicts at the end
 signoff: final
-	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final
+	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final \
+	    eco-signoff-run eco-scan-shift eco-reset-x eco-clocks eco-rules eco-utilization; \
+	    status=$$?; $(MAKE) --no-print-directory verdicts; exit $$status
+
+verdicts:
+	@echo "=== verdicts"
+	@for name in xtc xtc_eco; do \
+	    grep -h "^SIGNOFF " build/signoff/$$name.log 2>/dev/null || echo "$$name: no verdict in build/signoff/$$name.log"; \
+	done
 
 # register clock arrival at the slow corner over the floorplan, SRAMs marked
 ARRIVAL_TITLE ?= clk_core arrival, slow corner
@@ -205,7 +235,77 @@ picture: final
 	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
-	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function place early floorplan-check route-check equiv own-check-tests
+	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function eco-source eco-bench \
+	    place early floorplan-check route-check equiv own-check-tests
+
+# the ECO's layout from release 1.5's, kept out of ci until its run time is known
+ci-eco-layout:
+	scripts/ci.sh eco-frozen eco-scan-shift eco-rules
+
+# release 1.6: SATURATED in metal alone on release 1.5's layout
+eco-source:
+	rm -rf build/eco/src
+	mkdir -p build/eco/src
+	cp -r rtl tb model tests design.json build/eco/src/
+	patch -p1 --batch --fuzz=0 -d build/eco/src < eco/saturated.patch
+
+eco-bench: eco-source
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench
+
+eco-synth: eco-source
+	$(KEYED) eco-synth build/eco/syn/xtc.v -- $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk \
+	    -- $(call SYNTHESIZE_DESIGN,build/eco/syn,$(ECO_DESIGN))
+
+# spare cells of release 1.5's layout, those that the change takes and their taps
+eco-spares: final
+	$(KEYED) eco-spares $(XTC_ECO_SPARES) -- build/keys/final.key scripts/spare_list.tcl scripts/views.tcl \
+	    -- env XTC_SPARES_DB=$(XTC_ECO_BASE) XTC_SPARES_OUT=$(XTC_ECO_SPARES) $(PLACE_ROUTE) scripts/spare_list.tcl
+
+eco-taps: eco-spares
+	$(KEYED) eco-taps $(XTC_ECO_TAPS) -- build/keys/eco-spares.key scripts/eco_taps.py -- python3 scripts/eco_taps.py
+
+# the scan chains keep release 1.5's order, since the spare flops were on them from the start
+eco-layout: eco-taps
+	mkdir -p $(ECO_BUILD)
+	cp $(XTC_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+	$(KEYED) eco-layout $(ECO_BUILD)/5_eco.odb -- build/keys/eco-taps.key $(FLOW_COMMON) flow/rules.tcl flow/spares.tcl \
+	    flow/eco_saturated.tcl -- $(PLACE_ROUTE) flow/eco_saturated.tcl
+
+eco-final: eco-layout
+	$(KEYED) eco-final $(ECO_BUILD)/final.gds -- build/keys/eco-layout.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl \
+	    scripts/merge_gds.py -- env XTC_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) flow/finish.tcl
+
+eco-signoff-run: eco-final eco-synth
+	mkdir -p build/signoff
+	set -o pipefail; $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc_eco 2>&1 | tee build/signoff/xtc_eco.log
+
+# what the change left of release 1.5's layout
+eco-frozen: eco-final
+	$(ECO_SIGNOFF) --only lock,frozen --out build/signoff/eco-frozen
+
+# own checks on the ECO's layout
+eco-scan-shift: eco-final
+	python3 scripts/scan_shift.py --db $(ECO_BUILD)/final.odb --chains $(ECO_BUILD)/scan_chains.txt \
+	    --work build/checks/scan-eco
+
+# on the synthesized netlist, as for release 1.5: the layout's scan_out
+# follows the last register of its chain, which may have no reset
+eco-reset-x: eco-synth
+	python3 scripts/reset_x.py --design $(ECO_DESIGN) --netlist build/eco/syn/xtc.v --work build/checks/reset_x-eco
+
+eco-clocks: eco-final
+	mkdir -p $(ECO_BUILD)/spef
+	ln -sf ../final_slow.spef $(ECO_BUILD)/spef/slow.spef
+	ln -sf ../final_fast.spef $(ECO_BUILD)/spef/fast.spef
+	XTC_CLOCK_DB=$(ECO_BUILD)/final.odb XTC_SPEF_DIR=$(ECO_BUILD)/spef $(PLACE_ROUTE) scripts/clock_report.tcl
+
+eco-rules: eco-final
+	XTC_RULES_DB=$(ECO_BUILD)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl
+
+eco-utilization: eco-final
+	XTC_UTILIZATION_DB=$(ECO_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl
+
+eco-checks: eco-scan-shift eco-reset-x eco-clocks eco-rules eco-utilization
 
 clean:
 	rm -rf build/*

@@ -323,7 +323,7 @@ layers alone on the base layers of a release. Every standard cell lies within
 210 um (Manhattan) of a group's centre, which the floorplan check holds on
 the placement and tree databases. ``xtc_spares.csv`` of the hand-off lists
 every spare instance with its group, cell, placement as in the DEF and clock
-domain.
+domain, and names the net that each spare in use drives.
 
 .. list-table::
    :header-rows: 1
@@ -364,15 +364,15 @@ A change that uses spares:
 
 Views
 -----
-Views
------
 
-``make handoff`` builds the flow to its finishing stage if needed and then
-gathers every view in ``build/handoff``. To gather them from a finished
-layout folder without running the flow, give that folder and mark the
-finishing stage as done::
+``make handoff`` builds the ECO's layout to its finishing stage if needed
+and then gathers every view in ``build/handoff``. ``make handoff-base`` does
+the same for the release's layout without the ECO, in
+``build/handoff-base``. To gather them from a finished layout folder without
+running the flow, give that folder and mark the finishing stage as done::
 
-   make -o final handoff XTC_BUILD=/path/to/flow THREADS=2
+   make -o eco-final handoff ECO_BUILD=/path/to/flow THREADS=2
+   make -o final handoff-base XTC_BUILD=/path/to/flow THREADS=2
 
 On ``release-1.0`` the view check alone took 22 s on 2 threads.
 
@@ -395,7 +395,7 @@ File                  Content                                      Corners
 ``xtc_shift.sdc``     constraints of the shift mode
 ``xtc_pins.csv``      pin order
 ``xtc_scan.csv``      scan order: chain, position, register, clock
-``xtc_spares.csv``    spare cells: group, cell, origin, clock
+``xtc_spares.csv``    spare cells: group, cell, origin, clock, use
 ``xtc_rules.txt``     rule report of the routed database
 ====================  ===========================================  =============
 
@@ -414,8 +414,8 @@ the check fails. The LEF pins must equal the RTL ports in name and direction,
 every LEF pin shape must lie within 0.005 um of the database's, no reserved
 layer may be obstructed whole, the rule report must pass, the scan order
 must lead through the netlist from each ``scan_in`` to its ``scan_out`` over
-every scan flop, the spare list must match the DEF's spare cells and the scan
-order's clocks, and every setup,
+every scan flop, the spare list must match the DEF's spare cells, the scan
+order's clocks and the spares in use in the netlist, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
 the middle point of each table. On ``release-1.5`` the largest difference

@@ -21,7 +21,8 @@ SIGNOFF_FLAGS ?=
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
-        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test
+        handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
+        eco-source eco-function eco-model-test eco-check-cases eco-lanes3
 
 all: place
 
@@ -124,6 +125,30 @@ check-cases:
 # sign-off command, function group
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the saturation ECO's sources: a fresh copy of the base with the patch, which
+# must apply without offset or fuzz
+ECO_SOURCE := build/eco/src
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -a rtl tb model tests design.json $(ECO_SOURCE)/
+	patch -p1 --batch --forward --fuzz=0 -d $(ECO_SOURCE) < eco/saturated.patch > build/eco/patch.log; \
+	    status=$$?; cat build/eco/patch.log; \
+	    [ $$status -eq 0 ] && ! grep -qiE "offset|fuzz|reject|failed" build/eco/patch.log
+
+eco-function: eco-source
+	signoff run signoff/xtc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
+
+eco-model-test: eco-source
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco-check-cases: eco-source
+	cd $(ECO_SOURCE) && python3 model/make_cases.py --check
+
+eco-lanes3: eco-source
+	cd $(ECO_SOURCE) && python3 $(CURDIR)/scripts/lanes3_bench.py --work $(CURDIR)/build/eco/checks/lanes3
 
 early: place
 	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early

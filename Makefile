@@ -33,7 +33,8 @@ export XTC_ECO_OUT := $(ECO_BUILD)
         signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
         handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
-        eco-source eco-synth eco-spares eco-taps eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
+        eco-source eco-function eco-model-test eco-check-cases eco-lanes3 \
+        eco-synth eco-spares eco-taps eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
         eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen handoff-base ci-eco-layout verdicts
 
 all: place
@@ -144,6 +145,30 @@ check-cases:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# the saturation ECO's sources: a fresh copy of the base with the patch, which
+# must apply without offset or fuzz
+ECO_SOURCE := build/eco/src
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -a rtl tb model tests design.json $(ECO_SOURCE)/
+	patch -p1 --batch --forward --fuzz=0 -d $(ECO_SOURCE) < eco/saturated.patch > build/eco/patch.log; \
+	    status=$$?; cat build/eco/patch.log; \
+	    [ $$status -eq 0 ] && ! grep -qiE "offset|fuzz|reject|failed" build/eco/patch.log
+
+eco-function: eco-source
+	signoff run signoff/xtc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
+
+eco-model-test: eco-source
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco-check-cases: eco-source
+	cd $(ECO_SOURCE) && python3 model/make_cases.py --check
+
+eco-lanes3: eco-source
+	cd $(ECO_SOURCE) && python3 $(CURDIR)/scripts/lanes3_bench.py --work $(CURDIR)/build/eco/checks/lanes3
+
 early: place
 	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early
 
@@ -243,12 +268,6 @@ ci-eco-layout:
 	scripts/ci.sh eco-frozen eco-scan-shift eco-rules
 
 # release 1.6: SATURATED in metal alone on release 1.5's layout
-eco-source:
-	rm -rf build/eco/src
-	mkdir -p build/eco/src
-	cp -r rtl tb model tests design.json build/eco/src/
-	patch -p1 --batch --fuzz=0 -d build/eco/src < eco/saturated.patch
-
 eco-bench: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench
 

@@ -30,6 +30,7 @@
     "files": ["build/eco/src/tb/xtc_tb.sv"],
     "inc": [],
     "data": ["build/eco/src/tests/cases"],
+    "defines": {"XTC_CASES": "\"build/eco/src/tests/cases/\""},
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -42,7 +43,8 @@
       "+test=reset_core +seed=5",
       "+test=reset_cfg +seed=6",
       "+test=reset_both +seed=7",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=saturated"
     ]
   },
   "spec": "doc/plan.rst",

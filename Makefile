@@ -19,14 +19,11 @@ SIGNOFF_FLAGS ?=
 
 # the ECO of release 1.6 on release 1.5's final database, from a patched copy
 # of the sources in build/eco/src
+ECO_PLAN := build/eco
 ECO_BUILD := build/eco/flow
 ECO_DESIGN := eco/design.json
 ECO_SIGNOFF := signoff run signoff/xtc_eco.toml
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-export XTC_ECO_BASE := $(XTC_BUILD)/final.odb
-export XTC_ECO_SPARES := build/eco/spares.csv
-export XTC_ECO_TAPS := build/eco/taps.tcl
-export XTC_ECO_OUT := $(ECO_BUILD)
 
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture arrival-picture clean \
@@ -34,7 +31,7 @@ export XTC_ECO_OUT := $(ECO_BUILD)
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
         handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
         eco-source eco-function eco-model-test eco-check-cases eco-lanes3 \
-        eco-synth eco-spares eco-taps eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
+        eco-synth eco-find eco-taps eco-plan eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
         eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen handoff-base ci-eco-layout verdicts
 
 all: place
@@ -275,20 +272,27 @@ eco-synth: eco-source
 	$(KEYED) eco-synth build/eco/syn/xtc.v -- $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk \
 	    -- $(call SYNTHESIZE_DESIGN,build/eco/syn,$(ECO_DESIGN))
 
-# spare cells of release 1.5's layout, those that the change takes and their taps
-eco-spares: final
-	$(KEYED) eco-spares $(XTC_ECO_SPARES) -- build/keys/final.key scripts/spare_list.tcl scripts/views.tcl \
-	    -- env XTC_SPARES_DB=$(XTC_ECO_BASE) XTC_SPARES_OUT=$(XTC_ECO_SPARES) $(PLACE_ROUTE) scripts/spare_list.tcl
+# taps of the change in release 1.5's netlist, their slack on its layout and
+# the spare cells that take the change's gates
+eco-find: final
+	$(KEYED) eco-find $(ECO_PLAN)/tap_candidates.tsv -- build/keys/final.key scripts/eco_plan.py \
+	    -- python3 scripts/eco_plan.py find --netlist $(XTC_BUILD)/final.v --out $(ECO_PLAN)
 
-eco-taps: eco-spares
-	$(KEYED) eco-taps $(XTC_ECO_TAPS) -- build/keys/eco-spares.key scripts/eco_taps.py -- python3 scripts/eco_taps.py
+eco-taps: eco-find
+	$(KEYED) eco-taps $(ECO_PLAN)/tap_slack.tsv -- build/keys/eco-find.key flow/settings.tcl scripts/views.tcl \
+	    constraints/func.sdc flow/eco_taps.tcl \
+	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_OUT=$(ECO_PLAN) $(PLACE_ROUTE) flow/eco_taps.tcl
+
+eco-plan: eco-taps
+	$(KEYED) eco-plan $(ECO_PLAN)/eco_edits.tcl -- build/keys/eco-taps.key scripts/eco_plan.py \
+	    -- python3 scripts/eco_plan.py assign --netlist $(XTC_BUILD)/final.v --def $(XTC_BUILD)/final.def --out $(ECO_PLAN)
 
 # the scan chains keep release 1.5's order, since the spare flops were on them from the start
-eco-layout: eco-taps
+eco-layout: eco-plan
 	mkdir -p $(ECO_BUILD)
 	cp $(XTC_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-	$(KEYED) eco-layout $(ECO_BUILD)/5_eco.odb -- build/keys/eco-taps.key $(FLOW_COMMON) flow/rules.tcl flow/spares.tcl \
-	    flow/eco_saturated.tcl -- $(PLACE_ROUTE) flow/eco_saturated.tcl
+	$(KEYED) eco-layout $(ECO_BUILD)/5_eco.odb -- build/keys/eco-plan.key $(SDC) $(FLOW_COMMON) flow/eco_saturated.tcl \
+	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_PLAN=$(ECO_PLAN) XTC_ECO_OUT=$(ECO_BUILD) $(PLACE_ROUTE) flow/eco_saturated.tcl
 
 eco-final: eco-layout
 	$(KEYED) eco-final $(ECO_BUILD)/final.gds -- build/keys/eco-layout.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl \

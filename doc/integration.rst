@@ -323,7 +323,9 @@ layers alone on the base layers of a release. Every standard cell lies within
 210 um (Manhattan) of a group's centre, which the floorplan check holds on
 the placement and tree databases. ``xtc_spares.csv`` of the hand-off lists
 every spare instance with its group, cell, placement as in the DEF and clock
-domain, and names the net that each spare in use drives.
+domain. For each spare in use it names the change's net at the cell, the
+output of a gate or the ``D`` input of a flop, whose ``Q`` stays on its
+scan chain.
 
 .. list-table::
    :header-rows: 1

@@ -237,13 +237,16 @@ def def_spares(path):
 
 
 # a spare is in use once an input other than its clock and scan pins leaves
-# the tie cells; a gate also once its output is connected
+# the tie cells, and a gate also once its output is connected; a flop is
+# named by its D net, since its output stays on its chain
 def spare_use(cell, connections, tied):
+    flop = SCAN_FLOP.match(cell)
     outputs = [net for pin, net in connections.items() if pin in SPARE_OUTPUTS]
     inputs = [net for pin, net in connections.items() if pin not in SPARE_OUTPUTS and pin not in SPARE_FREE_PINS]
-    if any(net not in tied for net in inputs) or (outputs and not SCAN_FLOP.match(cell)):
-        return outputs[0] if outputs else "open"
-    return ""
+    if not any(net not in tied for net in inputs) and (flop or not outputs):
+        return ""
+    named = connections.get("D") if flop else (outputs[0] if outputs else None)
+    return named or "open"
 
 
 def spare_lines(spares_path, def_path, scan_path, netlist_path):

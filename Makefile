@@ -257,8 +257,8 @@ picture: final
 	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
-	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function eco-source eco-bench \
-	    place early floorplan-check route-check equiv own-check-tests
+	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test function \
+	    eco-source eco-model-test eco-check-cases eco-bench place early floorplan-check route-check equiv own-check-tests
 
 # the ECO's layout from release 1.5's, kept out of ci until its run time is known
 ci-eco-layout:

@@ -279,8 +279,8 @@ eco-find: final
 	    -- python3 scripts/eco_plan.py find --netlist $(XTC_BUILD)/final.v --out $(ECO_PLAN)
 
 eco-taps: eco-find
-	$(KEYED) eco-taps $(ECO_PLAN)/tap_slack.tsv -- build/keys/eco-find.key flow/settings.tcl scripts/views.tcl \
-	    constraints/func.sdc flow/eco_taps.tcl \
+	$(KEYED) eco-taps $(ECO_PLAN)/tap_slack.tsv -- build/keys/eco-find.key $(SDC) flow/settings.tcl scripts/views.tcl \
+	    flow/eco_taps.tcl \
 	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_OUT=$(ECO_PLAN) $(PLACE_ROUTE) flow/eco_taps.tcl
 
 eco-plan: eco-taps

@@ -50,14 +50,14 @@ synth = "build/eco/syn/xtc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Release 1.5's routed layout is the start, and only the routing layers of
-# the change may differ from it.
+# Release 1.5's routed layout is the start. The listed layers are held
+# whole: the change routes on Metal1 to Metal5 and Via1 to Via4 (the router's
+# signal layers and the pin access below them), so only the top metals and
+# their vias stay as they were.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-# first estimate of the layers that the spare connections use, until the
-# change has been routed
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "SATURATED is added in metal alone on release 1.5's layout, so the chip can take the change with new masks for the routing layers only"
 
 # The kit's main DRC rules run in full. Its extra rules ran for over two

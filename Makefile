@@ -32,7 +32,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
         handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
         eco-source eco-function eco-model-test eco-check-cases eco-lanes3 \
         eco-synth eco-find eco-taps eco-plan eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
-        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen handoff-base ci-eco-layout verdicts
+        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen eco-route-check handoff-base ci-eco-layout verdicts
 
 all: place
 
@@ -262,7 +262,7 @@ ci:
 
 # the ECO's layout from release 1.5's, kept out of ci until its run time is known
 ci-eco-layout:
-	scripts/ci.sh eco-frozen eco-scan-shift eco-rules
+	scripts/ci.sh eco-route-check eco-frozen eco-scan-shift eco-rules
 
 # release 1.6: SATURATED in metal alone on release 1.5's layout
 eco-bench: eco-source
@@ -305,6 +305,9 @@ eco-signoff-run: eco-final eco-synth
 # what the change left of release 1.5's layout
 eco-frozen: eco-final
 	$(ECO_SIGNOFF) --only lock,frozen --out build/signoff/eco-frozen
+
+eco-route-check: eco-layout
+	python3 scripts/check_route.py $(ECO_BUILD)/reports/5_eco_summary.rpt --name xtc_eco
 
 # own checks on the ECO's layout
 eco-scan-shift: eco-final

@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('summary')
     parser.add_argument('--pending', default='signoff/pending')
+    parser.add_argument('--name', default='xtc', help='sign-off configuration whose pending rows apply')
     args = parser.parse_args()
 
     try:
@@ -67,9 +68,9 @@ def main():
         if slack < 0:
             # the sign-off key lists a miss in sign-off's own extraction, and
             # route_setup or route_hold one in the flow's extraction alone
-            item = f'xtc:slack:{kind}/func/{SIGNOFF_CORNERS.get(corner, corner)}'
+            item = f'{args.name}:slack:{kind}/func/{SIGNOFF_CORNERS.get(corner, corner)}'
             covered = any(re.fullmatch(key.replace('*', '.*'), item)
-                          or key in ('xtc:slack', 'xtc:*', f'route_{kind}') for key in listed)
+                          or key in (f'{args.name}:slack', f'{args.name}:*', f'route_{kind}') for key in listed)
             if covered:
                 print(f'  listed in {args.pending}')
             else:

@@ -15,7 +15,8 @@ passed=0
 failed=0
 expect() {
     local want=$1 name=$2
-    if python3 scripts/check_route.py "$work/$name" --pending "$work/pending" >/dev/null; then got=pass; else got=fail; fi
+    shift 2
+    if python3 scripts/check_route.py "$work/$name" --pending "$work/pending" "$@" >/dev/null; then got=pass; else got=fail; fi
     if [ "$got" = "$want" ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "check_route: $name gave $got, expected $want"; fi
 }
 
@@ -28,6 +29,10 @@ expect fail setup
 # a negative slack that signoff/pending lists under the sign-off corner's name passes
 echo "xtc:slack:setup/func/slow_1p08V_125C  listed" > "$work/pending"
 expect pass setup
+# a row of the base configuration does not cover the ECO's layout
+expect fail setup --name xtc_eco
+echo "xtc_eco:slack:setup/func/slow_1p08V_125C  listed" > "$work/pending"
+expect pass setup --name xtc_eco
 # and so does one that the flow's own key lists, but not the other kind's key
 echo "route_setup  listed" > "$work/pending"
 expect pass setup

@@ -33,7 +33,8 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
         feed-points feed-points-test \
         eco-source eco-function eco-model-test eco-check-cases eco-lanes3 \
         eco-synth eco-find eco-taps eco-plan eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
-        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen eco-route-check handoff-base ci-eco-layout verdicts
+        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen eco-route-check handoff-base ci-eco-layout verdicts \
+        eco-plan-test eco-picture
 
 all: place
 
@@ -267,7 +268,8 @@ picture: final
 
 ci:
 	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test feed-points-test function \
-	    eco-source eco-model-test eco-check-cases eco-bench place early floorplan-check route-check equiv own-check-tests
+	    eco-source eco-model-test eco-check-cases eco-bench place early floorplan-check route-check equiv own-check-tests \
+	    eco-plan-test
 
 # the ECO's layout from release 1.5's, kept out of ci until its run time is known
 ci-eco-layout:
@@ -302,6 +304,18 @@ eco-layout: eco-plan
 	cp $(XTC_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
 	$(KEYED) eco-layout $(ECO_BUILD)/5_eco.odb -- build/keys/eco-plan.key $(SDC) $(FLOW_COMMON) flow/eco_saturated.tcl \
 	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_PLAN=$(ECO_PLAN) XTC_ECO_OUT=$(ECO_BUILD) $(PLACE_ROUTE) flow/eco_saturated.tcl
+	python3 scripts/eco_plan.py compare --def $(XTC_BUILD)/final.def --final-def $(ECO_BUILD)/5_eco.def
+
+eco-plan-test:
+	tests/eco_plan_fails.sh
+
+# the spare cells that the ECO uses and its wires over release 1.5's spare map
+ECO_PICTURE_TITLE ?= release 1.6 change: spares used and new wires
+eco-picture: eco-plan
+	XTC_SPARE_DB=$(XTC_BUILD)/final.odb XTC_SPARE_OUT=$(XTC_BUILD)/reports/spare_map.txt \
+	    $(PLACE_ROUTE) scripts/spare_map.tcl
+	python3 scripts/eco_picture.py $(XTC_BUILD)/reports/spare_map.txt $(ECO_PLAN)/eco_plan.csv \
+	    $(ECO_PLAN)/eco_spares.png --title "$(ECO_PICTURE_TITLE)"
 
 eco-final: eco-layout
 	$(KEYED) eco-final $(ECO_BUILD)/final.gds -- build/keys/eco-layout.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl \

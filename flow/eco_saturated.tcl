@@ -79,6 +79,9 @@ proc eco_connect {inst_name pin_name net_name} {
   if {$pin_name in {D RESET_B}} {
     lappend ::eco_endpoints "$inst_name/$pin_name"
   }
+  if {$pin_name eq "D" && [string match spare_* $inst_name]} {
+    lappend ::eco_endpoints "$inst_name/Q"
+  }
   if {[string match spare_* $inst_name] && ![string match eco_* $net_name] && [$iterm isInputSignal]} {
     dict set ::eco_taps $net_name 1
   }
@@ -146,7 +149,7 @@ report_checks -scenes slow -path_delay max -through $new_nets -group_path_count 
 report_checks -scenes fast -path_delay min -through $new_nets -group_path_count 10 -format full_clock_expanded -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
-# each register input that the change drives, worst setup or recovery and
+# each register pin that the change drives or starts from, worst setup or recovery and
 # hold or removal over the corners
 set file [open $reports/5_eco_endpoints.rpt w]
 puts $file [format "%-44s %9s %9s" endpoint setup hold]

@@ -5,7 +5,7 @@ set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-python3 scripts/eco_plan.py find --lanes 1 --proof-rounding 511 --out "$work" > "$work/log" 2>&1
+python3 scripts/eco_plan.py find --netlist build/syn/xtc.v --lanes 1 --proof-rounding 511 --out "$work" > "$work/log" 2>&1
 status=$?
 if [ $status -ne 1 ] || ! grep -q "no net is proved to carry" "$work/log"; then
     cat "$work/log"

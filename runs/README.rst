@@ -1088,3 +1088,58 @@ later runs to it.
      - -
      - -
      - feed-1-chip-feed-points
+   * - ``sat-1``
+     - 290121d on release 1.5's layout
+     - ECO stage: routed, 0 violations; ``close_valid`` of lane 1 tapped unbuffered over 1.2 mm
+     - -0.847 (a base path)
+     - -4.043
+     - +0.086
+     - -
+     - 0
+     - -
+     - 141,478 (none added)
+     - sat-1-saturated-register-eco
+   * - ``sat-2``
+     - 290121d on release 1.5's layout
+     - ECO stage, far taps buffered; sign-off ``frozen`` alone: 7 kept items pass, 307 nets rerouted
+     - +0.187 (new paths +0.869)
+     - 0
+     - +0.086
+     - -
+     - 0
+     - -
+     - 141,478 (none added)
+     - sat-1-saturated-register-eco
+   * - ``sat-3``
+     - 583b1e6 on release 1.5's layout
+     - ECO stage, global routes of the change on Metal2 and Metal3: 256 nets changed
+     - +0.188 (new paths +0.916)
+     - 0
+     - +0.086
+     - -
+     - 0
+     - -
+     - 141,478 (none added)
+     - sat-1-saturated-register-eco
+   * - ``sat-4``
+     - trial on release 1.5's layout
+     - ECO stage with the detailed router held to Metal3: 488,169 violations, not used
+     - -
+     - -
+     - -
+     - -
+     - 488,169
+     - -
+     - 141,478 (none added)
+     - sat-1-saturated-register-eco
+   * - ``sat-5``
+     - 0b3088e on release 1.5's layout
+     - ECO stage with proved taps, fanout room and the wiring comparison: 263 nets changed, 8 of them beside the change
+     - +0.188 (new paths +0.996)
+     - 0
+     - +0.086
+     - -
+     - 0
+     - -
+     - 141,478 (none added)
+     - sat-1-saturated-register-eco

@@ -1,4 +1,4 @@
-sat-1 to sat-4: the SATURATED register as a metal-only change
+sat-1 to sat-5: the SATURATED register as a metal-only change
 =============================================================
 
 Trials of the ECO stage (``flow/eco_saturated.tcl`` after ``scripts/eco_plan.py``
@@ -88,8 +88,34 @@ violations, 445,448 of them shorts, the first listed between nets that the
 change did not touch (a scan enable net and a logic net on Via2, say). The
 cause was not traced, and the setting is not used.
 
+sat-5: proved taps and room for one more pin
+--------------------------------------------
+
+A review of the plan (Sheratan-XTC design review, V1 to V9) showed that a
+net matching the simulation could still differ from the select in a rounding
+window, that taps and reset nets could pass the fanout limit of 8, and that
+the base's wiring and the taps' slack were not reported. The stage now proves
+every matching copy with a SAT solver (225 of 225 lane copies and 31 of 32
+register file copies proved), takes copies and reset nets only with room for
+one more pin, lets lane 4's full sample 3 select hand its nearest load to a
+spare BUF4, and fails on a router or antenna violation, a negative tap or a
+changed clock or supply net. The change grew to 110 cells.
+
+==========================================  ======================
+Figure                                      ``sat-5``
+==========================================  ======================
+base worst setup / hold (flow extraction)   +0.188 / +0.086 ns
+tapped nets                                 81, lose up to 0.39 ns,
+                                            keep at least +0.334 ns
+worst new path setup / hold                 +0.996 / +0.305 ns
+recovery / removal of the six flops         +1.655 / +0.910 ns
+nets changed / moved beside the change      263 / 8
+clock or supply nets changed                0
+==========================================  ======================
+
 Not checked in these trials
 ---------------------------
 
 The trials ran no sign-off check but ``frozen`` on ``sat-2``. Sign-off of the
 change, with its own extraction, is in the release record.
+

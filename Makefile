@@ -147,7 +147,10 @@ eco-model-test: eco-source
 eco-check-cases: eco-source
 	cd $(ECO_SOURCE) && python3 model/make_cases.py --check
 
+# the 3-lane bench runs in the copy, where its case files are
 eco-lanes3: eco-source
+	mkdir -p $(ECO_SOURCE)/tools
+	cp tools/sim_options.f $(ECO_SOURCE)/tools/
 	cd $(ECO_SOURCE) && python3 $(CURDIR)/scripts/lanes3_bench.py --work $(CURDIR)/build/eco/checks/lanes3
 
 early: place

@@ -296,7 +296,10 @@ transferred.
 * ``cfg_bresp`` and ``cfg_rresp`` are OKAY (``2'b00``) or SLVERR (``2'b10``).
   Read data is 0 with SLVERR. A response stays on the pins until it is taken.
 * The request crosses to ``clk_core`` and back, so the time from a
-  transaction to its response is not fixed.
+  transaction to its response is not fixed. The core takes the request in
+  the ``clk_core`` cycle that begins at the ``clk_cfg`` edge of its
+  handshake (for a write, the edge at which ``cfg_awready`` and
+  ``cfg_wready`` are high).
 
 Byte strobes apply to RW registers and list entries, and bytes not strobed keep
 their value. A write to a read-only register or to an unmapped address gives
@@ -362,8 +365,8 @@ Register map
      - ``COUNT_CLEAR``
      - WO
      -
-     - Any write, whatever its strobes, clears ``0x0018`` to ``0x003C``.
-       Reads 0 with OKAY
+     - Any write, whatever its strobes, clears ``0x0018`` to ``0x0040``
+       (``0x003C`` before release 1.6). Reads 0 with OKAY
    * - ``0x0024``
      - ``EARLY_LAST``
      - RO
@@ -399,6 +402,12 @@ Register map
      - RO
      - 0
      - [15:0] saturating count
+   * - ``0x0040``
+     - ``SATURATED``
+     - RO
+     - 0
+     - [``LANES - 1``:0] saturation flag of each lane. Present from release
+       1.6, where release 1.5 answers a read of ``0x0040`` with SLVERR
    * - ``0x2000 + 32*row + 4*lane``
      - ``LIST``
      - RW
@@ -477,6 +486,23 @@ Idle entries are never counted, and bad entries are not also counted as
 conflicts. Events of one cycle all add. The 16-bit counters stop at
 ``0xFFFF``, and ``WINDOWS_IN`` and ``WINDOWS_OUT`` wrap.
 
+Saturation flags
+----------------
+
+Bit ``i`` of ``SATURATED`` is set when lane ``i`` writes a result into its
+FIFO in which at least one corrected sample was saturated, because its
+rounded value lay above 32767 or below -32768. A sample that rounds to
+exactly 32767 or -32768 is not saturated and sets nothing. Extra closes
+write no result and set nothing. A bit stays set until ``COUNT_CLEAR`` or a
+core reset clears it.
+
+A bit reads 1 from the ``clk_core`` edge at which the result is written into
+its FIFO. That edge comes one cycle before the earliest transfer of the
+result's beat. When a window is sent to an idle block with ``WALK_LEAD`` at
+256, a valid list and ``cor_ready`` held high, the result of a channel
+closed by an entry of row ``r`` is written ``r + 9`` cycles after the
+window's last raw beat.
+
 Concurrent requests
 -------------------
 
@@ -518,6 +544,20 @@ Concurrent requests
        counters
    * - Read of a counter or ``STATUS`` in the cycle of an event
      - Order free. The read returns the value before or after the event
+   * - ``COUNT_CLEAR`` and a saturated result
+     - The counters clear at the edge that ends the cycle in which the write
+       is taken, and ``SATURATED`` at the next edge. A saturated result
+       written into its FIFO at the first of these edges or earlier is
+       cleared. One written at the second edge or later sets its bit, since
+       the set wins over the clear
+   * - Read of ``SATURATED`` in the cycle of a set
+     - The read returns the value before the set, so a result written at the
+       edge that ends the cycle in which the read is taken is seen only by a
+       later read
+   * - Reset while lanes set ``SATURATED``
+     - ``rst_core_n`` clears every bit, and none is set again before its
+       release. ``rst_cfg_n`` alone leaves the bits as they are, and the lanes
+       go on setting them
    * - Reset of either domain during a transfer
      - As given under Resets
 

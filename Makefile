@@ -215,7 +215,9 @@ path-report: final
 # one mode and corner a session (a report)
 WORST_SIGNOFF ?= build/signoff/xtc
 WORST_OUT := $(WORST_SIGNOFF)/worst_paths
-WORST_PATHS = XTC_WORST_SIGNOFF=$(WORST_SIGNOFF) $(PLACE_ROUTE) scripts/worst_paths.tcl
+# WORST_ECO_PLAN=build/eco/eco_plan.csv adds the paths of the ECO
+WORST_ECO_PLAN ?=
+WORST_PATHS = XTC_WORST_SIGNOFF=$(WORST_SIGNOFF) XTC_WORST_ECO_PLAN=$(WORST_ECO_PLAN) $(PLACE_ROUTE) scripts/worst_paths.tcl
 
 worst-paths:
 	XTC_WORST_MODE=func XTC_WORST_CORNER=slow $(WORST_PATHS)

@@ -151,6 +151,48 @@ switch $session {
   }
 }
 
+# the paths of the release 1.6 change, from the flops and pins of its plan
+set eco_plan [env_or XTC_WORST_ECO_PLAN ""]
+if {$eco_plan ne "" && $mode eq "func"} {
+  if {![file exists $eco_plan]} {
+    fail "$eco_plan not found"
+  }
+  set flags {}
+  set clear ""
+  set file [open $eco_plan]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] function kind spare
+    if {$kind ne "flop"} {
+      continue
+    }
+    if {$function eq "saturated_clear"} {
+      set clear $spare
+    } else {
+      lappend flags $spare
+    }
+  }
+  close $file
+  if {$clear eq "" || [llength $flags] == 0} {
+    fail "$eco_plan names no flag or clear flop"
+  }
+  set flag_cells [get_cells $flags]
+  set flag_data [get_pins -of_objects $flag_cells -filter "lib_pin_name == D"]
+  set read_data [pin_list u_regs.ack_error*/D]
+  for {set bit 0} {$bit < [llength $flags]} {incr bit} {
+    lappend read_data {*}[pin_list "u_regs.ack_rdata\\\[$bit\\\]*/D"]
+  }
+  set resets [get_pins -of_objects [get_cells [concat $flags $clear]] -filter "lib_pin_name == RESET_B"]
+  set check [dict get {slow setup fast hold} $corner]
+  lappend groups \
+    eco_select $check [list -to $flag_data] \
+    eco_clear $check [list -from [get_cells $clear] -to $flag_data] \
+    eco_flag_read $check [list -from $flag_cells -to $read_data] \
+    eco_read $check [list -to $read_data] \
+    eco_write_clear $check [list -to [get_pins -of_objects [get_cells $clear] -filter "lib_pin_name == D"]] \
+    eco_reset $check [list -to $resets]
+}
+
 # one report and one summary row a group
 set summary [open $summary_file w]
 foreach {group check selection} $groups {

@@ -267,9 +267,9 @@ spare-picture: final
 	python3 scripts/spare_picture.py $(XTC_BUILD)/reports/spare_map.txt $(XTC_BUILD)/reports/spares.png \
 	    --title "$(SPARE_TITLE)"
 
-# the README's picture, reduced from the finishing stage's
-picture: final
-	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
+# the README's picture, reduced from the finishing stage's image of the ECO's layout
+picture: eco-final
+	convert $(ECO_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
 	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test feed-points-test function \

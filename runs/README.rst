@@ -1143,3 +1143,14 @@ later runs to it.
      - -
      - 141,478 (none added)
      - sat-1-saturated-register-eco
+   * - ``release-1.6``
+     - 66a7190 (every stage built from empty, flow and ECO chain at de5c3da)
+     - GDS, hand-off and both sign-off runs, recorded: SIGNOFF PASS (``xtc`` 29 passed, ``xtc_eco`` 30 passed)
+     - +0.229 (change), +0.228 (base)
+     - 0
+     - +0.078
+     - 127 (base; the change adds none)
+     - 0 (main rules), LVS pass
+     - 3.200
+     - 141,478 (110 spares in use)
+     - release-1.6

@@ -38,19 +38,19 @@ violations.
 
 The ``frozen`` check compared the final layout with release 1.5's:
 
-=================================  ========================================
-Item                               Result
-=================================  ========================================
-ports, placement, base_layers,     0 changes each
-pins, pin_order, outline,
-clock_tree
+==================================  ========================================
+Item                                Result
+==================================  ========================================
+ports, placement, base_layers,      0 changes each
+pins, pin_order, outline,           
+clock_tree                          
 ``cells_added`` to ``cells_moved``  0 each
-``nets_rerouted``                  307
-Metal1 and Via1                    174 changes each
-Metal2, Via2, Metal3               276, 254, 278 changes
-Via3, Metal4, Via4, Metal5         140, 147, 93, 94 changes
-TopVia1 to TopMetal2               0 changes
-=================================  ========================================
+``nets_rerouted``                   307
+Metal1 and Via1                     174 changes each
+Metal2, Via2, Metal3                276, 254, 278 changes
+Via3, Metal4, Via4, Metal5          140, 147, 93, 94 changes
+TopVia1 to TopMetal2                0 changes
+==================================  ========================================
 
 A layer named in ``[frozen]`` is held unchanged, so the configuration of the
 change names TopVia1, TopMetal1, TopVia2 and TopMetal2.

@@ -9,7 +9,10 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 rising edges aligned.
 
 The figures below come from the release run ``release-1.5`` of commit
-d5dd5dc, and each is marked with its run. Figures marked ``release-1.0``
+d5dd5dc, and each is marked with its run. Release 1.6 hands off a change in
+the metal layers of that layout (Release 1.6 change), and its run
+``release-1.6`` read the same clock, port and IR figures on the changed
+layout, with setup 1 ps better and power 0.02 mW higher. Figures marked ``release-1.0``
 were read on that run and hold for the later releases, whose pins, supplies
 and reserved tracks are the same: ``release-1.5``'s pin order file equals
 ``release-1.4``'s and ``release-1.3``'s, and that of ``release-1.2`` equals

@@ -17,24 +17,12 @@ SIGNOFF := signoff run signoff/xtc.toml
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# the ECO of release 1.6 on release 1.5's final database, from a patched copy
-# of the sources in build/eco/src
-ECO_PLAN := build/eco
-ECO_BUILD := build/eco/flow
-ECO_DESIGN := eco/design.json
-ECO_SIGNOFF := signoff run signoff/xtc_eco.toml
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-
 .PHONY: all synth floorplan place cts route eco final equiv cases check-cases model-test \
         function early floorplan-check ci signoff picture arrival-picture clean \
         signoff-run scan-shift-final clocks-final utilization-final spare-picture \
         scan-shift reset-x clocks utilization own-checks own-check-tests route-check rules path-report clock-figures \
         handoff counter-proof counter-proof-test lanes3 lanes3-test worst-paths worst-paths-test \
-        feed-points feed-points-test \
-        eco-source eco-function eco-model-test eco-check-cases eco-lanes3 \
-        eco-synth eco-find eco-taps eco-plan eco-layout eco-final eco-signoff-run eco-scan-shift eco-reset-x \
-        eco-clocks eco-rules eco-utilization eco-checks eco-bench eco-frozen eco-route-check handoff-base ci-eco-layout verdicts \
-        eco-plan-test eco-picture
+        feed-points feed-points-test verdicts
 
 all: place
 
@@ -80,12 +68,8 @@ XTC_DESIGN=$(3) python3 scripts/check_views.py --handoff $(2) --flow $(1)
 XTC_DESIGN=$(3) XTC_BUILD=$(1) XTC_HANDOFF=$(2) tests/check_views_fails.sh
 endef
 
-# release 1.6 hands off the ECO's layout
-handoff: eco-final eco-source
-	$(call handoff_views,$(ECO_BUILD),build/handoff,$(ECO_DESIGN))
-
-handoff-base: final
-	$(call handoff_views,$(XTC_BUILD),build/handoff-base,design.json)
+handoff: final
+	$(call handoff_views,$(XTC_BUILD),build/handoff,design.json)
 
 # equivalence of the synthesized netlist with the RTL
 equiv: synth
@@ -143,33 +127,6 @@ check-cases:
 # sign-off command, function group
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
-
-# the saturation ECO's sources: a fresh copy of the base with the patch, which
-# must apply without offset or fuzz
-ECO_SOURCE := build/eco/src
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -a rtl tb model tests design.json $(ECO_SOURCE)/
-	patch -p1 --batch --forward --fuzz=0 -d $(ECO_SOURCE) < eco/saturated.patch > build/eco/patch.log; \
-	    status=$$?; cat build/eco/patch.log; \
-	    [ $$status -eq 0 ] && ! grep -qiE "offset|fuzz|reject|failed" build/eco/patch.log
-
-eco-function: eco-source
-	signoff run signoff/xtc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
-
-eco-model-test: eco-source
-	cd $(ECO_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
-
-eco-check-cases: eco-source
-	cd $(ECO_SOURCE) && python3 model/make_cases.py --check
-
-# the 3-lane bench runs in the copy, where its case files are
-eco-lanes3: eco-source
-	mkdir -p $(ECO_SOURCE)/tools
-	cp tools/sim_options.f $(ECO_SOURCE)/tools/
-	cd $(ECO_SOURCE) && python3 $(CURDIR)/scripts/lanes3_bench.py --work $(CURDIR)/build/eco/checks/lanes3
 
 early: place
 	$(SIGNOFF) --early $(XTC_BUILD)/2_place.def --out build/signoff/early
@@ -239,15 +196,14 @@ clock-figures: final
 utilization-final: final
 	XTC_UTILIZATION_DB=$(XTC_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl
 
-# release 1.5's layout, then the ECO's, and both verdicts at the end
+# sign-off, then the own checks on the final layout, and the verdict at the end
 signoff: final
-	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final \
-	    eco-signoff-run eco-scan-shift eco-reset-x eco-clocks eco-rules eco-utilization; \
+	scripts/ci.sh signoff-run scan-shift-final reset-x clocks-final rules utilization-final; \
 	    status=$$?; $(MAKE) --no-print-directory verdicts; exit $$status
 
 verdicts:
 	@echo "=== verdicts"
-	@for name in xtc xtc_eco; do \
+	@for name in xtc; do \
 	    grep -h "^SIGNOFF " build/signoff/$$name.log 2>/dev/null || echo "$$name: no verdict in build/signoff/$$name.log"; \
 	done
 
@@ -267,100 +223,13 @@ spare-picture: final
 	python3 scripts/spare_picture.py $(XTC_BUILD)/reports/spare_map.txt $(XTC_BUILD)/reports/spares.png \
 	    --title "$(SPARE_TITLE)"
 
-# the README's picture, reduced from the finishing stage's image of the ECO's layout
-picture: eco-final
-	convert $(ECO_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
+# the README's picture, reduced from the finishing stage's image
+picture: final
+	convert $(XTC_BUILD)/final.png -resize 640x -colors 64 doc/layout.png
 
 ci:
 	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test feed-points-test function \
-	    eco-source eco-model-test eco-check-cases eco-bench place early floorplan-check route-check equiv own-check-tests \
-	    eco-plan-test eco-route-check
-
-# the ECO's layout from release 1.5's, kept out of ci until its run time is known
-# the ECO's layout checks that ci leaves out for their time
-ci-eco-layout:
-	scripts/ci.sh eco-route-check eco-frozen eco-scan-shift eco-rules
-
-# release 1.6: SATURATED in metal alone on release 1.5's layout
-eco-bench: eco-source
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco-bench
-
-eco-synth: eco-source
-	$(KEYED) eco-synth build/eco/syn/xtc.v -- $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk \
-	    -- $(call SYNTHESIZE_DESIGN,build/eco/syn,$(ECO_DESIGN))
-
-# taps of the change in release 1.5's netlist, their slack on its layout and
-# the spare cells that take the change's gates
-eco-find: final
-	$(KEYED) eco-find $(ECO_PLAN)/tap_candidates.tsv -- build/keys/final.key scripts/eco_plan.py \
-	    -- python3 scripts/eco_plan.py find --netlist $(XTC_BUILD)/final.v --out $(ECO_PLAN)
-
-eco-taps: eco-find
-	$(KEYED) eco-taps $(ECO_PLAN)/tap_slack.tsv -- build/keys/eco-find.key $(SDC) flow/settings.tcl scripts/views.tcl \
-	    flow/eco_taps.tcl \
-	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_OUT=$(ECO_PLAN) $(PLACE_ROUTE) flow/eco_taps.tcl
-
-eco-plan: eco-taps
-	$(KEYED) eco-plan $(ECO_PLAN)/eco_edits.tcl -- build/keys/eco-taps.key scripts/eco_plan.py \
-	    -- python3 scripts/eco_plan.py assign --netlist $(XTC_BUILD)/final.v --def $(XTC_BUILD)/final.def --out $(ECO_PLAN)
-
-# the scan chains keep release 1.5's order, since the spare flops were on them from the start
-eco-layout: eco-plan
-	mkdir -p $(ECO_BUILD)
-	cp $(XTC_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-	$(KEYED) eco-layout $(ECO_BUILD)/5_eco.odb -- build/keys/eco-plan.key $(SDC) $(FLOW_COMMON) flow/eco_saturated.tcl \
-	    -- env XTC_ECO_BASE=$(XTC_BUILD) XTC_ECO_PLAN=$(ECO_PLAN) XTC_ECO_OUT=$(ECO_BUILD) $(PLACE_ROUTE) flow/eco_saturated.tcl
-	python3 scripts/eco_plan.py compare --def $(XTC_BUILD)/final.def --final-def $(ECO_BUILD)/5_eco.def
-
-eco-plan-test:
-	tests/eco_plan_fails.sh
-
-# the spare cells that the ECO uses and its wires over release 1.5's spare map
-ECO_PICTURE_TITLE ?= release 1.6 change: spares used and new wires
-eco-picture: eco-plan
-	XTC_SPARE_DB=$(XTC_BUILD)/final.odb XTC_SPARE_OUT=$(XTC_BUILD)/reports/spare_map.txt \
-	    $(PLACE_ROUTE) scripts/spare_map.tcl
-	python3 scripts/eco_picture.py $(XTC_BUILD)/reports/spare_map.txt $(ECO_PLAN)/eco_plan.csv \
-	    $(ECO_PLAN)/eco_spares.png --title "$(ECO_PICTURE_TITLE)"
-
-eco-final: eco-layout
-	$(KEYED) eco-final $(ECO_BUILD)/final.gds -- build/keys/eco-layout.key $(FLOW_COMMON) flow/finish.tcl flow/spares.tcl \
-	    scripts/merge_gds.py -- env XTC_BUILD=$(ECO_BUILD) $(PLACE_ROUTE) flow/finish.tcl
-
-eco-signoff-run: eco-final eco-synth feed-points
-	mkdir -p build/signoff
-	set -o pipefail; $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/xtc_eco 2>&1 | tee build/signoff/xtc_eco.log
-
-# what the change left of release 1.5's layout
-eco-frozen: eco-final
-	$(ECO_SIGNOFF) --only lock,frozen --out build/signoff/eco-frozen
-
-eco-route-check: eco-layout
-	python3 scripts/check_route.py $(ECO_BUILD)/reports/5_eco_summary.rpt --name xtc_eco
-
-# own checks on the ECO's layout
-eco-scan-shift: eco-final
-	python3 scripts/scan_shift.py --db $(ECO_BUILD)/final.odb --chains $(ECO_BUILD)/scan_chains.txt \
-	    --work build/checks/scan-eco
-
-# on the synthesized netlist, as for release 1.5: the layout's scan_out
-# follows the last register of its chain, which may have no reset
-eco-reset-x: eco-synth
-	python3 scripts/reset_x.py --design $(ECO_DESIGN) --netlist build/eco/syn/xtc.v --work build/checks/reset_x-eco
-
-eco-clocks: eco-final
-	mkdir -p $(ECO_BUILD)/spef
-	ln -sf ../final_slow.spef $(ECO_BUILD)/spef/slow.spef
-	ln -sf ../final_fast.spef $(ECO_BUILD)/spef/fast.spef
-	XTC_CLOCK_DB=$(ECO_BUILD)/final.odb XTC_SPEF_DIR=$(ECO_BUILD)/spef $(PLACE_ROUTE) scripts/clock_report.tcl
-
-eco-rules: eco-final
-	XTC_RULES_DB=$(ECO_BUILD)/final.odb $(PLACE_ROUTE) scripts/rule_report.tcl
-
-eco-utilization: eco-final
-	XTC_UTILIZATION_DB=$(ECO_BUILD)/final.odb $(PLACE_ROUTE) scripts/utilization.tcl
-
-eco-checks: eco-scan-shift eco-reset-x eco-clocks eco-rules eco-utilization
+	    place early floorplan-check route-check equiv own-check-tests
 
 clean:
 	rm -rf build/*

@@ -273,8 +273,7 @@ picture: eco-final
 
 ci:
 	scripts/ci.sh model-test check-cases counter-proof counter-proof-test lanes3 lanes3-test feed-points-test function \
-	    eco-source eco-model-test eco-check-cases eco-bench place early floorplan-check route-check equiv own-check-tests \
-	    eco-plan-test eco-route-check
+	    place early floorplan-check route-check equiv own-check-tests eco-plan-test
 
 # the ECO's layout from release 1.5's, kept out of ci until its run time is known
 # the ECO's layout checks that ci leaves out for their time

@@ -42,7 +42,8 @@
       "+test=reset_core +seed=5",
       "+test=reset_cfg +seed=6",
       "+test=reset_both +seed=7",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=saturated"
     ]
   },
   "spec": "doc/plan.rst",

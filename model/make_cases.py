@@ -7,8 +7,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from xtc_model import (CHANNELS, COUNTERS, IDLE, IDLE_BANK, LANES,
-                       decode_entry, encode_entry, lane_channels, pack_beat,
-                       pack_raw, run, write_hex)
+                       correct_window, decode_entry, encode_entry, frame,
+                       lane_channels, pack_beat, pack_raw, run, write_hex)
 from list_compiler import (CompiledList, ListError, check_list, compile_list,
                            walk_parameters)
 
@@ -552,6 +552,122 @@ def case_slot_reuse(random):
     return CompiledList(rows, 256, walk_lead, walk_step), beats, 0
 
 
+# saturation: channels that read their own sample several times, with gains
+# beyond the 16-bit range at full scale and results of exactly the limits
+CLAMP_HIGH = [(-512, 0)] * 9
+CLAMP_LOW = [(511, 0)] * 25
+
+
+def split_gain(total, count):
+    """count signal coefficients from -512 to 511 that add up to total."""
+    share = [total // count] * count
+    for i in range(total % count):
+        share[i] += 1
+    require(all(-512 <= value <= 511 for value in share), f"gain {total} does not fit {count} entries")
+    return [(value, 0) for value in share]
+
+
+def limit_channel(target, count):
+    """Entries and a sample for which all four results equal target, with the
+    pre-sample equal to the samples so that no derivative term acts."""
+    for sample in range(4095, 2000, -1):
+        for gain in range(-count * 512, count * 511 + 1):
+            if ((4096 - gain) * sample + 512) >> 10 == target:
+                return split_gain(gain, count), sample
+    raise ListError(f"no sample reaches {target}")
+
+
+def saturated_list(random, lanes):
+    """Channel k of each lane: 0 and the last clamp high at full scale, 1
+    clamps low, 2 and 3 give exactly 32767 and -32768, the rest are plain.
+    Channels close in channel order, and all but the plain ones each in a row
+    of its own."""
+    high_entries, high_sample = limit_channel(32767, len(CLAMP_HIGH))
+    low_entries, low_sample = limit_channel(-32768, len(CLAMP_LOW))
+    rows = [[IDLE] * lanes for _ in range(256)]
+    free = [0] * lanes
+    latest = -1
+    for c in range(CHANNELS):
+        lane, k = c % lanes, c // lanes
+        last = k == lane_channels(lane, lanes) - 1
+        entries = {0: CLAMP_HIGH, 1: CLAMP_LOW, 2: high_entries, 3: low_entries}.get(k)
+        if last:
+            entries = CLAMP_HIGH
+        elif entries is None:
+            entries = [own_entry(random, c)[1:]]
+        close = max(free[lane] + len(entries) - 1, latest + int(k < 4 or last))
+        for i, (signal, derivative) in enumerate(entries):
+            r = close - len(entries) + 1 + i
+            rows[r][lane] = encode_entry(lane, k, signal, derivative, int(r == close))
+        free[lane] = close + 1
+        latest = close
+    walk_lead, walk_step = walk_parameters(rows, latest + 1, lanes)
+    return CompiledList(rows, latest + 1, walk_lead, walk_step), high_sample, low_sample
+
+
+def saturated_window(random, lanes, tag, high, low, limits):
+    """One window. high and low are the lanes whose clamping channels get
+    full-scale samples, limits the samples of the limit channels or None.
+    Channel 0 clamps in all four samples, channel 1 in sample (lane + 1) % 4
+    alone and the last channel in sample lane % 4 alone. The last one's result
+    stays in the lane while the lane is idle."""
+    full = pack_raw([FULL_SCALE] * 4, FULL_SCALE, 0)
+    data = []
+    for c in range(CHANNELS):
+        lane, k = c % lanes, c // lanes
+        last = k == lane_channels(lane, lanes) - 1
+        if (last and lane in high) or (k == 1 and lane in low):
+            pedestal = 200 + random.integer(-10, 10)
+            clamped = lane % 4 if last else (lane + 1) % 4
+            samples = [FULL_SCALE if j == clamped else pedestal for j in range(4)]
+            data.append(pack_raw(samples, pedestal, 0))
+        elif last:
+            data.append(raw_channel(random, 0))
+        elif k == 0 and lane in high:
+            data.append(full)
+        elif k in (2, 3) and limits:
+            sample = limits[k - 2]
+            data.append(pack_raw([sample] * 4, sample, random.below(16)))
+        elif k < 4:
+            data.append(raw_channel(random, 0))
+        else:
+            data.append(raw_channel(random))
+    return window_beats(tag, data)
+
+
+def saturated_masks(compiled, beats, lanes):
+    return [correct_window(compiled.rows, compiled.sched_len, compiled.walk_lead,
+                           compiled.walk_step, window["data"], lanes)[1]["SATURATED"]
+            for window in frame(beats)]
+
+
+def case_saturated(random):
+    # windows: high clamps in the even lanes, low clamps in the odd lanes, the
+    # same swapped, then only results at the limits
+    compiled, high_sample, low_sample = saturated_list(random, LANES)
+    even = {0, 2, 4}
+    odd = {1, 3}
+    plan = [(even, set(), None), (set(), odd, None), (odd, set(), None), (set(), even, None),
+            (set(), set(), (high_sample, low_sample))]
+    beats = []
+    for (high, low, limits), tag in zip(plan, window_tags(random, len(plan))):
+        beats += saturated_window(random, LANES, tag, high, low, limits)
+    require(saturated_masks(compiled, beats, LANES) == [0b10101, 0b01010, 0b01010, 0b10101, 0],
+            "saturated does not set the planned lanes")
+    return compiled, beats, 0
+
+
+def case_clamp_lanes3(random):
+    # 3 lanes, every clamp and both limits in one window
+    lanes = 3
+    compiled, high_sample, low_sample = saturated_list(random, lanes)
+    every = set(range(lanes))
+    beats = saturated_window(random, lanes, window_tags(random, 1)[0], every, every,
+                             (high_sample, low_sample))
+    require(saturated_masks(compiled, beats, lanes) == [0b111], "clamp_lanes3 does not set every lane")
+    return compiled, beats, 0
+
+
 CASES = [
     ("workload_even", case_workload_even),
     ("workload_uneven", case_workload_uneven),
@@ -581,11 +697,14 @@ CASES = [
     ("err_lane_first", case_err_lane_first),
     ("slot_reuse", case_slot_reuse),
     ("tail_paced", case_tail_paced),
+    ("saturated", case_saturated),
+    ("clamp_lanes3", case_clamp_lanes3),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
+CLAMP_SUFFIX = ".clamp.hex"
 
 # cases whose lists are written for another number of lanes
-CASE_LANES = {"err_release": 3}
+CASE_LANES = {"err_release": 3, "clamp_lanes3": 3}
 
 
 def write_case(directory, name, compiled, beats, flags, lanes=LANES):
@@ -601,8 +720,11 @@ def write_case(directory, name, compiled, beats, flags, lanes=LANES):
     prefix = os.path.join(directory, name)
     write_hex(prefix + ".list.hex", compiled.words(), 8)
     write_hex(prefix + ".raw.hex", [pack_beat(*beat) for beat in beats], 21)
-    write_hex(prefix + ".exp.hex", [pack_beat(*beat) for beat in output], 21)
+    write_hex(prefix + ".exp.hex", [pack_beat(*beat[:3]) for beat in output], 21)
     write_hex(prefix + ".cfg.hex", config, 8)
+    # clamp flags beside the beats, only for a case in which a result clamps
+    if any(beat[3] for beat in output):
+        write_hex(prefix + CLAMP_SUFFIX, [beat[3] for beat in output], 1)
     return config
 
 
@@ -625,7 +747,7 @@ def check(directory):
     failures = []
     with tempfile.TemporaryDirectory() as fresh:
         make_all(fresh)
-        expected = sorted(name + suffix for name, _ in CASES for suffix in SUFFIXES)
+        expected = sorted(file for file in os.listdir(fresh) if file.endswith(".hex"))
         for file in expected:
             committed = os.path.join(directory, file)
             if not os.path.exists(committed):

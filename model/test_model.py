@@ -67,6 +67,32 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(samples(output[0][2])[0], 32767)
         self.assertEqual(samples(output[1][2])[0], -32768)
 
+    def test_saturated_lanes(self):
+        rows = empty_list()
+        # lane 0 reads its channel 9 times, -4130 in all: 4079 gives exactly 32767
+        for r in range(9):
+            rows[r][0] = encode_entry(0, 0, -34 if r == 8 else -512, 0, int(r == 8))
+        # lane 1 reads its channel 25 times, 12290 in all: 4095 gives exactly -32768
+        for r in range(25):
+            rows[r][1] = encode_entry(1, 0, 26 if r == 24 else 511, 0, int(r == 24))
+        # lane 2 reads its channel 25 times at 511, below -32768 at full scale
+        for r in range(25):
+            rows[r][2] = encode_entry(2, 0, 511, 0, int(r == 24))
+        limits = window({0: pack_raw([4079] * 4, 4079, 0), 1: pack_raw([4095] * 4, 4095, 0)})
+        output, counters, _ = correct(rows, limits)
+        self.assertEqual(samples(output[0][2]), [32767] * 4)
+        self.assertEqual(samples(output[1][2]), [-32768] * 4)
+        self.assertEqual([beat[3] for beat in output[:3]], [0, 0, 0])
+        self.assertEqual(counters["SATURATED"], 0)
+
+        beyond = window({0: pack_raw([4079, 4079, 4080, 4079], 4079, 0),
+                         1: pack_raw([4095] * 4, 4095, 0), 2: pack_raw([4095] * 4, 4095, 0)})
+        output, counters, _ = correct(rows, beyond)
+        self.assertEqual(samples(output[0][2]), [32767] * 4)
+        self.assertEqual(samples(output[2][2]), [-32768] * 4)
+        self.assertEqual([beat[3] for beat in output[:3]], [1, 0, 1])
+        self.assertEqual(counters["SATURATED"], 0b101)
+
     def test_conflict(self):
         rows = empty_list()
         rows[0][0] = encode_entry(0, 0, 0, 0, 1)
@@ -134,6 +160,25 @@ class Cases(unittest.TestCase):
         self.assertIn(-32768, values)
         self.assertEqual(samples(output[80][2]), [5, 14, 23, 32])
         self.assertEqual(samples(output[81][2]), [0, -1, -2, -3])
+        clamps = read_hex(os.path.join(CASES_DIR, "saturate.clamp.hex"))
+        self.assertEqual(len(clamps), len(output))
+        self.assertEqual(sum(clamps), 40)
+        self.assertTrue(all(word >> 81 == 0 for word in read_hex(os.path.join(CASES_DIR, "saturate.exp.hex"))))
+
+    def test_saturated_case(self):
+        words = read_hex(os.path.join(CASES_DIR, "saturated.exp.hex"))
+        clamps = read_hex(os.path.join(CASES_DIR, "saturated.clamp.hex"))
+        self.assertEqual(len(clamps), len(words))
+        masks = []
+        for w in range(len(words) // CHANNELS):
+            mask = 0
+            for c in range(CHANNELS):
+                mask |= clamps[w * CHANNELS + c] << c % LANES
+            masks.append(mask)
+        self.assertEqual(masks, [0b10101, 0b01010, 0b01010, 0b10101, 0])
+        limits = [samples(unpack_beat(word)[2]) for word in words[4 * CHANNELS:4 * CHANNELS + 20]]
+        self.assertEqual(limits[2 * LANES:3 * LANES], [[32767] * 4] * LANES)
+        self.assertEqual(limits[3 * LANES:4 * LANES], [[-32768] * 4] * LANES)
 
     def test_check_sees_an_altered_case(self):
         with tempfile.TemporaryDirectory() as folder:
@@ -150,6 +195,17 @@ class Cases(unittest.TestCase):
                                     capture_output=True, text=True)
         self.assertEqual(result.returncode, 1)
         self.assertIn("random_2.exp.hex", result.stdout)
+
+    def test_check_sees_a_missing_clamp_file(self):
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "cases")
+            shutil.copytree(CASES_DIR, copy)
+            os.remove(os.path.join(copy, "saturate.clamp.hex"))
+            result = subprocess.run([sys.executable, os.path.join(MODEL_DIR, "make_cases.py"),
+                                     "--check", "--out", copy],
+                                    capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("saturate.clamp.hex: missing", result.stdout)
 
 
 if __name__ == "__main__":

@@ -57,9 +57,9 @@ def unpack_raw(data):
     return [data >> 12 * j & 0xFFF for j in range(4)], data >> 48 & 0xFFF
 
 
-# stream beats of the case files: {3'b000, last, tag, data}
-def pack_beat(last, tag, data):
-    return last << 80 | tag << 64 | data
+# stream beats of the case files: {2'b00, clamped, last, tag, data}
+def pack_beat(last, tag, data, clamped=0):
+    return clamped << 81 | last << 80 | tag << 64 | data
 
 
 def unpack_beat(word):
@@ -100,19 +100,28 @@ def products(data, signal, derivative):
     return result
 
 
+def rounded(own, accumulator):
+    return [(own[j] * 4096 - accumulator[j] + 512) >> 10 for j in range(4)]
+
+
 def corrected(own, accumulator):
     word = 0
-    for j in range(4):
-        value = (own[j] * 4096 - accumulator[j] + 512) >> 10
+    for j, value in enumerate(rounded(own, accumulator)):
         value = max(-32768, min(32767, value))
         word |= (value & 0xFFFF) << 16 * j
     return word
 
 
+def clamped(own, accumulator):
+    return any(value > 32767 or value < -32768 for value in rounded(own, accumulator))
+
+
 def correct_window(rows, sched_len, walk_lead, walk_step, data, lanes=LANES):
-    """One window through the walk. Returns the 256 corrected words, the
-    window's counters and whether any read depends on timing."""
+    """One window through the walk. Returns the 256 corrected words with
+    their clamp flags, the window's counters and SATURATED, and whether any
+    read depends on timing."""
     count = dict.fromkeys(COUNTERS, 0)
+    count["SATURATED"] = 0
     timing = False
     written = len(data)
     close_index = [0] * lanes
@@ -159,7 +168,9 @@ def correct_window(rows, sched_len, walk_lead, walk_step, data, lanes=LANES):
             if last:
                 k = close_index[lane]
                 if k < lane_channels(lane, lanes):
-                    results[k * lanes + lane] = corrected(own[lane], accumulator[lane])
+                    clamp = clamped(own[lane], accumulator[lane])
+                    results[k * lanes + lane] = (corrected(own[lane], accumulator[lane]), int(clamp))
+                    count["SATURATED"] |= clamp << lane
                 else:
                     count["EXTRA_CLOSE"] += 1
                 close_index[lane] = k + 1
@@ -170,15 +181,16 @@ def correct_window(rows, sched_len, walk_lead, walk_step, data, lanes=LANES):
     for channel in range(CHANNELS):
         if channel not in results:
             count["ZERO_FILL"] += 1
-        words.append(results.get(channel, 0))
+        words.append(results.get(channel, (0, 0)))
     return words, count, timing
 
 
 def run(rows, sched_len, walk_lead, walk_step, beats, lanes=LANES):
-    """Corrected beats (last, tag, data), counters and the timing flag for a
-    raw stream of (last, tag, data) beats."""
+    """Corrected beats (last, tag, data, clamped), counters with SATURATED
+    and the timing flag for a raw stream of (last, tag, data) beats."""
     output = []
     counters = dict.fromkeys(COUNTERS, 0)
+    counters["SATURATED"] = 0
     timing = False
     for window in frame(beats):
         words, count, window_timing = correct_window(
@@ -187,9 +199,10 @@ def run(rows, sched_len, walk_lead, walk_step, beats, lanes=LANES):
         count["LATE_LAST"] = int(window["late"])
         for name in COUNTERS:
             counters[name] = min(COUNTER_MAX, counters[name] + count[name])
+        counters["SATURATED"] |= count["SATURATED"]
         timing |= window_timing
-        for channel, word in enumerate(words):
-            output.append((int(channel == CHANNELS - 1), window["tag"], word))
+        for channel, (word, clamp) in enumerate(words):
+            output.append((int(channel == CHANNELS - 1), window["tag"], word, clamp))
     return output, counters, timing
 
 
@@ -222,6 +235,7 @@ def main(arguments):
         print(f"{pack_beat(*beat):021x}")
     for name in COUNTERS:
         print(f"{name} {counters[name]}", file=sys.stderr)
+    print(f"SATURATED {counters['SATURATED']:#x}", file=sys.stderr)
     if timing:
         print("timing dependent: reads ahead of the window", file=sys.stderr)
     return 0

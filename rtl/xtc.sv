@@ -144,6 +144,8 @@ module xtc
   logic             writer_busy;
   logic             scheduler_idle;
   logic             output_empty;
+  logic             saturated_clear;
+  logic [LANES-1:0] saturated;
 
   xtc_regs #(
     .LANES (LANES)
@@ -183,7 +185,9 @@ module xtc
     .zero_event        (zero_event),
     .writer_busy       (writer_busy),
     .scheduler_idle    (scheduler_idle),
-    .output_empty      (output_empty)
+    .output_empty      (output_empty),
+    .saturated_clear   (saturated_clear),
+    .saturated         (saturated)
   );
 
   // raw stream and sample banks
@@ -363,23 +367,25 @@ module xtc
       .LANES      (LANES),
       .LANE_INDEX (lane)
     ) u_lane (
-      .clk          (clk_core),
-      .rst_n        (core_rst_n),
-      .test_enable  (test_enable),
-      .lane_valid   (lane_valid),
-      .lane_first   (lane_first),
-      .lane_window  (lane_window),
-      .operand      (lane_operand[lane*64 +: 64]),
-      .signal       (lane_signal[lane*10 +: 10]),
-      .derivative   (lane_derivative[lane*10 +: 10]),
-      .last         (lane_last[lane]),
-      .own          (lane_own[lane]),
-      .row          (lane_row[lane*8 +: 8]),
-      .fifo_write   (fifo_write[lane]),
-      .fifo_k       (fifo_k[lane*6 +: 6]),
-      .fifo_window  (fifo_window[lane*2 +: 2]),
-      .fifo_data    (fifo_data[lane*64 +: 64]),
-      .extra_event  (extra_event[lane])
+      .clk             (clk_core),
+      .rst_n           (core_rst_n),
+      .test_enable     (test_enable),
+      .lane_valid      (lane_valid),
+      .lane_first      (lane_first),
+      .lane_window     (lane_window),
+      .operand         (lane_operand[lane*64 +: 64]),
+      .signal          (lane_signal[lane*10 +: 10]),
+      .derivative      (lane_derivative[lane*10 +: 10]),
+      .last            (lane_last[lane]),
+      .own             (lane_own[lane]),
+      .row             (lane_row[lane*8 +: 8]),
+      .fifo_write      (fifo_write[lane]),
+      .fifo_k          (fifo_k[lane*6 +: 6]),
+      .fifo_window     (fifo_window[lane*2 +: 2]),
+      .fifo_data       (fifo_data[lane*64 +: 64]),
+      .extra_event     (extra_event[lane]),
+      .saturated_clear (saturated_clear),
+      .saturated       (saturated[lane])
     );
   end
 

@@ -18,7 +18,9 @@ module xtc_lane #(
   output logic [5:0]  fifo_k,
   output logic [1:0]  fifo_window,
   output logic [63:0] fifo_data,
-  output logic        extra_event
+  output logic        extra_event,
+  input  logic        saturated_clear,
+  output logic        saturated
 );
 
   localparam int CHANNEL_COUNT = xtc_pkg::lane_channels(LANES, LANE_INDEX);
@@ -194,18 +196,31 @@ module xtc_lane #(
   // own*4096 has zero low bits, so the +512 of the rounding is a constant field of the minuend
   logic signed [33:0] difference_sum [4];
   logic signed [23:0] rounded [4];
+  logic               clamp_any;
 
   always_comb begin
+    clamp_any = 1'b0;
     for (int j = 0; j < 4; j++) begin
       difference_sum[j] = signed'({10'd0, own_sample[j], 12'h200}) - 34'(accumulator[j]);
       rounded[j] = difference_sum[j][33:10];
       if (rounded[j] > 24'sd32767) begin
         fifo_data[16*j +: 16] = 16'h7fff;
+        clamp_any = 1'b1;
       end else if (rounded[j] < -24'sd32768) begin
         fifo_data[16*j +: 16] = 16'h8000;
+        clamp_any = 1'b1;
       end else begin
         fifo_data[16*j +: 16] = rounded[j][15:0];
       end
+    end
+  end
+
+  // saturation flag, set by a clamped result as it enters the fifo
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= (close_valid & clamp_any) | (saturated & ~saturated_clear);
     end
   end
 

@@ -41,7 +41,10 @@ module xtc_regs #(
 
   input  logic               writer_busy,
   input  logic               scheduler_idle,
-  input  logic               output_empty
+  input  logic               output_empty,
+
+  output logic               saturated_clear,
+  input  logic [LANES-1:0]   saturated
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + 32'(LANES);
@@ -62,6 +65,7 @@ module xtc_regs #(
   localparam logic [11:0] ADDRESS_READ_AHEAD = 12'h00D;
   localparam logic [11:0] ADDRESS_EXTRA_CLOSE = 12'h00E;
   localparam logic [11:0] ADDRESS_ZERO_FILL = 12'h00F;
+  localparam logic [11:0] ADDRESS_SATURATED = 12'h010;
 
   localparam int COUNTERS = 7;
   localparam int EARLY_LAST = 0;
@@ -231,6 +235,15 @@ module xtc_regs #(
     end
   end
 
+  // the lane flags clear one cycle after the counters, from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_clear <= 1'b0;
+    end else begin
+      saturated_clear <= write_clear;
+    end
+  end
+
   function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [2:0] amount);
     logic [16:0] total;
     total = {1'b0, value} + {14'd0, amount};
@@ -274,6 +287,7 @@ module xtc_regs #(
       ADDRESS_READ_AHEAD: read_value = {16'd0, counter[READ_AHEAD]};
       ADDRESS_EXTRA_CLOSE: read_value = {16'd0, counter[EXTRA_CLOSE]};
       ADDRESS_ZERO_FILL: read_value = {16'd0, counter[ZERO_FILL]};
+      ADDRESS_SATURATED: read_value = 32'(saturated);
       default: read_mapped = 1'b0;
     endcase
   end

@@ -9,7 +9,7 @@ module xtc_lanes3_tb;
   localparam int RESET_CYCLES = 8;
   localparam int AXI_TIMEOUT = 200;
   localparam int OKAY = 0;
-  localparam string CASE_PREFIX = "tests/cases/err_release";
+  localparam int SLVERR = 2;
   localparam logic [31:0] ABSENT = 32'hdead_beef;
   localparam logic [83:0] ABSENT_BEAT = '1;
 
@@ -24,6 +24,7 @@ module xtc_lanes3_tb;
   localparam logic [13:0] ADDR_WINDOWS_OUT = 14'h001c;
   localparam logic [13:0] ADDR_COUNT_CLEAR = 14'h0020;
   localparam logic [13:0] ADDR_EARLY_LAST = 14'h0024;
+  localparam logic [13:0] ADDR_SATURATED = 14'h0040;
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + LANES;
 
   logic clk_core = 1'b0;
@@ -114,6 +115,7 @@ module xtc_lanes3_tb;
   logic [31:0] list_image [0:LIST_WORDS-1];
   logic [83:0] raw_image [0:BEAT_DEPTH-1];
   logic [83:0] exp_image [0:BEAT_DEPTH-1];
+  logic [3:0]  clamp_image [0:BEAT_DEPTH-1];
   logic [31:0] case_config [0:15];
   int raw_count;
   int exp_count;
@@ -247,10 +249,10 @@ module xtc_lanes3_tb;
     cfg_rready = 1'b0;
   endtask
 
-  task automatic write_register(logic [13:0] address, logic [31:0] data);
+  task automatic write_register(logic [13:0] address, logic [31:0] data, int expected = OKAY);
     int response;
     axi_write(address, data, response);
-    if (response != OKAY)
+    if (response != expected)
       fail($sformatf("write of %h to %h answered %0d", data, address, response));
   endtask
 
@@ -273,28 +275,67 @@ module xtc_lanes3_tb;
   endtask
 
   // case files
-  task automatic load_case();
+  // clamped bit 81 of the expected beats, from a file of its own where the case clamps
+  task automatic load_clamps(string base);
+    int file;
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = 1'b0;
+    file = $fopen({base, ".clamp.hex"}, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+    clamp_image[exp_count - 1] = 4'hf;
+    $readmemh({base, ".clamp.hex"}, clamp_image);
+    if (clamp_image[exp_count - 1] > 4'h1) begin
+      fail($sformatf("%s: clamp file short", base));
+      finish_run();
+    end
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = clamp_image[i][0];
+  endtask
+
+  task automatic load_case(string prefix);
     for (int i = 0; i < 16; i++)
       case_config[i] = ABSENT;
     list_image[LIST_WORDS - 1] = ABSENT;
-    $readmemh({CASE_PREFIX, ".cfg.hex"}, case_config);
-    $readmemh({CASE_PREFIX, ".list.hex"}, list_image);
+    $readmemh({prefix, ".cfg.hex"}, case_config);
+    $readmemh({prefix, ".list.hex"}, list_image);
     raw_count = case_config[3];
     exp_count = case_config[4];
     if (case_config[15] === ABSENT || list_image[LIST_WORDS - 1] === ABSENT
         || raw_count < 1 || raw_count > BEAT_DEPTH || exp_count < 1 || exp_count > BEAT_DEPTH) begin
-      fail($sformatf("%s: cfg or list file missing or short", CASE_PREFIX));
+      fail($sformatf("%s: cfg or list file missing or short", prefix));
       finish_run();
     end
     raw_image[raw_count - 1] = ABSENT_BEAT;
     exp_image[exp_count - 1] = ABSENT_BEAT;
-    $readmemh({CASE_PREFIX, ".raw.hex"}, raw_image);
-    $readmemh({CASE_PREFIX, ".exp.hex"}, exp_image);
+    $readmemh({prefix, ".raw.hex"}, raw_image);
+    $readmemh({prefix, ".exp.hex"}, exp_image);
     if (raw_image[raw_count - 1] === ABSENT_BEAT || exp_image[exp_count - 1] === ABSENT_BEAT) begin
-      fail($sformatf("%s: raw or expected beat file missing or short", CASE_PREFIX));
+      fail($sformatf("%s: raw or expected beat file missing or short", prefix));
       finish_run();
     end
+    load_clamps(prefix);
   endtask
+
+  task automatic load_list();
+    for (int row = 0; row < ROWS; row++)
+      for (int lane = 0; lane < LANES; lane++)
+        write_register(14'h2000 + 14'(32 * row + 4 * lane), list_image[row * 8 + lane]);
+    write_register(ADDR_SCHED_LEN, case_config[0]);
+    write_register(ADDR_WALK_LEAD, case_config[1]);
+    write_register(ADDR_WALK_STEP, case_config[2]);
+  endtask
+
+  // lanes with a clamped result in the case, all 32 bits
+  function automatic logic [31:0] clamped_lanes();
+    logic [31:0] lanes;
+    lanes = '0;
+    for (int i = 0; i < exp_count; i++)
+      if (exp_image[i][81])
+        lanes[(i % 256) % LANES] = 1'b1;
+    return lanes;
+  endfunction
 
   // one pass of the case, from cleared counters
   task automatic play_case(int gaps, int ready);
@@ -316,6 +357,7 @@ module xtc_lanes3_tb;
     read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, case_config[5]);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, case_config[6 + i]);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes());
     $display("INFO pass with %0d%% raw gaps and cor_ready %0d%%: %0d beats out by cycle %0d",
              gaps, ready, exp_pointer, cycle);
   endtask
@@ -331,17 +373,21 @@ module xtc_lanes3_tb;
     rst_cfg_n = 1'b1;
 
     read_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE);
-    load_case();
-    for (int row = 0; row < ROWS; row++)
-      for (int lane = 0; lane < LANES; lane++)
-        write_register(14'h2000 + 14'(32 * row + 4 * lane), list_image[row * 8 + lane]);
-    write_register(ADDR_SCHED_LEN, case_config[0]);
-    write_register(ADDR_WALK_LEAD, case_config[1]);
-    write_register(ADDR_WALK_STEP, case_config[2]);
+    load_case("tests/cases/err_release");
+    load_list();
 
     // the second pass shows that the block runs on, with the stream timing changed
     play_case(0, 100);
     play_case(20, 60);
+
+    // every lane clamps, and SATURATED has no bit from LANES up
+    load_case("tests/cases/clamp_lanes3");
+    load_list();
+    play_case(0, 100);
+    write_register(ADDR_SATURATED, 32'hffff_ffff, SLVERR);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes());
+    write_register(ADDR_COUNT_CLEAR, 32'h0);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0);
     finish_run();
   end
 

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// folder of the case files, from the root of the run
+`ifndef XTC_CASES
+`define XTC_CASES "tests/cases/"
+`endif
+
 module xtc_tb;
 
   localparam int LANES = 5;
@@ -18,6 +23,10 @@ module xtc_tb;
   localparam logic [83:0] ABSENT_BEAT = '1;
   localparam int SHIFT_CYCLES = 4000;
 
+  // a result of the first window after idle, with WALK_LEAD at 256, enters its lane
+  // FIFO at the edge FIFO_WRITE_CYCLES + row cycles after the window's last raw beat
+  localparam int FIFO_WRITE_CYCLES = 9;
+
   // register map
   localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CTRL = 14'h0004;
@@ -31,6 +40,7 @@ module xtc_tb;
   localparam logic [13:0] ADDR_EARLY_LAST = 14'h0024;
   localparam logic [13:0] ADDR_READ_AHEAD = 14'h0034;
   localparam logic [13:0] ADDR_ZERO_FILL = 14'h003c;
+  localparam logic [13:0] ADDR_SATURATED = 14'h0040;
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + LANES;
 
   logic clk_core = 1'b0;
@@ -126,6 +136,7 @@ module xtc_tb;
   logic [31:0] list_image [0:LIST_WORDS-1];
   logic [83:0] raw_image [0:BEAT_DEPTH-1];
   logic [83:0] exp_image [0:BEAT_DEPTH-1];
+  logic [3:0]  clamp_image [0:BEAT_DEPTH-1];
   logic [31:0] case_config [0:15];
   logic [31:0] list_shadow [0:LIST_WORDS-1];
   bit list_known [0:LIST_WORDS-1];
@@ -712,13 +723,33 @@ module xtc_tb;
     read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
   endtask
 
   // cases
 
+  // clamped bit 81 of the expected beats, from a file of its own where the case clamps
+  function automatic void load_clamps(string base);
+    int file;
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = 1'b0;
+    file = $fopen({base, ".clamp.hex"}, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+    clamp_image[exp_count - 1] = 4'hf;
+    $readmemh({base, ".clamp.hex"}, clamp_image);
+    if (clamp_image[exp_count - 1] > 4'h1) begin
+      fail($sformatf("%s: clamp file short", base));
+      return;
+    end
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = clamp_image[i][0];
+  endfunction
+
   function automatic bit load_case(string name);
     string base;
-    base = {"tests/cases/", name};
+    base = {`XTC_CASES, name};
     case_name = name;
     for (int i = 0; i < 16; i++)
       case_config[i] = ABSENT;
@@ -744,6 +775,7 @@ module xtc_tb;
       fail($sformatf("case %s: raw or expected beat file missing or short", name));
       return 1'b0;
     end
+    load_clamps(base);
     compare_data = !case_config[13][0];
     return 1'b1;
   endfunction
@@ -832,7 +864,19 @@ module xtc_tb;
                        case_config[6 + i], value[15:0]));
       end
     end
+    if (compare_data)
+      read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(0, exp_count), OKAY);
   endtask
+
+  // lanes with a clamped result among expected beats first to last - 1
+  function automatic logic [31:0] clamped_lanes(int first, int last);
+    logic [31:0] lanes;
+    lanes = '0;
+    for (int i = first; i < last; i++)
+      if (exp_image[i][81])
+        lanes[(i % 256) % LANES] = 1'b1;
+    return lanes;
+  endfunction
 
   task automatic play_case(string name, int lead_mode, int gaps, int ready);
     bit ok;
@@ -1136,6 +1180,7 @@ module xtc_tb;
         fail($sformatf("case %s repeated %0d times: counter at %h expected %0d, got %0d", case_name, copies,
                        ADDR_EARLY_LAST + 14'(4 * i), expected, value[15:0]));
     end
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(0, exp_count), OKAY);
   endtask
 
   // one window of bad entries that all close, repeated back to back without a clear. BAD_ENTRY
@@ -1177,6 +1222,218 @@ module xtc_tb;
     check_repeated_counters(copies[1]);
     $display("INFO case %s repeated: %0d windows, %0d beats in %0d cycles", case_name, cor_windows, exp_ptr,
              cycle - start);
+  endtask
+
+  // saturation register
+
+  int close_row [256];
+
+  // row of the close of each channel, from the list of the loaded case
+  function automatic void find_close_rows();
+    int closes;
+    close_row = '{default: -1};
+    for (int lane = 0; lane < LANES; lane++) begin
+      closes = 0;
+      for (int r = 0; r < sched_len; r++)
+        if (list_image[r * 8 + lane][0]) begin
+          if (closes * LANES + lane < 256)
+            close_row[closes * LANES + lane] = r;
+          closes++;
+        end
+    end
+  endfunction
+
+  // lanes whose clamped results in window w, played alone from idle, enter their FIFOs
+  // at edges from first_edge to last_edge, counted like raw_last_cycle
+  function automatic logic [31:0] clamped_between(int w, int first_edge, int last_edge);
+    logic [31:0] lanes;
+    int edge_cycle;
+    lanes = '0;
+    for (int c = 0; c < 256; c++) begin
+      edge_cycle = raw_last_cycle[0] + close_row[c] + FIFO_WRITE_CYCLES;
+      if (exp_image[256 * w + c][81] && edge_cycle >= first_edge && edge_cycle <= last_edge)
+        lanes[c % LANES] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  // edge of the latest clamped result of window w
+  function automatic int latest_clamp(int w);
+    int latest;
+    latest = -1;
+    for (int c = 0; c < 256; c++)
+      if (exp_image[256 * w + c][81] && close_row[c] > latest)
+        latest = close_row[c];
+    return raw_last_cycle[0] + latest + FIFO_WRITE_CYCLES;
+  endfunction
+
+  // window w of the loaded case alone, its first raw beat in a cycle of the given parity
+  task automatic start_window(int w, int parity);
+    raw_gap_percent = 0;
+    cor_ready_percent = 100;
+    skid_beats = 0;
+    raw_count = 256 * (w + 1);
+    exp_count = 256 * (w + 1);
+    do begin
+      @(negedge clk_core);
+      #(period_ns / 8.0);
+    end while (cycle % 2 == parity);
+    raw_ptr = 256 * w;
+    exp_ptr = 256 * w;
+    raw_windows = 0;
+    cor_windows = 0;
+    case_mismatches = 0;
+    raw_run = 1'b1;
+  endtask
+
+  task automatic wait_last_beat();
+    while (raw_windows == 0)
+      @(negedge clk_core);
+  endtask
+
+  // COUNT_CLEAR while idle, after which the lanes' clock gates are shut
+  task automatic clear_idle();
+    wait_idle();
+    write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
+  endtask
+
+  // every window alone from a clear: clamps of either sign in chosen lanes, and results
+  // of exactly 32767 and -32768 that set nothing
+  task automatic saturated_windows(int windows);
+    logic [31:0] expected;
+    for (int w = 0; w < windows; w++) begin
+      clear_idle();
+      start_window(w, w % 2);
+      finish_stream();
+      expected = clamped_lanes(256 * w, 256 * (w + 1));
+      wait_idle();
+      read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+      $display("INFO case %s window %0d alone: SATURATED %h", case_name, w, expected);
+      if (expected != 0) begin
+        write_expect(ADDR_SATURATED, 32'h0, 4'hf, SLVERR);
+        write_expect(ADDR_SATURATED, 32'hffff_ffff, 4'hf, SLVERR);
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+      end
+    end
+  endtask
+
+  // COUNT_CLEAR while the lanes close the results of window w, taken from lead cycles
+  // before its latest clamp to after it. A result written at the edge that ends the
+  // cycle in which the clear is taken is cleared, one written at the next edge is kept.
+  task automatic clear_against_clamps(int w, output bit own_cycle, output bit next_cycle);
+    int target;
+    int taken;
+    logic [31:0] expected;
+    own_cycle = 1'b0;
+    next_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int lead = 1; lead <= 10; lead++) begin
+        clear_idle();
+        start_window(w, parity);
+        wait_last_beat();
+        target = latest_clamp(w);
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        write_accept_cycle = -1;
+        write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+        taken = write_accept_cycle + 1;
+        finish_stream();
+        expected = clamped_between(w, taken + 1, cycle);
+        wait_idle();
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+        if (target == taken)
+          own_cycle = 1'b1;
+        if (target == taken + 1)
+          next_cycle = 1'b1;
+        $display("INFO clear taken %0d cycles before the latest clamp of window %0d: SATURATED %h",
+                 target - taken, w, expected);
+      end
+  endtask
+
+  // reads of SATURATED taken around the latest clamp of window w. A read taken in the
+  // cycle of a set returns the value before it.
+  task automatic read_against_clamps(int w, output bit own_cycle, output bit before_cycle);
+    int target;
+    int taken;
+    logic [31:0] value;
+    logic [31:0] expected;
+    own_cycle = 1'b0;
+    before_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int lead = 1; lead <= 10; lead++) begin
+        clear_idle();
+        start_window(w, parity);
+        wait_last_beat();
+        target = latest_clamp(w);
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        read_accept_cycle = -1;
+        read_register(ADDR_SATURATED, value);
+        taken = read_accept_cycle + 1;
+        expected = clamped_between(w, 0, taken - 1);
+        if (value !== expected)
+          fail($sformatf("read of SATURATED taken %0d cycles before the latest clamp of window %0d: expected %h, got %h",
+                         target - taken, w, expected, value));
+        if (target == taken)
+          own_cycle = 1'b1;
+        if (target == taken - 1)
+          before_cycle = 1'b1;
+        finish_stream();
+        wait_idle();
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(256 * w, 256 * (w + 1)), OKAY);
+      end
+  endtask
+
+  // each reset alone while a window streams in: a core reset clears SATURATED, a cfg
+  // reset leaves it
+  task automatic saturated_resets();
+    logic [31:0] earlier;
+    int at;
+    earlier = clamped_lanes(0, 256);
+    clear_idle();
+    start_window(0, 0);
+    finish_stream();
+    wait_idle();
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier, OKAY);
+
+    start_window(1, 0);
+    wait (raw_ptr >= 256 + 100);
+    at = cycle + 1;
+    schedule_reset(1'b0, 1'b1, at);
+    wait_reset_release(at);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier, OKAY);
+    finish_stream();
+    wait_idle();
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier | clamped_lanes(256, 512), OKAY);
+
+    start_window(2, 0);
+    wait (raw_ptr >= 512 + 100);
+    at = cycle + 1;
+    schedule_reset(1'b1, 1'b0, at);
+    wait_reset_release(at);
+    check_reset_values();
+  endtask
+
+  task automatic test_saturated();
+    bit ok;
+    bit own_cycle;
+    bit next_cycle;
+    prepare_case("saturated", RESET_LEAD, ok);
+    if (!ok)
+      return;
+    find_close_rows();
+    saturated_windows(window_count);
+    for (int w = 0; w < 3; w += 2) begin
+      clear_against_clamps(w, own_cycle, next_cycle);
+      if (!own_cycle || !next_cycle)
+        fail($sformatf("window %0d: no clear was taken in the cycle of a clamp or in the cycle before it", w));
+    end
+    read_against_clamps(3, own_cycle, next_cycle);
+    if (!own_cycle || !next_cycle)
+      fail("no read was taken in the cycle of a set or in the cycle after it");
+    saturated_resets();
+    run_case("saturated", CASE_LEAD, 10, 70);
   endtask
 
   // control port
@@ -1224,6 +1481,7 @@ module xtc_tb;
     read_expect(ADDR_COUNT_CLEAR, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
 
     // AW and W apart
     w_lag = 4;
@@ -1277,12 +1535,14 @@ module xtc_tb;
     write_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 4'hf, SLVERR);
     for (int i = 0; i < 7; i++)
       write_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff_ffff, 4'hf, SLVERR);
+    write_expect(ADDR_SATURATED, 32'hffff_ffff, 4'hf, SLVERR);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
     read_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, OKAY);
     read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
     begin
-      logic [13:0] unmapped [6] = '{14'h0040, 14'h0044, 14'h0100, 14'h0800, 14'h1000, 14'h1ffc};
+      logic [13:0] unmapped [6] = '{14'h0044, 14'h0048, 14'h0100, 14'h0800, 14'h1000, 14'h1ffc};
       foreach (unmapped[i]) begin
         write_expect(unmapped[i], 32'h5a5a_5a5a, 4'hf, SLVERR);
         read_expect(unmapped[i], 32'h0, 32'h0, SLVERR);
@@ -1582,6 +1842,10 @@ module xtc_tb;
       "random": begin
         watchdog_cycles = 300000;
         test_random();
+      end
+      "saturated": begin
+        watchdog_cycles = 200000;
+        test_saturated();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

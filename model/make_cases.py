@@ -668,6 +668,44 @@ def case_clamp_lanes3(random):
     return compiled, beats, 0
 
 
+def own_close_list(random, close_row):
+    """Own entries alone, channel c closing in row close_row(c)."""
+    rows = [[IDLE] * LANES for _ in range(256)]
+    for c in range(CHANNELS):
+        _, signal, derivative = own_entry(random, c)
+        rows[close_row(c)][c % LANES] = encode_entry(c % LANES, c // LANES, signal, derivative, 1)
+    return rows
+
+
+def case_close_early(random):
+    # lane l closes its channel k in row k, as soon as the walk can read it, with a
+    # short lead and the largest step, so later windows start emitting before their
+    # first results are in the FIFOs
+    rows = own_close_list(random, lambda c: c // LANES)
+    return CompiledList(rows, 256, 30, 255), plain_windows(random, 4), 0
+
+
+def case_close_late(random):
+    # channels 0 to 254 close two a row in rows 0 to 127 and channel 255 alone in row 255
+    rows = own_close_list(random, lambda c: c // 2 if c < CHANNELS - 1 else 255)
+    walk_lead, walk_step = walk_parameters(rows, 256)
+    return CompiledList(rows, 256, walk_lead, walk_step), plain_windows(random, 1), 0
+
+
+def case_window_alias(random):
+    # channel c closes alone in row c. Window B has one beat and runs with SCHED_LEN 1,
+    # the others are full and run with 256
+    rows = own_close_list(random, lambda c: c)
+    tags = window_tags(random, 4)
+    beats = []
+    lengths = []
+    for w, tag in enumerate(tags):
+        count = 1 if w == 1 else CHANNELS
+        beats += window_beats(tag, [raw_channel(random) for _ in range(count)])
+        lengths.append((1 if w == 1 else 256, count))
+    return CompiledList(rows, 256, 256, 16), beats, 0, lengths
+
+
 CASES = [
     ("workload_even", case_workload_even),
     ("workload_uneven", case_workload_uneven),
@@ -699,6 +737,9 @@ CASES = [
     ("tail_paced", case_tail_paced),
     ("saturated", case_saturated),
     ("clamp_lanes3", case_clamp_lanes3),
+    ("close_early", case_close_early),
+    ("close_late", case_close_late),
+    ("window_alias", case_window_alias),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 CLAMP_SUFFIX = ".clamp.hex"
@@ -707,9 +748,29 @@ CLAMP_SUFFIX = ".clamp.hex"
 CASE_LANES = {"err_release": 3, "clamp_lanes3": 3}
 
 
-def write_case(directory, name, compiled, beats, flags, lanes=LANES):
-    output, counters, timing = run(compiled.rows, compiled.sched_len,
-                                   compiled.walk_lead, compiled.walk_step, beats, lanes)
+def run_windows(compiled, beats, lanes, lengths):
+    """The model on each run of beats with its own SCHED_LEN, counters added."""
+    output = []
+    counters = dict.fromkeys(COUNTERS, 0)
+    counters["SATURATED"] = 0
+    timing = False
+    first = 0
+    for sched_len, count in lengths:
+        part, part_counters, part_timing = run(compiled.rows, sched_len, compiled.walk_lead,
+                                               compiled.walk_step, beats[first:first + count], lanes)
+        output += part
+        for counter in COUNTERS:
+            counters[counter] += part_counters[counter]
+        counters["SATURATED"] |= part_counters["SATURATED"]
+        timing |= part_timing
+        first += count
+    return output, counters, timing
+
+
+def write_case(directory, name, compiled, beats, flags, lanes=LANES, lengths=None):
+    if lengths is None:
+        lengths = [(compiled.sched_len, len(beats))]
+    output, counters, timing = run_windows(compiled, beats, lanes, lengths)
     if timing != bool(flags & 1):
         raise ListError(f"{name}: reads ahead of the window do not match its flags")
     windows = sum(beat[0] for beat in output)
@@ -731,9 +792,10 @@ def write_case(directory, name, compiled, beats, flags, lanes=LANES):
 def make_all(directory, verbose=False):
     for number, (name, build) in enumerate(CASES):
         # one fixed seed per case
-        compiled, beats, flags = build(RandomSource(0x5854430000 + number))
+        built = build(RandomSource(0x5854430000 + number))
+        compiled, beats, flags = built[:3]
         lanes = CASE_LANES.get(name, LANES)
-        config = write_case(directory, name, compiled, beats, flags, lanes)
+        config = write_case(directory, name, compiled, beats, flags, lanes, *built[3:])
         if verbose:
             rules = sorted({rule for rule, _ in check_list(compiled.rows, compiled.sched_len, lanes)})
             counters = " ".join(f"{counter}={value}" for counter, value

@@ -153,8 +153,9 @@ module xtc_tb;
   int exp_ptr = 0;
   int raw_gap_percent = 0;
   int cor_ready_percent = 100;
-  bit raw_ready_before = 1'b0;
   bit raw_ready_now = 1'b0;
+  bit raw_held = 1'b0;
+  int raw_stop_at = -1;
   int skid_beats = 0;
   int case_mismatches = 0;
   int raw_windows = 0;
@@ -259,17 +260,14 @@ module xtc_tb;
       cfg_abort = 1'b0;
     end
 
-    // raw stream: a beat is taken when raw_ready was high in the previous cycle, so a beat
-    // presented in the cycle after raw_ready falls goes into the skid buffer. The cycle in
-    // which raw_ready rises is left empty, so no check depends on whether that cycle takes a beat.
-    raw_ready_before = raw_ready_now;
+    // raw stream: plain valid and ready. A beat moves at an edge at which raw_valid and
+    // raw_ready are both high, and an offered beat is held until it moves. skid_beats
+    // counts the beats offered at an edge with raw_ready low.
     raw_ready_now = (raw_ready === 1'b1);
     present = 1'b0;
     if (raw_run && raw_ptr < raw_count) begin
-      present = (raw_gap_percent == 0) || ((next_stream_random() % 100) >= raw_gap_percent);
-      if (!raw_ready_before && raw_ready_now)
-        present = 1'b0;
-      if (closing_beat_held())
+      present = raw_held || (raw_gap_percent == 0) || ((next_stream_random() % 100) >= raw_gap_percent);
+      if (!raw_held && (closing_beat_held() || raw_ptr == raw_stop_at))
         present = 1'b0;
     end
     if (present) begin
@@ -277,16 +275,20 @@ module xtc_tb;
       raw_data = raw_image[raw_ptr][63:0];
       raw_tag = raw_image[raw_ptr][79:64];
       raw_last = raw_image[raw_ptr][80];
-      if (raw_ready_before) begin
+      if (raw_ready_now) begin
         if (raw_last && raw_windows < WINDOW_DEPTH)
           raw_last_cycle[raw_windows] = cycle;
         if (raw_last)
           raw_windows++;
-        if (!raw_ready_now)
-          skid_beats++;
         raw_ptr++;
+        raw_held = 1'b0;
+      end else begin
+        if (!raw_held)
+          skid_beats++;
+        raw_held = 1'b1;
       end
     end else begin
+      raw_held = 1'b0;
       raw_valid = 1'b0;
       raw_data = {next_stream_random(), next_stream_random()};
       raw_tag = next_stream_random();
@@ -356,6 +358,8 @@ module xtc_tb;
   endfunction
 
   function automatic void restart_stream();
+    raw_held = 1'b0;
+    raw_stop_at = -1;
     raw_ptr = 0;
     exp_ptr = 0;
     raw_windows = 0;
@@ -1115,7 +1119,7 @@ module xtc_tb;
     scan_enable_alone();
 
     if (skid_total == 0)
-      fail("no beat was presented in the cycle after raw_ready fell, so the skid rule went unchecked");
+      fail("no beat was offered at an edge with raw_ready low, so the held beat went unchecked");
 
     pause_corrected_stream();
   endtask
@@ -1434,6 +1438,242 @@ module xtc_tb;
       fail("no read was taken in the cycle of a set or in the cycle after it");
     saturated_resets();
     run_case("saturated", CASE_LEAD, 10, 70);
+  endtask
+
+  // raw port
+
+  // the hub offers each case's beats while RUN is 0 and holds every beat until it moves,
+  // so at most the four beats of the skid buffer move before RUN is set
+  task automatic test_raw_handshake();
+    string names [3] = '{"workload_even", "workload_uneven", "good_small"};
+    int gaps [3] = '{0, 10, 30};
+    int ready [3] = '{100, 60, 40};
+    int skid_total;
+    int idle_cycles;
+    bit ok;
+    skid_total = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      prepare_case(names[pass], CASE_LEAD, ok);
+      if (!ok)
+        return;
+      write_expect(ADDR_CTRL, 32'h0, 4'hf, OKAY);
+      start_stream(gaps[pass], ready[pass]);
+      idle_cycles = 30 + next_random() % 51;
+      core_cycles(idle_cycles);
+      if (raw_ptr > 4)
+        fail($sformatf("case %s: %0d beats moved while RUN was 0", names[pass], raw_ptr));
+      write_expect(ADDR_CTRL, 32'h1, 4'hf, OKAY);
+      finish_stream();
+      check_counters();
+      skid_total += skid_beats;
+      $display("INFO case %s: RUN set after %0d cycles, %0d beats offered with raw_ready low",
+               names[pass], idle_cycles, skid_beats);
+    end
+    if (skid_total == 0)
+      fail("no beat was offered at an edge with raw_ready low");
+  endtask
+
+  // window changes
+
+  // the last beat of window 1 of tail_paced follows window 0's last corrected beat by a few
+  // cycles, and close_early runs with short leads, so a window starts emitting before its
+  // walk has started or while the walk before is still issuing rows
+  task automatic test_window_change();
+    int delays [4] = '{2, 9, 24, 47};
+    int leads [2] = '{30, 10};
+    bit ok;
+    foreach (delays[i]) begin
+      prepare_case("tail_paced", RESET_LEAD, ok);
+      if (!ok)
+        return;
+      start_stream(0, 100);
+      raw_stop_at = 511;
+      while (cor_windows == 0)
+        @(negedge clk_core);
+      core_cycles(delays[i]);
+      raw_stop_at = -1;
+      finish_stream();
+      check_counters();
+      $display("INFO case tail_paced: last raw beat of window 1 sent %0d cycles after window 0 left", delays[i]);
+    end
+    foreach (leads[i]) begin
+      prepare_case("close_early", CASE_LEAD, ok);
+      if (!ok)
+        return;
+      write_expect(ADDR_WALK_LEAD, leads[i], 4'hf, OKAY);
+      start_stream(0, 100);
+      finish_stream();
+      check_counters();
+      $display("INFO case close_early with WALK_LEAD %0d: %0d windows out", leads[i], cor_windows);
+    end
+  endtask
+
+  // window B of one beat runs with SCHED_LEN 1 while the sequencer waits on window A, and
+  // windows C and D follow, so results of C reach the FIFO heads two windows ahead of A
+  task automatic test_window_alias();
+    bit ok;
+    prepare_case("window_alias", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    raw_stop_at = 256;
+    cor_pause_from = 252;
+    cor_pause_left = 1000000;
+    while (exp_ptr < 252)
+      @(negedge clk_core);
+    write_expect(ADDR_SCHED_LEN, 32'd1, 4'hf, OKAY);
+    raw_stop_at = 257;
+    while (raw_ptr < 257)
+      @(negedge clk_core);
+    core_cycles(30);
+    write_expect(ADDR_SCHED_LEN, 32'd256, 4'hf, OKAY);
+    raw_stop_at = -1;
+    core_cycles(1500);
+    cor_pause_left = 0;
+    cor_pause_from = -1;
+    finish_stream();
+    check_counters();
+  endtask
+
+  // window counts
+
+  // WINDOWS_OUT, the STATUS in-flight count and the in-flight limit follow the load of
+  // the cor_last beat into the output register
+  task automatic test_window_count();
+    bit ok;
+    bit own_cycle;
+    bit before_cycle;
+    int load_edge;
+    int target;
+    int taken;
+    logic [31:0] expected;
+
+    // the last raw beat held back while channels 0 to 254 leave
+    prepare_case("close_late", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    raw_stop_at = 255;
+    while (exp_ptr < 255)
+      @(negedge clk_core);
+    core_cycles(20);
+    read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 32'h0, OKAY);
+    read_expect(ADDR_STATUS, 32'h1c, 32'h4, OKAY);
+    core_cycles(150);
+    raw_stop_at = -1;
+    finish_stream();
+    check_counters();
+    read_expect(ADDR_STATUS, 32'h1c, 32'h0, OKAY);
+
+    // COUNT_CLEAR taken around the edge that loads the cor_last beat. The beat is on the
+    // pins from that edge, so it loads one edge before the one that transfers it.
+    own_cycle = 1'b0;
+    before_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_idle();
+      start_window(0, parity);
+      finish_stream();
+      load_edge = cor_last_cycle[0] - 1 - raw_last_cycle[0];
+      for (int lead = 1; lead <= 12; lead++) begin
+        clear_idle();
+        start_window(0, parity);
+        wait_last_beat();
+        target = raw_last_cycle[0] + load_edge;
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        write_accept_cycle = -1;
+        write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+        taken = write_accept_cycle + 1;
+        finish_stream();
+        if (cor_last_cycle[0] - 1 != target)
+          fail($sformatf("cor_last beat loaded at edge %0d, %0d expected", cor_last_cycle[0] - 1, target));
+        expected = taken >= target ? 32'h0 : 32'h1;
+        wait_idle();
+        read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, expected, OKAY);
+        read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'h0, OKAY);
+        if (taken == target)
+          own_cycle = 1'b1;
+        if (taken == target - 1)
+          before_cycle = 1'b1;
+        $display("INFO clear taken %0d cycles before the cor_last load: WINDOWS_OUT %0d", target - taken, expected);
+      end
+    end
+    if (!own_cycle || !before_cycle)
+      fail("no clear was taken at the edge of the cor_last load or at the edge before it");
+
+    // cor_ready low with channel 254 of window 0 in the output register: window 4 waits
+    prepare_case("workload_even", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    cor_pause_from = 254;
+    cor_pause_left = 3000;
+    while (exp_ptr < 254)
+      @(negedge clk_core);
+    core_cycles(2000);
+    read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'd4, OKAY);
+    read_expect(ADDR_STATUS, 32'h1c, 32'h10, OKAY);
+    finish_stream();
+    cor_pause_from = -1;
+    check_counters();
+  endtask
+
+  // control port resets
+
+  int abandoned_responses = 0;
+  bit abandon_watch = 1'b0;
+
+  always @(posedge clk_cfg)
+    if (abandon_watch && (cfg_bvalid === 1'b1 || cfg_rvalid === 1'b1))
+      abandoned_responses++;
+
+  // AW and W, or AR, raised at a clk_cfg edge and dropped with rst_cfg_n phase quarter
+  // cycles of clk_core later, before any edge saw valid and ready high together
+  task automatic abandoned_request(bit write, int phase);
+    logic [13:0] address;
+    logic [31:0] kept;
+    address = list_address(7 + phase, 1);
+    list_known[(7 + phase) * 8 + 1] = 1'b0;
+    kept = 32'h0123_4500 + 32'(phase);
+    write_expect(address, kept, 4'hf, OKAY);
+    core_cycles(4);
+    cfg_slot();
+    abandoned_responses = 0;
+    abandon_watch = 1'b1;
+    if (write) begin
+      cfg_awaddr = address;
+      cfg_wdata = ~kept;
+      cfg_wstrb = 4'hf;
+      cfg_awvalid = 1'b1;
+      cfg_wvalid = 1'b1;
+    end else begin
+      cfg_araddr = address;
+      cfg_arvalid = 1'b1;
+    end
+    #(period_ns * phase / 4.0);
+    rst_cfg_n = 1'b0;
+    cfg_reset_low = cycle;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    core_cycles(RESET_CYCLES);
+    rst_cfg_n = 1'b1;
+    core_cycles(24);
+    abandon_watch = 1'b0;
+    if (abandoned_responses != 0)
+      fail($sformatf("%s dropped %0d quarter cycles after the valids rose: %0d response cycles with no transfer",
+                     write ? "write" : "read", phase, abandoned_responses));
+    read_expect(address, 32'hffff_ffff, kept, OKAY);
+  endtask
+
+  task automatic test_axi_reset();
+    write_expect(ADDR_CTRL, 32'h0, 4'hf, OKAY);
+    wait_idle();
+    for (int phase = 1; phase <= 9; phase++) begin
+      abandoned_request(1'b1, phase);
+      abandoned_request(1'b0, phase);
+    end
+    check_reset_values();
   endtask
 
   // control port
@@ -1846,6 +2086,26 @@ module xtc_tb;
       "saturated": begin
         watchdog_cycles = 200000;
         test_saturated();
+      end
+      "raw_handshake": begin
+        watchdog_cycles = 200000;
+        test_raw_handshake();
+      end
+      "window_change": begin
+        watchdog_cycles = 200000;
+        test_window_change();
+      end
+      "window_alias": begin
+        watchdog_cycles = 100000;
+        test_window_alias();
+      end
+      "window_count": begin
+        watchdog_cycles = 200000;
+        test_window_count();
+      end
+      "axi_reset": begin
+        watchdog_cycles = 100000;
+        test_axi_reset();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -58,8 +58,21 @@ module xtc_out_seq #(
   logic [2:0] windows_emitted;
 
   // the walk's state is seen two cycles late, so that a result leaving S8 is in its fifo first
-  logic [2:0] walk_done_delay [2];
+  logic [2:0] walk_done_delay;
   logic       walk_blocked_delay [2];
+
+  // window w counts as walked only while the delayed walk-done count is 1 to 4 ahead of
+  // the windows emitted, since the count can also trail them. Both outcomes of the
+  // compare are registered, one for each value of windows_emitted, so only a select
+  // stays in front of the zero fill.
+  logic [2:0] walk_lead_now;
+  logic [2:0] walk_lead_after;
+  logic       walked_now;
+  logic       walked_after;
+  logic       window_stepped;
+
+  assign walk_lead_now = walk_done_delay - windows_emitted;
+  assign walk_lead_after = walk_done_delay - windows_emitted - 3'd1;
 
   // head classification, an offset of 2 or 3 windows is an old window
   // a result written to an empty fifo can be emitted in the cycle of its write
@@ -116,7 +129,7 @@ module xtc_out_seq #(
   logic emit;
 
   assign tag_ready = tag_valid || channel != 8'd0;
-  assign walk_finished = walk_done_delay[1] != windows_emitted;
+  assign walk_finished = window_stepped ? walked_after : walked_now;
   assign walk_stuck = walk_blocked && walk_blocked_delay[0] && walk_blocked_delay[1] && !awaited_valid && !awaited_write;
   assign emit_head = tag_ready && awaited_match;
   assign zero_fill = tag_ready && !awaited_match && !awaited_stale && (walk_finished || walk_stuck);
@@ -138,13 +151,17 @@ module xtc_out_seq #(
       lane <= 3'd0;
       expected_k <= '{default: 6'd0};
       windows_emitted <= 3'd0;
-      walk_done_delay[0] <= 3'd0;
-      walk_done_delay[1] <= 3'd0;
+      walk_done_delay <= 3'd0;
+      walked_now <= 1'b0;
+      walked_after <= 1'b0;
+      window_stepped <= 1'b0;
       walk_blocked_delay[0] <= 1'b0;
       walk_blocked_delay[1] <= 1'b0;
     end else begin
-      walk_done_delay[0] <= walk_done_count;
-      walk_done_delay[1] <= walk_done_delay[0];
+      walk_done_delay <= walk_done_count;
+      walked_now <= walk_lead_now != 3'd0 && walk_lead_now <= 3'd4;
+      walked_after <= walk_lead_after != 3'd0 && walk_lead_after <= 3'd4;
+      window_stepped <= emit && channel == 8'd255;
       walk_blocked_delay[0] <= walk_blocked;
       walk_blocked_delay[1] <= walk_blocked_delay[0];
       if (emit) begin

@@ -253,7 +253,7 @@ module xtc
   logic                 s2_valid;
   logic                 s2_first;
   logic                 s2_last;
-  logic [1:0]           s2_window;
+  logic [2:0]           s2_window;
   logic [SLOT_BITS-1:0] s2_slot;
   logic [8:0]           s2_written;
   logic                 s2_closed;
@@ -319,7 +319,7 @@ module xtc
   // gather and lanes
   logic                lane_valid;
   logic                lane_first;
-  logic [1:0]          lane_window;
+  logic [2:0]          lane_window;
   logic [LANES*64-1:0] lane_operand;
   logic [LANES*10-1:0] lane_signal;
   logic [LANES*10-1:0] lane_derivative;
@@ -359,7 +359,7 @@ module xtc
 
   logic [LANES-1:0]    fifo_write;
   logic [LANES*6-1:0]  fifo_k;
-  logic [LANES*2-1:0]  fifo_window;
+  logic [LANES*3-1:0]  fifo_window;
   logic [LANES*64-1:0] fifo_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -381,7 +381,7 @@ module xtc
       .row             (lane_row[lane*8 +: 8]),
       .fifo_write      (fifo_write[lane]),
       .fifo_k          (fifo_k[lane*6 +: 6]),
-      .fifo_window     (fifo_window[lane*2 +: 2]),
+      .fifo_window     (fifo_window[lane*3 +: 3]),
       .fifo_data       (fifo_data[lane*64 +: 64]),
       .extra_event     (extra_event[lane]),
       .saturated_clear (saturated_clear),

@@ -8,7 +8,7 @@ module xtc_gather #(
   input  logic                 s2_valid,
   input  logic                 s2_first,
   input  logic                 s2_last,
-  input  logic [1:0]           s2_window,
+  input  logic [2:0]           s2_window,
   input  logic [SLOT_BITS-1:0] s2_slot,
   input  logic [8:0]           s2_written,
   input  logic                 s2_closed,
@@ -17,7 +17,7 @@ module xtc_gather #(
   input  logic [LANES*64-1:0]  bank_data,
   output logic                 lane_valid,
   output logic                 lane_first,
-  output logic [1:0]           lane_window,
+  output logic [2:0]           lane_window,
   output logic [LANES*64-1:0]  lane_operand,
   output logic [LANES*10-1:0]  lane_signal,
   output logic [LANES*10-1:0]  lane_derivative,
@@ -134,7 +134,7 @@ module xtc_gather #(
   // row metadata, S2 to S4
   logic                   s3_valid;
   logic                   s3_first;
-  logic [1:0]             s3_window;
+  logic [2:0]             s3_window;
   logic [LANES*LANES-1:0] s3_select;
   logic [LANES-1:0]       s3_zero;
   logic [LANES-1:0]       s3_last;
@@ -145,7 +145,7 @@ module xtc_gather #(
 
   logic                   s4_valid;
   logic                   s4_first;
-  logic [1:0]             s4_window;
+  logic [2:0]             s4_window;
   logic [LANES*LANES-1:0] s4_select;
   logic [LANES-1:0]       s4_last;
   logic [LANES-1:0]       s4_own;

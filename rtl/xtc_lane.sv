@@ -7,7 +7,7 @@ module xtc_lane #(
   input  logic        test_enable,
   input  logic        lane_valid,
   input  logic        lane_first,
-  input  logic [1:0]  lane_window,
+  input  logic [2:0]  lane_window,
   input  logic [63:0] operand,
   input  logic [9:0]  signal,
   input  logic [9:0]  derivative,
@@ -16,7 +16,7 @@ module xtc_lane #(
   input  logic [7:0]  row,
   output logic        fifo_write,
   output logic [5:0]  fifo_k,
-  output logic [1:0]  fifo_window,
+  output logic [2:0]  fifo_window,
   output logic [63:0] fifo_data,
   output logic        extra_event,
   input  logic        saturated_clear,
@@ -92,7 +92,7 @@ module xtc_lane #(
   logic signed [18:0] s5_derivative_low [4];
   logic [47:0]        s5_sample;
   logic [7:0]         s5_row;
-  logic [1:0]         s5_window;
+  logic [2:0]         s5_window;
 
   always_ff @(posedge s5_clk) begin
     s5_signal_high <= signal_high;
@@ -108,7 +108,7 @@ module xtc_lane #(
   logic signed [23:0] s6_sum [4];
   logic [47:0]        s6_sample;
   logic [7:0]         s6_row;
-  logic [1:0]         s6_window;
+  logic [2:0]         s6_window;
 
   always_ff @(posedge s6_clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -128,7 +128,7 @@ module xtc_lane #(
   logic               own_hit;
   logic               k_in_range;
   logic [K_BITS-1:0]  closed_k;
-  logic [1:0]         closed_window;
+  logic [2:0]         closed_window;
 
   // after a close the accumulator and own samples still hold the closed channel for S8
   logic               closed_state;

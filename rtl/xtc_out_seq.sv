@@ -6,7 +6,7 @@ module xtc_out_seq #(
   input  logic                test_enable,
   input  logic [LANES-1:0]    fifo_write,
   input  logic [LANES*6-1:0]  fifo_k,
-  input  logic [LANES*2-1:0]  fifo_window,
+  input  logic [LANES*3-1:0]  fifo_window,
   input  logic [LANES*64-1:0] fifo_data,
   output logic [LANES*7-1:0]  fifo_free,
   input  logic                tag_valid,
@@ -23,7 +23,7 @@ module xtc_out_seq #(
   output logic                empty
 );
 
-  localparam int ENTRY_BITS = 72;
+  localparam int ENTRY_BITS = 73;
 
   logic [ENTRY_BITS-1:0] head_entry [LANES];
   logic [LANES-1:0]      head_valid;
@@ -41,7 +41,7 @@ module xtc_out_seq #(
       .test_enable (test_enable),
       .write       (fifo_write[f]),
       .write_taken (write_taken[f]),
-      .write_entry ({fifo_window[2*f +: 2], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
+      .write_entry ({fifo_window[3*f +: 3], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
       .pop         (pop[f]),
       .head_entry  (head_entry[f]),
       .head_valid  (head_valid[f]),
@@ -51,7 +51,7 @@ module xtc_out_seq #(
   end
 
   // sequencer position
-  logic [1:0] window;
+  logic [2:0] window;
   logic [7:0] channel;
   logic [2:0] lane;
   logic [5:0] expected_k [LANES];
@@ -74,7 +74,9 @@ module xtc_out_seq #(
   assign walk_lead_now = walk_done_delay - windows_emitted;
   assign walk_lead_after = walk_done_delay - windows_emitted - 3'd1;
 
-  // head classification, an offset of 2 or 3 windows is an old window
+  // head classification, an offset of 4 to 7 windows is an old window
+  // With up to four windows in flight a head can hold w+1 to w+3, or a late result of w-1,
+  // while the sequencer waits on w.
   // a result written to an empty fifo can be emitted in the cycle of its write
   logic [LANES-1:0] stale;
   logic [LANES-1:0] match;
@@ -82,11 +84,11 @@ module xtc_out_seq #(
 
   always_comb begin
     for (int f = 0; f < LANES; f++) begin
-      logic [1:0] window_offset;
-      window_offset = head_entry[f][71:70] - window;
-      stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < expected_k[f]));
-      match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == expected_k[f];
-      incoming_match[f] = !head_valid[f] && fifo_write[f] && fifo_window[2*f +: 2] == window && fifo_k[6*f +: 6] == expected_k[f];
+      logic [2:0] window_offset;
+      window_offset = head_entry[f][72:70] - window;
+      stale[f] = head_valid[f] && (window_offset[2] || (window_offset == 3'd0 && head_entry[f][69:64] < expected_k[f]));
+      match[f] = head_valid[f] && window_offset == 3'd0 && head_entry[f][69:64] == expected_k[f];
+      incoming_match[f] = !head_valid[f] && fifo_write[f] && fifo_window[3*f +: 3] == window && fifo_k[6*f +: 6] == expected_k[f];
     end
   end
 
@@ -146,7 +148,7 @@ module xtc_out_seq #(
   // position, with the expected k of each fifo counted as its channels are emitted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= 2'd0;
+      window <= 3'd0;
       channel <= 8'd0;
       lane <= 3'd0;
       expected_k <= '{default: 6'd0};

@@ -29,7 +29,7 @@ module xtc_scheduler
   output logic                 s2_valid,
   output logic                 s2_first,
   output logic                 s2_last,
-  output logic [1:0]           s2_window,
+  output logic [2:0]           s2_window,
   output logic [SLOT_BITS-1:0] s2_slot,
   output logic [8:0]           s2_written,
   output logic                 s2_closed,
@@ -56,7 +56,7 @@ module xtc_scheduler
   assign accept_slot = accept_window[SLOT_BITS-1:0];
 
   // walk state
-  logic [1:0]           walk_window;
+  logic [2:0]           walk_window;
   logic [SLOT_BITS-1:0] walk_slot;
   logic [7:0]           row;
   logic                 first_row;
@@ -127,7 +127,7 @@ module xtc_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_window <= 2'd0;
+      walk_window <= 3'd0;
       row <= 8'd0;
       first_row <= 1'b1;
       last_row <= 8'd0;
@@ -145,7 +145,7 @@ module xtc_scheduler
         step_sum <= step_sum_next;
       end
       if (issue_last) begin
-        walk_window <= walk_window + 2'd1;
+        walk_window <= walk_window + 3'd1;
         row <= 8'd0;
         first_row <= 1'b1;
       end else begin
@@ -180,7 +180,7 @@ module xtc_scheduler
   logic                 s1_valid;
   logic                 s1_first;
   logic                 s1_last;
-  logic [1:0]           s1_window;
+  logic [2:0]           s1_window;
   logic [SLOT_BITS-1:0] s1_slot;
   logic                 s3_release;
   logic [SLOT_BITS-1:0] s3_slot;
@@ -190,12 +190,12 @@ module xtc_scheduler
       s1_valid <= 1'b0;
       s1_first <= 1'b0;
       s1_last <= 1'b0;
-      s1_window <= 2'd0;
+      s1_window <= 3'd0;
       s1_slot <= '0;
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
       s2_last <= 1'b0;
-      s2_window <= 2'd0;
+      s2_window <= 3'd0;
       s2_slot <= '0;
       s2_written <= 9'd0;
       s2_closed <= 1'b0;

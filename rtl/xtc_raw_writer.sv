@@ -41,19 +41,16 @@ module xtc_raw_writer
   logic [63:0] pin_data;
   logic [15:0] pin_tag;
   logic        ready_shown;
-  logic        ready_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
       pin_last <= 1'b0;
       ready_shown <= 1'b0;
-      ready_before <= 1'b0;
     end else begin
       pin_valid <= raw_valid;
       pin_last <= raw_last;
       ready_shown <= raw_ready;
-      ready_before <= ready_shown;
     end
   end
 
@@ -63,12 +60,13 @@ module xtc_raw_writer
   end
 
   logic pin_take;
-  assign pin_take = pin_valid & (ready_shown | ready_before);
+  assign pin_take = pin_valid & ready_shown;
 
   // skid buffer
-  // a beat is taken while raw_ready is high and in the cycle after it falls;
-  // with the pin register and the registered ready, up to three beats can
-  // follow the decision to lower it, so the buffer holds four
+  // A beat moves only at an edge with raw_valid and raw_ready both high. The ready
+  // decided from the count at one edge is shown at the next, so two beats can still
+  // arrive after the count it was decided on: the one in the pin register and the one
+  // moving at that next edge. The buffer holds four, so ready stays high up to two.
   localparam int SKID_DEPTH = 4;
 
   logic [2:0]  skid_count;
@@ -105,10 +103,10 @@ module xtc_raw_writer
     end
   end
 
-  // raw_ready stays high only while the buffer has room for the three beats
-  // that can still arrive after it falls
   logic raw_ready_next;
-  assign raw_ready_next = skid_count_next <= 3'd1;
+  assign raw_ready_next = skid_count_next <= 3'(SKID_DEPTH - 2);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_count <= 3'(SKID_DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,7 +250,7 @@ module xtc_raw_writer
 
   assign in_window_next = (in_window | write_beat) & ~close_beat;
   assign final_next = write_beat ? beat_count == 8'd254 : beat_count == 8'd255;
-  assign straight_next = (skid_count_next == 3'd0) & (raw_ready | ready_shown);
+  assign straight_next = (skid_count_next == 3'd0) & raw_ready;
   assign closing_next = raw_valid & straight_next & in_window_next & (raw_last | final_next);
   assign slot_next = write_beat ? beat_slot : window_slot;
 

@@ -109,13 +109,17 @@ module xtc_axil (
           end
         end
 
+        // valids dropped before the handshake edge only come with a reset of the master,
+        // and the transaction is abandoned with no access and no response
         TAKE_WRITE: begin
           cfg_awready <= 1'b0;
           cfg_wready <= 1'b0;
           request_write <= 1'b1;
           request_address <= cfg_awaddr[13:2];
           request_wstrb <= cfg_wstrb;
-          if (core_reset_active) begin
+          if (!write_waiting) begin
+            state <= IDLE;
+          end else if (core_reset_active) begin
             cfg_bvalid <= 1'b1;
             cfg_bresp <= SLVERR;
             state <= ANSWER_WRITE;
@@ -129,7 +133,9 @@ module xtc_axil (
           cfg_arready <= 1'b0;
           request_write <= 1'b0;
           request_address <= cfg_araddr[13:2];
-          if (core_reset_active) begin
+          if (!read_waiting) begin
+            state <= IDLE;
+          end else if (core_reset_active) begin
             cfg_rvalid <= 1'b1;
             cfg_rdata <= 32'd0;
             cfg_rresp <= SLVERR;

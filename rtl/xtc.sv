@@ -259,6 +259,7 @@ module xtc
   logic                 s2_closed;
   logic                 tag_valid;
   logic [15:0]          tag_head;
+  logic                 tag_next;
   logic [2:0]           walk_done_count;
   logic                 walk_blocked;
   logic [LANES*7-1:0]   fifo_free;
@@ -291,6 +292,7 @@ module xtc
     .s2_closed        (s2_closed),
     .tag_valid        (tag_valid),
     .tag_head         (tag_head),
+    .tag_next         (tag_next),
     .window_done      (window_done),
     .walk_done_count  (walk_done_count),
     .walk_blocked     (walk_blocked),
@@ -403,6 +405,7 @@ module xtc
     .fifo_free       (fifo_free),
     .tag_valid       (tag_valid),
     .tag_head        (tag_head),
+    .tag_next        (tag_next),
     .window_done     (window_done),
     .walk_done_count (walk_done_count),
     .walk_blocked    (walk_blocked),

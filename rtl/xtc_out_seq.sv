@@ -11,6 +11,7 @@ module xtc_out_seq #(
   output logic [LANES*7-1:0]  fifo_free,
   input  logic                tag_valid,
   input  logic [15:0]         tag_head,
+  output logic                tag_next,
   output logic                window_done,
   input  logic [2:0]          walk_done_count,
   input  logic                walk_blocked,
@@ -205,14 +206,17 @@ module xtc_out_seq #(
     end
   end
 
-  // the tag queue pops one beat before the window's last, so that the next tag heads the queue in time for channel 0
+  // the tag queue pops one beat before the window's last, so that the next tag heads the
+  // queue in time for channel 0, and the window stays counted until its cor_last beat loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag_next <= 1'b0;
       window_done <= 1'b0;
       zero_event <= 1'b0;
       empty <= 1'b1;
     end else begin
-      window_done <= emit && channel == 8'd254;
+      tag_next <= emit && channel == 8'd254;
+      window_done <= emit && channel == 8'd255;
       zero_event <= emit && zero_fill;
       empty <= (&empty_next) && !(|fifo_write) && !(cor_valid && !cor_ready) && !emit;
     end

@@ -213,6 +213,21 @@ module xtc_regs #(
   assign increment[EXTRA_CLOSE] = extra_total;
   assign increment[ZERO_FILL] = {2'd0, zero_seen};
 
+  // a window is counted at the edge that loads its cor_last beat, two edges before it
+  // reaches windows_out, so a clear also drops the events still on their way
+  logic [1:0] clear_delay;
+  logic       window_out_step;
+
+  assign window_out_step = window_done_seen & ~clear_delay[0] & ~clear_delay[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_delay <= 2'd0;
+    end else begin
+      clear_delay <= {clear_delay[0], write_clear};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_in <= 32'd0;
@@ -228,7 +243,7 @@ module xtc_regs #(
       end
     end else begin
       windows_in <= windows_in + {31'd0, window_start_seen};
-      windows_out <= windows_out + {31'd0, window_done_seen};
+      windows_out <= windows_out + {31'd0, window_out_step};
       for (int index = 0; index < COUNTERS; index++) begin
         counter[index] <= saturating_add(counter[index], increment[index]);
       end

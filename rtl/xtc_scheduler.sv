@@ -36,6 +36,7 @@ module xtc_scheduler
 
   output logic                 tag_valid,
   output logic [15:0]          tag_head,
+  input  logic                 tag_next,
   input  logic                 window_done,
 
   output logic [2:0]           walk_done_count,
@@ -259,7 +260,7 @@ module xtc_scheduler
   logic [2:0]           tag_count_next;
   logic                 tag_pop;
 
-  assign tag_pop = window_done & (tag_count != 3'd0);
+  assign tag_pop = tag_next & (tag_count != 3'd0);
   assign tag_count_next = tag_count + {2'd0, window_start} - {2'd0, tag_pop};
   assign tag_valid = tag_count != 3'd0;
   assign tag_head = tag_memory[tag_read_pointer];
@@ -275,7 +276,6 @@ module xtc_scheduler
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
       tag_count <= 3'd0;
-      window_room <= 1'b0;
     end else begin
       if (window_start) begin
         tag_write_pointer <= tag_write_pointer + 1'b1;
@@ -284,7 +284,22 @@ module xtc_scheduler
         tag_read_pointer <= tag_read_pointer + 1'b1;
       end
       tag_count <= tag_count_next;
-      window_room <= tag_count_next < 3'(SLOTS);
+    end
+  end
+
+  // windows in flight, from the first beat taken to the load of the cor_last beat
+  logic [2:0] window_count;
+  logic [2:0] window_count_next;
+
+  assign window_count_next = window_count + {2'd0, window_start} - {2'd0, window_done};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= 3'd0;
+      window_room <= 1'b0;
+    end else begin
+      window_count <= window_count_next;
+      window_room <= window_count_next < 3'(SLOTS);
     end
   end
 
@@ -295,7 +310,7 @@ module xtc_scheduler
       idle <= 1'b0;
     end else begin
       walk_blocked <= walk_active & row_ready & ~credits_ok & (in_flight == 4'd0);
-      idle <= (walk_queue == 3'd0) & (in_flight == 4'd0) & (tag_count == 3'd0) & (slot_busy == '0);
+      idle <= (walk_queue == 3'd0) & (in_flight == 4'd0) & (window_count == 3'd0) & (slot_busy == '0);
     end
   end
 

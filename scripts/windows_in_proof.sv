@@ -74,13 +74,15 @@ module counter_rules #(
   logic                  previous_toggle;
   logic [31:0]           previous_in;
   logic [31:0]           previous_out;
+  logic                  clear_registered;
+  logic [1:0]            earlier_clear;
   logic [3:0]            amount_registered [SATURATING];
   logic [3:0]            previous_amount [SATURATING];
   logic [15:0]           previous_count [SATURATING];
   logic [SATURATING-1:0] previous_read_count;
 
   always_ff @(posedge clk) begin
-    if (history != 2'd2) begin
+    if (history != 2'd3) begin
       history <= history + 2'd1;
     end
     start_registered <= rst_n & window_start;
@@ -89,6 +91,8 @@ module counter_rules #(
     previous_done <= done_registered;
     previous_reset <= ~rst_n;
     previous_clear <= clear;
+    clear_registered <= rst_n & clear;
+    earlier_clear <= {earlier_clear[0], clear_registered} & {2{rst_n}};
     previous_read_in <= read_in;
     previous_read_out <= read_out;
     previous_toggle <= request_toggle;
@@ -127,7 +131,7 @@ module counter_rules #(
       reset_read_ahead: assert (read_ahead == 16'd0);
       reset_extra_close: assert (extra_close == 16'd0);
       reset_zero_fill: assert (zero_fill == 16'd0);
-    end else if (history == 2'd2) begin
+    end else if (history == 2'd3) begin
       if (previous_reset || previous_clear) begin
         clear_in: assert (windows_in == 32'd0);
         clear_out: assert (windows_out == 32'd0);
@@ -140,7 +144,7 @@ module counter_rules #(
         clear_zero_fill: assert (zero_fill == 16'd0);
       end else begin
         step_in: assert (windows_in == previous_in + {31'd0, previous_start});
-        step_out: assert (windows_out == previous_out + {31'd0, previous_done});
+        step_out: assert (windows_out == previous_out + {31'd0, previous_done & ~|earlier_clear});
         step_early_last: assert (early_last == expected[0]);
         step_late_last: assert (late_last == expected[1]);
         step_bank_conflict: assert (bank_conflict == expected[2]);

@@ -78,6 +78,16 @@ max = 256
 figure = "bench_tail_cycles"
 max = 16
 
+# the same limit on the shortest list and on a list that closes each channel at its latest row,
+# each with the walk settings that the list compiler gives it
+[[goal]]
+figure = "bench_tail_short_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_tail_latest_cycles"
+max = 16
+
 # outline fixed at RTL freeze: 3191.04 x 1995.84 um die, from the frozen
 # netlist's cell area and the SRAMs at 60% utilization and 1.6:1
 [[goal]]

@@ -43,12 +43,7 @@
       "+test=reset_cfg +seed=6",
       "+test=reset_both +seed=7",
       "+test=random +seed=1",
-      "+test=saturated",
-      "+test=window_change",
-      "+test=window_alias",
-      "+test=raw_handshake +seed=11",
-      "+test=axi_reset",
-      "+test=window_count"
+      "+test=saturated"
     ]
   },
   "spec": "doc/plan.rst",

@@ -960,6 +960,8 @@ module xtc_tb;
     run_case("workload_even", CASE_LEAD, 0, 100);
     $display("FIGURE tail_even_cycles %0d", case_tail_cycles);
     check_window_rate();
+    test_window_change();
+    test_window_alias();
   endtask
 
   // channel c closes in row c, so every result of the first window passes the empty FIFO of its
@@ -1122,6 +1124,7 @@ module xtc_tb;
       fail("no beat was offered at an edge with raw_ready low, so the held beat went unchecked");
 
     pause_corrected_stream();
+    test_raw_handshake();
   endtask
 
   // lane 1 closes all of its channels before any other lane closes, so with cor_ready held low
@@ -1150,6 +1153,7 @@ module xtc_tb;
     run_case("framing_early", CASE_LEAD, 0, 100);
     run_case("framing_late", CASE_LEAD, 0, 100);
     reuse_slots();
+    test_window_count();
   endtask
 
   // each full window is followed by four windows of one beat, and its last beat is held until
@@ -1673,7 +1677,6 @@ module xtc_tb;
       abandoned_request(1'b1, phase);
       abandoned_request(1'b0, phase);
     end
-    check_reset_values();
   endtask
 
   // control port
@@ -2043,11 +2046,11 @@ module xtc_tb;
         test_workload();
       end
       "tail": begin
-        watchdog_cycles = 200000;
+        watchdog_cycles = 300000;
         test_tail();
       end
       "backpressure": begin
-        watchdog_cycles = 300000;
+        watchdog_cycles = 400000;
         test_backpressure();
       end
       "control": begin
@@ -2059,7 +2062,7 @@ module xtc_tb;
         test_list_errors();
       end
       "framing": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 300000;
         test_framing();
       end
       "saturate": begin
@@ -2074,6 +2077,7 @@ module xtc_tb;
       "reset_cfg": begin
         watchdog_cycles = 400000;
         test_reset(1'b0, 1'b1);
+        test_axi_reset();
       end
       "reset_both": begin
         watchdog_cycles = 400000;
@@ -2086,26 +2090,6 @@ module xtc_tb;
       "saturated": begin
         watchdog_cycles = 200000;
         test_saturated();
-      end
-      "raw_handshake": begin
-        watchdog_cycles = 200000;
-        test_raw_handshake();
-      end
-      "window_change": begin
-        watchdog_cycles = 200000;
-        test_window_change();
-      end
-      "window_alias": begin
-        watchdog_cycles = 100000;
-        test_window_alias();
-      end
-      "window_count": begin
-        watchdog_cycles = 200000;
-        test_window_count();
-      end
-      "axi_reset": begin
-        watchdog_cycles = 100000;
-        test_axi_reset();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

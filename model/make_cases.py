@@ -7,8 +7,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from xtc_model import (CHANNELS, COUNTERS, IDLE, IDLE_BANK, LANES,
-                       decode_entry, encode_entry, lane_channels, pack_beat,
-                       pack_raw, run, write_hex)
+                       correct_window, decode_entry, encode_entry, frame,
+                       lane_channels, pack_beat, pack_raw, run, write_hex)
 from list_compiler import (CompiledList, ListError, check_list, compile_list,
                            walk_parameters)
 
@@ -552,6 +552,160 @@ def case_slot_reuse(random):
     return CompiledList(rows, 256, walk_lead, walk_step), beats, 0
 
 
+# saturation: channels that read their own sample several times, with gains
+# beyond the 16-bit range at full scale and results of exactly the limits
+CLAMP_HIGH = [(-512, 0)] * 9
+CLAMP_LOW = [(511, 0)] * 25
+
+
+def split_gain(total, count):
+    """count signal coefficients from -512 to 511 that add up to total."""
+    share = [total // count] * count
+    for i in range(total % count):
+        share[i] += 1
+    require(all(-512 <= value <= 511 for value in share), f"gain {total} does not fit {count} entries")
+    return [(value, 0) for value in share]
+
+
+def limit_channel(target, count):
+    """Entries and a sample for which all four results equal target, with the
+    pre-sample equal to the samples so that no derivative term acts."""
+    for sample in range(4095, 2000, -1):
+        for gain in range(-count * 512, count * 511 + 1):
+            if ((4096 - gain) * sample + 512) >> 10 == target:
+                return split_gain(gain, count), sample
+    raise ListError(f"no sample reaches {target}")
+
+
+def saturated_list(random, lanes):
+    """Channel k of each lane: 0 and the last clamp high at full scale, 1
+    clamps low, 2 and 3 give exactly 32767 and -32768, the rest are plain.
+    Channels close in channel order, and all but the plain ones each in a row
+    of its own."""
+    high_entries, high_sample = limit_channel(32767, len(CLAMP_HIGH))
+    low_entries, low_sample = limit_channel(-32768, len(CLAMP_LOW))
+    rows = [[IDLE] * lanes for _ in range(256)]
+    free = [0] * lanes
+    latest = -1
+    for c in range(CHANNELS):
+        lane, k = c % lanes, c // lanes
+        last = k == lane_channels(lane, lanes) - 1
+        entries = {0: CLAMP_HIGH, 1: CLAMP_LOW, 2: high_entries, 3: low_entries}.get(k)
+        if last:
+            entries = CLAMP_HIGH
+        elif entries is None:
+            entries = [own_entry(random, c)[1:]]
+        close = max(free[lane] + len(entries) - 1, latest + int(k < 4 or last))
+        for i, (signal, derivative) in enumerate(entries):
+            r = close - len(entries) + 1 + i
+            rows[r][lane] = encode_entry(lane, k, signal, derivative, int(r == close))
+        free[lane] = close + 1
+        latest = close
+    walk_lead, walk_step = walk_parameters(rows, latest + 1, lanes)
+    return CompiledList(rows, latest + 1, walk_lead, walk_step), high_sample, low_sample
+
+
+def saturated_window(random, lanes, tag, high, low, limits):
+    """One window. high and low are the lanes whose clamping channels get
+    full-scale samples, limits the samples of the limit channels or None.
+    Channel 0 clamps in all four samples, channel 1 in sample (lane + 1) % 4
+    alone and the last channel in sample lane % 4 alone. The last one's result
+    stays in the lane while the lane is idle."""
+    full = pack_raw([FULL_SCALE] * 4, FULL_SCALE, 0)
+    data = []
+    for c in range(CHANNELS):
+        lane, k = c % lanes, c // lanes
+        last = k == lane_channels(lane, lanes) - 1
+        if (last and lane in high) or (k == 1 and lane in low):
+            pedestal = 200 + random.integer(-10, 10)
+            clamped = lane % 4 if last else (lane + 1) % 4
+            samples = [FULL_SCALE if j == clamped else pedestal for j in range(4)]
+            data.append(pack_raw(samples, pedestal, 0))
+        elif last:
+            data.append(raw_channel(random, 0))
+        elif k == 0 and lane in high:
+            data.append(full)
+        elif k in (2, 3) and limits:
+            sample = limits[k - 2]
+            data.append(pack_raw([sample] * 4, sample, random.below(16)))
+        elif k < 4:
+            data.append(raw_channel(random, 0))
+        else:
+            data.append(raw_channel(random))
+    return window_beats(tag, data)
+
+
+def saturated_masks(compiled, beats, lanes):
+    return [correct_window(compiled.rows, compiled.sched_len, compiled.walk_lead,
+                           compiled.walk_step, window["data"], lanes)[1]["SATURATED"]
+            for window in frame(beats)]
+
+
+def case_saturated(random):
+    # windows: high clamps in the even lanes, low clamps in the odd lanes, the
+    # same swapped, then only results at the limits
+    compiled, high_sample, low_sample = saturated_list(random, LANES)
+    even = {0, 2, 4}
+    odd = {1, 3}
+    plan = [(even, set(), None), (set(), odd, None), (odd, set(), None), (set(), even, None),
+            (set(), set(), (high_sample, low_sample))]
+    beats = []
+    for (high, low, limits), tag in zip(plan, window_tags(random, len(plan))):
+        beats += saturated_window(random, LANES, tag, high, low, limits)
+    require(saturated_masks(compiled, beats, LANES) == [0b10101, 0b01010, 0b01010, 0b10101, 0],
+            "saturated does not set the planned lanes")
+    return compiled, beats, 0
+
+
+def case_clamp_lanes3(random):
+    # 3 lanes, every clamp and both limits in one window
+    lanes = 3
+    compiled, high_sample, low_sample = saturated_list(random, lanes)
+    every = set(range(lanes))
+    beats = saturated_window(random, lanes, window_tags(random, 1)[0], every, every,
+                             (high_sample, low_sample))
+    require(saturated_masks(compiled, beats, lanes) == [0b111], "clamp_lanes3 does not set every lane")
+    return compiled, beats, 0
+
+
+def own_close_list(random, close_row):
+    """Own entries alone, channel c closing in row close_row(c)."""
+    rows = [[IDLE] * LANES for _ in range(256)]
+    for c in range(CHANNELS):
+        _, signal, derivative = own_entry(random, c)
+        rows[close_row(c)][c % LANES] = encode_entry(c % LANES, c // LANES, signal, derivative, 1)
+    return rows
+
+
+def case_close_early(random):
+    # lane l closes its channel k in row k, as soon as the walk can read it, with a
+    # short lead and the largest step, so later windows start emitting before their
+    # first results are in the FIFOs
+    rows = own_close_list(random, lambda c: c // LANES)
+    return CompiledList(rows, 256, 30, 255), plain_windows(random, 4), 0
+
+
+def case_close_late(random):
+    # channels 0 to 254 close two a row in rows 0 to 127 and channel 255 alone in row 255
+    rows = own_close_list(random, lambda c: c // 2 if c < CHANNELS - 1 else 255)
+    walk_lead, walk_step = walk_parameters(rows, 256)
+    return CompiledList(rows, 256, walk_lead, walk_step), plain_windows(random, 1), 0
+
+
+def case_window_alias(random):
+    # channel c closes alone in row c. Window B has one beat and runs with SCHED_LEN 1,
+    # the others are full and run with 256
+    rows = own_close_list(random, lambda c: c)
+    tags = window_tags(random, 4)
+    beats = []
+    lengths = []
+    for w, tag in enumerate(tags):
+        count = 1 if w == 1 else CHANNELS
+        beats += window_beats(tag, [raw_channel(random) for _ in range(count)])
+        lengths.append((1 if w == 1 else 256, count))
+    return CompiledList(rows, 256, 256, 16), beats, 0, lengths
+
+
 CASES = [
     ("workload_even", case_workload_even),
     ("workload_uneven", case_workload_uneven),
@@ -581,16 +735,42 @@ CASES = [
     ("err_lane_first", case_err_lane_first),
     ("slot_reuse", case_slot_reuse),
     ("tail_paced", case_tail_paced),
+    ("saturated", case_saturated),
+    ("clamp_lanes3", case_clamp_lanes3),
+    ("close_early", case_close_early),
+    ("close_late", case_close_late),
+    ("window_alias", case_window_alias),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
+CLAMP_SUFFIX = ".clamp.hex"
 
 # cases whose lists are written for another number of lanes
-CASE_LANES = {"err_release": 3}
+CASE_LANES = {"err_release": 3, "clamp_lanes3": 3}
 
 
-def write_case(directory, name, compiled, beats, flags, lanes=LANES):
-    output, counters, timing = run(compiled.rows, compiled.sched_len,
-                                   compiled.walk_lead, compiled.walk_step, beats, lanes)
+def run_windows(compiled, beats, lanes, lengths):
+    """The model on each run of beats with its own SCHED_LEN, counters added."""
+    output = []
+    counters = dict.fromkeys(COUNTERS, 0)
+    counters["SATURATED"] = 0
+    timing = False
+    first = 0
+    for sched_len, count in lengths:
+        part, part_counters, part_timing = run(compiled.rows, sched_len, compiled.walk_lead,
+                                               compiled.walk_step, beats[first:first + count], lanes)
+        output += part
+        for counter in COUNTERS:
+            counters[counter] += part_counters[counter]
+        counters["SATURATED"] |= part_counters["SATURATED"]
+        timing |= part_timing
+        first += count
+    return output, counters, timing
+
+
+def write_case(directory, name, compiled, beats, flags, lanes=LANES, lengths=None):
+    if lengths is None:
+        lengths = [(compiled.sched_len, len(beats))]
+    output, counters, timing = run_windows(compiled, beats, lanes, lengths)
     if timing != bool(flags & 1):
         raise ListError(f"{name}: reads ahead of the window do not match its flags")
     windows = sum(beat[0] for beat in output)
@@ -601,17 +781,21 @@ def write_case(directory, name, compiled, beats, flags, lanes=LANES):
     prefix = os.path.join(directory, name)
     write_hex(prefix + ".list.hex", compiled.words(), 8)
     write_hex(prefix + ".raw.hex", [pack_beat(*beat) for beat in beats], 21)
-    write_hex(prefix + ".exp.hex", [pack_beat(*beat) for beat in output], 21)
+    write_hex(prefix + ".exp.hex", [pack_beat(*beat[:3]) for beat in output], 21)
     write_hex(prefix + ".cfg.hex", config, 8)
+    # clamp flags beside the beats, only for a case in which a result clamps
+    if any(beat[3] for beat in output):
+        write_hex(prefix + CLAMP_SUFFIX, [beat[3] for beat in output], 1)
     return config
 
 
 def make_all(directory, verbose=False):
     for number, (name, build) in enumerate(CASES):
         # one fixed seed per case
-        compiled, beats, flags = build(RandomSource(0x5854430000 + number))
+        built = build(RandomSource(0x5854430000 + number))
+        compiled, beats, flags = built[:3]
         lanes = CASE_LANES.get(name, LANES)
-        config = write_case(directory, name, compiled, beats, flags, lanes)
+        config = write_case(directory, name, compiled, beats, flags, lanes, *built[3:])
         if verbose:
             rules = sorted({rule for rule, _ in check_list(compiled.rows, compiled.sched_len, lanes)})
             counters = " ".join(f"{counter}={value}" for counter, value
@@ -625,7 +809,7 @@ def check(directory):
     failures = []
     with tempfile.TemporaryDirectory() as fresh:
         make_all(fresh)
-        expected = sorted(name + suffix for name, _ in CASES for suffix in SUFFIXES)
+        expected = sorted(file for file in os.listdir(fresh) if file.endswith(".hex"))
         for file in expected:
             committed = os.path.join(directory, file)
             if not os.path.exists(committed):

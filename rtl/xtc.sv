@@ -144,6 +144,8 @@ module xtc
   logic             writer_busy;
   logic             scheduler_idle;
   logic             output_empty;
+  logic             saturated_clear;
+  logic [LANES-1:0] saturated;
 
   xtc_regs #(
     .LANES (LANES)
@@ -183,7 +185,9 @@ module xtc
     .zero_event        (zero_event),
     .writer_busy       (writer_busy),
     .scheduler_idle    (scheduler_idle),
-    .output_empty      (output_empty)
+    .output_empty      (output_empty),
+    .saturated_clear   (saturated_clear),
+    .saturated         (saturated)
   );
 
   // raw stream and sample banks
@@ -249,12 +253,13 @@ module xtc
   logic                 s2_valid;
   logic                 s2_first;
   logic                 s2_last;
-  logic [1:0]           s2_window;
+  logic [2:0]           s2_window;
   logic [SLOT_BITS-1:0] s2_slot;
   logic [8:0]           s2_written;
   logic                 s2_closed;
   logic                 tag_valid;
   logic [15:0]          tag_head;
+  logic                 tag_next;
   logic [2:0]           walk_done_count;
   logic                 walk_blocked;
   logic [LANES*7-1:0]   fifo_free;
@@ -287,6 +292,7 @@ module xtc
     .s2_closed        (s2_closed),
     .tag_valid        (tag_valid),
     .tag_head         (tag_head),
+    .tag_next         (tag_next),
     .window_done      (window_done),
     .walk_done_count  (walk_done_count),
     .walk_blocked     (walk_blocked),
@@ -315,7 +321,7 @@ module xtc
   // gather and lanes
   logic                lane_valid;
   logic                lane_first;
-  logic [1:0]          lane_window;
+  logic [2:0]          lane_window;
   logic [LANES*64-1:0] lane_operand;
   logic [LANES*10-1:0] lane_signal;
   logic [LANES*10-1:0] lane_derivative;
@@ -355,7 +361,7 @@ module xtc
 
   logic [LANES-1:0]    fifo_write;
   logic [LANES*6-1:0]  fifo_k;
-  logic [LANES*2-1:0]  fifo_window;
+  logic [LANES*3-1:0]  fifo_window;
   logic [LANES*64-1:0] fifo_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -363,23 +369,25 @@ module xtc
       .LANES      (LANES),
       .LANE_INDEX (lane)
     ) u_lane (
-      .clk          (clk_core),
-      .rst_n        (core_rst_n),
-      .test_enable  (test_enable),
-      .lane_valid   (lane_valid),
-      .lane_first   (lane_first),
-      .lane_window  (lane_window),
-      .operand      (lane_operand[lane*64 +: 64]),
-      .signal       (lane_signal[lane*10 +: 10]),
-      .derivative   (lane_derivative[lane*10 +: 10]),
-      .last         (lane_last[lane]),
-      .own          (lane_own[lane]),
-      .row          (lane_row[lane*8 +: 8]),
-      .fifo_write   (fifo_write[lane]),
-      .fifo_k       (fifo_k[lane*6 +: 6]),
-      .fifo_window  (fifo_window[lane*2 +: 2]),
-      .fifo_data    (fifo_data[lane*64 +: 64]),
-      .extra_event  (extra_event[lane])
+      .clk             (clk_core),
+      .rst_n           (core_rst_n),
+      .test_enable     (test_enable),
+      .lane_valid      (lane_valid),
+      .lane_first      (lane_first),
+      .lane_window     (lane_window),
+      .operand         (lane_operand[lane*64 +: 64]),
+      .signal          (lane_signal[lane*10 +: 10]),
+      .derivative      (lane_derivative[lane*10 +: 10]),
+      .last            (lane_last[lane]),
+      .own             (lane_own[lane]),
+      .row             (lane_row[lane*8 +: 8]),
+      .fifo_write      (fifo_write[lane]),
+      .fifo_k          (fifo_k[lane*6 +: 6]),
+      .fifo_window     (fifo_window[lane*3 +: 3]),
+      .fifo_data       (fifo_data[lane*64 +: 64]),
+      .extra_event     (extra_event[lane]),
+      .saturated_clear (saturated_clear),
+      .saturated       (saturated[lane])
     );
   end
 
@@ -397,6 +405,7 @@ module xtc
     .fifo_free       (fifo_free),
     .tag_valid       (tag_valid),
     .tag_head        (tag_head),
+    .tag_next        (tag_next),
     .window_done     (window_done),
     .walk_done_count (walk_done_count),
     .walk_blocked    (walk_blocked),

@@ -7,7 +7,7 @@ module xtc_lane #(
   input  logic        test_enable,
   input  logic        lane_valid,
   input  logic        lane_first,
-  input  logic [1:0]  lane_window,
+  input  logic [2:0]  lane_window,
   input  logic [63:0] operand,
   input  logic [9:0]  signal,
   input  logic [9:0]  derivative,
@@ -16,9 +16,11 @@ module xtc_lane #(
   input  logic [7:0]  row,
   output logic        fifo_write,
   output logic [5:0]  fifo_k,
-  output logic [1:0]  fifo_window,
+  output logic [2:0]  fifo_window,
   output logic [63:0] fifo_data,
-  output logic        extra_event
+  output logic        extra_event,
+  input  logic        saturated_clear,
+  output logic        saturated
 );
 
   localparam int CHANNEL_COUNT = xtc_pkg::lane_channels(LANES, LANE_INDEX);
@@ -90,7 +92,7 @@ module xtc_lane #(
   logic signed [18:0] s5_derivative_low [4];
   logic [47:0]        s5_sample;
   logic [7:0]         s5_row;
-  logic [1:0]         s5_window;
+  logic [2:0]         s5_window;
 
   always_ff @(posedge s5_clk) begin
     s5_signal_high <= signal_high;
@@ -106,7 +108,7 @@ module xtc_lane #(
   logic signed [23:0] s6_sum [4];
   logic [47:0]        s6_sample;
   logic [7:0]         s6_row;
-  logic [1:0]         s6_window;
+  logic [2:0]         s6_window;
 
   always_ff @(posedge s6_clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -126,7 +128,7 @@ module xtc_lane #(
   logic               own_hit;
   logic               k_in_range;
   logic [K_BITS-1:0]  closed_k;
-  logic [1:0]         closed_window;
+  logic [2:0]         closed_window;
 
   // after a close the accumulator and own samples still hold the closed channel for S8
   logic               closed_state;
@@ -194,18 +196,31 @@ module xtc_lane #(
   // own*4096 has zero low bits, so the +512 of the rounding is a constant field of the minuend
   logic signed [33:0] difference_sum [4];
   logic signed [23:0] rounded [4];
+  logic               clamp_any;
 
   always_comb begin
+    clamp_any = 1'b0;
     for (int j = 0; j < 4; j++) begin
       difference_sum[j] = signed'({10'd0, own_sample[j], 12'h200}) - 34'(accumulator[j]);
       rounded[j] = difference_sum[j][33:10];
       if (rounded[j] > 24'sd32767) begin
         fifo_data[16*j +: 16] = 16'h7fff;
+        clamp_any = 1'b1;
       end else if (rounded[j] < -24'sd32768) begin
         fifo_data[16*j +: 16] = 16'h8000;
+        clamp_any = 1'b1;
       end else begin
         fifo_data[16*j +: 16] = rounded[j][15:0];
       end
+    end
+  end
+
+  // saturation flag, set by a clamped result as it enters the fifo
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= (close_valid & clamp_any) | (saturated & ~saturated_clear);
     end
   end
 

@@ -6,11 +6,12 @@ module xtc_out_seq #(
   input  logic                test_enable,
   input  logic [LANES-1:0]    fifo_write,
   input  logic [LANES*6-1:0]  fifo_k,
-  input  logic [LANES*2-1:0]  fifo_window,
+  input  logic [LANES*3-1:0]  fifo_window,
   input  logic [LANES*64-1:0] fifo_data,
   output logic [LANES*7-1:0]  fifo_free,
   input  logic                tag_valid,
   input  logic [15:0]         tag_head,
+  output logic                tag_next,
   output logic                window_done,
   input  logic [2:0]          walk_done_count,
   input  logic                walk_blocked,
@@ -23,7 +24,7 @@ module xtc_out_seq #(
   output logic                empty
 );
 
-  localparam int ENTRY_BITS = 72;
+  localparam int ENTRY_BITS = 73;
 
   logic [ENTRY_BITS-1:0] head_entry [LANES];
   logic [LANES-1:0]      head_valid;
@@ -41,7 +42,7 @@ module xtc_out_seq #(
       .test_enable (test_enable),
       .write       (fifo_write[f]),
       .write_taken (write_taken[f]),
-      .write_entry ({fifo_window[2*f +: 2], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
+      .write_entry ({fifo_window[3*f +: 3], fifo_k[6*f +: 6], fifo_data[64*f +: 64]}),
       .pop         (pop[f]),
       .head_entry  (head_entry[f]),
       .head_valid  (head_valid[f]),
@@ -51,17 +52,32 @@ module xtc_out_seq #(
   end
 
   // sequencer position
-  logic [1:0] window;
+  logic [2:0] window;
   logic [7:0] channel;
   logic [2:0] lane;
   logic [5:0] expected_k [LANES];
   logic [2:0] windows_emitted;
 
   // the walk's state is seen two cycles late, so that a result leaving S8 is in its fifo first
-  logic [2:0] walk_done_delay [2];
+  logic [2:0] walk_done_delay;
   logic       walk_blocked_delay [2];
 
-  // head classification, an offset of 2 or 3 windows is an old window
+  // window w counts as walked only while the delayed walk-done count is 1 to 4 ahead of
+  // the windows emitted, since the count can also trail them. Both outcomes of the
+  // compare are registered, one for each value of windows_emitted, so only a select
+  // stays in front of the zero fill.
+  logic [2:0] walk_lead_now;
+  logic [2:0] walk_lead_after;
+  logic       walked_now;
+  logic       walked_after;
+  logic       window_stepped;
+
+  assign walk_lead_now = walk_done_delay - windows_emitted;
+  assign walk_lead_after = walk_done_delay - windows_emitted - 3'd1;
+
+  // head classification, an offset of 4 to 7 windows is an old window
+  // With up to four windows in flight a head can hold w+1 to w+3, or a late result of w-1,
+  // while the sequencer waits on w.
   // a result written to an empty fifo can be emitted in the cycle of its write
   logic [LANES-1:0] stale;
   logic [LANES-1:0] match;
@@ -69,11 +85,11 @@ module xtc_out_seq #(
 
   always_comb begin
     for (int f = 0; f < LANES; f++) begin
-      logic [1:0] window_offset;
-      window_offset = head_entry[f][71:70] - window;
-      stale[f] = head_valid[f] && (window_offset[1] || (window_offset == 2'd0 && head_entry[f][69:64] < expected_k[f]));
-      match[f] = head_valid[f] && window_offset == 2'd0 && head_entry[f][69:64] == expected_k[f];
-      incoming_match[f] = !head_valid[f] && fifo_write[f] && fifo_window[2*f +: 2] == window && fifo_k[6*f +: 6] == expected_k[f];
+      logic [2:0] window_offset;
+      window_offset = head_entry[f][72:70] - window;
+      stale[f] = head_valid[f] && (window_offset[2] || (window_offset == 3'd0 && head_entry[f][69:64] < expected_k[f]));
+      match[f] = head_valid[f] && window_offset == 3'd0 && head_entry[f][69:64] == expected_k[f];
+      incoming_match[f] = !head_valid[f] && fifo_write[f] && fifo_window[3*f +: 3] == window && fifo_k[6*f +: 6] == expected_k[f];
     end
   end
 
@@ -116,7 +132,7 @@ module xtc_out_seq #(
   logic emit;
 
   assign tag_ready = tag_valid || channel != 8'd0;
-  assign walk_finished = walk_done_delay[1] != windows_emitted;
+  assign walk_finished = window_stepped ? walked_after : walked_now;
   assign walk_stuck = walk_blocked && walk_blocked_delay[0] && walk_blocked_delay[1] && !awaited_valid && !awaited_write;
   assign emit_head = tag_ready && awaited_match;
   assign zero_fill = tag_ready && !awaited_match && !awaited_stale && (walk_finished || walk_stuck);
@@ -133,18 +149,22 @@ module xtc_out_seq #(
   // position, with the expected k of each fifo counted as its channels are emitted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= 2'd0;
+      window <= 3'd0;
       channel <= 8'd0;
       lane <= 3'd0;
       expected_k <= '{default: 6'd0};
       windows_emitted <= 3'd0;
-      walk_done_delay[0] <= 3'd0;
-      walk_done_delay[1] <= 3'd0;
+      walk_done_delay <= 3'd0;
+      walked_now <= 1'b0;
+      walked_after <= 1'b0;
+      window_stepped <= 1'b0;
       walk_blocked_delay[0] <= 1'b0;
       walk_blocked_delay[1] <= 1'b0;
     end else begin
-      walk_done_delay[0] <= walk_done_count;
-      walk_done_delay[1] <= walk_done_delay[0];
+      walk_done_delay <= walk_done_count;
+      walked_now <= walk_lead_now != 3'd0 && walk_lead_now <= 3'd4;
+      walked_after <= walk_lead_after != 3'd0 && walk_lead_after <= 3'd4;
+      window_stepped <= emit && channel == 8'd255;
       walk_blocked_delay[0] <= walk_blocked;
       walk_blocked_delay[1] <= walk_blocked_delay[0];
       if (emit) begin
@@ -186,14 +206,17 @@ module xtc_out_seq #(
     end
   end
 
-  // the tag queue pops one beat before the window's last, so that the next tag heads the queue in time for channel 0
+  // the tag queue pops one beat before the window's last, so that the next tag heads the
+  // queue in time for channel 0, and the window stays counted until its cor_last beat loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag_next <= 1'b0;
       window_done <= 1'b0;
       zero_event <= 1'b0;
       empty <= 1'b1;
     end else begin
-      window_done <= emit && channel == 8'd254;
+      tag_next <= emit && channel == 8'd254;
+      window_done <= emit && channel == 8'd255;
       zero_event <= emit && zero_fill;
       empty <= (&empty_next) && !(|fifo_write) && !(cor_valid && !cor_ready) && !emit;
     end

@@ -41,7 +41,10 @@ module xtc_regs #(
 
   input  logic               writer_busy,
   input  logic               scheduler_idle,
-  input  logic               output_empty
+  input  logic               output_empty,
+
+  output logic               saturated_clear,
+  input  logic [LANES-1:0]   saturated
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + 32'(LANES);
@@ -62,6 +65,7 @@ module xtc_regs #(
   localparam logic [11:0] ADDRESS_READ_AHEAD = 12'h00D;
   localparam logic [11:0] ADDRESS_EXTRA_CLOSE = 12'h00E;
   localparam logic [11:0] ADDRESS_ZERO_FILL = 12'h00F;
+  localparam logic [11:0] ADDRESS_SATURATED = 12'h010;
 
   localparam int COUNTERS = 7;
   localparam int EARLY_LAST = 0;
@@ -209,6 +213,21 @@ module xtc_regs #(
   assign increment[EXTRA_CLOSE] = extra_total;
   assign increment[ZERO_FILL] = {2'd0, zero_seen};
 
+  // a window is counted at the edge that loads its cor_last beat, two edges before it
+  // reaches windows_out, so a clear also drops the events still on their way
+  logic [1:0] clear_delay;
+  logic       window_out_step;
+
+  assign window_out_step = window_done_seen & ~clear_delay[0] & ~clear_delay[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_delay <= 2'd0;
+    end else begin
+      clear_delay <= {clear_delay[0], write_clear};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_in <= 32'd0;
@@ -224,10 +243,19 @@ module xtc_regs #(
       end
     end else begin
       windows_in <= windows_in + {31'd0, window_start_seen};
-      windows_out <= windows_out + {31'd0, window_done_seen};
+      windows_out <= windows_out + {31'd0, window_out_step};
       for (int index = 0; index < COUNTERS; index++) begin
         counter[index] <= saturating_add(counter[index], increment[index]);
       end
+    end
+  end
+
+  // the lane flags clear one cycle after the counters, from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_clear <= 1'b0;
+    end else begin
+      saturated_clear <= write_clear;
     end
   end
 
@@ -274,6 +302,7 @@ module xtc_regs #(
       ADDRESS_READ_AHEAD: read_value = {16'd0, counter[READ_AHEAD]};
       ADDRESS_EXTRA_CLOSE: read_value = {16'd0, counter[EXTRA_CLOSE]};
       ADDRESS_ZERO_FILL: read_value = {16'd0, counter[ZERO_FILL]};
+      ADDRESS_SATURATED: read_value = 32'(saturated);
       default: read_mapped = 1'b0;
     endcase
   end

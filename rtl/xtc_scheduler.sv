@@ -29,13 +29,14 @@ module xtc_scheduler
   output logic                 s2_valid,
   output logic                 s2_first,
   output logic                 s2_last,
-  output logic [1:0]           s2_window,
+  output logic [2:0]           s2_window,
   output logic [SLOT_BITS-1:0] s2_slot,
   output logic [8:0]           s2_written,
   output logic                 s2_closed,
 
   output logic                 tag_valid,
   output logic [15:0]          tag_head,
+  input  logic                 tag_next,
   input  logic                 window_done,
 
   output logic [2:0]           walk_done_count,
@@ -56,7 +57,7 @@ module xtc_scheduler
   assign accept_slot = accept_window[SLOT_BITS-1:0];
 
   // walk state
-  logic [1:0]           walk_window;
+  logic [2:0]           walk_window;
   logic [SLOT_BITS-1:0] walk_slot;
   logic [7:0]           row;
   logic                 first_row;
@@ -127,7 +128,7 @@ module xtc_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_window <= 2'd0;
+      walk_window <= 3'd0;
       row <= 8'd0;
       first_row <= 1'b1;
       last_row <= 8'd0;
@@ -145,7 +146,7 @@ module xtc_scheduler
         step_sum <= step_sum_next;
       end
       if (issue_last) begin
-        walk_window <= walk_window + 2'd1;
+        walk_window <= walk_window + 3'd1;
         row <= 8'd0;
         first_row <= 1'b1;
       end else begin
@@ -180,7 +181,7 @@ module xtc_scheduler
   logic                 s1_valid;
   logic                 s1_first;
   logic                 s1_last;
-  logic [1:0]           s1_window;
+  logic [2:0]           s1_window;
   logic [SLOT_BITS-1:0] s1_slot;
   logic                 s3_release;
   logic [SLOT_BITS-1:0] s3_slot;
@@ -190,12 +191,12 @@ module xtc_scheduler
       s1_valid <= 1'b0;
       s1_first <= 1'b0;
       s1_last <= 1'b0;
-      s1_window <= 2'd0;
+      s1_window <= 3'd0;
       s1_slot <= '0;
       s2_valid <= 1'b0;
       s2_first <= 1'b0;
       s2_last <= 1'b0;
-      s2_window <= 2'd0;
+      s2_window <= 3'd0;
       s2_slot <= '0;
       s2_written <= 9'd0;
       s2_closed <= 1'b0;
@@ -259,7 +260,7 @@ module xtc_scheduler
   logic [2:0]           tag_count_next;
   logic                 tag_pop;
 
-  assign tag_pop = window_done & (tag_count != 3'd0);
+  assign tag_pop = tag_next & (tag_count != 3'd0);
   assign tag_count_next = tag_count + {2'd0, window_start} - {2'd0, tag_pop};
   assign tag_valid = tag_count != 3'd0;
   assign tag_head = tag_memory[tag_read_pointer];
@@ -275,7 +276,6 @@ module xtc_scheduler
       tag_write_pointer <= '0;
       tag_read_pointer <= '0;
       tag_count <= 3'd0;
-      window_room <= 1'b0;
     end else begin
       if (window_start) begin
         tag_write_pointer <= tag_write_pointer + 1'b1;
@@ -284,7 +284,22 @@ module xtc_scheduler
         tag_read_pointer <= tag_read_pointer + 1'b1;
       end
       tag_count <= tag_count_next;
-      window_room <= tag_count_next < 3'(SLOTS);
+    end
+  end
+
+  // windows in flight, from the first beat taken to the load of the cor_last beat
+  logic [2:0] window_count;
+  logic [2:0] window_count_next;
+
+  assign window_count_next = window_count + {2'd0, window_start} - {2'd0, window_done};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= 3'd0;
+      window_room <= 1'b0;
+    end else begin
+      window_count <= window_count_next;
+      window_room <= window_count_next < 3'(SLOTS);
     end
   end
 
@@ -295,7 +310,7 @@ module xtc_scheduler
       idle <= 1'b0;
     end else begin
       walk_blocked <= walk_active & row_ready & ~credits_ok & (in_flight == 4'd0);
-      idle <= (walk_queue == 3'd0) & (in_flight == 4'd0) & (tag_count == 3'd0) & (slot_busy == '0);
+      idle <= (walk_queue == 3'd0) & (in_flight == 4'd0) & (window_count == 3'd0) & (slot_busy == '0);
     end
   end
 

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// folder of the case files, from the root of the run
+`ifndef XTC_CASES
+`define XTC_CASES "tests/cases/"
+`endif
+
 module xtc_tb;
 
   localparam int LANES = 5;
@@ -18,6 +23,10 @@ module xtc_tb;
   localparam logic [83:0] ABSENT_BEAT = '1;
   localparam int SHIFT_CYCLES = 4000;
 
+  // a result of the first window after idle, with WALK_LEAD at 256, enters its lane
+  // FIFO at the edge FIFO_WRITE_CYCLES + row cycles after the window's last raw beat
+  localparam int FIFO_WRITE_CYCLES = 9;
+
   // register map
   localparam logic [13:0] ADDR_ID = 14'h0000;
   localparam logic [13:0] ADDR_CTRL = 14'h0004;
@@ -31,6 +40,7 @@ module xtc_tb;
   localparam logic [13:0] ADDR_EARLY_LAST = 14'h0024;
   localparam logic [13:0] ADDR_READ_AHEAD = 14'h0034;
   localparam logic [13:0] ADDR_ZERO_FILL = 14'h003c;
+  localparam logic [13:0] ADDR_SATURATED = 14'h0040;
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + LANES;
 
   logic clk_core = 1'b0;
@@ -126,6 +136,7 @@ module xtc_tb;
   logic [31:0] list_image [0:LIST_WORDS-1];
   logic [83:0] raw_image [0:BEAT_DEPTH-1];
   logic [83:0] exp_image [0:BEAT_DEPTH-1];
+  logic [3:0]  clamp_image [0:BEAT_DEPTH-1];
   logic [31:0] case_config [0:15];
   logic [31:0] list_shadow [0:LIST_WORDS-1];
   bit list_known [0:LIST_WORDS-1];
@@ -142,8 +153,9 @@ module xtc_tb;
   int exp_ptr = 0;
   int raw_gap_percent = 0;
   int cor_ready_percent = 100;
-  bit raw_ready_before = 1'b0;
   bit raw_ready_now = 1'b0;
+  bit raw_held = 1'b0;
+  int raw_stop_at = -1;
   int skid_beats = 0;
   int case_mismatches = 0;
   int raw_windows = 0;
@@ -248,17 +260,14 @@ module xtc_tb;
       cfg_abort = 1'b0;
     end
 
-    // raw stream: a beat is taken when raw_ready was high in the previous cycle, so a beat
-    // presented in the cycle after raw_ready falls goes into the skid buffer. The cycle in
-    // which raw_ready rises is left empty, so no check depends on whether that cycle takes a beat.
-    raw_ready_before = raw_ready_now;
+    // raw stream: plain valid and ready. A beat moves at an edge at which raw_valid and
+    // raw_ready are both high, and an offered beat is held until it moves. skid_beats
+    // counts the beats offered at an edge with raw_ready low.
     raw_ready_now = (raw_ready === 1'b1);
     present = 1'b0;
     if (raw_run && raw_ptr < raw_count) begin
-      present = (raw_gap_percent == 0) || ((next_stream_random() % 100) >= raw_gap_percent);
-      if (!raw_ready_before && raw_ready_now)
-        present = 1'b0;
-      if (closing_beat_held())
+      present = raw_held || (raw_gap_percent == 0) || ((next_stream_random() % 100) >= raw_gap_percent);
+      if (!raw_held && (closing_beat_held() || raw_ptr == raw_stop_at))
         present = 1'b0;
     end
     if (present) begin
@@ -266,16 +275,20 @@ module xtc_tb;
       raw_data = raw_image[raw_ptr][63:0];
       raw_tag = raw_image[raw_ptr][79:64];
       raw_last = raw_image[raw_ptr][80];
-      if (raw_ready_before) begin
+      if (raw_ready_now) begin
         if (raw_last && raw_windows < WINDOW_DEPTH)
           raw_last_cycle[raw_windows] = cycle;
         if (raw_last)
           raw_windows++;
-        if (!raw_ready_now)
-          skid_beats++;
         raw_ptr++;
+        raw_held = 1'b0;
+      end else begin
+        if (!raw_held)
+          skid_beats++;
+        raw_held = 1'b1;
       end
     end else begin
+      raw_held = 1'b0;
       raw_valid = 1'b0;
       raw_data = {next_stream_random(), next_stream_random()};
       raw_tag = next_stream_random();
@@ -345,6 +358,8 @@ module xtc_tb;
   endfunction
 
   function automatic void restart_stream();
+    raw_held = 1'b0;
+    raw_stop_at = -1;
     raw_ptr = 0;
     exp_ptr = 0;
     raw_windows = 0;
@@ -712,13 +727,33 @@ module xtc_tb;
     read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
   endtask
 
   // cases
 
+  // clamped bit 81 of the expected beats, from a file of its own where the case clamps
+  function automatic void load_clamps(string base);
+    int file;
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = 1'b0;
+    file = $fopen({base, ".clamp.hex"}, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+    clamp_image[exp_count - 1] = 4'hf;
+    $readmemh({base, ".clamp.hex"}, clamp_image);
+    if (clamp_image[exp_count - 1] > 4'h1) begin
+      fail($sformatf("%s: clamp file short", base));
+      return;
+    end
+    for (int i = 0; i < exp_count; i++)
+      exp_image[i][81] = clamp_image[i][0];
+  endfunction
+
   function automatic bit load_case(string name);
     string base;
-    base = {"tests/cases/", name};
+    base = {`XTC_CASES, name};
     case_name = name;
     for (int i = 0; i < 16; i++)
       case_config[i] = ABSENT;
@@ -744,6 +779,7 @@ module xtc_tb;
       fail($sformatf("case %s: raw or expected beat file missing or short", name));
       return 1'b0;
     end
+    load_clamps(base);
     compare_data = !case_config[13][0];
     return 1'b1;
   endfunction
@@ -832,7 +868,19 @@ module xtc_tb;
                        case_config[6 + i], value[15:0]));
       end
     end
+    if (compare_data)
+      read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(0, exp_count), OKAY);
   endtask
+
+  // lanes with a clamped result among expected beats first to last - 1
+  function automatic logic [31:0] clamped_lanes(int first, int last);
+    logic [31:0] lanes;
+    lanes = '0;
+    for (int i = first; i < last; i++)
+      if (exp_image[i][81])
+        lanes[(i % 256) % LANES] = 1'b1;
+    return lanes;
+  endfunction
 
   task automatic play_case(string name, int lead_mode, int gaps, int ready);
     bit ok;
@@ -912,6 +960,8 @@ module xtc_tb;
     run_case("workload_even", CASE_LEAD, 0, 100);
     $display("FIGURE tail_even_cycles %0d", case_tail_cycles);
     check_window_rate();
+    test_window_change();
+    test_window_alias();
   endtask
 
   // channel c closes in row c, so every result of the first window passes the empty FIFO of its
@@ -1071,9 +1121,10 @@ module xtc_tb;
     scan_enable_alone();
 
     if (skid_total == 0)
-      fail("no beat was presented in the cycle after raw_ready fell, so the skid rule went unchecked");
+      fail("no beat was offered at an edge with raw_ready low, so the held beat went unchecked");
 
     pause_corrected_stream();
+    test_raw_handshake();
   endtask
 
   // lane 1 closes all of its channels before any other lane closes, so with cor_ready held low
@@ -1102,6 +1153,7 @@ module xtc_tb;
     run_case("framing_early", CASE_LEAD, 0, 100);
     run_case("framing_late", CASE_LEAD, 0, 100);
     reuse_slots();
+    test_window_count();
   endtask
 
   // each full window is followed by four windows of one beat, and its last beat is held until
@@ -1136,6 +1188,7 @@ module xtc_tb;
         fail($sformatf("case %s repeated %0d times: counter at %h expected %0d, got %0d", case_name, copies,
                        ADDR_EARLY_LAST + 14'(4 * i), expected, value[15:0]));
     end
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(0, exp_count), OKAY);
   endtask
 
   // one window of bad entries that all close, repeated back to back without a clear. BAD_ENTRY
@@ -1177,6 +1230,453 @@ module xtc_tb;
     check_repeated_counters(copies[1]);
     $display("INFO case %s repeated: %0d windows, %0d beats in %0d cycles", case_name, cor_windows, exp_ptr,
              cycle - start);
+  endtask
+
+  // saturation register
+
+  int close_row [256];
+
+  // row of the close of each channel, from the list of the loaded case
+  function automatic void find_close_rows();
+    int closes;
+    close_row = '{default: -1};
+    for (int lane = 0; lane < LANES; lane++) begin
+      closes = 0;
+      for (int r = 0; r < sched_len; r++)
+        if (list_image[r * 8 + lane][0]) begin
+          if (closes * LANES + lane < 256)
+            close_row[closes * LANES + lane] = r;
+          closes++;
+        end
+    end
+  endfunction
+
+  // lanes whose clamped results in window w, played alone from idle, enter their FIFOs
+  // at edges from first_edge to last_edge, counted like raw_last_cycle
+  function automatic logic [31:0] clamped_between(int w, int first_edge, int last_edge);
+    logic [31:0] lanes;
+    int edge_cycle;
+    lanes = '0;
+    for (int c = 0; c < 256; c++) begin
+      edge_cycle = raw_last_cycle[0] + close_row[c] + FIFO_WRITE_CYCLES;
+      if (exp_image[256 * w + c][81] && edge_cycle >= first_edge && edge_cycle <= last_edge)
+        lanes[c % LANES] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  // edge of the latest clamped result of window w
+  function automatic int latest_clamp(int w);
+    int latest;
+    latest = -1;
+    for (int c = 0; c < 256; c++)
+      if (exp_image[256 * w + c][81] && close_row[c] > latest)
+        latest = close_row[c];
+    return raw_last_cycle[0] + latest + FIFO_WRITE_CYCLES;
+  endfunction
+
+  // window w of the loaded case alone, its first raw beat in a cycle of the given parity
+  task automatic start_window(int w, int parity);
+    raw_gap_percent = 0;
+    cor_ready_percent = 100;
+    skid_beats = 0;
+    raw_count = 256 * (w + 1);
+    exp_count = 256 * (w + 1);
+    do begin
+      @(negedge clk_core);
+      #(period_ns / 8.0);
+    end while (cycle % 2 == parity);
+    raw_ptr = 256 * w;
+    exp_ptr = 256 * w;
+    raw_windows = 0;
+    cor_windows = 0;
+    case_mismatches = 0;
+    raw_run = 1'b1;
+  endtask
+
+  task automatic wait_last_beat();
+    while (raw_windows == 0)
+      @(negedge clk_core);
+  endtask
+
+  // COUNT_CLEAR while idle, after which the lanes' clock gates are shut
+  task automatic clear_idle();
+    wait_idle();
+    write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
+  endtask
+
+  // every window alone from a clear: clamps of either sign in chosen lanes, and results
+  // of exactly 32767 and -32768 that set nothing
+  task automatic saturated_windows(int windows);
+    logic [31:0] expected;
+    for (int w = 0; w < windows; w++) begin
+      clear_idle();
+      start_window(w, w % 2);
+      finish_stream();
+      expected = clamped_lanes(256 * w, 256 * (w + 1));
+      wait_idle();
+      read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+      $display("INFO case %s window %0d alone: SATURATED %h", case_name, w, expected);
+      if (expected != 0) begin
+        write_expect(ADDR_SATURATED, 32'h0, 4'hf, SLVERR);
+        write_expect(ADDR_SATURATED, 32'hffff_ffff, 4'hf, SLVERR);
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+      end
+    end
+  endtask
+
+  // COUNT_CLEAR while the lanes close the results of window w, taken from lead cycles
+  // before its latest clamp to after it. A result written at the edge that ends the
+  // cycle in which the clear is taken is cleared, one written at the next edge is kept.
+  task automatic clear_against_clamps(int w, output bit own_cycle, output bit next_cycle);
+    int target;
+    int taken;
+    logic [31:0] expected;
+    own_cycle = 1'b0;
+    next_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int lead = 1; lead <= 10; lead++) begin
+        clear_idle();
+        start_window(w, parity);
+        wait_last_beat();
+        target = latest_clamp(w);
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        write_accept_cycle = -1;
+        write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+        taken = write_accept_cycle + 1;
+        finish_stream();
+        expected = clamped_between(w, taken + 1, cycle);
+        wait_idle();
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, expected, OKAY);
+        if (target == taken)
+          own_cycle = 1'b1;
+        if (target == taken + 1)
+          next_cycle = 1'b1;
+        $display("INFO clear taken %0d cycles before the latest clamp of window %0d: SATURATED %h",
+                 target - taken, w, expected);
+      end
+  endtask
+
+  // reads of SATURATED taken around the latest clamp of window w. A read taken in the
+  // cycle of a set returns the value before it.
+  task automatic read_against_clamps(int w, output bit own_cycle, output bit before_cycle);
+    int target;
+    int taken;
+    logic [31:0] value;
+    logic [31:0] expected;
+    own_cycle = 1'b0;
+    before_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int lead = 1; lead <= 10; lead++) begin
+        clear_idle();
+        start_window(w, parity);
+        wait_last_beat();
+        target = latest_clamp(w);
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        read_accept_cycle = -1;
+        read_register(ADDR_SATURATED, value);
+        taken = read_accept_cycle + 1;
+        expected = clamped_between(w, 0, taken - 1);
+        if (value !== expected)
+          fail($sformatf("read of SATURATED taken %0d cycles before the latest clamp of window %0d: expected %h, got %h",
+                         target - taken, w, expected, value));
+        if (target == taken)
+          own_cycle = 1'b1;
+        if (target == taken - 1)
+          before_cycle = 1'b1;
+        finish_stream();
+        wait_idle();
+        read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes(256 * w, 256 * (w + 1)), OKAY);
+      end
+  endtask
+
+  // each reset alone while a window streams in: a core reset clears SATURATED, a cfg
+  // reset leaves it
+  task automatic saturated_resets();
+    logic [31:0] earlier;
+    int at;
+    earlier = clamped_lanes(0, 256);
+    clear_idle();
+    start_window(0, 0);
+    finish_stream();
+    wait_idle();
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier, OKAY);
+
+    start_window(1, 0);
+    wait (raw_ptr >= 256 + 100);
+    at = cycle + 1;
+    schedule_reset(1'b0, 1'b1, at);
+    wait_reset_release(at);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier, OKAY);
+    finish_stream();
+    wait_idle();
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, earlier | clamped_lanes(256, 512), OKAY);
+
+    start_window(2, 0);
+    wait (raw_ptr >= 512 + 100);
+    at = cycle + 1;
+    schedule_reset(1'b1, 1'b0, at);
+    wait_reset_release(at);
+    check_reset_values();
+  endtask
+
+  task automatic test_saturated();
+    bit ok;
+    bit own_cycle;
+    bit next_cycle;
+    prepare_case("saturated", RESET_LEAD, ok);
+    if (!ok)
+      return;
+    find_close_rows();
+    saturated_windows(window_count);
+    for (int w = 0; w < 3; w += 2) begin
+      clear_against_clamps(w, own_cycle, next_cycle);
+      if (!own_cycle || !next_cycle)
+        fail($sformatf("window %0d: no clear was taken in the cycle of a clamp or in the cycle before it", w));
+    end
+    read_against_clamps(3, own_cycle, next_cycle);
+    if (!own_cycle || !next_cycle)
+      fail("no read was taken in the cycle of a set or in the cycle after it");
+    saturated_resets();
+    run_case("saturated", CASE_LEAD, 10, 70);
+  endtask
+
+  // raw port
+
+  // the hub offers each case's beats while RUN is 0 and holds every beat until it moves,
+  // so at most the four beats of the skid buffer move before RUN is set
+  task automatic test_raw_handshake();
+    string names [3] = '{"workload_even", "workload_uneven", "good_small"};
+    int gaps [3] = '{0, 10, 30};
+    int ready [3] = '{100, 60, 40};
+    int skid_total;
+    int idle_cycles;
+    bit ok;
+    skid_total = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      prepare_case(names[pass], CASE_LEAD, ok);
+      if (!ok)
+        return;
+      write_expect(ADDR_CTRL, 32'h0, 4'hf, OKAY);
+      start_stream(gaps[pass], ready[pass]);
+      idle_cycles = 30 + next_random() % 51;
+      core_cycles(idle_cycles);
+      if (raw_ptr > 4)
+        fail($sformatf("case %s: %0d beats moved while RUN was 0", names[pass], raw_ptr));
+      write_expect(ADDR_CTRL, 32'h1, 4'hf, OKAY);
+      finish_stream();
+      check_counters();
+      skid_total += skid_beats;
+      $display("INFO case %s: RUN set after %0d cycles, %0d beats offered with raw_ready low",
+               names[pass], idle_cycles, skid_beats);
+    end
+    if (skid_total == 0)
+      fail("no beat was offered at an edge with raw_ready low");
+  endtask
+
+  // window changes
+
+  // the last beat of window 1 of tail_paced follows window 0's last corrected beat by a few
+  // cycles, and close_early runs with short leads, so a window starts emitting before its
+  // walk has started or while the walk before is still issuing rows
+  task automatic test_window_change();
+    int delays [4] = '{2, 9, 24, 47};
+    int leads [2] = '{30, 10};
+    bit ok;
+    foreach (delays[i]) begin
+      prepare_case("tail_paced", RESET_LEAD, ok);
+      if (!ok)
+        return;
+      start_stream(0, 100);
+      raw_stop_at = 511;
+      while (cor_windows == 0)
+        @(negedge clk_core);
+      core_cycles(delays[i]);
+      raw_stop_at = -1;
+      finish_stream();
+      check_counters();
+      $display("INFO case tail_paced: last raw beat of window 1 sent %0d cycles after window 0 left", delays[i]);
+    end
+    foreach (leads[i]) begin
+      prepare_case("close_early", CASE_LEAD, ok);
+      if (!ok)
+        return;
+      write_expect(ADDR_WALK_LEAD, leads[i], 4'hf, OKAY);
+      start_stream(0, 100);
+      finish_stream();
+      check_counters();
+      $display("INFO case close_early with WALK_LEAD %0d: %0d windows out", leads[i], cor_windows);
+    end
+  endtask
+
+  // window B of one beat runs with SCHED_LEN 1 while the sequencer waits on window A, and
+  // windows C and D follow, so results of C reach the FIFO heads two windows ahead of A
+  task automatic test_window_alias();
+    bit ok;
+    prepare_case("window_alias", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    raw_stop_at = 256;
+    cor_pause_from = 252;
+    cor_pause_left = 1000000;
+    while (exp_ptr < 252)
+      @(negedge clk_core);
+    write_expect(ADDR_SCHED_LEN, 32'd1, 4'hf, OKAY);
+    raw_stop_at = 257;
+    while (raw_ptr < 257)
+      @(negedge clk_core);
+    core_cycles(30);
+    write_expect(ADDR_SCHED_LEN, 32'd256, 4'hf, OKAY);
+    raw_stop_at = -1;
+    core_cycles(1500);
+    cor_pause_left = 0;
+    cor_pause_from = -1;
+    finish_stream();
+    check_counters();
+  endtask
+
+  // window counts
+
+  // WINDOWS_OUT, the STATUS in-flight count and the in-flight limit follow the load of
+  // the cor_last beat into the output register
+  task automatic test_window_count();
+    bit ok;
+    bit own_cycle;
+    bit before_cycle;
+    int load_edge;
+    int target;
+    int taken;
+    logic [31:0] expected;
+
+    // the last raw beat held back while channels 0 to 254 leave
+    prepare_case("close_late", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    raw_stop_at = 255;
+    while (exp_ptr < 255)
+      @(negedge clk_core);
+    core_cycles(20);
+    read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 32'h0, OKAY);
+    read_expect(ADDR_STATUS, 32'h1c, 32'h4, OKAY);
+    core_cycles(150);
+    raw_stop_at = -1;
+    finish_stream();
+    check_counters();
+    read_expect(ADDR_STATUS, 32'h1c, 32'h0, OKAY);
+
+    // COUNT_CLEAR taken around the edge that loads the cor_last beat. The beat is on the
+    // pins from that edge, so it loads one edge before the one that transfers it.
+    own_cycle = 1'b0;
+    before_cycle = 1'b0;
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_idle();
+      start_window(0, parity);
+      finish_stream();
+      load_edge = cor_last_cycle[0] - 1 - raw_last_cycle[0];
+      for (int lead = 1; lead <= 12; lead++) begin
+        clear_idle();
+        start_window(0, parity);
+        wait_last_beat();
+        target = raw_last_cycle[0] + load_edge;
+        while (cycle < target - lead)
+          @(negedge clk_core);
+        write_accept_cycle = -1;
+        write_expect(ADDR_COUNT_CLEAR, 32'h0, 4'hf, OKAY);
+        taken = write_accept_cycle + 1;
+        finish_stream();
+        if (cor_last_cycle[0] - 1 != target)
+          fail($sformatf("cor_last beat loaded at edge %0d, %0d expected", cor_last_cycle[0] - 1, target));
+        expected = taken >= target ? 32'h0 : 32'h1;
+        wait_idle();
+        read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, expected, OKAY);
+        read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'h0, OKAY);
+        if (taken == target)
+          own_cycle = 1'b1;
+        if (taken == target - 1)
+          before_cycle = 1'b1;
+        $display("INFO clear taken %0d cycles before the cor_last load: WINDOWS_OUT %0d", target - taken, expected);
+      end
+    end
+    if (!own_cycle || !before_cycle)
+      fail("no clear was taken at the edge of the cor_last load or at the edge before it");
+
+    // cor_ready low with channel 254 of window 0 in the output register: window 4 waits
+    prepare_case("workload_even", CASE_LEAD, ok);
+    if (!ok)
+      return;
+    start_stream(0, 100);
+    cor_pause_from = 254;
+    cor_pause_left = 3000;
+    while (exp_ptr < 254)
+      @(negedge clk_core);
+    core_cycles(2000);
+    read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'd4, OKAY);
+    read_expect(ADDR_STATUS, 32'h1c, 32'h10, OKAY);
+    finish_stream();
+    cor_pause_from = -1;
+    check_counters();
+  endtask
+
+  // control port resets
+
+  int abandoned_responses = 0;
+  bit abandon_watch = 1'b0;
+
+  always @(posedge clk_cfg)
+    if (abandon_watch && (cfg_bvalid === 1'b1 || cfg_rvalid === 1'b1))
+      abandoned_responses++;
+
+  // AW and W, or AR, raised at a clk_cfg edge and dropped with rst_cfg_n phase quarter
+  // cycles of clk_core later, before any edge saw valid and ready high together
+  task automatic abandoned_request(bit write, int phase);
+    logic [13:0] address;
+    logic [31:0] kept;
+    address = list_address(7 + phase, 1);
+    list_known[(7 + phase) * 8 + 1] = 1'b0;
+    kept = 32'h0123_4500 + 32'(phase);
+    write_expect(address, kept, 4'hf, OKAY);
+    core_cycles(4);
+    cfg_slot();
+    abandoned_responses = 0;
+    abandon_watch = 1'b1;
+    if (write) begin
+      cfg_awaddr = address;
+      cfg_wdata = ~kept;
+      cfg_wstrb = 4'hf;
+      cfg_awvalid = 1'b1;
+      cfg_wvalid = 1'b1;
+    end else begin
+      cfg_araddr = address;
+      cfg_arvalid = 1'b1;
+    end
+    #(period_ns * phase / 4.0);
+    rst_cfg_n = 1'b0;
+    cfg_reset_low = cycle;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    core_cycles(RESET_CYCLES);
+    rst_cfg_n = 1'b1;
+    core_cycles(24);
+    abandon_watch = 1'b0;
+    if (abandoned_responses != 0)
+      fail($sformatf("%s dropped %0d quarter cycles after the valids rose: %0d response cycles with no transfer",
+                     write ? "write" : "read", phase, abandoned_responses));
+    read_expect(address, 32'hffff_ffff, kept, OKAY);
+  endtask
+
+  task automatic test_axi_reset();
+    write_expect(ADDR_CTRL, 32'h0, 4'hf, OKAY);
+    wait_idle();
+    for (int phase = 1; phase <= 9; phase++) begin
+      abandoned_request(1'b1, phase);
+      abandoned_request(1'b0, phase);
+    end
   endtask
 
   // control port
@@ -1224,6 +1724,7 @@ module xtc_tb;
     read_expect(ADDR_COUNT_CLEAR, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
 
     // AW and W apart
     w_lag = 4;
@@ -1277,12 +1778,14 @@ module xtc_tb;
     write_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, 4'hf, SLVERR);
     for (int i = 0; i < 7; i++)
       write_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff_ffff, 4'hf, SLVERR);
+    write_expect(ADDR_SATURATED, 32'hffff_ffff, 4'hf, SLVERR);
+    read_expect(ADDR_SATURATED, 32'hffff_ffff, 32'h0, OKAY);
     read_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, OKAY);
     read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, 32'h0, OKAY);
     for (int i = 0; i < 7; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, 32'h0, OKAY);
     begin
-      logic [13:0] unmapped [6] = '{14'h0040, 14'h0044, 14'h0100, 14'h0800, 14'h1000, 14'h1ffc};
+      logic [13:0] unmapped [6] = '{14'h0044, 14'h0048, 14'h0100, 14'h0800, 14'h1000, 14'h1ffc};
       foreach (unmapped[i]) begin
         write_expect(unmapped[i], 32'h5a5a_5a5a, 4'hf, SLVERR);
         read_expect(unmapped[i], 32'h0, 32'h0, SLVERR);
@@ -1543,11 +2046,11 @@ module xtc_tb;
         test_workload();
       end
       "tail": begin
-        watchdog_cycles = 200000;
+        watchdog_cycles = 300000;
         test_tail();
       end
       "backpressure": begin
-        watchdog_cycles = 300000;
+        watchdog_cycles = 400000;
         test_backpressure();
       end
       "control": begin
@@ -1559,7 +2062,7 @@ module xtc_tb;
         test_list_errors();
       end
       "framing": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 300000;
         test_framing();
       end
       "saturate": begin
@@ -1574,6 +2077,7 @@ module xtc_tb;
       "reset_cfg": begin
         watchdog_cycles = 400000;
         test_reset(1'b0, 1'b1);
+        test_axi_reset();
       end
       "reset_both": begin
         watchdog_cycles = 400000;
@@ -1582,6 +2086,10 @@ module xtc_tb;
       "random": begin
         watchdog_cycles = 300000;
         test_random();
+      end
+      "saturated": begin
+        watchdog_cycles = 200000;
+        test_saturated();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -250,16 +250,20 @@ and the window's tag on ``cor_tag`` in every beat. Both streams stay idle until
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-The block keeps pace with a hub that sends a beat in every cycle. With a
-valid list (Sheratan-XTC specification, List rules) and ``cor_ready`` held
-high, windows leave at that rate, one every 256 cycles, so the beats with
-``cor_last`` of consecutive windows are transferred 256 cycles apart.
+With 5 or more lanes the block keeps pace with a hub that sends a beat in
+every cycle. With a valid list (Sheratan-XTC specification, List rules) and
+``cor_ready`` held high, windows then leave at that rate, and in steady state
+the beats with ``cor_last`` of consecutive windows are transferred 256 cycles
+apart. With 3 or 4 lanes windows can leave more than 256 cycles apart.
 
 With ``WALK_LEAD`` at 256 the walk of a window starts on its last beat and
 issues one row a cycle. When a window is sent to an idle block, with a valid
 list and ``cor_ready`` held high, the beat of a channel closed by an entry of
 row ``r`` is transferred ``r + 10`` cycles after the window's last raw beat,
-or one cycle after the beat of the channel before it if that is later.
+or one cycle after the beat of the channel before it if that is later. The
+beats of a window closed by ``raw_last`` on its first beat leave two cycles
+later than that, and those of a window closed on its second beat one cycle
+later.
 
 Release of a blocked walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -265,6 +265,14 @@ beats of a window closed by ``raw_last`` on its first beat leave two cycles
 later than that, and those of a window closed on its second beat one cycle
 later.
 
+With a valid list and ``cor_ready`` held high, the last corrected beat of a
+window is transferred within ``SCHED_LEN + 16`` cycles of its last raw beat
+when ``WALK_LEAD`` and ``WALK_STEP`` are set as the list compiler gives them
+(Sheratan-XTC specification, Walk) and every channel's closing row issues
+within ``SCHED_LEN + 7`` cycles of the channel's raw beat, and with the reset
+values of ``WALK_LEAD`` and ``WALK_STEP`` this holds only for lists of about
+251 rows or more.
+
 Release of a blocked walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

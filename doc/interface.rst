@@ -237,8 +237,8 @@ Windows
 A window is 256 raw beats, beat ``n`` (counted from 1) carrying channel
 ``n - 1``. The writer frames on both the count and ``raw_last``, as the
 specification's section Framing gives. A window's first beat is taken only
-when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows are in flight
-(accepted and not yet fully emitted). Later beats of a window, and the beats
+when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows (2 at 3
+lanes) are in flight (accepted and not yet fully emitted). Later beats of a window, and the beats
 dropped after a late ``raw_last``, are taken whatever ``CTRL.RUN`` is.
 ``raw_tag`` is taken from the first beat and ignored on the others.
 

@@ -591,14 +591,20 @@ while the logic behind it is in reset.
      - ``rst_core_n`` alone
      - ``rst_cfg_n`` alone
    * - Ports during reset
-     - ``raw_ready``, ``cor_valid``, ``cfg_awready``, ``cfg_wready`` and
-       ``cfg_arready`` are 0
+     - ``raw_ready`` and ``cor_valid`` are 0. ``cfg_awready``, ``cfg_wready``
+       and ``cfg_arready`` are ``clk_cfg`` registers, so a request can still
+       be taken at the first ``clk_cfg`` edge after the core reset takes
+       effect. It is answered with SLVERR and makes no access. From that
+       edge on the readies are 0 until the release
      - Every ``cfg_*`` output is 0
    * - Transfers in progress
      - The raw window being received and the corrected window being sent are
-       cut off. A control transaction taken and not yet answered is answered
-       with SLVERR and read data 0. A list write so answered may or may not
-       have been performed, and the row is then wholly old or wholly new
+       cut off. A control transaction whose response is presented no later
+       than the ``clk_core`` edge at which the core reset takes effect keeps
+       its normal outcome. A transaction still unanswered at that edge is
+       answered with SLVERR and read data 0. A list write so answered may or
+       may not have been performed, and the row is then wholly old or wholly
+       new
      - A transaction in progress is abandoned without a response. Its access
        to the core may or may not have taken effect, and never partly
    * - State after reset

@@ -155,8 +155,9 @@ Own samples come from the served entry of lane ``l`` whose bank is ``l`` and
 whose row is the lane's current close index ``k``, which is the entry that
 addresses the channel's own word. It captures ``own[j] = s[j]`` and is
 accumulated like any other entry, and its coefficients therefore act as a gain
-correction. A channel closed without such an entry is corrected against
-``own = 0``, and an own entry that read ahead captures zero.
+correction. When a list reads the own word more than once, the last such
+entry's capture counts. A channel closed without such an entry is corrected
+against ``own = 0``, and an own entry that read ahead captures zero.
 
 Results carry 2 fractional bits because an own sample of 4095 with a gain of
 about 1.125 (own-entry signal coefficient -512) gives about 4607, which is

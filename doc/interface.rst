@@ -492,7 +492,9 @@ Counters
      - close in a lane that has already closed all of its channels in that
        window
    * - ``ZERO_FILL``
-     - corrected beat emitted as zero because its result can no longer arrive
+     - corrected beat emitted as zero because its result can no longer
+       arrive, counted two ``clk_core`` edges after the edge at which the beat
+       is loaded into the output register
 
 Idle entries are never counted, and bad entries are not also counted as
 conflicts. Events of one cycle all add. The 16-bit counters stop at

@@ -56,7 +56,7 @@ register.
        every bank read register to every lane operand register
    * - ``xtc_lane``
      - Derivatives, products, accumulation, own-sample capture, subtraction,
-       rounding and saturation
+       rounding, saturation and the lane's saturation flag
    * - ``xtc_lane_fifo``, ``xtc_out_seq``
      - One FIFO a lane, channel-order readout, zero fill, output register
    * - ``xtc_axil``
@@ -1237,14 +1237,15 @@ Revision 1.6
 ------------
 
 Release 1.6 adds the ``SATURATED`` register (Interface, Register map) as a
-change in the metal layers on the base layers of release 1.5. The RTL,
-constraints and flow of release 1.5 stay as they are, so that the flow still
-builds its routed database. The change to the RTL and the testbench is a patch
-that the build applies to a copy (``eco/saturated.patch``), and the layout
-change is a stage that runs on release 1.5's final database (``make
-eco-layout``). It has a sign-off configuration of its own, with the same
-limits and a frozen table that holds the ports, placement, base layers, pins,
-pin order, outline and clock tree of release 1.5.
+change in the metal layers on the base layers of release 1.5. The RTL holds
+the register, with the flags and the delayed clear given under Function, so
+a layout that the flow builds from it has the register without the change.
+The change belongs to release 1.6's layout and runs from that release's
+commit. Its patch (``eco/saturated.patch``) adds the register to a copy of
+release 1.5's RTL and testbench, and its layout stage runs on release 1.5's
+final database (``make eco-layout``). It has a sign-off configuration of its
+own, with the same limits and a frozen table that holds the ports, placement,
+base layers, pins, pin order, outline and clock tree of release 1.5.
 
 Function
 ~~~~~~~~

@@ -178,21 +178,18 @@ Streams
 Handshakes
 ~~~~~~~~~~
 
-On the corrected stream a beat is transferred at each rising edge of
-``clk_core`` at which ``cor_valid`` and ``cor_ready`` are both high.
+On both streams a beat is transferred at each rising edge of ``clk_core`` at
+which its valid and ready are both high. A raw beat offered at an edge at
+which ``raw_ready`` is low is not transferred. Only transferred beats count,
+so the block does not require the hub to hold ``raw_valid`` until its beat is
+transferred.
 
-On the raw stream a beat is transferred at each rising edge at which
-``raw_valid`` is high and ``raw_ready`` is high or was high at the edge
-before. The hub can therefore act on a registered copy of ``raw_ready`` and
-still send one beat in the cycle after it falls, and a hub that follows the
-plain valid and ready rule is served as well. Only transferred beats count,
-so the block does not require a source to hold valid until its beat is taken.
-
-``raw_ready`` is a register output. The writer decides it one cycle ahead, and
-a four-entry skid buffer behind the input register holds the beats transferred
-while the writer cannot take them. Three beats can still arrive after the
-decision to lower ``raw_ready``, so it stays high only while at most one entry
-is in use.
+``raw_ready`` is a register output, and a four-entry skid buffer behind the
+input register holds the beats transferred while the writer cannot take them.
+The writer sets ``raw_ready`` at each edge from the number of entries in use
+after that edge. Two more beats can still arrive, the one then in the input
+register and the one transferred at the next edge, so ``raw_ready`` is set
+high only while at most two entries are in use.
 
 ``cor_valid``, ``cor_data``, ``cor_last`` and ``cor_tag`` are outputs of the
 output register, and ``cor_ready`` goes straight into its load enable. The
@@ -236,16 +233,22 @@ Windows
 
 A window is 256 raw beats, beat ``n`` (counted from 1) carrying channel
 ``n - 1``. The writer frames on both the count and ``raw_last``, as the
-specification's section Framing gives. A window's first beat is taken only
-when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows (2 at 3
-lanes) are in flight (accepted and not yet fully emitted). Later beats of a window, and the beats
-dropped after a late ``raw_last``, are taken whatever ``CTRL.RUN`` is.
-``raw_tag`` is taken from the first beat and ignored on the others.
+specification's section Framing gives. The writer takes a window's first
+beat only when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows (2
+at 3 lanes) are in flight. A window is in flight from the edge at which its
+first beat is taken to the edge at which its beat with ``cor_last`` is loaded
+into the output register. Later beats of a window, and the beats dropped after
+a late ``raw_last``, are taken whatever ``CTRL.RUN`` is. ``raw_tag`` is taken
+from the first beat and ignored on the others.
+
+While ``RUN`` is 0 no window starts. Up to four beats of the next window are
+transferred into the skid buffer, where they wait, and ``raw_ready`` then
+stays low. The corrected stream carries only the windows already accepted,
+so after reset it stays idle until ``RUN`` is set.
 
 Windows leave in the order they were accepted. Each leaves as exactly 256
 corrected beats in channel order, with ``cor_last`` on the beat of channel 255
-and the window's tag on ``cor_tag`` in every beat. Both streams stay idle until
-``CTRL.RUN`` is set.
+and the window's tag on ``cor_tag`` in every beat.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
@@ -614,9 +617,10 @@ while the logic behind it is in reset.
        kept
      - Core registers, datapath and streams unaffected
    * - First access after reset
-     - A raw beat offered in the first cycle after release is taken once
-       ``RUN`` has been set and ``raw_ready`` is high. A control transaction is
-       taken once the readies rise, within 4 ``clk_cfg`` cycles of the release
+     - A raw beat offered in the first cycle after release is transferred
+       once ``raw_ready`` is high and starts a window once ``RUN`` has been
+       set. A control transaction is taken once the readies rise, within 4
+       ``clk_cfg`` cycles of the release
      - A transaction offered in the first ``clk_cfg`` cycle after release is
        taken normally once its readies rise, within 4 ``clk_cfg`` cycles of the
        release

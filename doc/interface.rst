@@ -365,7 +365,9 @@ Register map
      - ``STATUS``
      - RO
      - ``0x00000001``
-     - [0] ``IDLE``, [1] ``RUN``, [4:2] windows in flight
+     - [0] ``IDLE``, [1] ``RUN``, [4:2] windows in flight. A window leaves
+       the count at the edge at which ``WINDOWS_OUT`` counts it, and the
+       field shows the change from two edges later
    * - ``0x0018``
      - ``WINDOWS_IN``
      - RO
@@ -474,9 +476,11 @@ Counters
    * - ``WINDOWS_IN``
      - window whose first beat is taken
    * - ``WINDOWS_OUT``
-     - window whose beat with ``cor_last`` is loaded into the output register.
-       While ``cor_ready`` is low the count can lead the transfer of that beat
-       by up to two beats
+     - window whose beat with ``cor_last`` is loaded into the output register,
+       counted at the edge of that load. The register shows the new value
+       from two edges later. While ``cor_ready`` is low the count leads the
+       transfer of that beat, which waits in the output register until it is
+       taken
    * - ``EARLY_LAST``
      - window closed by ``raw_last`` on a beat before the 256th
    * - ``LATE_LAST``

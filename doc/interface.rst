@@ -304,6 +304,10 @@ transferred.
   ``cfg_awvalid`` and ``cfg_wvalid`` are high. A master must raise
   ``cfg_wvalid`` without waiting for ``cfg_awready``.
 * ``cfg_arready`` rises only when ``cfg_arvalid`` is high.
+* The readies stay high for one ``clk_cfg`` cycle. The transaction is taken
+  at the edge that ends that cycle if its valids are still high there (both
+  ``cfg_awvalid`` and ``cfg_wvalid`` for a write). Otherwise it makes no
+  access and gets no response.
 * When a write (address and data) and a read are both waiting, they are taken
   in turn. The first such meeting after ``rst_cfg_n`` goes to the write, the
   next to the read, and so on. A transaction that waits alone is taken at once
@@ -615,7 +619,9 @@ while the logic behind it is in reset.
        may not have been performed, and the row is then wholly old or wholly
        new
      - A transaction in progress is abandoned without a response. Its access
-       to the core may or may not have taken effect, and never partly
+       to the core may or may not have taken effect, and never partly. A
+       transaction whose valids fall with the reset before an edge at which
+       valid and ready are both high makes no access
    * - State after reset
      - Registers at their reset values, counters 0, ``RUN`` 0. List contents
        kept

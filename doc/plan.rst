@@ -165,8 +165,8 @@ beyond the 4095.875 reached by 16 bits with 3 fractional bits. Large derivative
 terms exceed it in the same way.
 
 The ``k``-th close of lane ``l`` is channel ``l + k*LANES``. Its result enters
-the lane FIFO with ``k`` (6 bits) and the window number (2 bits, counted modulo
-4). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
+the lane FIFO with ``k`` (6 bits) and the window number (3 bits, counted modulo
+8). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
 ``EXTRA_CLOSE``. After a close, ``acc`` and ``own`` restart from zero. At the
 first row of each window a lane restarts with ``k = 0`` and discards an
 unfinished channel of the previous window.
@@ -280,14 +280,18 @@ order, from FIFO ``c mod LANES``, expecting ``k = c div LANES`` and the
 window's number ``w``. It emits up to one beat a cycle.
 
 * A FIFO head is stale when its window is older than ``w`` (window difference
-  modulo 4 of 2 or 3), or when it belongs to ``w`` with ``k`` below the
+  modulo 8 of 4 to 7), or when it belongs to ``w`` with ``k`` below the
   expected ``k`` of that lane. Stale heads are dropped, in each FIFO
-  independently.
+  independently. A head of a later window (difference 1 to 3) waits.
 * A head equal to ``(w, k)`` is emitted.
 * The awaited channel is emitted as zero and counted in ``ZERO_FILL`` when no
   such head is present and either window ``w``'s walk has fully left the
   pipeline, or the walk is blocked by credits alone with nothing in flight and
   the awaited FIFO is empty.
+
+With up to four windows in flight, a FIFO can hold results of ``w + 1`` to
+``w + 3`` while the sequencer waits on ``w``, as well as late results of
+``w - 1``, and the 3-bit window number tells all of them apart.
 
 The second release breaks the deadlock of a list that closes channels out of
 order. At 5 lanes it cannot arise, as shown under FIFO depth, but it is kept
@@ -321,8 +325,8 @@ slot through the pipeline.
 FIFO depth
 ----------
 
-Each lane FIFO holds 64 entries of 72 bits (result 64, ``k`` 6, window number
-2). At 5 lanes that is 23,040 bits of storage. The depth is set by two cases.
+Each lane FIFO holds 64 entries of 73 bits (result 64, ``k`` 6, window number
+3). At 5 lanes that is 23,360 bits of storage. The depth is set by two cases.
 
 A lane holds at most 52 results of one window plus at most 9 rows in flight (S0
 to S8), which is 61. While the sequencer waits on window ``w`` and the walk is

@@ -291,7 +291,10 @@ window's number ``w``. It emits up to one beat a cycle.
 
 With up to four windows in flight, a FIFO can hold results of ``w + 1`` to
 ``w + 3`` while the sequencer waits on ``w``, as well as late results of
-``w - 1``, and the 3-bit window number tells all of them apart.
+``w - 1``, and the 3-bit window number tells all of them apart. The
+sequencer takes the walk of ``w`` as having left the pipeline while the number
+of walks that have passed S8, seen two cycles late so that their last results
+are in the FIFOs, leads the number of windows emitted by 1 to 4 modulo 8.
 
 The second release breaks the deadlock of a list that closes channels out of
 order. At 5 lanes it cannot arise, as shown under FIFO depth, but it is kept

@@ -18,7 +18,11 @@ and reserved tracks are the same: ``release-1.5``'s pin order file equals
 ``release-1.4``'s and ``release-1.3``'s, and that of ``release-1.2`` equals
 ``release-1.0``'s.
 The ports and their protocols are specified in the Sheratan-XTC interface,
-and the function in the Sheratan-XTC specification.
+and the function in the Sheratan-XTC specification. Both hub streams follow
+the plain valid and ready rule (Sheratan-XTC interface, Handshakes). A beat
+moves only at a ``clk_core`` edge at which its valid and ready are both high,
+so the hub counts a raw beat as sent only at an edge at which ``raw_ready``
+is high.
 
 Outline
 -------

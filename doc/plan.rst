@@ -1470,15 +1470,21 @@ Hazards
 Verification
 ------------
 
-The bench measures two figures. ``window_cycles`` is the steady-state number of
-cycles between corrected windows for a packed 1,280-entry list at
+The bench measures four judged figures. ``window_cycles`` is the steady-state
+number of cycles between corrected windows for a packed 1,280-entry list at
 ``SCHED_LEN`` = 256 without backpressure, and must be at most 256.
 ``tail_cycles`` is the worst number of cycles from the last raw beat to the
-last corrected beat, less ``SCHED_LEN``, and must be at most 16. The tail is
-measured at 256 rows, with the shortest list allowed, with ``WALK_LEAD`` at its
-reset value and at the list's value, and with a channel that closes at its
-latest allowed row. The runs that cover each review finding are listed in the
-Sheratan-XTC design review.
+last corrected beat, less ``SCHED_LEN``, over the workload's three 256-row
+phases, the first with ``WALK_LEAD`` and ``WALK_STEP`` at their reset values
+and the others with the list's values.
+``tail_short_cycles`` and ``tail_latest_cycles`` are the same on the shortest
+list allowed and on a list that closes each channel at its latest allowed
+row, each with the walk settings that the list compiler gives. Each tail must
+be at most 16. The tails of those two lists with ``WALK_LEAD`` and
+``WALK_STEP`` at their reset values are printed and not judged, since with
+those values the limit needs a list of about 251 rows or more in which every
+channel ``c`` closes by row ``c + 7`` (Throughput and tail latency). The runs
+that cover each review finding are listed in the Sheratan-XTC design review.
 
 The main bench builds 5 lanes, at which the credit-blocked release cannot
 arise. A second bench builds 3 lanes and runs a list whose lane 2 fills its

@@ -523,7 +523,9 @@ Reset of each domain
 ``rst_core_n`` alone clears the writer, slots, scheduler, tag queue, gather,
 lanes, FIFOs, output register and register file, which returns to its reset
 values with counters at zero and ``RUN`` at 0. The list SRAM contents survive.
-While it lasts neither stream moves and the control port takes no request.
+While it lasts neither stream moves. The control port can still take a
+request at the first ``clk_cfg`` edge after the reset takes effect, which it
+answers with SLVERR without an access, and takes none after that edge.
 ``rst_cfg_n`` alone clears only ``xtc_axil``. The core side clears its half of
 the request handshake while it sees the control domain in reset, and the
 handshake starts clean once both are out of reset. The core datapath, registers

@@ -178,21 +178,18 @@ Streams
 Handshakes
 ~~~~~~~~~~
 
-On the corrected stream a beat is transferred at each rising edge of
-``clk_core`` at which ``cor_valid`` and ``cor_ready`` are both high.
+On both streams a beat is transferred at each rising edge of ``clk_core`` at
+which its valid and ready are both high. A raw beat offered at an edge at
+which ``raw_ready`` is low is not transferred. Only transferred beats count,
+so the block does not require the hub to hold ``raw_valid`` until its beat is
+transferred.
 
-On the raw stream a beat is transferred at each rising edge at which
-``raw_valid`` is high and ``raw_ready`` is high or was high at the edge
-before. The hub can therefore act on a registered copy of ``raw_ready`` and
-still send one beat in the cycle after it falls, and a hub that follows the
-plain valid and ready rule is served as well. Only transferred beats count,
-so the block does not require a source to hold valid until its beat is taken.
-
-``raw_ready`` is a register output. The writer decides it one cycle ahead, and
-a four-entry skid buffer behind the input register holds the beats transferred
-while the writer cannot take them. Three beats can still arrive after the
-decision to lower ``raw_ready``, so it stays high only while at most one entry
-is in use.
+``raw_ready`` is a register output, and a four-entry skid buffer behind the
+input register holds the beats transferred while the writer cannot take them.
+The writer sets ``raw_ready`` at each edge from the number of entries in use
+after that edge. Two more beats can still arrive, the one then in the input
+register and the one transferred at the next edge, so ``raw_ready`` is set
+high only while at most two entries are in use.
 
 ``cor_valid``, ``cor_data``, ``cor_last`` and ``cor_tag`` are outputs of the
 output register, and ``cor_ready`` goes straight into its load enable. The
@@ -236,30 +233,48 @@ Windows
 
 A window is 256 raw beats, beat ``n`` (counted from 1) carrying channel
 ``n - 1``. The writer frames on both the count and ``raw_last``, as the
-specification's section Framing gives. A window's first beat is taken only
-when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows are in flight
-(accepted and not yet fully emitted). Later beats of a window, and the beats
-dropped after a late ``raw_last``, are taken whatever ``CTRL.RUN`` is.
-``raw_tag`` is taken from the first beat and ignored on the others.
+specification's section Framing gives. The writer takes a window's first
+beat only when ``CTRL.RUN`` is 1, a slot is free and fewer than 4 windows (2
+at 3 lanes) are in flight. A window is in flight from the edge at which its
+first beat is taken to the edge at which its beat with ``cor_last`` is loaded
+into the output register. Later beats of a window, and the beats dropped after
+a late ``raw_last``, are taken whatever ``CTRL.RUN`` is. ``raw_tag`` is taken
+from the first beat and ignored on the others.
+
+While ``RUN`` is 0 no window starts. Up to four beats of the next window are
+transferred into the skid buffer, where they wait, and ``raw_ready`` then
+stays low. The corrected stream carries only the windows already accepted,
+so after reset it stays idle until ``RUN`` is set.
 
 Windows leave in the order they were accepted. Each leaves as exactly 256
 corrected beats in channel order, with ``cor_last`` on the beat of channel 255
-and the window's tag on ``cor_tag`` in every beat. Both streams stay idle until
-``CTRL.RUN`` is set.
+and the window's tag on ``cor_tag`` in every beat.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-The block keeps pace with a hub that sends a beat in every cycle. With a
-valid list (Sheratan-XTC specification, List rules) and ``cor_ready`` held
-high, windows leave at that rate, one every 256 cycles, so the beats with
-``cor_last`` of consecutive windows are transferred 256 cycles apart.
+With 5 or more lanes the block keeps pace with a hub that sends a beat in
+every cycle. With a valid list (Sheratan-XTC specification, List rules) and
+``cor_ready`` held high, windows then leave at that rate, and in steady state
+the beats with ``cor_last`` of consecutive windows are transferred 256 cycles
+apart. With 3 or 4 lanes windows can leave more than 256 cycles apart.
 
 With ``WALK_LEAD`` at 256 the walk of a window starts on its last beat and
 issues one row a cycle. When a window is sent to an idle block, with a valid
 list and ``cor_ready`` held high, the beat of a channel closed by an entry of
 row ``r`` is transferred ``r + 10`` cycles after the window's last raw beat,
-or one cycle after the beat of the channel before it if that is later.
+or one cycle after the beat of the channel before it if that is later. The
+beats of a window closed by ``raw_last`` on its first beat leave two cycles
+later than that, and those of a window closed on its second beat one cycle
+later.
+
+With a valid list and ``cor_ready`` held high, the last corrected beat of a
+window is transferred within ``SCHED_LEN + 16`` cycles of its last raw beat
+when ``WALK_LEAD`` and ``WALK_STEP`` are set as the list compiler gives them
+(Sheratan-XTC specification, Walk) and every channel's closing row issues
+within ``SCHED_LEN + 7`` cycles of the channel's raw beat, and with the reset
+values of ``WALK_LEAD`` and ``WALK_STEP`` this holds only for lists of about
+251 rows or more.
 
 Release of a blocked walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,6 +304,10 @@ transferred.
   ``cfg_awvalid`` and ``cfg_wvalid`` are high. A master must raise
   ``cfg_wvalid`` without waiting for ``cfg_awready``.
 * ``cfg_arready`` rises only when ``cfg_arvalid`` is high.
+* The readies stay high for one ``clk_cfg`` cycle. The transaction is taken
+  at the edge that ends that cycle if its valids are still high there (both
+  ``cfg_awvalid`` and ``cfg_wvalid`` for a write). Otherwise it makes no
+  access and gets no response.
 * When a write (address and data) and a read are both waiting, they are taken
   in turn. The first such meeting after ``rst_cfg_n`` goes to the write, the
   next to the read, and so on. A transaction that waits alone is taken at once
@@ -350,7 +369,9 @@ Register map
      - ``STATUS``
      - RO
      - ``0x00000001``
-     - [0] ``IDLE``, [1] ``RUN``, [4:2] windows in flight
+     - [0] ``IDLE``, [1] ``RUN``, [4:2] windows in flight. A window leaves
+       the count at the edge at which ``WINDOWS_OUT`` counts it, and the
+       field shows the change from two edges later
    * - ``0x0018``
      - ``WINDOWS_IN``
      - RO
@@ -459,9 +480,11 @@ Counters
    * - ``WINDOWS_IN``
      - window whose first beat is taken
    * - ``WINDOWS_OUT``
-     - window whose beat with ``cor_last`` is loaded into the output register.
-       While ``cor_ready`` is low the count can lead the transfer of that beat
-       by up to two beats
+     - window whose beat with ``cor_last`` is loaded into the output register,
+       counted at the edge of that load. The register shows the new value
+       from two edges later. While ``cor_ready`` is low the count leads the
+       transfer of that beat, which waits in the output register until it is
+       taken
    * - ``EARLY_LAST``
      - window closed by ``raw_last`` on a beat before the 256th
    * - ``LATE_LAST``
@@ -480,7 +503,9 @@ Counters
      - close in a lane that has already closed all of its channels in that
        window
    * - ``ZERO_FILL``
-     - corrected beat emitted as zero because its result can no longer arrive
+     - corrected beat emitted as zero because its result can no longer
+       arrive, counted two ``clk_core`` edges after the edge at which the beat
+       is loaded into the output register
 
 Idle entries are never counted, and bad entries are not also counted as
 conflicts. Events of one cycle all add. The 16-bit counters stop at
@@ -579,24 +604,33 @@ while the logic behind it is in reset.
      - ``rst_core_n`` alone
      - ``rst_cfg_n`` alone
    * - Ports during reset
-     - ``raw_ready``, ``cor_valid``, ``cfg_awready``, ``cfg_wready`` and
-       ``cfg_arready`` are 0
+     - ``raw_ready`` and ``cor_valid`` are 0. ``cfg_awready``, ``cfg_wready``
+       and ``cfg_arready`` are ``clk_cfg`` registers, so a request can still
+       be taken at the first ``clk_cfg`` edge after the core reset takes
+       effect. It is answered with SLVERR and makes no access. From that
+       edge on the readies are 0 until the release
      - Every ``cfg_*`` output is 0
    * - Transfers in progress
      - The raw window being received and the corrected window being sent are
-       cut off. A control transaction taken and not yet answered is answered
-       with SLVERR and read data 0. A list write so answered may or may not
-       have been performed, and the row is then wholly old or wholly new
+       cut off. A control transaction whose response is presented no later
+       than the ``clk_core`` edge at which the core reset takes effect keeps
+       its normal outcome. A transaction still unanswered at that edge is
+       answered with SLVERR and read data 0. A list write so answered may or
+       may not have been performed, and the row is then wholly old or wholly
+       new
      - A transaction in progress is abandoned without a response. Its access
-       to the core may or may not have taken effect, and never partly
+       to the core may or may not have taken effect, and never partly. A
+       transaction whose valids fall with the reset before an edge at which
+       valid and ready are both high makes no access
    * - State after reset
      - Registers at their reset values, counters 0, ``RUN`` 0. List contents
        kept
      - Core registers, datapath and streams unaffected
    * - First access after reset
-     - A raw beat offered in the first cycle after release is taken once
-       ``RUN`` has been set and ``raw_ready`` is high. A control transaction is
-       taken once the readies rise, within 4 ``clk_cfg`` cycles of the release
+     - A raw beat offered in the first cycle after release is transferred
+       once ``raw_ready`` is high and starts a window once ``RUN`` has been
+       set. A control transaction is taken once the readies rise, within 4
+       ``clk_cfg`` cycles of the release
      - A transaction offered in the first ``clk_cfg`` cycle after release is
        taken normally once its readies rise, within 4 ``clk_cfg`` cycles of the
        release

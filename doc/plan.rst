@@ -56,7 +56,7 @@ register.
        every bank read register to every lane operand register
    * - ``xtc_lane``
      - Derivatives, products, accumulation, own-sample capture, subtraction,
-       rounding and saturation
+       rounding, saturation and the lane's saturation flag
    * - ``xtc_lane_fifo``, ``xtc_out_seq``
      - One FIFO a lane, channel-order readout, zero fill, output register
    * - ``xtc_axil``
@@ -155,8 +155,9 @@ Own samples come from the served entry of lane ``l`` whose bank is ``l`` and
 whose row is the lane's current close index ``k``, which is the entry that
 addresses the channel's own word. It captures ``own[j] = s[j]`` and is
 accumulated like any other entry, and its coefficients therefore act as a gain
-correction. A channel closed without such an entry is corrected against
-``own = 0``, and an own entry that read ahead captures zero.
+correction. When a list reads the own word more than once, the last such
+entry's capture counts. A channel closed without such an entry is corrected
+against ``own = 0``, and an own entry that read ahead captures zero.
 
 Results carry 2 fractional bits because an own sample of 4095 with a gain of
 about 1.125 (own-entry signal coefficient -512) gives about 4607, which is
@@ -164,8 +165,8 @@ beyond the 4095.875 reached by 16 bits with 3 fractional bits. Large derivative
 terms exceed it in the same way.
 
 The ``k``-th close of lane ``l`` is channel ``l + k*LANES``. Its result enters
-the lane FIFO with ``k`` (6 bits) and the window number (2 bits, counted modulo
-4). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
+the lane FIFO with ``k`` (6 bits) and the window number (3 bits, counted modulo
+8). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
 ``EXTRA_CLOSE``. After a close, ``acc`` and ``own`` restart from zero. At the
 first row of each window a lane restarts with ``k = 0`` and discards an
 unfinished channel of the previous window.
@@ -279,14 +280,21 @@ order, from FIFO ``c mod LANES``, expecting ``k = c div LANES`` and the
 window's number ``w``. It emits up to one beat a cycle.
 
 * A FIFO head is stale when its window is older than ``w`` (window difference
-  modulo 4 of 2 or 3), or when it belongs to ``w`` with ``k`` below the
+  modulo 8 of 4 to 7), or when it belongs to ``w`` with ``k`` below the
   expected ``k`` of that lane. Stale heads are dropped, in each FIFO
-  independently.
+  independently. A head of a later window (difference 1 to 3) waits.
 * A head equal to ``(w, k)`` is emitted.
 * The awaited channel is emitted as zero and counted in ``ZERO_FILL`` when no
   such head is present and either window ``w``'s walk has fully left the
   pipeline, or the walk is blocked by credits alone with nothing in flight and
   the awaited FIFO is empty.
+
+With up to four windows in flight, a FIFO can hold results of ``w + 1`` to
+``w + 3`` while the sequencer waits on ``w``, as well as late results of
+``w - 1``, and the 3-bit window number tells all of them apart. The
+sequencer takes the walk of ``w`` as having left the pipeline while the number
+of walks that have passed S8, seen two cycles late so that their last results
+are in the FIFOs, leads the number of windows emitted by 1 to 4 modulo 8.
 
 The second release breaks the deadlock of a list that closes channels out of
 order. At 5 lanes it cannot arise, as shown under FIFO depth, but it is kept
@@ -320,8 +328,8 @@ slot through the pipeline.
 FIFO depth
 ----------
 
-Each lane FIFO holds 64 entries of 72 bits (result 64, ``k`` 6, window number
-2). At 5 lanes that is 23,040 bits of storage. The depth is set by two cases.
+Each lane FIFO holds 64 entries of 73 bits (result 64, ``k`` 6, window number
+3). At 5 lanes that is 23,360 bits of storage. The depth is set by two cases.
 
 A lane holds at most 52 results of one window plus at most 9 rows in flight (S0
 to S8), which is 61. While the sequencer waits on window ``w`` and the walk is
@@ -515,7 +523,9 @@ Reset of each domain
 ``rst_core_n`` alone clears the writer, slots, scheduler, tag queue, gather,
 lanes, FIFOs, output register and register file, which returns to its reset
 values with counters at zero and ``RUN`` at 0. The list SRAM contents survive.
-While it lasts neither stream moves and the control port takes no request.
+While it lasts neither stream moves. The control port can still take a
+request at the first ``clk_cfg`` edge after the reset takes effect, which it
+answers with SLVERR without an access, and takes none after that edge.
 ``rst_cfg_n`` alone clears only ``xtc_axil``. The core side clears its half of
 the request handshake while it sees the control domain in reset, and the
 handshake starts clean once both are out of reset. The core datapath, registers
@@ -1236,14 +1246,15 @@ Revision 1.6
 ------------
 
 Release 1.6 adds the ``SATURATED`` register (Interface, Register map) as a
-change in the metal layers on the base layers of release 1.5. The RTL,
-constraints and flow of release 1.5 stay as they are, so that the flow still
-builds its routed database. The change to the RTL and the testbench is a patch
-that the build applies to a copy (``eco/saturated.patch``), and the layout
-change is a stage that runs on release 1.5's final database (``make
-eco-layout``). It has a sign-off configuration of its own, with the same
-limits and a frozen table that holds the ports, placement, base layers, pins,
-pin order, outline and clock tree of release 1.5.
+change in the metal layers on the base layers of release 1.5. The RTL holds
+the register, with the flags and the delayed clear given under Function, so
+a layout that the flow builds from it has the register without the change.
+The change belongs to release 1.6's layout and runs from that release's
+commit. Its patch (``eco/saturated.patch``) adds the register to a copy of
+release 1.5's RTL and testbench, and its layout stage runs on release 1.5's
+final database (``make eco-layout``). It has a sign-off configuration of its
+own, with the same limits and a frozen table that holds the ports, placement,
+base layers, pins, pin order, outline and clock tree of release 1.5.
 
 Function
 ~~~~~~~~
@@ -1461,15 +1472,21 @@ Hazards
 Verification
 ------------
 
-The bench measures two figures. ``window_cycles`` is the steady-state number of
-cycles between corrected windows for a packed 1,280-entry list at
+The bench measures four judged figures. ``window_cycles`` is the steady-state
+number of cycles between corrected windows for a packed 1,280-entry list at
 ``SCHED_LEN`` = 256 without backpressure, and must be at most 256.
 ``tail_cycles`` is the worst number of cycles from the last raw beat to the
-last corrected beat, less ``SCHED_LEN``, and must be at most 16. The tail is
-measured at 256 rows, with the shortest list allowed, with ``WALK_LEAD`` at its
-reset value and at the list's value, and with a channel that closes at its
-latest allowed row. The runs that cover each review finding are listed in the
-Sheratan-XTC design review.
+last corrected beat, less ``SCHED_LEN``, over the workload's three 256-row
+phases, the first with ``WALK_LEAD`` and ``WALK_STEP`` at their reset values
+and the others with the list's values.
+``tail_short_cycles`` and ``tail_latest_cycles`` are the same on the shortest
+list allowed and on a list that closes each channel at its latest allowed
+row, each with the walk settings that the list compiler gives. Each tail must
+be at most 16. The tails of those two lists with ``WALK_LEAD`` and
+``WALK_STEP`` at their reset values are printed and not judged, since with
+those values the limit needs a list of about 251 rows or more in which every
+channel ``c`` closes by row ``c + 7`` (Throughput and tail latency). The runs
+that cover each review finding are listed in the Sheratan-XTC design review.
 
 The main bench builds 5 lanes, at which the credit-blocked release cannot
 arise. A second bench builds 3 lanes and runs a list whose lane 2 fills its

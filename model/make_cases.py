@@ -483,6 +483,32 @@ def case_err_release(random):
     return CompiledList(rows, length, walk_lead, walk_step), plain_windows(random, 1), 0
 
 
+def case_err_release_late(random):
+    # 3 lanes: lanes 1 and 2 close k 0 to 63 in rows 0 to 63 and fill their FIFOs, so the
+    # walk stops on credits and channel 0 is released before lane 0's first close in row
+    # 64 issues. That late result is dropped. Lane 0's closes of k 0 and 1 add nothing,
+    # so channel 3, which the release can also take, reads zero either way, and k 2 to
+    # 85 must come out exact.
+    lanes = 3
+    rows = [[IDLE] * lanes for _ in range(256)]
+
+    def own_close(row, c):
+        _, signal, derivative = own_entry(random, c)
+        rows[row][c % lanes] = encode_entry(c % lanes, c // lanes, signal, derivative, 1)
+
+    for k in range(64):
+        own_close(k, k * lanes + 1)
+        own_close(k, k * lanes + 2)
+    for k in range(2):
+        rows[64 + k][0] = encode_entry(IDLE_BANK, 0, 0, 0, 1)
+    for k in range(2, lane_channels(0, lanes)):
+        own_close(64 + k, k * lanes)
+    for k in range(64, lane_channels(1, lanes)):
+        own_close(86 + k, k * lanes + 1)
+        own_close(86 + k, k * lanes + 2)
+    return CompiledList(rows, 171, 256, 16), plain_windows(random, 1), 0
+
+
 def case_framing_early(random):
     tags = window_tags(random, 2)
     beats = window_beats(tags[0], [raw_channel(random) for _ in range(200)])
@@ -740,12 +766,13 @@ CASES = [
     ("close_early", case_close_early),
     ("close_late", case_close_late),
     ("window_alias", case_window_alias),
+    ("err_release_late", case_err_release_late),
 ]
 SUFFIXES = (".list.hex", ".raw.hex", ".exp.hex", ".cfg.hex")
 CLAMP_SUFFIX = ".clamp.hex"
 
 # cases whose lists are written for another number of lanes
-CASE_LANES = {"err_release": 3, "clamp_lanes3": 3}
+CASE_LANES = {"err_release": 3, "clamp_lanes3": 3, "err_release_late": 3}
 
 
 def run_windows(compiled, beats, lanes, lengths):

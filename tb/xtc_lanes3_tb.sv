@@ -24,6 +24,7 @@ module xtc_lanes3_tb;
   localparam logic [13:0] ADDR_WINDOWS_OUT = 14'h001c;
   localparam logic [13:0] ADDR_COUNT_CLEAR = 14'h0020;
   localparam logic [13:0] ADDR_EARLY_LAST = 14'h0024;
+  localparam logic [13:0] ADDR_ZERO_FILL = 14'h003c;
   localparam logic [13:0] ADDR_SATURATED = 14'h0040;
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 + LANES;
 
@@ -108,7 +109,7 @@ module xtc_lanes3_tb;
   real period_ns = 6.25;
   int errors = 0;
   int cycle = 0;
-  int watchdog_cycles = 40000;
+  int watchdog_cycles = 60000;
   int seed = 1;
   bit [31:0] random_state;
 
@@ -338,7 +339,11 @@ module xtc_lanes3_tb;
   endfunction
 
   // one pass of the case, from cleared counters
-  task automatic play_case(int gaps, int ready);
+  // released_most above 0 lets ZERO_FILL exceed the case's count by 1 to released_most,
+  // for channels that a release emits as zero and whose late results read zero as well
+  task automatic play_case(int gaps, int ready, int released_most = 0);
+    logic [31:0] zero_fill;
+    int response;
     write_register(ADDR_COUNT_CLEAR, 32'h0);
     write_register(ADDR_CTRL, 32'h1);
     raw_gap_percent = gaps;
@@ -355,8 +360,18 @@ module xtc_lanes3_tb;
     wait_idle();
     read_expect(ADDR_WINDOWS_IN, 32'hffff_ffff, case_config[5]);
     read_expect(ADDR_WINDOWS_OUT, 32'hffff_ffff, case_config[5]);
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < 6; i++)
       read_expect(ADDR_EARLY_LAST + 14'(4 * i), 32'hffff, case_config[6 + i]);
+    if (released_most == 0) begin
+      read_expect(ADDR_ZERO_FILL, 32'hffff, case_config[12]);
+    end else begin
+      axi_read(ADDR_ZERO_FILL, zero_fill, response);
+      if (response != OKAY || zero_fill[15:0] <= case_config[12]
+          || zero_fill[15:0] > case_config[12] + released_most)
+        fail($sformatf("read of %h answered %0d: expected %0d to %0d, got %0d", ADDR_ZERO_FILL, response,
+                       case_config[12] + 1, case_config[12] + released_most, zero_fill[15:0]));
+      $display("INFO channels released: %0d", zero_fill[15:0] - case_config[12]);
+    end
     read_expect(ADDR_SATURATED, 32'hffff_ffff, clamped_lanes());
     $display("INFO pass with %0d%% raw gaps and cor_ready %0d%%: %0d beats out by cycle %0d",
              gaps, ready, exp_pointer, cycle);
@@ -379,6 +394,12 @@ module xtc_lanes3_tb;
     // the second pass shows that the block runs on, with the stream timing changed
     play_case(0, 100);
     play_case(20, 60);
+
+    // channel 0 is released and its result comes after, so the sequencer must drop it
+    load_case("tests/cases/err_release_late");
+    load_list();
+    play_case(0, 100, 2);
+    play_case(20, 60, 2);
 
     // every lane clamps, and SATURATED has no bit from LANES up
     load_case("tests/cases/clamp_lanes3");

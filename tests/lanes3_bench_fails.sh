@@ -41,6 +41,10 @@ expect release_once 1 "BENCH FAIL .*watchdog" --rtl "$work/release_once.rtl"
 mutate never_blocked xtc_scheduler.sv 's/walk_blocked <= walk_active & row_ready & ~credits_ok & (in_flight == 4.d0);/walk_blocked <= 1'"'"'b0;/'
 expect never_blocked 1 "BENCH FAIL .*watchdog" --rtl "$work/never_blocked.rtl"
 
+# stale heads are never dropped, so the late result of a released channel blocks its FIFO
+mutate never_stale xtc_out_seq.sv 's/stale\[f\] = head_valid\[f\] && (window_offset\[2\] || (window_offset == 3.d0 && head_entry\[f\]\[69:64\] < expected_k\[f\]));/stale[f] = 1'"'"'b0;/'
+expect never_stale 1 "BENCH FAIL .*watchdog" --rtl "$work/never_stale.rtl"
+
 # one RTL file missing
 mkdir -p "$work/missing.rtl"
 cp rtl/*.sv "$work/missing.rtl/"

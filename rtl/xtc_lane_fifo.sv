@@ -1,9 +1,11 @@
 module xtc_lane_fifo #(
-  parameter int WIDTH = 72,
+  parameter int WIDTH = 73,
+  parameter int TAG_BITS = 9,
   parameter int DEPTH = xtc_pkg::FIFO_DEPTH,
   localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
-  localparam int BYTES = (WIDTH + 7) / 8
+  localparam int DATA_BITS = WIDTH - TAG_BITS,
+  localparam int BYTES = (DATA_BITS + 7) / 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -60,13 +62,13 @@ module xtc_lane_fifo #(
     assign storage[i] = entry;
   end
 
-  // read multiplexer, a copy of the read pointer per byte
+  // read multiplexer of the data, a copy of the read pointer per byte
   // Each copy selects the 64 entries of one byte only, so its select trees stay
-  // short and local instead of spanning all 72 bits of the FIFO on the path into
+  // short and local instead of spanning the whole data word on the path into
   // cor_data. Synthesis keeps registers as written, so the copies are not merged.
   for (genvar b = 0; b < BYTES; b++) begin : g_byte
     localparam int LOW = 8 * b;
-    localparam int BITS = (WIDTH - LOW < 8) ? WIDTH - LOW : 8;
+    localparam int BITS = (DATA_BITS - LOW < 8) ? DATA_BITS - LOW : 8;
 
     logic [POINTER_BITS-1:0] read_select;
 
@@ -82,6 +84,47 @@ module xtc_lane_fifo #(
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_select == read_pointer[POINTER_BITS-1:0]);
   end
+
+  // head tag, held in a register
+  // The sequencer's head checks start from this register rather than from the
+  // read multiplexer, which would put two multiplexers and the checks in series
+  // on the path into cor_data. The register follows every write into the head
+  // entry, with the test enable's writes included, and at a pop it takes the
+  // next entry's tag, selected ahead of the pop, or the tag written into that
+  // entry in the same cycle.
+  logic [POINTER_BITS-1:0] tag_select;
+  logic [TAG_BITS-1:0]     head_tag;
+  logic [TAG_BITS-1:0]     tag_next;
+  logic                    write_at_head;
+  logic                    write_at_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_select <= POINTER_BITS'(1);
+    end else if (pop) begin
+      tag_select <= tag_select + 1'b1;
+    end
+  end
+
+  assign write_at_head = test_enable | (write & (write_pointer[POINTER_BITS-1:0] == read_pointer[POINTER_BITS-1:0]));
+  assign write_at_next = test_enable | (write & (write_pointer[POINTER_BITS-1:0] == tag_select));
+  assign tag_next = write_at_next ? write_entry[DATA_BITS +: TAG_BITS] : storage[tag_select][DATA_BITS +: TAG_BITS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_tag <= '0;
+    end else if (pop) begin
+      head_tag <= tag_next;
+    end else if (write_at_head) begin
+      head_tag <= write_entry[DATA_BITS +: TAG_BITS];
+    end
+  end
+
+  assign head_entry[DATA_BITS +: TAG_BITS] = head_tag;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tag_select == read_next[POINTER_BITS-1:0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   head_valid |-> head_tag == storage[read_pointer[POINTER_BITS-1:0]][DATA_BITS +: TAG_BITS]);
 
   assign head_valid = write_pointer != read_pointer;
   assign count = COUNT_BITS'(write_pointer - read_pointer);

@@ -47,7 +47,6 @@ if {[catch {read_sdc $sdc_file} message]} {
   finish
 }
 set_propagated_clock [all_clocks]
-unset_timing_derate
 
 # core_clock and control_clock are taken by the constraints
 set core_name clk_core
@@ -75,7 +74,10 @@ if {$spef_dir ne ""} {
   set parasitics "estimated from placement, clock wires on [join $clock_trunk_layers {, }]"
 }
 puts "clock report: $database ([clock format [file mtime $database] -format {%Y-%m-%d %H:%M}]),\
-  constraints $sdc_file, parasitics $parasitics, derates removed"
+  constraints $sdc_file, parasitics $parasitics"
+
+# constraint files in the order that they are scanned
+set constraint_files [lsort [glob -nocomplain [file dirname $sdc_file]/*.sdc [file dirname $sdc_file]/*.tcl]]
 
 # sinks of a clock: register clock pins, and the SRAM clock pins apart
 proc clock_sinks {clock} {
@@ -91,12 +93,17 @@ proc clock_sinks {clock} {
   return [list $registers $macros]
 }
 
-proc rise_arrival {pin clock corner} {
+# early and late rising arrival, or an empty list
+proc rise_arrivals {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
-    return ""
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return {}
   }
-  return $late
+  return [list $early $late]
+}
+
+proc rise_arrival {pin clock corner} {
+  return [lindex [rise_arrivals $pin $clock $corner] 1]
 }
 
 proc statistics {times} {
@@ -127,7 +134,58 @@ if {$failures > 0} {
   finish
 }
 
-# insertion delay and skew by corner
+# insertion delay and skew with OCV
+# The slow corner's targets include the constraints' derate. Insertion is the
+# latest late-derated arrival and skew the spread of the late arrivals over
+# all sinks. The earliest early-derated arrival is shown beside them.
+set derated_latest [dict create]
+puts "slow corner with the constraints' derates, late arrivals"
+puts [format "%-6s %-9s %-10s %6s %8s %7s %7s %7s %7s" corner clock sinks count earliest min mean max skew]
+foreach clock [list $core_name $config_name] {
+  lassign [dict get $sinks $clock] registers macros
+  set early_times {}
+  set late_times {}
+  foreach pin [concat $registers $macros] {
+    set times [rise_arrivals $pin $clock slow]
+    if {[llength $times] == 2} {
+      lappend early_times [lindex $times 0]
+      lappend late_times [lindex $times 1]
+    }
+  }
+  if {[llength $late_times] < [llength $registers] + [llength $macros]} {
+    verdict arrival 0 "slow $clock: [expr {[llength $registers] + [llength $macros] - [llength $late_times]}]\
+      clock pins have no rising arrival with the derates"
+    continue
+  }
+  set earliest [lindex [lsort -real $early_times] 0]
+  lassign [statistics $late_times] low mean high skew
+  set latest_index [lsearch -exact -real $late_times $high]
+  dict set derated_latest $clock [list [lindex [concat $registers $macros] $latest_index] $high]
+  puts [format "%-6s %-9s %-10s %6d %8.3f %7.3f %7.3f %7.3f %7.3f" slow $clock "all sinks" \
+    [llength $late_times] $earliest $low $mean $high $skew]
+  verdict insertion [expr {$high <= $insertion_limit}] \
+    [format "slow %s latest sink %.3f ns with the late derate (%.1f allowed)" $clock $high $insertion_limit]
+  verdict skew [expr {$skew <= $skew_limit}] \
+    [format "slow %s over all sinks %.3f ns between late arrivals (%.1f allowed); earliest early arrival %.3f ns" \
+      $clock $skew $skew_limit $earliest]
+}
+
+# nominal arrivals
+# the fast corner's limits and the SRAM leads and clock match of both corners
+# are read without derates. The slow corner's nominal figures are shown only
+unset_timing_derate
+
+# the same latest sink without derates, which shows that the constraints
+# derate the clock paths at all
+dict for {clock entry} $derated_latest {
+  lassign $entry pin derated
+  set nominal [rise_arrival $pin $clock slow]
+  set ratio [expr {$nominal > 0 ? $derated / $nominal : 0}]
+  verdict derate [expr {$ratio > 1.001}] [format "slow %s latest sink %s %.3f ns nominal, %.3f derated (%.3f times)" \
+    $clock [get_full_name $pin] $nominal $derated $ratio]
+}
+
+puts "nominal delays, derates removed"
 puts [format "%-6s %-9s %-10s %6s %7s %7s %7s %7s" corner clock sinks count min mean max skew]
 foreach corner $corners {
   foreach clock [list $core_name $config_name] {
@@ -167,10 +225,15 @@ foreach corner $corners {
       puts [format "%-6s %-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f" $corner $clock "with SRAMs" \
         [llength $all_times] $low $all_mean $high $skew]
     }
-    verdict insertion [expr {$high <= $insertion_limit}] \
-      [format "%s %s latest sink %.3f ns (%.1f allowed)" $corner $clock $high $insertion_limit]
-    verdict skew [expr {$skew <= $skew_limit}] \
-      [format "%s %s over all sinks %.3f ns (%.1f allowed)" $corner $clock $skew $skew_limit]
+    if {$corner eq "slow"} {
+      puts [format "%-12s      slow %s latest sink %.3f ns, over all sinks %.3f ns, nominal" \
+        insertion $clock $high $skew]
+    } else {
+      verdict insertion [expr {$high <= $insertion_limit}] \
+        [format "%s %s latest sink %.3f ns (%.1f allowed)" $corner $clock $high $insertion_limit]
+      verdict skew [expr {$skew <= $skew_limit}] \
+        [format "%s %s over all sinks %.3f ns (%.1f allowed)" $corner $clock $skew $skew_limit]
+    }
     set clock_leads {}
     foreach item $macro_times {
       lassign $item name time
@@ -229,7 +292,7 @@ foreach corner $corners {
 
 # clock slew, where the constraints limit it
 set slew_limit ""
-foreach file [lsort [glob -nocomplain [file dirname $sdc_file]/*.sdc [file dirname $sdc_file]/*.tcl]] {
+foreach file $constraint_files {
   set channel [open $file]
   set number 0
   while {[gets $channel line] >= 0} {

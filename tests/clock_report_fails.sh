@@ -49,6 +49,11 @@ find "$(dirname "$sdc")" -maxdepth 1 -type f -exec cp {} "$work/constraints/" \;
 echo "set_max_transition -clock_path 0.1 [all_clocks]" >>"$work/constraints/$(basename "$sdc")"
 expect slew_limit 1 "^slew +FAIL +slow clk_core .* over 0.100" "$tree" "$work/constraints/$(basename "$sdc")"
 
+mkdir -p "$work/nominal"
+find "$(dirname "$sdc")" -maxdepth 1 -type f -exec cp {} "$work/nominal/" \;
+sed -i '/set_timing_derate/d' "$work/nominal/"*
+expect no_derate 1 "^derate +FAIL +slow clk_core .*1.000 times" "$tree" "$work/nominal/$(basename "$sdc")"
+
 expect missing_database 1 "^database +FAIL .*not found" "$work/none.odb" "$sdc"
 
 echo "$passed passed, $failed failed"

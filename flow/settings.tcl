@@ -63,12 +63,12 @@ set north_east_pins {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}
 
 # power grid
 set rail_width 0.44
-set metal4_strap_width 1.2
-set metal4_strap_pitch 48.0
 set metal5_strap_width 1.4
 set metal5_strap_pitch 25.2
 set top_strap_width 6.0
 set top_strap_pitch 96.0
+set feed_stack_width 1.2
+set feed_top_cuts 5
 
 # floorplan check
 set utilization_ceiling 0.72
@@ -77,6 +77,11 @@ set sandwich_channel_range {120 160}
 # the columns take 54 to 56% of the core height
 set macro_share_max 0.58
 set scan_chain_spread 1
+# supply shapes stand only on the grid's layers, and between them only as the
+# pads of via stacks, of which the longest reaches 2.1 um to its landing band
+set grid_layers {Metal1 Metal5 TopMetal1}
+set grid_pad_layers {Metal2 Metal3 Metal4}
+set grid_pad_limit 2.5
 
 # placement
 set place_density 0.70

@@ -571,6 +571,47 @@ foreach net_name [list $supply_power $supply_ground] {
 report supply [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] :
   "$supply_power and $supply_ground pins on TopMetal1, none on TopMetal2, SRAM supply pins on their nets, grids connected"}]
 
+# grid layers: rails and straps on the grid's own layers, and between them
+# nothing longer than a via stack's pad
+set problems {}
+set faults 0
+set pads 0
+set counts [dict create]
+foreach net_name [list $supply_power $supply_ground] {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set length [um [expr {max([$box dx], [$box dy])}]]
+      if {$layer in $grid_layers} {
+        dict incr counts $layer
+      } elseif {$layer in $grid_pad_layers && $length <= $grid_pad_limit} {
+        incr pads
+      } else {
+        incr faults
+        if {$faults <= 3} {
+          lappend problems [format "%s strap of %s at %.3f %.3f, %.1f um long" $layer $net_name \
+            [um [$box xMin]] [um [$box yMin]] $length]
+        }
+      }
+    }
+  }
+}
+foreach layer $grid_layers {
+  if {![dict exists $counts $layer]} {
+    lappend problems "no supply shape on $layer"
+  }
+}
+if {$faults > 3} {
+  lappend problems "[expr {$faults - 3}] more shapes off the grid's layers"
+}
+report grid [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] :
+  [format "%s; %d via stack pads on %s, none over %.1f um" \
+    [join [lmap layer $grid_layers {format "%d shapes on %s" [dict get $counts $layer] $layer}] ", "] \
+    $pads [join $grid_pad_layers /] $grid_pad_limit]}]
+
 # routing layers of the settings and of any wire already drawn
 set problems {}
 lassign [split $signal_layer_range -] bottom_layer top_layer

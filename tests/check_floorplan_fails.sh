@@ -43,7 +43,7 @@ expect placement_intact place 0 "^CHECK PASS" "$placed"
 expect tree_intact cts 0 "^CHECK PASS" "$tree"
 
 # bad copies
-for kind in pin macro strap padding; do
+for kind in pin macro strap metal4_strap metal2_strap padding; do
   mutate "$floorplan" $kind
 done
 mutate "$tree" chain
@@ -52,6 +52,8 @@ mutate "$placed" spare
 expect moved_pin floorplan 1 "^pins +FAIL .*south pin 0 is raw_data\[1\], expected raw_data\[0\]" "$work/pin.odb"
 expect flipped_macro floorplan 1 "^macros +FAIL .* is R0, not MX" "$work/macro.odb"
 expect strap_on_reserved_track floorplan 1 "^reserved +FAIL .*Metal5 shape of VDD" "$work/strap.odb"
+expect metal4_strap floorplan 1 "^grid +FAIL .*Metal4 strap of VDD" "$work/metal4_strap.odb"
+expect metal2_strap floorplan 1 "^grid +FAIL .*Metal2 strap of VSS" "$work/metal2_strap.odb"
 expect abutting_padded_cells place 1 "^padding +FAIL .* 1 abutting" "$work/padding.odb"
 expect missing_spares place 1 "^spares +FAIL .*cells farther than 210 um from a group" "$work/spare.odb"
 expect broken_chain cts 1 "^scan chains +FAIL .*chain 0 stops after 0 flops" "$work/chain.odb"

@@ -27,6 +27,30 @@ switch $::env(MUTATE_KIND) {
     set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
     odb::dbSBox_create $swire [$tech findLayer Metal5] [$die xMin] 209300 [$die xMax] 210700 STRIPE
   }
+  metal4_strap {
+    # a VDD strap on Metal4 over the core's height, through the pads of one
+    # column of rail feeds
+    set net [$block findNet VDD]
+    set core [$block getCoreArea]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4"} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          break
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer Metal4] [expr {$x - 600}] [$core yMin] [expr {$x + 600}] [$core yMax] STRIPE
+  }
+  metal2_strap {
+    # a VSS strap on Metal2, 20 um long, beside the core's south-west corner
+    set core [$block getCoreArea]
+    set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    set x [expr {[$core xMin] + 60000}]
+    odb::dbSBox_create $swire [$tech findLayer Metal2] $x [expr {[$core yMin] + 20000}] [expr {$x + 400}] \
+      [expr {[$core yMin] + 40000}] STRIPE
+  }
   padding {
     # two padded cells abut in the first row of the core
     source flow/settings.tcl

@@ -46,7 +46,7 @@ Pins
 
 Every signal pin is a Metal4 rectangle 0.2 um wide and 1.0 um deep on the
 0.48 um track grid, touching the die edge. No pin sits on a reserved track or
-under a Metal4 supply strap. The east and west edges carry no pins.
+in a column of the grid's via stacks. The east and west edges carry no pins.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ under a Metal4 supply strap. The east and west edges carry no pins.
 
 Within a bus the bits rise with x. The south pins stand about 18.9 um apart,
 and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
-The north pins stand 1.92 um apart, moved by a track where a strap or a
+The north pins stand 1.92 um apart, moved by a track where a via stack or a
 reserved track is in the way. The exact order, with each pin's layer,
 position and width, is written from the database into ``xtc_pins.csv`` of
 the hand-off (``release-1.0``).
@@ -104,17 +104,20 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``. Its grid
-has Metal1 rails along the rows, Metal4 straps 1.2 um wide every 48 um, Metal5
-straps 1.4 um wide every 25.2 um and vertical TopMetal1 straps 6 um wide every
-96 um. The TopMetal1 straps are the supply pins. The SRAM supplies
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and ``VSS``
-inside the block.
+has Metal1 rails along the rows, vertical TopMetal1 straps 6 um wide every
+96 um and Metal5 straps 1.4 um wide, one of each net every 201.6 um and one
+every 25.2 um over the SRAMs. The TopMetal1 straps are the supply pins. No
+strap runs on Metal2 to Metal4. The rails reach the TopMetal1 straps of their
+net through via stacks, whose Metal4 pads reach at most 2.5 um along the
+stack to a Metal5 landing clear of the reserved tracks. The
+SRAM supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and
+``VSS`` inside the block.
 
 =======  ===========  ======  ============================================
 Net      Layer        Shapes  Strap centres (x, um)
 =======  ===========  ======  ============================================
-``VDD``  TopMetal1    35      28.8 + 96 k, k = 0 to 32, and two short
-                              straps at 3125.24
+``VDD``  TopMetal1    34      28.8 + 96 k, k = 0 to 32, and a short
+                              strap at 3126.32 (y = 1297.8 to 1764.0)
 ``VSS``  TopMetal1    33      76.8 + 96 k, k = 0 to 32
 =======  ===========  ======  ============================================
 
@@ -123,7 +126,7 @@ grid of horizontal TopMetal2 straps 30 um wide, with a ``VDD`` strap every
 200 um and a ``VSS`` strap midway between, at the centres below counted
 from the block origin. The chip's grid must drop TopVia2 vias wherever one of
 its straps crosses a TopMetal1 strap of the same net, and must cross every
-TopMetal1 strap of both nets, the two short ``VDD`` straps included.
+TopMetal1 strap of both nets, the short ``VDD`` strap included.
 
 =======  ==========================  ======================  ===========
 Net      TopMetal2 centres (y, um)   Straps over the block   Crossings

@@ -645,10 +645,12 @@ total                                                           about 400
 ==============================================================  =================
 
 With a Metal4 pitch of 0.48 um and one track in five reserved, a channel offers
-about 1.67 free Metal4 tracks per micron. At 250 um that is 416 tracks and
-Metal4 alone carries the channel. At 200 um it is 333, and the rest must find
-Metal2 between the channel's own cells (list entry registers, hold delay cells
-and address logic). Below about 200 um the channels no longer carry the
+1.67 free Metal4 tracks per micron. The rail feed stacks under the TopMetal1
+straps, a column every 48 um, each take the four free tracks between two
+reserved tracks, which leaves about 1.58 tracks per micron. At 250 um that is
+396 tracks and Metal4 alone about carries the channel. At 200 um it is 317,
+and the rest must find Metal2 between the channel's own cells (list entry
+registers, hold delay cells and address logic). Below about 200 um the channels no longer carry the
 north-south routes. Channels of 200 um set a minimum core width of about
 2.79 mm, which 60% utilization at 1.6:1 reaches at about 1.7 mm2 of cells.
 
@@ -1020,13 +1022,31 @@ part of the flow.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, Metal5 straps and TopMetal1 straps,
-which are the block's supply pins. Metal5 straps are at most about 1.4 um wide,
-so that each fits between two reserved Metal5 tracks (2.1 um apart at the
-0.42 um pitch). They cross the SRAMs' Metal4 supply pins, and ``VDDARRAY!``
-joins ``VDD``. TopMetal2 is left to the chip, so its spacing rule has nothing
-to judge in the block. The static IR drop is at most 3% on each of ``VDD`` and
-``VSS``. The block is one level with no hierarchy, so flat timing across
+The grid has Metal1 rails along the rows, vertical TopMetal1 straps 6 um wide
+every 96 um, which are the block's supply pins, and Metal5 straps 1.4 um wide.
+No strap runs on Metal2 to Metal4. Each Metal5 strap fits between two
+reserved Metal5 tracks (2.1 um apart at the 0.42 um pitch). Over each SRAM,
+Metal5 straps of its own every 25.2 um cross its Metal4 supply pins, and
+``VDDARRAY!`` joins ``VDD``. Elsewhere a Metal5 strap of each net every
+201.6 um joins the TopMetal1 straps, and the rest of Metal5 is left to the
+signals, whose east-west routes over the SRAMs need it.
+
+Every rail is fed by a via stack under each TopMetal1 strap of its net that
+crosses it, except within 40 um of an SRAM's side, where a channel's buses
+leave, if the rail has other crossings. The stack is 1.2 um wide and stands
+between two reserved Metal4 tracks. The rails
+lie 3.78 um apart, so in three rows of five a Metal5 landing straight above
+the rail would lie on a reserved Metal5 track or within the spacing of one.
+There the stack's Metal4 pad reaches up or down, by at most 2.5 um, to the
+nearest Metal5 band between reserved tracks, and the stack lands in that band
+on its own pad or on a Metal5 strap of its net. The rails beside the east
+SRAM column, which no ``VDD`` TopMetal1 strap crosses, have a short
+TopMetal1 strap of their own, joined to the next full strap by Metal5
+links. A stack carries a few microamperes, so its vias add little to the
+drop.
+
+TopMetal2 is left to the chip, so its spacing rule has nothing to judge in
+the block. The static IR drop is at most 3% on each of ``VDD`` and ``VSS``. The block is one level with no hierarchy, so flat timing across
 levels does not apply, but the chip's own drop from its pads to the block's
 pins adds to the block's. Sign-off therefore feeds each rail only where the
 chip's TopMetal2 straps cross the block's TopMetal1 straps, under the chip

@@ -31,8 +31,8 @@ proc strap_offset {core_edge step pitch} {
 # TopMetal1 straps reach the rails only through the via stacks added below
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
-  -offset [strap_offset $core_ly $reserved_step_y $metal5_strap_pitch]
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $core_metal5_strap_pitch \
+  -offset [strap_offset $core_ly $reserved_step_y $core_metal5_strap_pitch]
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 pdngen
 
 # rail feeds
-# Every rail gets a via stack under each TopMetal1 strap of its net. Rails lie
+# Rails reach the TopMetal1 straps of their net through via stacks. Rails lie
 # every 3.78 um and the reserved Metal5 tracks every 2.1 um, so in three rows
 # of five a landing straight above the rail would touch a reserved track or
 # its spacing. The stack's Metal4 pad therefore reaches up or down to the
@@ -95,9 +95,14 @@ set via3 [array_via feed_via3 Metal3 Via3 Metal4 190 220 3 {50 5} {95 50} via3Ar
 set via4 [array_via feed_via4 Metal4 Via4 Metal5 190 220 3 {95 50} {50 5} via4Array]
 set top_via [array_via feed_top_via Metal5 TopVia1 TopMetal1 420 420 $feed_top_cuts {100 100} {420 420} viagen56]
 foreach box [$top_via getBoxes] {
-  if {[[$box getTechLayer] getName] eq "Metal5"} {
-    set pad_half_width [expr {[$box dx] / 2}]
-    set pad_half_height [expr {[$box dy] / 2}]
+  switch [[$box getTechLayer] getName] {
+    Metal5 {
+      set pad_half_width [expr {[$box dx] / 2}]
+      set pad_half_height [expr {[$box dy] / 2}]
+    }
+    TopMetal1 {
+      set top_half_height [expr {[$box dy] / 2}]
+    }
   }
 }
 set stack_half_width [expr {round($feed_stack_width * $dbu / 2)}]
@@ -160,7 +165,7 @@ set strap_landings 0
 # nearest Metal5 band that is clear of SRAMs and of the other net
 proc feed_rail {net_name swire rail strap} {
   global band_first band_step band_slack band_shapes macro_boxes spacing stack_half_width
-  global pad_half_width pad_half_height column_first column_step
+  global pad_half_width pad_half_height top_half_height column_first column_step
   lassign $rail rail_x1 rail_y1 rail_x2 rail_y2
   lassign $strap strap_x1 strap_y1 strap_x2 strap_y2
   set rail_y [expr {($rail_y1 + $rail_y2) / 2}]
@@ -182,8 +187,8 @@ proc feed_rail {net_name swire rail strap} {
   }
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate distance band y
-    set pad [list [expr {$strap_x - $pad_half_width}] [expr {$y - $pad_half_height}] \
-      [expr {$strap_x + $pad_half_width}] [expr {$y + $pad_half_height}]]
+    set pad [list [expr {$x - $pad_half_width}] [expr {$y - $pad_half_height}] \
+      [expr {$x + $pad_half_width}] [expr {$y + $pad_half_height}]]
     set column [list [expr {$x - $stack_half_width}] [expr {min($rail_y, $y) - $pad_half_height}] \
       [expr {$x + $stack_half_width}] [expr {max($rail_y, $y) + $pad_half_height}]]
     set blocked 0
@@ -207,6 +212,10 @@ proc feed_rail {net_name swire rail strap} {
         }
       }
     }
+    # a new pad's TopVia1 array must end inside the TopMetal1 strap
+    if {$strap_y eq "" && ($y - $top_half_height < $strap_y1 || $y + $top_half_height > $strap_y2)} {
+      set blocked 1
+    }
     if {$blocked} {
       continue
     }
@@ -225,7 +234,7 @@ proc feed_rail {net_name swire rail strap} {
     }
     odb::dbSBox_create $swire $::via4 $x $y STRIPE
     if {$strap_y eq ""} {
-      odb::dbSBox_create $swire $::top_via $strap_x $y STRIPE
+      odb::dbSBox_create $swire $::top_via $x $y STRIPE
       dict lappend band_shapes $band [list $net_name {*}$pad]
     }
     incr ::stacks
@@ -234,14 +243,44 @@ proc feed_rail {net_name swire rail strap} {
   return 0
 }
 
+# A channel's buses leave it beside the SRAMs' ends, where the pads of a
+# column of stacks would take a share of every layer. A rail there is fed
+# from its other crossings and takes one near an SRAM only if it has none.
+proc beside_macro {x y} {
+  set reach [expr {round($::feed_macro_clearance * $::dbu)}]
+  set height [expr {round($::sandwich_channel * $::dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y > $y1 - $height && $y < $y2 + $height && (abs($x - $x1) < $reach || abs($x - $x2) < $reach)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unfed [dict create]
+set held_back 0
 foreach net_name [list $supply_power $supply_ground] {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   dict set feed_wires $net_name $swire
   foreach rail [dict get $shapes $net_name,Metal1] {
     set fed 0
+    set held {}
+    set rail_y [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}]
     foreach strap [dict get $shapes $net_name,TopMetal1] {
+      set strap_x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
+      if {$strap_x > [lindex $rail 0] && $strap_x < [lindex $rail 2] && [beside_macro $strap_x $rail_y]} {
+        lappend held $strap
+        continue
+      }
       incr fed [feed_rail $net_name $swire $rail $strap]
+    }
+    if {!$fed} {
+      foreach strap $held {
+        incr fed [feed_rail $net_name $swire $rail $strap]
+      }
+    } else {
+      incr held_back [llength $held]
     }
     if {!$fed} {
       dict lappend unfed $net_name $rail
@@ -353,7 +392,7 @@ dict for {net_name rails} $unfed {
   }
 }
 puts "grid: $stacks rail feed stacks, $offset_stacks with an offset landing, $strap_landings on Metal5 straps,\
-  $short_straps short TopMetal1 straps with $links Metal5 links"
+  $held_back crossings beside SRAMs left out, $short_straps short TopMetal1 straps with $links Metal5 links"
 dict for {net_name rails} $unfed {
   foreach rail $rails {
     puts [format "grid: %s rail at y %.3f um, x %.3f to %.3f um has no feed" $net_name \

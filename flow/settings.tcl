@@ -65,10 +65,17 @@ set north_east_pins {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}
 set rail_width 0.44
 set metal5_strap_width 1.4
 set metal5_strap_pitch 25.2
+# the core's Metal5 straps only join the TopMetal1 straps, which the rails
+# reach through their own stacks, so they stand far apart and leave Metal5
+# to the signals
+set core_metal5_strap_pitch 201.6
 set top_strap_width 6.0
 set top_strap_pitch 96.0
 set feed_stack_width 1.2
-set feed_top_cuts 5
+# two TopVia1 cuts carry a stack's few microamperes and keep its Metal5 pad
+# 1.46 um long
+set feed_top_cuts 2
+set feed_macro_clearance 40.0
 
 # floorplan check
 set utilization_ceiling 0.72
@@ -78,10 +85,11 @@ set sandwich_channel_range {120 160}
 set macro_share_max 0.58
 set scan_chain_spread 1
 # supply shapes stand only on the grid's layers, and between them only as the
-# pads of via stacks, of which the longest reaches 2.1 um to its landing band
+# pads of via stacks. The longest pad, in the top row, where the TopMetal1
+# straps end, reaches 2.5 um to its landing band
 set grid_layers {Metal1 Metal5 TopMetal1}
 set grid_pad_layers {Metal2 Metal3 Metal4}
-set grid_pad_limit 2.5
+set grid_pad_limit 3.0
 
 # placement
 set place_density 0.70

@@ -218,9 +218,13 @@ control port (``cfg_*``)                        ``clk_cfg``     test clock
 Both clock trees are built inside the block. The trees balance the mean
 register arrival of ``clk_cfg`` to that of ``clk_core``. The SRAM clock pins
 are scheduled inside the register window, each ahead of its own read
-registers by the lead that the SRAM read stage needs (0.15 ns). The clock report gives the arrivals on the extracted
-wires without derates, with the driving cell of the constraints at the clock
-pins.
+registers by the lead that the SRAM read stage needs (0.15 ns). The hub's
+budgets assume an insertion delay of at most 3.0 ns and a skew of at most
+0.6 ns, both read at the slow corner on late arrivals with the block's 5%
+derate. The clock report reads them so, on the extracted wires with the
+driving cell of the constraints at the clock pins, and gives the figures
+below without derates. A nominal slow arrival of 2.857 ns therefore reaches
+the limit.
 
 ==================================================  ==============  ==============  =======
 Figure (``release-1.5``, clock report)              slow            fast            Limit
@@ -515,7 +519,8 @@ The timing views were written with the block's constraints less the driving
 cells, so no arc counts the driver of the chip. Setup and hold arcs include
 the block's 5% derate and leave out its uncertainty. Clock-to-output and
 insertion arcs are nominal, so the chip derates them as it derates its own
-cells.
+cells. The 3.0 ns insertion limit holds in the derated slow view, so a slow
+``max_clock_tree_path`` arc may reach 2.857 ns.
 
 The target ends with a check that reads the views back, and it fails when
 the check fails. The LEF pins must equal the RTL ports in name and direction,

@@ -819,14 +819,18 @@ Clock limits
 ~~~~~~~~~~~~
 
 Insertion delay is at most 3.0 ns, because the hub's budgets assume it. Skew is
-at most 0.6 ns over all sinks of ``clk_core``, SRAM clock pins included. The
-SRAM clock pins are therefore scheduled inside the register window: each SRAM
-comes no earlier than the latest register less the sink window (0.45 ns at
-the tree stage and 0.5 ns on global and routed wires, which leaves 0.05 ns
-for the tolerance of the delay buffers and 0.05 ns for sign-off's
-extraction), and its planned lead ahead of its earliest read register. Where
-both cannot hold, the read registers are clocked later, as far as the paths
-that they launch allow (Gather stage). The mean arrival of the ``clk_cfg`` tree is
+at most 0.6 ns over all sinks of ``clk_core``, SRAM clock pins included. Both
+are read at the slow corner on late arrivals with the constraints' 5% derate,
+so on nominal delays the latest register may come at most 2.857 ns after the
+clock pin and all sinks lie within 0.571 ns. The SRAM clock pins are
+therefore scheduled inside the register window: each SRAM comes no earlier
+than the latest register less the sink window (0.45 ns at the tree stage and
+0.47 ns on global and routed wires, which leaves 0.05 ns for the tolerance of
+the delay buffers and 0.05 ns for sign-off's extraction), and its planned
+lead ahead of its earliest read register. Where both cannot hold, the read
+registers are clocked later, as far as the paths that they launch allow and
+no later than 2.65 ns on global routes and 2.8 ns on routed wires (Gather
+stage). The mean arrival of the ``clk_cfg`` tree is
 within 0.1 ns of the ``clk_core`` mean, because every path between the two is
 timed as a single cycle.
 
@@ -931,8 +935,10 @@ are the largest below the port with at most 300 registers, split further
 while their registers spread over more than 0.15 ns. Each subtree whose
 latest register comes more than a delay buffer (``buf_4``, about 0.12 ns)
 before the latest register overall gets as many delay buffers at its head as
-fit the gap. No subtree is made faster, so the latest register stays where
-it was. On ``release-1.2-candidate`` 98% of the registers arrived within
+fit the gap, but no later than 2.65 ns, so that once extracted the registers
+stay under the routed repair's bound of 2.8 ns (below). No subtree is made
+faster, so the latest register stays where it was. On
+``release-1.2-candidate`` 98% of the registers arrived within
 2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``, and
 on ``release-1.2``, with the north strips closed and the routed repair's
 first round below, within 2.411 to 2.641 ns, all of them within 2.175 to
@@ -961,15 +967,15 @@ balance gave 594 and then 35 delay buffers.
 
 Extraction puts some registers up to 0.3 ns later than the global routes
 did. The routed repair therefore sets the SRAM floor and the early
-registers' floor from the latest register held to 2.9 ns, and ahead of its
+registers' floor from the latest register held to 2.8 ns, and ahead of its
 logic repair it takes delay buffers off above registers that lie over
-2.9 ns, where their setup, hold and the floor allow (``gate-7``).
+2.8 ns, where their setup, hold and the floor allow (``gate-7``).
 
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of
-the paths that it launches, the hold slack into the failing pin, 2.9 ns (the
-insertion limit less 0.1 ns for a routing pass) and, for a register on a port
-path, 0.4 ns after the mean (the port register budget of 0.5 ns less 0.1 ns).
+the paths that it launches, the hold slack into the failing pin, 2.8 ns (the
+nominal bound of the insertion limit less 0.05 ns for a routing pass) and,
+for a register on a port path, 0.4 ns after the mean (the port register budget of 0.5 ns less 0.1 ns).
 Before these bounds, on ``release-1.2-candidate``, it put 12 of lane 1's S5
 registers up to 3.194 ns, over the insertion limit, and three of them over
 the port register skew of 0.5 ns.

@@ -786,8 +786,9 @@ proc remove_clock_pad {pad} {
 }
 
 # read registers later than need by delay buffers at their leaves, each by
-# no more than the setup slack of the paths that it launches allows
-proc pad_read_registers {iterms need corner} {
+# no more than the setup slack of the paths that it launches allows and no
+# later than the limit
+proc pad_read_registers {iterms need corner limit} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set groups [dict create]
@@ -797,7 +798,7 @@ proc pad_read_registers {iterms need corner} {
     if {$time eq "" || $time >= $need} {
       continue
     }
-    set room [expr {[launch_slack [$iterm getInst]] - $::read_delay_margin}]
+    set room [expr {min([launch_slack [$iterm getInst]] - $::read_delay_margin, $limit - $time)}]
     set count [expr {max(0, min(int(ceil(($need - $time) / $::clock_balance_step)), int($room / $::clock_balance_step)))}]
     set short [expr {max($short, $need - $time - $count * $::clock_balance_step)}]
     if {$count == 0} {
@@ -830,7 +831,7 @@ proc launch_slack {inst} {
   return $slack
 }
 
-proc adjust_sram_clock_lead {window} {
+proc adjust_sram_clock_lead {window limit} {
   set block [ord::get_db_block]
   set corner $::cts_balance_corner
   set floor [expr {[schedule_latest $::cts_sram_clock $corner] - $window}]
@@ -864,10 +865,10 @@ proc adjust_sram_clock_lead {window} {
       set target [expr {$time + $count * $::clock_balance_step}]
     }
     if {$earliest - $target < $wanted} {
-      # read registers later, as far as the paths that they launch allow,
-      # and the SRAM earlier by the rest, below the floor if need be, since
-      # the read paths come first
-      lassign [pad_read_registers $reads [expr {$target + $wanted}] $corner] count owed
+      # read registers later, as far as the paths that they launch and the
+      # limit allow, and the SRAM earlier by the rest, below the floor if need
+      # be, since the read paths come first
+      lassign [pad_read_registers $reads [expr {$target + $wanted}] $corner $limit] count owed
       incr read_pads $count
       while {$owed > 0.005} {
         set head [sram_branch_head $buffer]
@@ -915,8 +916,9 @@ proc balance_subtrees {} {
   }
   set ::clock_balance_padded [dict create]
   set added 0
+  set target [expr {min($latest, $::route_balance_latest)}]
   dict for {name range} $ranges {
-    set gap [expr {$latest - [lindex $range 1]}]
+    set gap [expr {$target - [lindex $range 1]}]
     if {$gap <= $::cts_balance_threshold || $gap < $::clock_balance_step} {
       continue
     }
@@ -932,8 +934,9 @@ proc balance_subtrees {} {
     incr added $count
   }
   set lows [lmap range [dict values $ranges] {lindex $range 0}]
-  summary_line [format "subtree balance: %d subtrees, registers %.3f to %.3f ns, step %.3f ns, %d buffers at %d heads" \
-    [dict size $heads] [tcl::mathfunc::min {*}$lows] $latest $::clock_balance_step $added [dict size $::clock_balance_padded]]
+  summary_line [format "subtree balance: %d subtrees, registers %.3f to %.3f ns, target %.3f ns, step %.3f ns, %d buffers at %d heads" \
+    [dict size $heads] [tcl::mathfunc::min {*}$lows] $latest $target $::clock_balance_step $added \
+    [dict size $::clock_balance_padded]]
   return $added
 }
 

@@ -148,7 +148,7 @@ proc split_clock_leaves {} {
     }
     $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
     $twin setPlacementStatus PLACED
-    lappend ::clock_rewired_nets $output_net
+    lappend ::clock_rewired_nets [$output_net getName]
     incr split
   }
   set ::eco_clock_largest [dict create]
@@ -265,7 +265,7 @@ proc rehang_port_registers {} {
       summary_line [format "port register clock: %s at %.3f ns, mean %.3f ns, has no leaf net with room" $name $time $mean]
       continue
     }
-    lappend ::clock_rewired_nets [$clock_iterm getNet] $best
+    lappend ::clock_rewired_nets [[$clock_iterm getNet] getName] [$best getName]
     $clock_iterm disconnect
     $clock_iterm connect $best
     incr moved
@@ -305,7 +305,7 @@ proc buffer_bare_inputs {} {
     set safe [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
       -buffer_name port_buffer_$safe -net_name port_net_$safe
-    lappend ::clock_rewired_nets $net
+    lappend ::clock_rewired_nets [$net getName]
     incr buffered
     summary_line "bare input: [$bterm getName] gets a port buffer"
   }
@@ -517,13 +517,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$scheduled} {
     trim_read_pads
     lift_early_registers $eco_sink_window
-    adjust_sram_clock_lead $eco_sink_window
+    adjust_sram_clock_lead $eco_sink_window $eco_capture_latest
   }
   if {$round == 1} {
     rehang_port_registers
   }
   if {$scheduled} {
-    lappend clock_rewired_nets {*}[match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit]
+    lappend clock_rewired_nets {*}[lmap net [match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer \
+      $cts_match_limit] {$net getName}]
   }
   if {$round > 1} {
     rescue_sram_reads
@@ -558,8 +559,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
   }
-  foreach net $clock_rewired_nets {
-    dict set touched [$net getName] $net
+  # held by name, since a later step of the round may remove a rewired net
+  foreach name $clock_rewired_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
   set clock_rewired_nets {}
   foreach net [dict values $touched] {

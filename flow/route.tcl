@@ -69,7 +69,7 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $route_balance_rounds} {incr round} {
   global_route -start_incremental
   set balanced [balance_subtrees]
-  adjust_sram_clock_lead $route_sink_window
+  adjust_sram_clock_lead $route_sink_window $route_balance_latest
   match_clock_means $cts_sram_clock $cts_match_clock $cts_match_buffer $cts_match_limit
   pad_listed_cells
   detailed_placement

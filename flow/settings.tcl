@@ -267,32 +267,41 @@ set route_balance_rounds 2
 # largest buffer before the balance
 set route_late_share 0.9
 set route_late_buffer sg13g2_buf_16
-set route_sink_window 0.5
+# subtrees are brought up to the latest one, but no later than this on global
+# routes, because extraction then moves registers up by 0.08 to 0.16 ns and
+# the routed repair holds every register to eco_capture_latest
+set route_balance_latest 2.65
+set route_sink_window 0.47
 set eco_balance_rounds 0
 
 # SRAM clock lead on global and routed wires
-# the sink window on routed wires is the specification's skew limit less
-# 0.05 ns for the tolerance and 0.05 ns for sign-off's extraction
+# the sink window on global and routed wires is the specification's skew
+# limit read with the 5% late derate (0.571 ns) less 0.05 ns for the
+# tolerance and 0.05 ns for sign-off's extraction
 set clock_sram_tolerance 0.1
-set eco_sink_window 0.5
+set eco_sink_window 0.47
 # a read register is delayed by at most the setup slack of the paths that it
 # launches less this margin
 set read_delay_margin 0.1
-# the lead is set 0.03 ns over the plan's, for the later repair rounds
-set sram_lead_margin 0.03
+# the lead is set 0.06 ns over the plan's, for the later repair rounds and
+# because a delay buffer at an SRAM's clock pin comes out up to 0.06 ns slower
+# on extracted wires than the balance step that counts it
+set sram_lead_margin 0.06
 # an SRAM whose read paths keep less setup than this loses a delay buffer
 set eco_sram_read_margin 0.02
 
 # port register clocks
 # sign-off holds port registers to 0.5 ns from the mean clock arrival
 set eco_port_skew_limit 0.4
-# no register clocked after this by the routed repair's delay buffers: the
-# specification's 3.0 ns insertion limit less 0.1 ns for a routing pass
-set eco_capture_latest 2.9
+# no register clocked after this by the routed repair's delay buffers. The
+# specification's 3.0 ns insertion limit holds with the constraints' 5% late
+# derate, which leaves 2.857 ns of nominal arrival, and 0.05 ns of that is
+# kept for a routing pass. Delay buffers above later registers come off
+set eco_capture_latest 2.8
 # the routed schedule sets its floors from the latest register, but no higher
 # than that bound, so that a few late registers do not lift the SRAMs and
 # their read registers after them
-set schedule_latest_limit 2.9
+set schedule_latest_limit 2.8
 # a delay buffer above registers over that bound comes off even where their
 # setup then misses by up to 0.2 ns, because the routed repair's logic repair
 # follows in the same round

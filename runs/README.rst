@@ -1154,3 +1154,47 @@ later runs to it.
      - 3.200
      - 141,478 (110 spares in use)
      - release-1.6
+   * - ``grid-1``
+     - 4b6a795 with routed repair bounds at 2.8 ns
+     - routed repair, stopped in round 1
+     - -0.106 (routing stage)
+     - -0.106
+     - -0.002 (routing stage)
+     - 669
+     - 64 (router)
+     - -
+     - -
+     - grid-1-grid-without-metal4
+   * - ``grid-3``
+     - core Metal5 straps every 201.6 um
+     - final layout; clock report fails (list SRAM 0 lead 0.136 ns)
+     - +0.209
+     - 0
+     - +0.080
+     - 147
+     - 0 (router)
+     - -
+     - -
+     - grid-1-grid-without-metal4
+   * - ``grid-5``
+     - stacks off the channel mouths, sink window 0.47 ns
+     - final layout; clock report fails (latest sink 3.014 ns derated)
+     - +0.191
+     - 0
+     - +0.080
+     - 106
+     - 0 (router)
+     - -
+     - -
+     - grid-1-grid-without-metal4
+   * - ``grid-6``
+     - e183919 (floorplan to final at four threads)
+     - final layout; clock report passes with the derate (latest sink 2.985 ns, skew 0.571 ns)
+     - +0.166
+     - 0
+     - +0.072
+     - 106
+     - 0 (router)
+     - 3.198
+     - 141,793
+     - grid-1-grid-without-metal4

@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a Metal4 rectangle 0.2 um wide and 1.0 um deep on the
 0.48 um track grid, touching the die edge. No pin sits on a reserved track or
-under a Metal4 supply strap. The east and west edges carry no pins.
+in a column of the grid's via stacks. The east and west edges carry no pins.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ under a Metal4 supply strap. The east and west edges carry no pins.
 
 Within a bus the bits rise with x. The south pins stand about 18.9 um apart,
 and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
-The north pins stand 1.92 um apart, moved by a track where a strap or a
+The north pins stand 1.92 um apart, moved by a track where a via stack or a
 reserved track is in the way. The exact order, with each pin's layer,
 position and width, is written from the database into ``xtc_pins.csv`` of
 the hand-off (``release-1.0``).
@@ -108,17 +108,20 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``. Its grid
-has Metal1 rails along the rows, Metal4 straps 1.2 um wide every 48 um, Metal5
-straps 1.4 um wide every 25.2 um and vertical TopMetal1 straps 6 um wide every
-96 um. The TopMetal1 straps are the supply pins. The SRAM supplies
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and ``VSS``
-inside the block.
+has Metal1 rails along the rows, vertical TopMetal1 straps 6 um wide every
+96 um and Metal5 straps 1.4 um wide, one of each net every 201.6 um and one
+every 25.2 um over the SRAMs. The TopMetal1 straps are the supply pins. No
+strap runs on Metal2 to Metal4. The rails reach the TopMetal1 straps of their
+net through via stacks, whose Metal4 pads reach at most 2.5 um along the
+stack to a Metal5 landing clear of the reserved tracks. The
+SRAM supplies ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and
+``VSS`` inside the block.
 
 =======  ===========  ======  ============================================
 Net      Layer        Shapes  Strap centres (x, um)
 =======  ===========  ======  ============================================
-``VDD``  TopMetal1    35      28.8 + 96 k, k = 0 to 32, and two short
-                              straps at 3125.24
+``VDD``  TopMetal1    34      28.8 + 96 k, k = 0 to 32, and a short
+                              strap at 3126.32 (y = 1297.8 to 1764.0)
 ``VSS``  TopMetal1    33      76.8 + 96 k, k = 0 to 32
 =======  ===========  ======  ============================================
 
@@ -127,7 +130,7 @@ grid of horizontal TopMetal2 straps 30 um wide, with a ``VDD`` strap every
 200 um and a ``VSS`` strap midway between, at the centres below counted
 from the block origin. The chip's grid must drop TopVia2 vias wherever one of
 its straps crosses a TopMetal1 strap of the same net, and must cross every
-TopMetal1 strap of both nets, the two short ``VDD`` straps included.
+TopMetal1 strap of both nets, the short ``VDD`` strap included.
 
 =======  ==========================  ======================  ===========
 Net      TopMetal2 centres (y, um)   Straps over the block   Crossings
@@ -219,9 +222,13 @@ control port (``cfg_*``)                        ``clk_cfg``     test clock
 Both clock trees are built inside the block. The trees balance the mean
 register arrival of ``clk_cfg`` to that of ``clk_core``. The SRAM clock pins
 are scheduled inside the register window, each ahead of its own read
-registers by the lead that the SRAM read stage needs (0.15 ns). The clock report gives the arrivals on the extracted
-wires without derates, with the driving cell of the constraints at the clock
-pins.
+registers by the lead that the SRAM read stage needs (0.15 ns). The hub's
+budgets assume an insertion delay of at most 3.0 ns and a skew of at most
+0.6 ns, both read at the slow corner on late arrivals with the block's 5%
+derate. The clock report reads them so, on the extracted wires with the
+driving cell of the constraints at the clock pins, and gives the figures
+below without derates. A nominal slow arrival of 2.857 ns therefore reaches
+the limit.
 
 ==================================================  ==============  ==============  =======
 Figure (``release-1.5``, clock report)              slow            fast            Limit
@@ -516,7 +523,8 @@ The timing views were written with the block's constraints less the driving
 cells, so no arc counts the driver of the chip. Setup and hold arcs include
 the block's 5% derate and leave out its uncertainty. Clock-to-output and
 insertion arcs are nominal, so the chip derates them as it derates its own
-cells.
+cells. The 3.0 ns insertion limit holds in the derated slow view, so a slow
+``max_clock_tree_path`` arc may reach 2.857 ns.
 
 The target ends with a check that reads the views back, and it fails when
 the check fails. The LEF pins must equal the RTL ports in name and direction,

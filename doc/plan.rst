@@ -655,10 +655,12 @@ total                                                           about 400
 ==============================================================  =================
 
 With a Metal4 pitch of 0.48 um and one track in five reserved, a channel offers
-about 1.67 free Metal4 tracks per micron. At 250 um that is 416 tracks and
-Metal4 alone carries the channel. At 200 um it is 333, and the rest must find
-Metal2 between the channel's own cells (list entry registers, hold delay cells
-and address logic). Below about 200 um the channels no longer carry the
+1.67 free Metal4 tracks per micron. The rail feed stacks under the TopMetal1
+straps, a column every 48 um, each take the four free tracks between two
+reserved tracks, which leaves about 1.58 tracks per micron. At 250 um that is
+396 tracks and Metal4 alone about carries the channel. At 200 um it is 317,
+and the rest must find Metal2 between the channel's own cells (list entry
+registers, hold delay cells and address logic). Below about 200 um the channels no longer carry the
 north-south routes. Channels of 200 um set a minimum core width of about
 2.79 mm, which 60% utilization at 1.6:1 reaches at about 1.7 mm2 of cells.
 
@@ -827,14 +829,18 @@ Clock limits
 ~~~~~~~~~~~~
 
 Insertion delay is at most 3.0 ns, because the hub's budgets assume it. Skew is
-at most 0.6 ns over all sinks of ``clk_core``, SRAM clock pins included. The
-SRAM clock pins are therefore scheduled inside the register window: each SRAM
-comes no earlier than the latest register less the sink window (0.45 ns at
-the tree stage and 0.5 ns on global and routed wires, which leaves 0.05 ns
-for the tolerance of the delay buffers and 0.05 ns for sign-off's
-extraction), and its planned lead ahead of its earliest read register. Where
-both cannot hold, the read registers are clocked later, as far as the paths
-that they launch allow (Gather stage). The mean arrival of the ``clk_cfg`` tree is
+at most 0.6 ns over all sinks of ``clk_core``, SRAM clock pins included. Both
+are read at the slow corner on late arrivals with the constraints' 5% derate,
+so on nominal delays the latest register may come at most 2.857 ns after the
+clock pin and all sinks lie within 0.571 ns. The SRAM clock pins are
+therefore scheduled inside the register window: each SRAM comes no earlier
+than the latest register less the sink window (0.45 ns at the tree stage and
+0.47 ns on global and routed wires, which leaves 0.05 ns for the tolerance of
+the delay buffers and 0.05 ns for sign-off's extraction), and its planned
+lead ahead of its earliest read register. Where both cannot hold, the read
+registers are clocked later, as far as the paths that they launch allow and
+no later than 2.65 ns on global routes and 2.8 ns on routed wires (Gather
+stage). The mean arrival of the ``clk_cfg`` tree is
 within 0.1 ns of the ``clk_core`` mean, because every path between the two is
 timed as a single cycle.
 
@@ -939,8 +945,10 @@ are the largest below the port with at most 300 registers, split further
 while their registers spread over more than 0.15 ns. Each subtree whose
 latest register comes more than a delay buffer (``buf_4``, about 0.12 ns)
 before the latest register overall gets as many delay buffers at its head as
-fit the gap. No subtree is made faster, so the latest register stays where
-it was. On ``release-1.2-candidate`` 98% of the registers arrived within
+fit the gap, but no later than 2.65 ns, so that once extracted the registers
+stay under the routed repair's bound of 2.8 ns (below). No subtree is made
+faster, so the latest register stays where it was. On
+``release-1.2-candidate`` 98% of the registers arrived within
 2.315 to 2.704 ns at slow, against 1.958 to 2.400 ns on ``release-1.1``, and
 on ``release-1.2``, with the north strips closed and the routed repair's
 first round below, within 2.411 to 2.641 ns, all of them within 2.175 to
@@ -969,15 +977,15 @@ balance gave 594 and then 35 delay buffers.
 
 Extraction puts some registers up to 0.3 ns later than the global routes
 did. The routed repair therefore sets the SRAM floor and the early
-registers' floor from the latest register held to 2.9 ns, and ahead of its
+registers' floor from the latest register held to 2.8 ns, and ahead of its
 logic repair it takes delay buffers off above registers that lie over
-2.9 ns, where their setup, hold and the floor allow (``gate-7``).
+2.8 ns, where their setup, hold and the floor allow (``gate-7``).
 
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of
-the paths that it launches, the hold slack into the failing pin, 2.9 ns (the
-insertion limit less 0.1 ns for a routing pass) and, for a register on a port
-path, 0.4 ns after the mean (the port register budget of 0.5 ns less 0.1 ns).
+the paths that it launches, the hold slack into the failing pin, 2.8 ns (the
+nominal bound of the insertion limit less 0.05 ns for a routing pass) and,
+for a register on a port path, 0.4 ns after the mean (the port register budget of 0.5 ns less 0.1 ns).
 Before these bounds, on ``release-1.2-candidate``, it put 12 of lane 1's S5
 registers up to 3.194 ns, over the insertion limit, and three of them over
 the port register skew of 0.5 ns.
@@ -1030,13 +1038,31 @@ part of the flow.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, Metal5 straps and TopMetal1 straps,
-which are the block's supply pins. Metal5 straps are at most about 1.4 um wide,
-so that each fits between two reserved Metal5 tracks (2.1 um apart at the
-0.42 um pitch). They cross the SRAMs' Metal4 supply pins, and ``VDDARRAY!``
-joins ``VDD``. TopMetal2 is left to the chip, so its spacing rule has nothing
-to judge in the block. The static IR drop is at most 3% on each of ``VDD`` and
-``VSS``. The block is one level with no hierarchy, so flat timing across
+The grid has Metal1 rails along the rows, vertical TopMetal1 straps 6 um wide
+every 96 um, which are the block's supply pins, and Metal5 straps 1.4 um wide.
+No strap runs on Metal2 to Metal4. Each Metal5 strap fits between two
+reserved Metal5 tracks (2.1 um apart at the 0.42 um pitch). Over each SRAM,
+Metal5 straps of its own every 25.2 um cross its Metal4 supply pins, and
+``VDDARRAY!`` joins ``VDD``. Elsewhere a Metal5 strap of each net every
+201.6 um joins the TopMetal1 straps, and the rest of Metal5 is left to the
+signals, whose east-west routes over the SRAMs need it.
+
+Every rail is fed by a via stack under each TopMetal1 strap of its net that
+crosses it, except within 40 um of an SRAM's side, where a channel's buses
+leave, if the rail has other crossings. The stack is 1.2 um wide and stands
+between two reserved Metal4 tracks. The rails
+lie 3.78 um apart, so in three rows of five a Metal5 landing straight above
+the rail would lie on a reserved Metal5 track or within the spacing of one.
+There the stack's Metal4 pad reaches up or down, by at most 2.5 um, to the
+nearest Metal5 band between reserved tracks, and the stack lands in that band
+on its own pad or on a Metal5 strap of its net. The rails beside the east
+SRAM column, which no ``VDD`` TopMetal1 strap crosses, have a short
+TopMetal1 strap of their own, joined to the next full strap by Metal5
+links. A stack carries a few microamperes, so its vias add little to the
+drop.
+
+TopMetal2 is left to the chip, so its spacing rule has nothing to judge in
+the block. The static IR drop is at most 3% on each of ``VDD`` and ``VSS``. The block is one level with no hierarchy, so flat timing across
 levels does not apply, but the chip's own drop from its pads to the block's
 pins adds to the block's. Sign-off therefore feeds each rail only where the
 chip's TopMetal2 straps cross the block's TopMetal1 straps, under the chip

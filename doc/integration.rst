@@ -417,66 +417,15 @@ A change that uses spares:
    release's final database and that keeps the base layers, pins and
    outline, and its own targets.
 
-Release 1.6 change
-~~~~~~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-Release 1.6 adds the ``SATURATED`` register at byte address ``0x0040``
-(Sheratan-XTC interface, Register map) in the metal layers alone. A read of
-``0x0040`` gives OKAY on release 1.6 and SLVERR on release 1.5, which is how
-software tells the two apart. Its base layers, placement, pins, pin order,
-outline and clock tree are those of release 1.5, and so are TopVia1,
-TopMetal1, TopVia2 and TopMetal2. The masks of Metal1 to Metal5 and Via1 to
-Via4 change. The abstract, the pin order and the supply connection are
-unchanged, and the timing views are written again from the changed layout.
-
-The change takes 110 spare cells in 34 of the 129 groups, 6 flops among them
-(Sheratan-XTC specification, Revision 1.6). The hand-off spare list marks each
-of them in its ``used`` column. The 95 other groups are whole, and the groups
-in use keep these cells (``build/eco/eco_plan.csv`` of the release run):
-
-=====  ===================================================  =================================================================
-Group  Used                                                 Left
-=====  ===================================================  =================================================================
-022    BUF4                                                 A21OI, A22OI, 2 INV, MUX2, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-028    BUF4                                                 A21OI, A22OI, 2 INV, MUX2, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-029    BUF4, INV, NAND2                                     A21OI, A22OI, INV, MUX2, NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-035    BUF4, INV, NAND2                                     A21OI, A22OI, INV, MUX2, NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-036    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-037    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-038    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-039    BUF4, 2 NOR2                                         A21OI, A22OI, 2 INV, MUX2, 2 NAND2, O21AI, XOR2, 2 flop
-042    BUF4                                                 A21OI, A22OI, 2 INV, MUX2, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-043    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-044    BUF4                                                 A21OI, A22OI, 2 INV, MUX2, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-049    A21OI, A22OI, BUF4, 2 INV, 2 NAND2, O21AI, 2 flop    MUX2, 2 NOR2, XOR2
-051    A21OI, A22OI, BUF4, INV, 2 NAND2, O21AI, flop        INV, MUX2, 2 NOR2, XOR2, flop
-053    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-057    BUF4, INV, NAND2                                     A21OI, A22OI, INV, MUX2, NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-063    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-064    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-066    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-067    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-070    MUX2                                                 A21OI, A22OI, BUF4, 2 INV, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-072    MUX2, NAND2, 2 NOR2                                  A21OI, A22OI, BUF4, 2 INV, NAND2, O21AI, XOR2, 4 flop
-080    BUF4, MUX2, NOR2, flop                               A21OI, A22OI, 2 INV, 2 NAND2, NOR2, O21AI, XOR2, flop
-084    A21OI, A22OI, BUF4, INV, 2 NAND2, O21AI, flop        INV, MUX2, 2 NOR2, XOR2, flop
-095    BUF4, MUX2, 2 NAND2, 2 NOR2                          A21OI, A22OI, 2 INV, O21AI, XOR2, 4 flop
-100    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-101    INV, NAND2                                           A21OI, A22OI, BUF4, INV, MUX2, NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-104    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-108    A21OI, A22OI, BUF4, 2 NAND2, O21AI                   2 INV, MUX2, 2 NOR2, XOR2, 2 flop
-112    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-118    BUF4, INV, NOR2                                      A21OI, A22OI, INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-119    BUF4, NOR2                                           A21OI, A22OI, 2 INV, MUX2, 2 NAND2, NOR2, O21AI, XOR2, 2 flop
-121    BUF4                                                 A21OI, A22OI, 2 INV, MUX2, 2 NAND2, 2 NOR2, O21AI, XOR2, 2 flop
-124    A21OI, A22OI, INV, MUX2, 2 NAND2, NOR2, O21AI, flop  BUF4, INV, NOR2, XOR2, flop
-127    BUF4, MUX2, 2 NAND2, 2 NOR2                          A21OI, A22OI, 2 INV, O21AI, XOR2, 2 flop
-=====  ===================================================  =================================================================
-
-The register file's six groups (070, 072, 080, 095, 124 and 127) give up their
-decode gates and multiplexers, so a later change to the register file finds
-its NAND2, NOR2 and MUX2 further away. Only 41 ungated ``clk_core`` spare
-flops are left for a later flag of that kind.
+Release 1.6 added the ``SATURATED`` register at byte address ``0x0040``
+(Sheratan-XTC interface, Register map) in the metal layers alone, on release
+1.5's layout, with 110 of the spare cells. From release 1.7 the register is
+part of the RTL and the layout is built anew, so every spare cell is free
+again. A read of ``0x0040`` gives OKAY from release 1.6 on and SLVERR on
+release 1.5 and earlier, which is how software tells them apart.
 
 Views
 -----

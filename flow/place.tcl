@@ -134,6 +134,26 @@ foreach {layer adjustment} $route_layer_adjustments {
 set routability_options [list -routability_driven \
   -routability_target_rc_metric $place_routability_target \
   -routability_inflation_ratio_coef $place_inflation_coefficient]
+
+# lane fifo entries held whole
+# The timing weights pull each byte of a lane fifo's read multiplexer towards
+# its own cor_data bits, which tore every fifo into byte slices spread over the
+# south half. The gated clock of an entry reaches all of its bytes, so a weight
+# on it keeps each fifo in one piece.
+set entry_clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $fifo_entry_pattern [$inst getName]]} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict set entry_clock_nets [$clock getNet] 1
+    }
+  }
+}
+foreach net [dict keys $entry_clock_nets] {
+  $net setWeight $fifo_entry_clock_weight
+}
+puts "place: [dict size $entry_clock_nets] fifo entry clock nets weighted $fifo_entry_clock_weight"
+
 pad_listed_cells
 global_placement -timing_driven {*}$routability_options -density $::place_density {*}$::tool_place_options
 

@@ -99,6 +99,9 @@ set place_density 0.70
 set place_routability_target 0.8
 set place_inflation_coefficient 4
 set place_seed 1
+# weight of each lane fifo entry's gated clock net, the cap of the timing weights
+set fifo_entry_pattern {u_out_seq.g_fifo*.u_fifo.g_entry*.entry*}
+set fifo_entry_clock_weight 5
 set place_slew_margin 10
 set place_cap_margin 10
 set read_register_clearance 6

@@ -675,6 +675,12 @@ output registers are spread along the south edge, each bit next to its pin.
 The control port front end and the register file sit at the top of the
 vertical channels.
 
+Each lane FIFO is placed as one block. Every byte of its read multiplexer
+has its own read pointer copy and write data bits, so only the entries' gated
+clocks tie the bytes together, and timing-driven placement pulls each byte
+towards its own ``cor_data`` bits. Placement therefore gives the gated clock
+net of every FIFO entry a weight of 5, as much as the heaviest timing weight.
+
 The south edge abuts the hub and carries both streams in its order, 166 pins,
 west to east:
 

@@ -1198,3 +1198,36 @@ later runs to it.
      - 3.198
      - 141,793
      - grid-1-grid-without-metal4
+   * - ``closure-0``
+     - c80103b (eight threads)
+     - final layout; clock report fails (latest sink 3.265 ns derated, skew 0.752 ns, fast clk_cfg match -0.128 ns)
+     - +0.012
+     - 0
+     - +0.063
+     - 2,885
+     - 0 (router)
+     - -
+     - -
+     - place-3-fifo-entry-clock-weight
+   * - ``closure-1``
+     - c80103b, placement without timing weights (eight threads)
+     - final layout; setup fails, clock report fails (latest sink 3.247 ns derated)
+     - -0.394
+     - -20.040
+     - +0.079
+     - 5
+     - 0 (router)
+     - -
+     - -
+     - place-3-fifo-entry-clock-weight
+   * - ``closure-2``
+     - ccc0590 (floorplan to final at six threads)
+     - final layout; clock report passes (latest sink 2.991 ns derated, skew 0.567 ns)
+     - +0.079
+     - 0
+     - +0.082
+     - 191
+     - 0 (router)
+     - 3.187
+     - 144,363
+     - place-3-fifo-entry-clock-weight

@@ -1198,3 +1198,25 @@ later runs to it.
      - 3.198
      - 141,793
      - grid-1-grid-without-metal4
+   * - ``clock-1``
+     - 5fec432 less its routed repair change (tree stage to final at six threads on c80103b's placement)
+     - final layout; clock report passes (latest sink 2.958 ns derated, skew 0.514 ns, clk_cfg match -0.062 ns at fast)
+     - +0.087
+     - 0
+     - +0.087
+     - 2,612
+     - 0 (router)
+     - -
+     - -
+     - clock-1-tree-latency
+   * - ``clock-2``
+     - 5fec432 (as ``clock-1``)
+     - final layout; clock report passes (latest sink 2.951 ns derated, skew 0.507 ns, clk_cfg match -0.062 ns at fast)
+     - +0.083
+     - 0
+     - +0.087
+     - 2,612
+     - 0 (router)
+     - -
+     - -
+     - clock-1-tree-latency

@@ -990,7 +990,10 @@ Extraction puts some registers up to 0.3 ns later than the global routes
 did. The routed repair therefore sets the SRAM floor and the early
 registers' floor from the latest register held to 2.8 ns, and ahead of its
 logic repair it takes delay buffers off above registers that lie over
-2.8 ns, where their setup, hold and the floor allow (``gate-7``).
+2.8 ns, where their setup, hold and the floor allow (``gate-7``). A delay
+buffer can come out slower on the routed wires than on the estimate that
+placed it, so the repair runs another round while a register lies over
+2.8 ns after routing (``clock-2``).
 
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of

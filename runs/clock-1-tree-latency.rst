@@ -131,15 +131,27 @@ clock report                               FAIL           PASS           PASS
 Not checked
 -----------
 
-The router's wiring check found no open or dead end on either routed layout.
+The router's wiring check found no open or dead end on either routed
+layout, and the rule report passes on ``clock-2`` (clock trunk 2.32% off
+Metal4 and Metal5, no shape on a reserved track).
+
 The latest sink keeps 0.049 ns under 3.0 ns, about the 0.053 ns by which
 sign-off's extraction has read paths worse than the flow's, so sign-off's
 clock figure may still fail. It is a FIFO entry register on the tree's own
-path, with no delay buffer that the repair could take off. The rule report,
-the floorplan check, the view check, equivalence and sign-off were not run
+path (a write gate copy at the west edge of the core, then a ``buf_2``
+leaf and an entry gate copy), with no delay buffer that the repair could
+take off.
+
+A delay buffer that the routed repair takes off hands its input net to the
+list of nets to route again as a database object, while the list holds
+names, so that net is not routed again in its round. Round 4 of
+``clock-2`` took one buffer off and routed no net again. The wiring check
+found no open, and the step was left as it is.
+
+The floorplan check, the view check, equivalence and sign-off were not run
 on these layouts, and neither was the power check, for which the larger
 gated trees below the 19 write gate copies toggle at the write gates' rate
-and the ungated tree reaches 28 fewer gate instances. The span was chosen on
-this placement, and a placement that keeps each FIFO in one piece needs the
-trials again. Global route overflow stays at 2,612 tracks, which the tree
-stage does not address.
+and the ungated tree reaches 28 fewer gate instances. The span was chosen
+on this placement, and a placement that keeps each FIFO in one piece needs
+the trials again. Global route overflow stays at 2,612 tracks, which the
+tree stage does not address.

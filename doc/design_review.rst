@@ -216,7 +216,7 @@ they select, and flow runs by the report that they come from.
        ``gate-1`` came to 3.08 ns, and 2.69 ns on global routes plus up to
        0.3 ns from extraction leaves nothing of the 3.0 ns limit.
      - High
-     - Lane write gates copied by 1200 um groups of entry gates, gates of
+     - Lane write gates copied by 600 um groups of entry gates, gates of
        SRAM read registers kept whole, late branches sized up, and the
        routed repair takes delay buffers off above registers over 2.9 ns.
        The release is judged on its extracted latest register.

@@ -870,13 +870,9 @@ separates gets a copy at the centre of every group but the nearest
 (Gate instances).
 
 ``clk_cfg`` enters beside ``clk_core`` and drives a small tree for
-``xtc_axil`` at the top of the channels. A chain of ``buf_8`` cells at its
-port brings its mean arrival to within 0.1 ns of the ``clk_core`` mean at
-both corners. The chain carries most of the ``clk_cfg`` insertion delay, so
-it must slow down from the fast to the slow corner by about the factor of
-the ``clk_core`` tree (2.2). With a chain of ``buf_2`` cells the ``clk_cfg``
-clock slowed by 2.35, and a chain matched at slow left it 0.13 ns early at
-fast.
+``xtc_axil`` at the top of the channels. A chain of buffers at its port
+brings its mean arrival to within 0.1 ns of the ``clk_core`` mean at both
+corners.
 
 Gate instances
 ~~~~~~~~~~~~~~
@@ -935,16 +931,9 @@ balances the other branches to the FIFO branches, so every register came
 about 0.4 ns later than on ``release-1.3`` (2.31 to 2.91 ns against 1.93 to
 2.46 ns at the tree stage), and the latest register on the routed database
 came to 3.08 ns, over the 3.0 ns limit. A lane write gate therefore gets a
-copy for each group of its entry gates within 1200 um, as the entry gates do
-for their registers (run ``gate-3``).
-
-Every write gate copy is a sink that the ungated tree must reach about
-1.3 ns ahead of the FIFO registers, the delay of the gate and its two gated
-levels, and the tree builder balances every other branch to the latest of
-them. Where a lane's FIFO is placed in several pieces, groups of 600 um gave
-47 copies spread over the south half of the core, and the builder reached
-them through three more trunk levels, so every register came about 0.2 ns
-later than with the 19 copies that groups of 1200 um give (run ``clock-1``).
+copy for each group of its entry gates within 600 um, about a quarter of its
+FIFO, as the entry gates do for their registers, which keeps each gated tree
+to three buffer levels (run ``gate-3``).
 
 Subtree balance
 ~~~~~~~~~~~~~~~
@@ -996,10 +985,7 @@ Extraction puts some registers up to 0.3 ns later than the global routes
 did. The routed repair therefore sets the SRAM floor and the early
 registers' floor from the latest register held to 2.8 ns, and ahead of its
 logic repair it takes delay buffers off above registers that lie over
-2.8 ns, where their setup, hold and the floor allow (``gate-7``). A delay
-buffer can come out slower on the routed wires than on the estimate that
-placed it, so the repair runs another round while a register lies over
-2.8 ns after routing (``clock-2``).
+2.8 ns, where their setup, hold and the floor allow (``gate-7``).
 
 After its logic repair, the routed repair clocks a register that still
 misses setup later, by delay buffers at its leaf, within the setup slack of

@@ -635,20 +635,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set slow_pins [slow_clock_pins]
   summary_line "clock pin slew: $slow_pins register clock pins over $eco_clock_slew_limit ns at the slow corner"
-
-  # a delay buffer can come out slower once routed than when it was placed,
-  # so a register over the bound gets another round, whose first step takes
-  # such buffers off
-  set late_pins 0
-  foreach pin [register_clock_pins $cts_sram_clock] {
-    set time [clock_pin_arrival $pin $cts_balance_corner]
-    if {$time ne "" && $time > $eco_capture_latest} {
-      incr late_pins
-    }
-  }
-  summary_line [format "late registers: %d over %.3f ns after routing" $late_pins $eco_capture_latest]
   if {[sta::worst_slack -scene slow -max] >= $eco_round_target && [sta::worst_slack -scene fast -min] >= 0
-      && $slow_pins == 0 && $balanced == 0 && $late_pins == 0} {
+      && $slow_pins == 0 && $balanced == 0} {
     break
   }
 }

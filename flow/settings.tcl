@@ -173,21 +173,16 @@ set cts_sram_branch_window 0.6
 set cts_sram_rounds 12
 
 # clk_cfg match
-# the chain carries most of the clk_cfg insertion delay. buf_8 cells slow
-# down between the corners about as the clk_core tree does, while a buf_2
-# chain matched at slow left clk_cfg 0.13 ns early at fast
 set cts_match_clock clk_cfg
 set cts_clock_match 0.05
-set cts_match_buffer sg13g2_buf_8
+set cts_match_buffer sg13g2_buf_2
 set cts_match_limit 30
 
 # gate copies serve register groups no wider than about half a channel
 set cts_gate_group_span 300
-# a lane write gate gets a copy for each group of entry gates within 1200 um.
-# Each copy is an early sink of the ungated tree, and with a fifo placed in
-# several pieces 600 um gave 47 copies, which the tree builder reached through
-# three more trunk levels, putting every register about 0.2 ns later
-set cts_lane_gate_span 1200
+# a lane write gate gets a copy for each group of entry gates within 600 um,
+# about a quarter of its fifo, which keeps its gated tree to three levels
+set cts_lane_gate_span 600
 
 # scan chains, stitched in tree order
 # neighbours on a net whose clocks differ by less than the tolerance follow

@@ -109,24 +109,24 @@ Result
    match        PASS  slow clk_cfg mean less clk_core mean -0.036 ns (0.1 allowed)
    match        PASS  fast clk_cfg mean less clk_core mean -0.062 ns (0.1 allowed)
 
-=========================================  =============  =============  =============
-Figure                                     ``clock-0``    ``clock-1``    ``clock-2``
-=========================================  =============  =============  =============
-lane write gate copies                     47             19             19
-gate instances on the ungated tree         195            167            167
-tree stage registers, slow (global routes) 2.574 to 3.448 2.391 to 2.718 same
-tree stage mean / skew                     2.717 / 0.874  2.529 / 0.327  same
-subtree balance, first round               0 buffers      75 buffers     same
-global route overflow (tracks)             2,885          2,612          2,612
-registers over 2.8 ns, repair's first trim 4,863          23             23
-setup, routed repair (slow)                +0.012 ns      +0.087 ns      +0.083 ns
-hold, routed repair (fast)                 +0.063 ns      +0.087 ns      +0.087 ns
-router violations                          0              0              0
-latest sink, slow, derated / nominal       3.265 / 3.109  2.958 / 2.818  2.951 / 2.811
-skew, slow, derated                        0.752 ns       0.514 ns       0.507 ns
-clk_cfg match, slow / fast                 -0.015 / -0.128 -0.036 / -0.062 -0.036 / -0.062
-clock report                               FAIL           PASS           PASS
-=========================================  =============  =============  =============
+============================================  =================  =================  =================
+Figure                                        ``clock-0``        ``clock-1``        ``clock-2``
+============================================  =================  =================  =================
+lane write gate copies                        47                 19                 19
+gate instances on the ungated tree            195                167                167
+tree stage registers, slow (global routes)    2.574 to 3.448     2.391 to 2.718     same
+tree stage mean / skew                        2.717 / 0.874      2.529 / 0.327      same
+subtree balance, first round                  0 buffers          75 buffers         same
+global route overflow (tracks)                2,885              2,612              2,612
+registers over 2.8 ns, repair's first trim    4,863              23                 23
+setup, routed repair (slow)                   +0.012 ns          +0.087 ns          +0.083 ns
+hold, routed repair (fast)                    +0.063 ns          +0.087 ns          +0.087 ns
+router violations                             0                  0                  0
+latest sink, slow, derated / nominal          3.265 / 3.109      2.958 / 2.818      2.951 / 2.811
+skew, slow, derated                           0.752 ns           0.514 ns           0.507 ns
+clk_cfg match, slow / fast                    -0.015 / -0.128    -0.036 / -0.062    -0.036 / -0.062
+clock report                                  FAIL               PASS               PASS
+============================================  =================  =================  =================
 
 Not checked
 -----------
@@ -155,3 +155,34 @@ and the ungated tree reaches 28 fewer gate instances. The span was chosen
 on this placement, and a placement that keeps each FIFO in one piece needs
 the trials again. Global route overflow stays at 2,612 tracks, which the
 tree stage does not address.
+
+With the FIFO entry clock weight
+--------------------------------
+
+The placement weight of ``place-3`` keeps each lane FIFO in one piece, and
+with the 600 um span it gives 24 write gate copies, against 47 on
+``clock-0``. That flow (5a9871c) is release 1.7's, and its tree stage put
+the registers at 2.360 to 2.879 ns (mean 2.480 ns). ``clock-3`` adds this
+record's settings to it (1200 um span, ``buf_8`` chain, the extra repair
+rounds), ``make final THREADS=8`` on 5a9871c with 5fec432 merged:
+
+=========================================  =====================  =====================
+Figure                                     5a9871c (release 1.7)  ``clock-3``
+=========================================  =====================  =====================
+write gate copies                          24                     7
+tree stage registers, slow                 2.360 to 2.879 ns      2.406 to 3.176 ns
+global route overflow (tracks)             191                    159
+setup, routed repair (slow)                +0.079 ns              +0.002 ns
+hold, routed repair (fast)                 +0.082 ns              +0.077 ns
+latest sink, slow, derated / nominal       2.991 / 2.849 ns       2.936 / 2.796 ns
+skew, slow, derated                        0.567 ns               0.481 ns
+clk_cfg match, slow / fast                 -0.037 / -0.089 ns     -0.042 / -0.012 ns
+clock report                               PASS                   PASS
+=========================================  =====================  =====================
+
+``clock-3`` has more margin on every clock figure but 0.077 ns less setup,
+and it ended when release 1.7's sign-off run of 5a9871c was already under
+way. Release 1.7 therefore keeps the 600 um span, the ``buf_2`` chain and
+the repair's stop rule of 5a9871c, and the flow at the head of the tree
+is that of the release. The span was not tried again on the whole FIFOs, so
+``clock-3`` is one point, not a trial of the span.

@@ -73,24 +73,24 @@ Result
    skew         PASS  slow clk_core over all sinks 0.571 ns between late arrivals (0.6 allowed);
                       earliest early arrival 2.184 ns
 
-=========================================  ==================  ==================
-Figure                                     release 1.6 flow    ``grid-6``
-=========================================  ==================  ==================
-global route overflow (tracks)             127                 106
-global route usage                         41.61%              39.47%
-Metal4 / Metal5 capacity, adjusted         895,485 / 1,237,424 940,507 / 1,335,513
-router violations, routing stage / repair  0 / 0               0 / 0
-setup, routed repair (slow)                +0.187 ns           +0.166 ns
-hold, routed repair (fast)                 +0.086 ns           +0.072 ns
-latest sink, slow, derated / nominal       3.031 / 2.887 ns    2.985 / 2.843 ns
-skew, slow, derated / nominal              0.562 / 0.535 ns    0.571 / 0.544 ns
-earliest sink, slow, early derate          2.234 ns            2.184 ns
-latest sink / skew, fast                   1.307 / 0.263 ns    1.353 / 0.277 ns
-clock report                               FAIL (insertion)    PASS
-rule report                                PASS                PASS
-Metal4 supply straps                       464                 0 (pads 2.5 um max)
-standard cells (utilization report)        152,726             141,793
-=========================================  ==================  ==================
+=========================================  =====================  =====================
+Figure                                     release 1.6 flow       ``grid-6``
+=========================================  =====================  =====================
+global route overflow (tracks)             127                    106
+global route usage                         41.61%                 39.47%
+Metal4 / Metal5 capacity, adjusted         895,485 / 1,237,424    940,507 / 1,335,513
+router violations, routing stage / repair  0 / 0                  0 / 0
+setup, routed repair (slow)                +0.187 ns              +0.166 ns
+hold, routed repair (fast)                 +0.086 ns              +0.072 ns
+latest sink, slow, derated / nominal       3.031 / 2.887 ns       2.985 / 2.843 ns
+skew, slow, derated / nominal              0.562 / 0.535 ns       0.571 / 0.544 ns
+earliest sink, slow, early derate          2.234 ns               2.184 ns
+latest sink / skew, fast                   1.307 / 0.263 ns       1.353 / 0.277 ns
+clock report                               FAIL (insertion)       PASS
+rule report                                PASS                   PASS
+Metal4 supply straps                       464                    0 (pads 2.5 um max)
+standard cells (utilization report)        152,726                141,793
+=========================================  =====================  =====================
 
 The floorplan check, its failure test (with the new Metal4 and Metal2 strap
 mutants), the clock report's failure test (with the new case without

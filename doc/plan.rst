@@ -329,7 +329,13 @@ FIFO depth
 ----------
 
 Each lane FIFO holds 64 entries of 73 bits (result 64, ``k`` 6, window number
-3). At 5 lanes that is 23,360 bits of storage. The depth is set by two cases.
+3). At 5 lanes that is 23,360 bits of storage. The head entry's 9 tag bits are
+also held in a register of their own, so that the sequencer's head checks start
+from a register and only the result passes the read multiplexer on the way to
+``cor_data``. That register follows every write into the head entry, the test
+enable's included, and at a pop it takes the next entry's tag, selected ahead
+of the pop, or the tag written into that entry in the same cycle. The depth is
+set by two cases.
 
 A lane holds at most 52 results of one window plus at most 9 rows in flight (S0
 to S8), which is 61. While the sequencer waits on window ``w`` and the walk is

@@ -1154,6 +1154,28 @@ later runs to it.
      - 3.200
      - 141,478 (110 spares in use)
      - release-1.6
+   * - ``fix-1a``
+     - fb4afff (the five port repairs merged), flow of 6f9e3e6, eight threads
+     - final layout; routed repair -0.180 ns on the tag byte's read select to ``cor_data``
+     - -0.180
+     - -2.789
+     - +0.086
+     - 2,503
+     - 0 (router)
+     - -
+     - -
+     - fix-1-port-faults
+   * - ``fix-1b``
+     - b0711c9 (FIFO head tag), flow of 6f9e3e6, eight threads
+     - routing stage -0.202 ns; routed repair stopped on a removed clock net
+     - -0.202 (routing stage)
+     - -1.197
+     - +0.009
+     - 4,733
+     - 0 (router)
+     - -
+     - -
+     - fix-1-port-faults
    * - ``grid-1``
      - 4b6a795 with routed repair bounds at 2.8 ns
      - routed repair, stopped in round 1

@@ -14,7 +14,10 @@ read stage, the ``scan_en`` tree, the chains in clock tree order and the
 size. E1 to E4 come from a review of the spare cells, the lockup latch on the
 launching clock, the shift mode with ``scan_en`` free and the scan enable
 bound. V1 to V9 come from a review of revision 1.6, the ``SATURATED``
-register made in the metal layers with spare cells. M14, M103 and M105 are mutants that survived
+register made in the metal layers with spare cells. W1 to W10 come from a
+review of revision 1.7: the walk-finished rule, the 3-bit window number, the
+FIFO head tag, the control port's handshake, the grid without Metal4 straps,
+the clock schedule for the derated limit and the FIFO placement weight. M14, M103 and M105 are mutants that survived
 the sign-off mutant check from run ``release-1.0`` to ``release-1.2``,
 numbered as in its mutant table. Each now has a test, listed with the other
 survivors of a second draw in the testbench notes (``tests/README.rst``). Bench runs are named by the test that
@@ -406,6 +409,88 @@ they select, and flow runs by the report that they come from.
      - The stage fails on any antenna violation after its detailed route.
      - ECO stage; sign-off antenna check
      - 0 antenna violations (``sat-5``)
+   * - W1
+     - At 3 lanes lane 0 has 86 channels and ``k`` has 6 bits, so channel 192
+       (``k`` 64) would be stored as 0 and dropped as stale against an
+       expected 64.
+     - High
+     - No fault: the lane and the sequencer both count ``k`` modulo 64, so
+       the channel is stored and awaited as 0. The specification now says so.
+       A late head just below a wrap of ``k`` would wait instead of being
+       dropped; that case was not simulated.
+     - 3-lane testbench (``clamp_lanes3`` closes channels up to ``k`` 85)
+     - Pass (``release-1.7``)
+   * - W2
+     - A core reset takes effect while the control port's readies, which are
+       ``clk_cfg`` registers, are still high, so a request completes its
+       handshake at the next ``clk_cfg`` edge.
+     - High
+     - No change. The logic behind the port, the ``clk_cfg`` engine, is not
+       in reset: it answers that request with SLVERR and makes no access, as
+       the interface states (Resets).
+     - ``reset_core`` resets in mid-traffic; that edge itself is not aimed at
+     - ``reset_core`` passes (``release-1.7``)
+   * - W3, W4
+     - Registers bounded at 2.65 ns on global routes and 2.8 ns after the
+       routed repair, plus extraction, can reach 2.90 ns nominal, 3.045 ns
+       with the derate.
+     - Medium
+     - Not changed. The release is judged on its extracted latest register.
+       A write gate span of 1200 um (``clock-3``) gave 2.936 ns with 0.077 ns
+       less setup and was not adopted.
+     - Clock report with the derate
+     - 2.991 ns (``release-1.7``), 9 ps under the limit
+   * - W5
+     - The SRAM schedule text still gave a sink window of 0.5 ns and a list
+       SRAM condition of 0.35 ns, which leave 0.63 ns of derated skew.
+     - Medium
+     - Text set to the flow's 0.47 ns and 0.32 ns.
+     - Clock report
+     - Skew 0.567 ns derated (``release-1.7``)
+   * - W6
+     - Read late at the latest sink and early at the earliest, without
+       common-path credit, the skew over all sinks exceeds 0.6 ns.
+     - Medium
+     - No change. The clock report reads skew as the spread of the
+       late-derated arrivals and prints the early-derated earliest arrival
+       beside it. Read the other way the spread is 0.798 ns, which no
+       register pair sees: sign-off applies the derate path by path with
+       common-path credit.
+     - Clock report; sign-off slack and clocks
+     - 0.567 ns; the other reading 0.798 ns (``release-1.7``)
+   * - W7
+     - The limit of four windows in flight and the tag queue depth are not
+       stated, so eight walks could pass S8 and alias.
+     - Medium
+     - The specification now states the limit (2 at 3 lanes), counted from
+       the first beat to the ``cor_last`` load, and a tag queue of that depth.
+       The RTL had both.
+     - ``window_count`` in the framing run
+     - Pass (``release-1.7``)
+   * - W8
+     - If the head checks start from the head tag register, a result written
+       into an empty FIFO leaves a cycle later than the tail table gives.
+     - Low
+     - No fault: the bypass compares the lane's S8 output, not the register.
+       The specification now says so.
+     - Bench tail figures
+     - 13, -33 and -38, unchanged (``release-1.7``)
+   * - W9
+     - A next tag stored a cycle ahead would miss a write into the next entry
+       in the cycle before the pop.
+     - Low
+     - No fault: a registered next read pointer drives a multiplexer over the
+       stored tags, and the specification now says so.
+     - Assertion on the head tag in every bench run
+     - Pass (``release-1.7``)
+   * - W10
+     - After ``rst_cfg_n`` clears the request toggle the core may see one
+       more request edge and read word 0.
+     - Low
+     - Not changed. No register of the map changes on a read, so such a read
+       would change nothing. The case was not simulated.
+     - Not covered
+     - Not run
    * - M14
      - ``scan_en`` stuck at 0 in ``test_enable = scan_en | scan_mode``
        (``rtl/xtc.sv``). With ``scan_en`` high and ``scan_mode`` low the clock

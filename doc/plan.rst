@@ -166,7 +166,9 @@ terms exceed it in the same way.
 
 The ``k``-th close of lane ``l`` is channel ``l + k*LANES``. Its result enters
 the lane FIFO with ``k`` (6 bits) and the window number (3 bits, counted modulo
-8). A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
+8). At 3 lanes lane 0 has 86 channels, and the lane and the sequencer both count
+``k`` modulo 64, so channels with ``k`` of 64 to 85 are stored and awaited as 0
+to 21. A close with ``k >= LANE_CHANNELS(l)`` is dropped and counted in
 ``EXTRA_CLOSE``. After a close, ``acc`` and ``own`` restart from zero. At the
 first row of each window a lane restarts with ``k = 0`` and discards an
 unfinished channel of the previous window.
@@ -289,6 +291,12 @@ window's number ``w``. It emits up to one beat a cycle.
   pipeline, or the walk is blocked by credits alone with nothing in flight and
   the awaited FIFO is empty.
 
+A window's first beat is taken only while fewer than 4 windows (2 at 3
+lanes) are in flight, from the edge at which its first beat is taken to the
+edge at which its beat with ``cor_last`` is loaded, and the tag queue holds
+as many tags as windows can be in flight. The walks that have passed S8
+therefore lead the windows emitted by at most 4.
+
 With up to four windows in flight, a FIFO can hold results of ``w + 1`` to
 ``w + 3`` while the sequencer waits on ``w``, as well as late results of
 ``w - 1``, and the 3-bit window number tells all of them apart. The
@@ -333,8 +341,10 @@ Each lane FIFO holds 64 entries of 73 bits (result 64, ``k`` 6, window number
 also held in a register of their own, so that the sequencer's head checks start
 from a register and only the result passes the read multiplexer on the way to
 ``cor_data``. That register follows every write into the head entry, the test
-enable's included, and at a pop it takes the next entry's tag, selected ahead
-of the pop, or the tag written into that entry in the same cycle. The depth is
+enable's included, and at a pop it takes the next entry's tag, read through a
+multiplexer that a registered copy of the next read pointer drives, or the tag
+written into that entry in the same cycle. A result written into an empty FIFO
+is compared from the lane's S8 output, so the bypass keeps its 0 cycles. The depth is
 set by two cases.
 
 A lane holds at most 52 results of one window plus at most 9 rows in flight (S0
@@ -1009,7 +1019,7 @@ Each SRAM gets a branch buffer at its clock pins, hung on an ungated tree net
 and brought to its target with delay buffers. The tree stage sets the target
 from estimated wires. The routing stage and the routed repair then move each
 SRAM clock pin up to the floor, the latest register less the sink window
-(0.5 ns), with delay buffers. Read registers that then come less than the
+(0.47 ns), with delay buffers. Read registers that then come less than the
 planned lead after their SRAM get delay buffers at their leaves, each by no
 more than the setup slack of the paths that it launches, less 0.1 ns. Where
 that is not enough, the SRAM takes delay buffers off again, below the floor
@@ -1031,7 +1041,7 @@ slack into their data pins and the latest register allow.
 A list SRAM's entry registers can be delayed only as far as their paths
 into the gather unit's S3 registers allow (Gather stage), so the SRAM
 holds both its lead and the floor only where its earliest entry register
-comes within 0.35 ns of the latest register. Otherwise it sits below the floor,
+comes within 0.32 ns of the latest register. Otherwise it sits below the floor,
 and the skew over all sinks exceeds the sink window by the difference. Since the
 list read path lost its load multiplexer, a list SRAM needs no more lead than
 a bank SRAM (SRAM read stage).

@@ -6,19 +6,19 @@ xtc,bench_tail_latest_reset_cycles,213
 xtc,bench_tail_short_cycles,-33
 xtc,bench_tail_short_reset_cycles,213
 xtc,bench_window_cycles,256
-xtc,cell_area_um2,3.19965e+06
+xtc,cell_area_um2,3.1877e+06
 xtc,core_area_um2,6.32559e+06
 xtc,die_area_um2,6.36881e+06
 xtc,excepted_endpoints,8
 xtc,exceptions,5
-xtc,hold_slack_ns,0.078261
+xtc,hold_slack_ns,0.08058
 xtc,max_delays_ns,6.25
 xtc,period_ns,6.25
-xtc,power_mw,45.6284
-xtc,setup_slack_ns,0.228235
-xtc,synth_cells,100409
-xtc,timed_endpoints,160191
-xtc,wire_length_um,1.17569e+07
+xtc,power_mw,45.4828
+xtc,setup_slack_ns,0.163945
+xtc,synth_cells,103066
+xtc,timed_endpoints,161163
+xtc,wire_length_um,1.20281e+07
 xtc_eco,bench_tail_cycles,13
 xtc_eco,bench_tail_even_cycles,-234
 xtc_eco,bench_tail_latest_cycles,-38

@@ -8,15 +8,10 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.5`` of commit
-d5dd5dc, and each is marked with its run. Release 1.6 hands off a change in
-the metal layers of that layout (Release 1.6 change), and its run
-``release-1.6`` read the same clock, port and IR figures on the changed
-layout, with setup 1 ps better and power 0.02 mW higher. Figures marked ``release-1.0``
-were read on that run and hold for the later releases, whose pins, supplies
-and reserved tracks are the same: ``release-1.5``'s pin order file equals
-``release-1.4``'s and ``release-1.3``'s, and that of ``release-1.2`` equals
-``release-1.0``'s.
+The figures below come from the release run ``release-1.7`` of commit
+5a9871c, and each is marked with its run. Release 1.7 is a layout built
+anew from the RTL, so its cells, clock trees and power grid differ from
+those of release 1.6, and so do the places of some pins (Pins).
 The ports and their protocols are specified in the Sheratan-XTC interface,
 and the function in the Sheratan-XTC specification. Both hub streams follow
 the plain valid and ready rule (Sheratan-XTC interface, Handshakes). A beat
@@ -33,12 +28,12 @@ the power grid and the reserved tracks all count from that origin.
 =========================  ======================  ===========
 Item                       Value                   Run
 =========================  ======================  ===========
-die                        3191.04 x 1995.84 um    release-1.0
-core                       3181.44 x 1988.28 um    release-1.0
-core margin, x and y       4.80 um, 3.78 um        release-1.0
-SRAM macros                13, from y = 895.86 um  release-1.0
-standard cells             141,478                 release-1.5
-utilization, no padding    70.2%                   release-1.5
+die                        3191.04 x 1995.84 um    release-1.7
+core                       3181.44 x 1988.28 um    release-1.7
+core margin, x and y       4.80 um, 3.78 um        release-1.7
+SRAM macros                13, from y = 895.86 um  release-1.7
+standard cells             144,363                 release-1.7
+utilization, no padding    70.0%                   release-1.7
 =========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
@@ -72,36 +67,43 @@ in a column of the grid's via stacks. The east and west edges carry no pins.
      - ``scan_in[15:0]``, ``scan_en``, ``rst_core_n``, ``clk_core``,
        ``clk_cfg``, ``rst_cfg_n``, ``scan_mode``, ``scan_out[15:0]``
      - 38
-     - 959.52 to 1031.52
+     - 960.48 to 1031.52
    * - north, east group
      - control port: ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``,
        ``cfg_r*``
      - 110
-     - 2090.88 to 2299.68
+     - 2089.92 to 2299.68
 
 Within a bus the bits rise with x. The south pins stand about 18.9 um apart,
-and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
-The north pins stand 1.92 um apart, moved by a track where a via stack or a
-reserved track is in the way. The exact order, with each pin's layer,
-position and width, is written from the database into ``xtc_pins.csv`` of
-the hand-off (``release-1.0``).
+and the handshakes and tags are centred on the edge (1246.56 to 1944.48 um).
+The north pins stand 1.92 um apart. A pin is moved by one to three tracks
+where a reserved track or a column of via stacks is in the way. The exact
+order, with each pin's layer, position and width, is written from the
+database into ``xtc_pins.csv`` of the hand-off (``release-1.7``).
 
-On some inputs the wire from the pin to the input buffer is long, and the
-input pin capacitance of the slow view reaches the values below
-(``release-1.5``). The hub's drivers must meet the input budgets with that
-load.
+The pin order is that of release 1.6, but 48 pins stand two or three tracks
+(0.96 or 1.44 um) from their release 1.6 positions, 26 on the south edge
+and 22 on the north edge. Release 1.6's pins kept clear of its Metal4
+straps, every 24 um, and release 1.7's keep clear of the stack columns,
+every 48 um.
+
+The raw data and tag inputs run to the writer's pin registers in the
+south-west of the block. The wire from such a pin to its input buffer
+reaches up to 1.6 mm, most of it along the south edge, so the input pin
+capacitance of the slow view reaches the values below (``release-1.7``).
+The hub's drivers must meet the input budgets with that load.
 
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
-``scan_in``            0.191 pF (``scan_in[14]``)
-``scan_en``            0.058 pF
-``cor_ready``          0.037 pF
-``raw_tag``            0.034 pF (``raw_tag[2]``)
-``raw_valid``          0.032 pF
-``raw_last``           0.025 pF
-``raw_data``           0.028 pF (``raw_data[28]``)
-every other input      0.036 pF (``cfg_wdata[12]``)
+``raw_data``           0.361 pF (``raw_data[45]``)
+``raw_tag``            0.330 pF (``raw_tag[12]``)
+``scan_in``            0.221 pF (``scan_in[15]``)
+``raw_last``           0.159 pF
+``cor_ready``          0.018 pF
+``raw_valid``          0.007 pF
+``scan_en``            0.006 pF
+every other input      0.031 pF (``cfg_wdata[17]``)
 =====================  =================================
 
 Supplies

@@ -228,46 +228,52 @@ registers by the lead that the SRAM read stage needs (0.15 ns). The hub's
 budgets assume an insertion delay of at most 3.0 ns and a skew of at most
 0.6 ns, both read at the slow corner on late arrivals with the block's 5%
 derate. The clock report reads them so, on the extracted wires with the
-driving cell of the constraints at the clock pins, and gives the figures
-below without derates. A nominal slow arrival of 2.857 ns therefore reaches
-the limit.
+driving cell of the constraints at the clock pins, and gives the other
+figures below without derates. A nominal slow arrival of 2.857 ns therefore
+reaches the limit.
 
 ==================================================  ==============  ==============  =======
-Figure (``release-1.5``, clock report)              slow            fast            Limit
+Figure (``release-1.7``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     2.561 / 2.716   1.120 / 1.213
-                                                    / 2.887 ns      / 1.307 ns
-``clk_core`` skew over registers                    0.326 ns        0.187 ns
-``clk_core`` skew over all sinks, SRAMs included    0.535 ns        0.263 ns        0.6 ns
-``clk_core`` latest sink                            2.887 ns        1.307 ns        3.0 ns
-SRAM clock lead on the register mean                0.195 to        0.074 to
-                                                    0.365 ns        0.169 ns
-SRAM clock lead on its earliest read register       0.207 to        0.063 to        0.15 ns
-                                                    0.415 ns        0.182 ns
-``clk_cfg`` register arrival, min / mean / max      2.712 / 2.721   1.196 / 1.208
-                                                    / 2.732 ns      / 1.214 ns
-``clk_cfg`` mean less ``clk_core`` mean             +0.005 ns       -0.005 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     2.454 / 2.637   1.137 / 1.234
+                                                    / 2.849 ns      / 1.400 ns
+``clk_core`` skew over registers                    0.394 ns        0.263 ns
+``clk_core`` skew over all sinks, SRAMs included    0.540 ns        0.313 ns
+``clk_core`` latest sink                            2.849 ns        1.400 ns
+``clk_core`` skew over all sinks, 5% late derate    0.567 ns                        0.6 ns
+``clk_core`` latest sink, 5% late derate            2.991 ns                        3.0 ns
+SRAM clock lead on the register mean                0.097 to        -0.031 to
+                                                    0.328 ns        0.147 ns
+SRAM clock lead on its earliest read register       0.162 to        -0.009 to       0.15 ns
+                                                    0.385 ns        0.164 ns
+``clk_cfg`` register arrival, min / mean / max      2.591 / 2.600   1.141 / 1.145
+                                                    / 2.613 ns      / 1.151 ns
+``clk_cfg`` latest sink, 5% late derate             2.743 ns                        3.0 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.037 ns       -0.089 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
-The registers include the 262 spare flops, which sit on existing leaves.
+The registers include the 264 spare flops, which sit on existing leaves.
+With the early derate the earliest ``clk_core`` sink comes at 2.193 ns.
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
 SRAM clock pin. At a clock slew of 0.174 ns they read as follows
-(``release-1.5``, rising edge).
+(``release-1.7``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.350 / 2.885 ns    1.535 / 1.890 ns    1.071 / 1.334 ns
-clk_cfg     2.666 / 2.787 ns    1.728 / 1.806 ns    1.206 / 1.260 ns
+clk_core    2.343 / 2.883 ns    1.580 / 1.976 ns    1.124 / 1.437 ns
+clk_cfg     2.549 / 2.677 ns    1.647 / 1.727 ns    1.145 / 1.199 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
 ``clk_cfg`` pins. The ``clk_core`` skew over all sinks, the latest sink and
 the ``clk_cfg`` match are within their limits at both corners, and every
 SRAM keeps its planned lead at the slow corner, where its read paths are
-timed.
+timed. At the fast corner, where every setup path keeps more than 2 ns of
+slack, the two bank 2 SRAMs come up to 0.009 ns after their earliest read
+register.
 
 Resets
 ------

@@ -302,16 +302,16 @@ mostly share a leaf. The SRAMs are not on the chains. The order of every
 chain is given in ``xtc_scan.csv`` of the hand-off.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``release-1.5``)
+Chains    Flops in each           Notes (``release-1.7``)
 ========  ======================  ==========================================
-0         1868                    102 ``clk_cfg`` flops at the head, then one
+0         1893                    104 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
-                                  the 1766 ``clk_core`` flops
-1 to 4    1868
-5 to 15   1867
+                                  the 1789 ``clk_core`` flops
+1 to 4    1893
+5 to 15   1892
 ========  ======================  ==========================================
 
-The chains hold 29,877 flops, the 262 spare flops among them. The lockup latch
+The chains hold 30,277 flops, the 264 spare flops among them. The lockup latch
 adds no shift cycle, so each ``scan_out[i]`` follows ``scan_in[i]`` by exactly
 its chain's flop count. The latch takes the clock of the last ``clk_cfg``
 flop before it and is open while that clock is low, so the ``clk_core`` flop
@@ -365,10 +365,10 @@ uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 ========================================  =================  =================  ==========================
 Worst slack at the ports                  slow setup         fast hold          Run
 ========================================  =================  =================  ==========================
-raw stream inputs                         +0.830 ns          +0.103 ns          release-1.5, path report
-corrected stream outputs                  +1.062 ns          +0.158 ns          release-1.5, path report
-``cor_ready`` to the output register      +0.595 ns          +0.244 ns          release-1.5, path report
-control port                              +4.177 ns          +0.087 ns          release-1.5, path report
+raw stream inputs                         +1.185 ns          +0.097 ns          release-1.7, path report
+corrected stream outputs                  +0.702 ns          +0.201 ns          release-1.7, path report
+``cor_ready`` to the output register      +0.145 ns          +0.291 ns          release-1.7, path report
+control port                              +3.457 ns          +0.082 ns          release-1.7, path report
 whole block, func and shift               +0.228 ns          +0.078 ns          release-1.5, sign-off
 ========================================  =================  =================  ==========================
 
@@ -402,12 +402,14 @@ scan chain.
      - ``Q`` on the scan chain only, ``CLK`` on the nearest clock leaf of
        its domain that had room, ``SCE`` on the ``scan_en`` tree
 
-Every group holds 14 cells, and the two groups beside the register file
-hold two ``clk_cfg`` flops as well, so there are 1,810 spare cells, 258
-``clk_core`` and 4 ``clk_cfg`` flops among them. Each spare flop sits on the
-nearest clock leaf of its domain that had room, 211 of them behind a clock
-gate and 51 on the ungated tree (``release-1.5``), so a change that needs another gate's clock, or the ungated clock,
-moves the flop's ``CLK`` pin to a leaf of that clock nearby. Every spare cell
+Every group holds 14 cells, and the three groups beside the register file
+hold two ``clk_cfg`` flops as well, so there are 1,812 spare cells, 258
+``clk_core`` and 6 ``clk_cfg`` flops among them (``release-1.7``). Each
+spare flop sits on the nearest clock leaf of its domain that had room. On
+``release-1.7`` 209 of them are behind a clock gate and 55 on the ungated
+trees, 49 of ``clk_core`` and 6 of ``clk_cfg``, so a change that needs
+another gate's clock, or the ungated clock, moves the flop's ``CLK`` pin to
+a leaf of that clock nearby. Every spare cell
 is ``dont_touch`` in the routed database.
 
 A change that uses spares:
@@ -438,14 +440,12 @@ release 1.5 and earlier, which is how software tells them apart.
 Views
 -----
 
-``make handoff`` builds the ECO's layout to its finishing stage if needed
-and then gathers every view in ``build/handoff``. ``make handoff-base`` does
-the same for the release's layout without the ECO, in
-``build/handoff-base``. To gather them from a finished layout folder without
-running the flow, give that folder and mark the finishing stage as done::
+``make handoff`` builds the layout to its finishing stage if needed and
+then gathers every view in ``build/handoff``. To gather them from a finished
+layout folder without running the flow, give that folder and mark the
+finishing stage as done::
 
-   make -o eco-final handoff ECO_BUILD=/path/to/flow THREADS=2
-   make -o final handoff-base XTC_BUILD=/path/to/flow THREADS=2
+   make -o final handoff XTC_BUILD=/path/to/flow THREADS=2
 
 On ``release-1.0`` the view check alone took 22 s on 2 threads.
 
@@ -492,32 +492,31 @@ every scan flop, the spare list must match the DEF's spare cells, the scan
 order's clocks and the spares in use in the netlist, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``release-1.5`` the largest difference
-was 22.5 ps (23.0 ps on ``release-1.4`` and ``release-1.2``, 22.8 ps on
-``release-1.0``).
+the middle point of each table. On ``release-1.7`` the largest difference
+was 23.0 ps at each corner.
 
 Open items
 ----------
 
-The pending list of sign-off (``signoff/pending``) holds two items, with
-figures of ``release-1.5``, and the sign-off command passes. The clock
-figures of the specification and the power goal are met.
+The pending list of sign-off (``signoff/pending``) holds two items, the
+placed cell count and the global route overflow. The clock figures of the
+specification are met, the latest sink by 0.009 ns and the skew by 0.033 ns.
 
 ===========================  ==============================  ==============  ======
-Item                         Figure (``release-1.5``)        Limit           Status
+Item                         Figure (``release-1.7``)        Limit           Status
 ===========================  ==============================  ==============  ======
-``clk_core`` skew            0.535 ns slow, 0.263 ns fast    0.6 ns          met
-latest ``clk_core`` sink     2.887 ns slow                   3.0 ns          met
-``clk_cfg`` match            +0.005 ns slow, -0.005 ns fast  0.1 ns          met
-SRAM leads                   0.207 ns and more, all 13       0.15 ns (plan)  met
-power, workload test         45.63 mW                        48 mW (goal)    met
-placed standard cells        141,478                         about 105,000   open
-global route overflow        127 tracks                      0               open
+``clk_core`` skew            0.567 ns slow, 5% late derate   0.6 ns          met
+latest ``clk_core`` sink     2.991 ns slow, 5% late derate   3.0 ns          met
+``clk_cfg`` match            -0.037 ns slow, -0.089 ns fast  0.1 ns          met
+SRAM leads                   0.162 ns and more, all 13       0.15 ns (plan)  met
+power, workload test         45.63 mW (``release-1.5``)      48 mW (goal)    met
+placed standard cells        144,363                         about 105,000   open
+global route overflow        191 tracks                      0               open
 ===========================  ==============================  ==============  ======
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as
-the finishing stage writes it. On ``release-1.5`` that LEF has every pin
-shape (382 shapes of 316 pins, within 0.005 um of the database's) and leaves
+the finishing stage writes it. On ``release-1.7`` that LEF has every pin
+shape (381 shapes of 316 pins, within 0.005 um of the database's) and leaves
 the reserved Metal4 and Metal5 tracks open as channels (5,236 and 951
-rectangles), as on ``release-1.0``.
+rectangles).

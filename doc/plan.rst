@@ -408,33 +408,33 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
-synthesized cells (``release-1.5``)       100,409 and 13 macros
-placed standard cells (``release-1.5``)   141,478 and 13 macros
+synthesized cells (``release-1.7``)       103,079, the 13 macros among them
+placed standard cells (``release-1.7``)   144,363 and 13 macros
 macro area                                1.24 mm2
 ========================================  ===============================
 
 ``LANES`` is 5 because the throughput needs it: a window of 256 channels
 with 1,280 list entries every 256 cycles takes 5 lanes at one entry a lane
 and cycle. Four lanes would come nearer the estimate of 105,000 cells but
-cannot keep that rate. The placed design has about a third more cells than
-the estimate. The logic and registers stay within 5% of their synthesized
+cannot keep that rate. The placed design has about 37% more cells than the
+estimate. The logic and registers stay within 5% of their synthesized
 count, and the rest is what scan, the clock trees and the Liberty fanout
 limit of 8 add. By class of cell, on the final layouts:
 
 ========================================  ===============  =========  ===============
-Class (cells)                             ``release-1.3``  ``int-1``  ``release-1.5``
+Class (cells)                             ``release-1.3``  ``int-1``  ``release-1.7``
 ========================================  ===============  =========  ===============
-logic and registers                       96,299           95,274     96,017
-repair buffers on logic nets              20,511           20,747     20,891
-clock tree buffers                        10,992           10,605     10,300
-``scan_en`` tree buffers                  6,807            4,267      4,328
-tie cells                                 2,969            3,923      4,568
+logic and registers                       96,299           95,274     99,692
+repair buffers on logic nets              20,511           20,747     21,142
+clock tree buffers                        10,992           10,605     9,537
+``scan_en`` tree buffers                  6,807            4,267      4,363
+tie cells                                 2,969            3,923      4,611
 buffers on tie nets                       4,937            0          0
-clock gates and their copies              3,082            3,306      3,239
-hold buffers                              7,661            440        325
-spare cells                               0                0          1,810
-antenna diodes                            27               14         22
-total                                     153,285          138,576    141,500
+clock gates and their copies              3,082            3,306      2,667
+hold buffers                              7,661            440        539
+spare cells                               0                0          1,812
+antenna diodes                            27               14         72
+total                                     153,285          138,576    144,435
 ========================================  ===============  =========  ===============
 
 The repair buffers on logic nets serve mostly the lane results into the 64
@@ -446,14 +446,18 @@ the constant SRAM pins take 3,923. The clock tree buffers are the tree
 builder's (9,666), the subtree balance's delay buffers (807) and those of
 the SRAM schedule. The hold buffers fell with the chains in clock tree order
 (Scan), 28 of them on scan inputs against 7,148. The derived placed size is
-therefore about 139,000 cells without spares. The spare groups add 1,810
+therefore about 139,000 cells without spares. The spare groups add 1,812
 cells, their tie cells about 650 and their scan enable pins about 60 tree
 buffers (Spare cells), so the derived size with spares is about 141,500
-cells. The utilization report gives 141,478 placed standard cells on
-``release-1.5``, against 138,562 on ``release-1.4``, 147,203 on
-``release-1.1`` and 153,258 on ``release-1.3``. The classes of
-``release-1.5`` come from ``make clock-figures``, and the antenna diodes,
-which the placed count leaves out, are counted apart.
+cells. The RTL of release 1.7, with the port repairs and the FIFO head tag
+register, synthesizes to 103,079 cells against 100,409 for release 1.5's,
+and its logic and registers come to 99,692 placed cells against 96,017, so
+the derived size becomes about 145,000 cells. The utilization report gives
+144,363 placed standard cells on ``release-1.7``, against 141,478 on
+``release-1.5``, 138,562 on ``release-1.4``, 147,203 on ``release-1.1`` and
+153,258 on ``release-1.3``. The classes of ``release-1.7`` come from
+``make clock-figures``, and the antenna diodes, which the placed count
+leaves out, are counted apart from the DEF.
 
 Clocks, resets and modes
 ------------------------

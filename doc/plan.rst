@@ -596,7 +596,10 @@ core as built                                    3181.4 x 1988.3 um
 
 The core is sized by the floorplan stage from the netlist's cell area after the
 scan swap, because scan flops are part of the placed area. With 2.55 mm2 of
-cells the core is 3.18 x 1.99 mm at 59.9% utilization.
+cells the core is 3.18 x 1.99 mm at 59.9% utilization. Repair buffers,
+clock trees, the ``scan_en`` tree and the spare cells raise that on the
+final layout. On ``release-1.7`` the placed cells take 3.19 mm2, and cells
+and SRAMs fill 70.0% of the core without padding and 72.9% with it.
 
 Padding is not in the 60%. It adds two sites to every scan flop, clock gate and
 cell of four or more inputs, and the lane band will run well above 60%.
@@ -671,19 +674,27 @@ north-south routes. Channels of 200 um set a minimum core width of about
 Lane band and pins
 ~~~~~~~~~~~~~~~~~~
 
-The lanes fill the southern half as five columns, lane 0 to the west. The bank
-read buses leave the sandwich channels, drop through the vertical channels and
-run east-west along the top of the lane band, where each lane's crossbar and
-operand register sit. The writer's input registers and the output sequencer's
-output registers are spread along the south edge, each bit next to its pin.
-The control port front end and the register file sit at the top of the
-vertical channels.
+The lane FIFOs fill the southern half. On ``release-1.7`` lane 1's FIFO
+lies in the south-west, lane 0's east of it, lanes 3 and 4's in the
+south-east and lane 2's in the place of bank 5. The lane pipelines and the
+gather unit lie north of the FIFOs, below and between the SRAMs, with almost
+all of their registers between y = 600 and 1,950 um. The control port front
+end and the register file sit at the top of the east vertical channel.
 
 Each lane FIFO is placed as one block. Every byte of its read multiplexer
 has its own read pointer copy and write data bits, so only the entries' gated
 clocks tie the bytes together, and timing-driven placement pulls each byte
 towards its own ``cor_data`` bits. Placement therefore gives the gated clock
 net of every FIFO entry a weight of 5, as much as the heaviest timing weight.
+
+The writer's pin registers and the output sequencer's output registers do
+not sit beside their pins. On ``release-1.7`` the raw writer's data
+registers lie 4 to 748 um from the south edge (median 660 um) and 36 to
+834 um from the west edge, and the ``cor_data`` registers 159 to 820 um
+from the south edge (median 486 um) and 1,718 to 2,828 um from the west
+edge. A pin can therefore lie up to about 2.9 mm (Manhattan) from its
+register, over a buffered wire, and the port paths still meet their budgets
+(Ports).
 
 The south edge abuts the hub and carries both streams in its order, 166 pins,
 west to east:

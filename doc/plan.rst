@@ -1173,8 +1173,8 @@ free points that are then left uncovered take further groups, each at the
 free site near the farthest uncovered point that covers most of the rest.
 Coverage follows the same rule round the SRAMs. Of 16 lattice offsets, the
 one that needs the fewest groups is used. On this floorplan that gives 129
-groups, 73 of them on the lattice, and 1,810 cells, 1.8% of the 100,409
-synthesized cells (trial ``spare-4`` and ``release-1.5``). The channels between the SRAM rows and
+groups, 73 of them on the lattice, and 1,812 cells, 1.8% of the 103,079
+synthesized cells (``release-1.7``). The channels between the SRAM rows and
 beside the SRAM columns need more groups than their area alone would, since
 no group reaches into them across an SRAM.
 
@@ -1208,9 +1208,9 @@ leaf of that clock in metal, which the spare list makes easy to find
 (Integration). A group whose node has ``clk_cfg`` registers for at least a
 tenth of the registers within the spare distance takes two ``clk_cfg`` flops
 as well as its two ``clk_core`` flops, because the register file beside the
-control port runs on ``clk_core`` and its front end on ``clk_cfg``. On this
-floorplan two groups do, so there are 258 ``clk_core`` and 4 ``clk_cfg``
-spare flops. The spare flops are on the scan chains like every other flop, so
+control port runs on ``clk_core`` and its front end on ``clk_cfg``. On
+``release-1.7`` three groups do, so there are 258 ``clk_core`` and 6
+``clk_cfg`` spare flops. The spare flops are on the scan chains like every other flop, so
 a flop that a change takes into use has been tested, and the 16 chains stay
 within one flop of each other. Their ``D`` pins are held low, so capture
 loads a known 0.
@@ -1218,9 +1218,9 @@ loads a known 0.
 A spare flop draws clock power only when its leaf's gate opens. On a leaf
 that runs every cycle it takes about 6 uW at 1.2 V and 160 MHz: about 0.03 pJ
 of internal clock energy a cycle (typical Liberty view) and 1.8 uW for its
-2.7 fF clock pin and about 5 fF of added leaf wire. The 262 spare flops
+2.7 fF clock pin and about 5 fF of added leaf wire. The 264 spare flops
 therefore add at most about 1.6 mW, and less where their leaves are gated,
-as 211 of them are. On ``release-1.5`` sign-off's power of each instance
+as 209 of them are on ``release-1.7``. On ``release-1.5`` sign-off's power of each instance
 gives the 1,810 spare cells 0.38 mW of the 45.63 mW on the workload test;
 the leaf wire that they add counts with the leaf buffers that drive it. The floorplan check holds the
 mix, the held inputs, the open outputs and the reach on the placement and

@@ -147,7 +147,7 @@ over the kit's minimum TopMetal2 density of 25%. The straps of the two nets
 stand 70 um apart, far more than the 5 um that the kit requires beside a
 TopMetal2 line wider than 5 um. No point of a TopMetal1 strap lies more than
 150 um from a crossing of its net. The block draws 38 mA on the workload
-test (45.63 mW at 1.2 V, ``release-1.5``), about 3.8 mA for each TopMetal2
+test (45.48 mW at 1.2 V, ``release-1.7``), about 3.8 mA for each TopMetal2
 strap of a net, against the kit's direct current limit of 16 mA for each um
 of width. A strap across the block has 1.54 ohm (3191 um at 0.0145 ohm a
 square and 30 um), so fed from both block edges it drops about 0.7 mV
@@ -165,23 +165,20 @@ the limit of 3%.
 ==============================================  ===========================  =============
 Figure                                          Value                        Run
 ==============================================  ===========================  =============
-total power, workload test, typical corner      45.63 mW                     release-1.5
-of which clock network                          16.77 mW                     release-1.5
-of which leakage                                0.05 mW                      release-1.5
-static IR drop, ``VDD``, fed at the crossings   0.073% (0.88 mV)             feed-1
-static IR drop, ``VSS``, fed at the crossings   0.076% (0.91 mV)             feed-1
-static IR drop, ``VDD``, fed over every strap   0.072% (0.86 mV)             release-1.5
-static IR drop, ``VSS``, fed over every strap   0.075% (0.90 mV)             release-1.5
+total power, workload test, typical corner      45.48 mW                     release-1.7
+of which clock network                          16.13 mW                     release-1.7
+of which leakage                                0.05 mW                      release-1.7
+static IR drop, ``VDD``, fed at the crossings   0.139% (1.67 mV)             release-1.7
+static IR drop, ``VSS``, fed at the crossings   0.130% (1.56 mV)             release-1.7
 limit, each rail, block and chip grid           3%                           specification
 ==============================================  ===========================  =============
 
-Run ``feed-1`` is the sign-off command's IR check (``--only
-grid,power,ir``) on the layout of ``release-1.5`` with these crossings as
-its feed points. The worst pin of both nets is the clock leaf buffer
-``clkbuf_leaf_0_clk_core`` near (1979, 1345) um, as with every strap fed,
-because the drop lies in the Metal1 rails, the lower straps and their vias.
-Feeding at the crossings adds 0.02 mV at most to the worst figures and
-0.09 mV to any pin, at the north edge beyond the last ``VDD`` crossing.
+The worst ``VDD`` pin is the clock buffer ``clkbuf_4_0_0_clk_core`` near
+(799, 1156) um, and the worst ``VSS`` pin a register of the register file
+near (2007, 1909) um. Each lies on a rail whose crossing with the TopMetal1
+strap above it falls within 40 um of an SRAM's side and has no via stack
+(Sheratan-XTC specification, Power grid), so its current runs along the
+Metal1 rail to the nearest stack, 87 to 95 um away.
 
 Feedthrough tracks
 ------------------
@@ -331,8 +328,8 @@ In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it, ``scan_en`` included. Sign-off therefore
 times the ``scan_en`` tree into every scan enable pin and the capture cycle
 (``scan_en`` low with ``scan_mode`` high) at both corners. The scan shift
-check through all 16 chains at 40 ns gave SCAN PASS, all 16 chains on the
-final layout of ``release-1.5``.
+check through all 16 chains at 40 ns passes on the final layout of
+``release-1.7``.
 
 Port budgets
 ------------
@@ -369,7 +366,7 @@ raw stream inputs                         +1.185 ns          +0.097 ns          
 corrected stream outputs                  +0.702 ns          +0.201 ns          release-1.7, path report
 ``cor_ready`` to the output register      +0.145 ns          +0.291 ns          release-1.7, path report
 control port                              +3.457 ns          +0.082 ns          release-1.7, path report
-whole block, func and shift               +0.228 ns          +0.078 ns          release-1.5, sign-off
+whole block, func and shift               +0.164 ns          +0.081 ns          release-1.7, sign-off
 ========================================  =================  =================  ==========================
 
 The port rows come from ``make path-report`` on the final layout with the
@@ -498,9 +495,10 @@ was 23.0 ps at each corner.
 Open items
 ----------
 
-The pending list of sign-off (``signoff/pending``) holds two items, the
-placed cell count and the global route overflow. The clock figures of the
-specification are met, the latest sink by 0.009 ns and the skew by 0.033 ns.
+The sign-off command passes on ``release-1.7``, and its pending list
+(``signoff/pending``) holds two items, the placed cell count and the global
+route overflow. The clock figures of the specification are met, the latest
+sink by 0.009 ns and the skew by 0.033 ns, and so is the power goal.
 
 ===========================  ==============================  ==============  ======
 Item                         Figure (``release-1.7``)        Limit           Status
@@ -509,7 +507,7 @@ Item                         Figure (``release-1.7``)        Limit           Sta
 latest ``clk_core`` sink     2.991 ns slow, 5% late derate   3.0 ns          met
 ``clk_cfg`` match            -0.037 ns slow, -0.089 ns fast  0.1 ns          met
 SRAM leads                   0.162 ns and more, all 13       0.15 ns (plan)  met
-power, workload test         45.63 mW (``release-1.5``)      48 mW (goal)    met
+power, workload test         45.48 mW                        48 mW (goal)    met
 placed standard cells        144,363                         about 105,000   open
 global route overflow        191 tracks                      0               open
 ===========================  ==============================  ==============  ======

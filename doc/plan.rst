@@ -1220,11 +1220,12 @@ that runs every cycle it takes about 6 uW at 1.2 V and 160 MHz: about 0.03 pJ
 of internal clock energy a cycle (typical Liberty view) and 1.8 uW for its
 2.7 fF clock pin and about 5 fF of added leaf wire. The 264 spare flops
 therefore add at most about 1.6 mW, and less where their leaves are gated,
-as 209 of them are on ``release-1.7``. On ``release-1.5`` sign-off's power of each instance
-gives the 1,810 spare cells 0.38 mW of the 45.63 mW on the workload test;
-the leaf wire that they add counts with the leaf buffers that drive it. The floorplan check holds the
-mix, the held inputs, the open outputs and the reach on the placement and
-tree databases, and the hand-off lists every spare cell (Integration).
+as 209 of them are on ``release-1.7``. There sign-off's power of each
+instance gives the 1,812 spare cells 0.40 mW of the 45.48 mW on the
+workload test. The leaf wire that they add counts with the leaf buffers
+that drive it. The floorplan check holds the mix, the held inputs, the open
+outputs and the reach on the placement and tree databases, and the hand-off
+lists every spare cell (Integration).
 
 Scan
 ----

@@ -8,15 +8,10 @@ Metal4 and Metal5 track free for the chip's feedthroughs. The chip provides
 ``clk_core`` at 160 MHz and ``clk_cfg`` at 80 MHz, divided from it with the
 rising edges aligned.
 
-The figures below come from the release run ``release-1.5`` of commit
-d5dd5dc, and each is marked with its run. Release 1.6 hands off a change in
-the metal layers of that layout (Release 1.6 change), and its run
-``release-1.6`` read the same clock, port and IR figures on the changed
-layout, with setup 1 ps better and power 0.02 mW higher. Figures marked ``release-1.0``
-were read on that run and hold for the later releases, whose pins, supplies
-and reserved tracks are the same: ``release-1.5``'s pin order file equals
-``release-1.4``'s and ``release-1.3``'s, and that of ``release-1.2`` equals
-``release-1.0``'s.
+The figures below come from the release run ``release-1.7`` of commit
+5a9871c, and each is marked with its run. Release 1.7 is a layout built
+anew from the RTL, so its cells, clock trees and power grid differ from
+those of release 1.6, and so do the places of some pins (Pins).
 The ports and their protocols are specified in the Sheratan-XTC interface,
 and the function in the Sheratan-XTC specification. Both hub streams follow
 the plain valid and ready rule (Sheratan-XTC interface, Handshakes). A beat
@@ -33,12 +28,12 @@ the power grid and the reserved tracks all count from that origin.
 =========================  ======================  ===========
 Item                       Value                   Run
 =========================  ======================  ===========
-die                        3191.04 x 1995.84 um    release-1.0
-core                       3181.44 x 1988.28 um    release-1.0
-core margin, x and y       4.80 um, 3.78 um        release-1.0
-SRAM macros                13, from y = 895.86 um  release-1.0
-standard cells             141,478                 release-1.5
-utilization, no padding    70.2%                   release-1.5
+die                        3191.04 x 1995.84 um    release-1.7
+core                       3181.44 x 1988.28 um    release-1.7
+core margin, x and y       4.80 um, 3.78 um        release-1.7
+SRAM macros                13, from y = 895.86 um  release-1.7
+standard cells             144,363                 release-1.7
+utilization, no padding    70.0%                   release-1.7
 =========================  ======================  ===========
 
 The south edge abuts the hub. The block's routing and obstructions reach the
@@ -72,36 +67,43 @@ in a column of the grid's via stacks. The east and west edges carry no pins.
      - ``scan_in[15:0]``, ``scan_en``, ``rst_core_n``, ``clk_core``,
        ``clk_cfg``, ``rst_cfg_n``, ``scan_mode``, ``scan_out[15:0]``
      - 38
-     - 959.52 to 1031.52
+     - 960.48 to 1031.52
    * - north, east group
      - control port: ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``,
        ``cfg_r*``
      - 110
-     - 2090.88 to 2299.68
+     - 2089.92 to 2299.68
 
 Within a bus the bits rise with x. The south pins stand about 18.9 um apart,
-and the handshakes and tags are centred on the edge (1246.56 to 1943.52 um).
-The north pins stand 1.92 um apart, moved by a track where a via stack or a
-reserved track is in the way. The exact order, with each pin's layer,
-position and width, is written from the database into ``xtc_pins.csv`` of
-the hand-off (``release-1.0``).
+and the handshakes and tags are centred on the edge (1246.56 to 1944.48 um).
+The north pins stand 1.92 um apart. A pin is moved by one to three tracks
+where a reserved track or a column of via stacks is in the way. The exact
+order, with each pin's layer, position and width, is written from the
+database into ``xtc_pins.csv`` of the hand-off (``release-1.7``).
 
-On some inputs the wire from the pin to the input buffer is long, and the
-input pin capacitance of the slow view reaches the values below
-(``release-1.5``). The hub's drivers must meet the input budgets with that
-load.
+The pin order is that of release 1.6, but 48 pins stand two or three tracks
+(0.96 or 1.44 um) from their release 1.6 positions, 26 on the south edge
+and 22 on the north edge. Release 1.6's pins kept clear of its Metal4
+straps, every 24 um, and release 1.7's keep clear of the stack columns,
+every 48 um.
+
+The raw data and tag inputs run to the writer's pin registers in the
+south-west of the block. The wire from such a pin to its input buffer
+reaches up to 1.6 mm, most of it along the south edge, so the input pin
+capacitance of the slow view reaches the values below (``release-1.7``).
+The hub's drivers must meet the input budgets with that load.
 
 =====================  =================================
 Inputs                 Largest pin capacitance, slow
 =====================  =================================
-``scan_in``            0.191 pF (``scan_in[14]``)
-``scan_en``            0.058 pF
-``cor_ready``          0.037 pF
-``raw_tag``            0.034 pF (``raw_tag[2]``)
-``raw_valid``          0.032 pF
-``raw_last``           0.025 pF
-``raw_data``           0.028 pF (``raw_data[28]``)
-every other input      0.036 pF (``cfg_wdata[12]``)
+``raw_data``           0.361 pF (``raw_data[45]``)
+``raw_tag``            0.330 pF (``raw_tag[12]``)
+``scan_in``            0.221 pF (``scan_in[15]``)
+``raw_last``           0.159 pF
+``cor_ready``          0.018 pF
+``raw_valid``          0.007 pF
+``scan_en``            0.006 pF
+every other input      0.031 pF (``cfg_wdata[17]``)
 =====================  =================================
 
 Supplies
@@ -145,7 +147,7 @@ over the kit's minimum TopMetal2 density of 25%. The straps of the two nets
 stand 70 um apart, far more than the 5 um that the kit requires beside a
 TopMetal2 line wider than 5 um. No point of a TopMetal1 strap lies more than
 150 um from a crossing of its net. The block draws 38 mA on the workload
-test (45.63 mW at 1.2 V, ``release-1.5``), about 3.8 mA for each TopMetal2
+test (45.48 mW at 1.2 V, ``release-1.7``), about 3.8 mA for each TopMetal2
 strap of a net, against the kit's direct current limit of 16 mA for each um
 of width. A strap across the block has 1.54 ohm (3191 um at 0.0145 ohm a
 square and 30 um), so fed from both block edges it drops about 0.7 mV
@@ -163,23 +165,20 @@ the limit of 3%.
 ==============================================  ===========================  =============
 Figure                                          Value                        Run
 ==============================================  ===========================  =============
-total power, workload test, typical corner      45.63 mW                     release-1.5
-of which clock network                          16.77 mW                     release-1.5
-of which leakage                                0.05 mW                      release-1.5
-static IR drop, ``VDD``, fed at the crossings   0.073% (0.88 mV)             feed-1
-static IR drop, ``VSS``, fed at the crossings   0.076% (0.91 mV)             feed-1
-static IR drop, ``VDD``, fed over every strap   0.072% (0.86 mV)             release-1.5
-static IR drop, ``VSS``, fed over every strap   0.075% (0.90 mV)             release-1.5
+total power, workload test, typical corner      45.48 mW                     release-1.7
+of which clock network                          16.13 mW                     release-1.7
+of which leakage                                0.05 mW                      release-1.7
+static IR drop, ``VDD``, fed at the crossings   0.139% (1.67 mV)             release-1.7
+static IR drop, ``VSS``, fed at the crossings   0.130% (1.56 mV)             release-1.7
 limit, each rail, block and chip grid           3%                           specification
 ==============================================  ===========================  =============
 
-Run ``feed-1`` is the sign-off command's IR check (``--only
-grid,power,ir``) on the layout of ``release-1.5`` with these crossings as
-its feed points. The worst pin of both nets is the clock leaf buffer
-``clkbuf_leaf_0_clk_core`` near (1979, 1345) um, as with every strap fed,
-because the drop lies in the Metal1 rails, the lower straps and their vias.
-Feeding at the crossings adds 0.02 mV at most to the worst figures and
-0.09 mV to any pin, at the north edge beyond the last ``VDD`` crossing.
+The worst ``VDD`` pin is the clock buffer ``clkbuf_4_0_0_clk_core`` near
+(799, 1156) um, and the worst ``VSS`` pin a register of the register file
+near (2007, 1909) um. Each lies on a rail whose crossing with the TopMetal1
+strap above it falls within 40 um of an SRAM's side and has no via stack
+(Sheratan-XTC specification, Power grid), so its current runs along the
+Metal1 rail to the nearest stack, 87 to 95 um away.
 
 Feedthrough tracks
 ------------------
@@ -226,46 +225,52 @@ registers by the lead that the SRAM read stage needs (0.15 ns). The hub's
 budgets assume an insertion delay of at most 3.0 ns and a skew of at most
 0.6 ns, both read at the slow corner on late arrivals with the block's 5%
 derate. The clock report reads them so, on the extracted wires with the
-driving cell of the constraints at the clock pins, and gives the figures
-below without derates. A nominal slow arrival of 2.857 ns therefore reaches
-the limit.
+driving cell of the constraints at the clock pins, and gives the other
+figures below without derates. A nominal slow arrival of 2.857 ns therefore
+reaches the limit.
 
 ==================================================  ==============  ==============  =======
-Figure (``release-1.5``, clock report)              slow            fast            Limit
+Figure (``release-1.7``, clock report)              slow            fast            Limit
 ==================================================  ==============  ==============  =======
-``clk_core`` register arrival, min / mean / max     2.561 / 2.716   1.120 / 1.213
-                                                    / 2.887 ns      / 1.307 ns
-``clk_core`` skew over registers                    0.326 ns        0.187 ns
-``clk_core`` skew over all sinks, SRAMs included    0.535 ns        0.263 ns        0.6 ns
-``clk_core`` latest sink                            2.887 ns        1.307 ns        3.0 ns
-SRAM clock lead on the register mean                0.195 to        0.074 to
-                                                    0.365 ns        0.169 ns
-SRAM clock lead on its earliest read register       0.207 to        0.063 to        0.15 ns
-                                                    0.415 ns        0.182 ns
-``clk_cfg`` register arrival, min / mean / max      2.712 / 2.721   1.196 / 1.208
-                                                    / 2.732 ns      / 1.214 ns
-``clk_cfg`` mean less ``clk_core`` mean             +0.005 ns       -0.005 ns       0.1 ns
+``clk_core`` register arrival, min / mean / max     2.454 / 2.637   1.137 / 1.234
+                                                    / 2.849 ns      / 1.400 ns
+``clk_core`` skew over registers                    0.394 ns        0.263 ns
+``clk_core`` skew over all sinks, SRAMs included    0.540 ns        0.313 ns
+``clk_core`` latest sink                            2.849 ns        1.400 ns
+``clk_core`` skew over all sinks, 5% late derate    0.567 ns                        0.6 ns
+``clk_core`` latest sink, 5% late derate            2.991 ns                        3.0 ns
+SRAM clock lead on the register mean                0.097 to        -0.031 to
+                                                    0.328 ns        0.147 ns
+SRAM clock lead on its earliest read register       0.162 to        -0.009 to       0.15 ns
+                                                    0.385 ns        0.164 ns
+``clk_cfg`` register arrival, min / mean / max      2.591 / 2.600   1.141 / 1.145
+                                                    / 2.613 ns      / 1.151 ns
+``clk_cfg`` latest sink, 5% late derate             2.743 ns                        3.0 ns
+``clk_cfg`` mean less ``clk_core`` mean             -0.037 ns       -0.089 ns       0.1 ns
 ==================================================  ==============  ==============  =======
 
-The registers include the 262 spare flops, which sit on existing leaves.
+The registers include the 264 spare flops, which sit on existing leaves.
+With the early derate the earliest ``clk_core`` sink comes at 2.193 ns.
 
 The Liberty views give the insertion delay as ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each clock pin, taken over every register and
 SRAM clock pin. At a clock slew of 0.174 ns they read as follows
-(``release-1.5``, rising edge).
+(``release-1.7``, rising edge).
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.350 / 2.885 ns    1.535 / 1.890 ns    1.071 / 1.334 ns
-clk_cfg     2.666 / 2.787 ns    1.728 / 1.806 ns    1.206 / 1.260 ns
+clk_core    2.343 / 2.883 ns    1.580 / 1.976 ns    1.124 / 1.437 ns
+clk_cfg     2.549 / 2.677 ns    1.647 / 1.727 ns    1.145 / 1.199 ns
 ==========  ==================  ==================  ==================
 
 The chip's tree must allow for these latencies at the ``clk_core`` and
 ``clk_cfg`` pins. The ``clk_core`` skew over all sinks, the latest sink and
 the ``clk_cfg`` match are within their limits at both corners, and every
 SRAM keeps its planned lead at the slow corner, where its read paths are
-timed.
+timed. At the fast corner, where every setup path keeps more than 2 ns of
+slack, the two bank 2 SRAMs come up to 0.009 ns after their earliest read
+register.
 
 Resets
 ------
@@ -294,16 +299,16 @@ mostly share a leaf. The SRAMs are not on the chains. The order of every
 chain is given in ``xtc_scan.csv`` of the hand-off.
 
 ========  ======================  ==========================================
-Chains    Flops in each           Notes (``release-1.5``)
+Chains    Flops in each           Notes (``release-1.7``)
 ========  ======================  ==========================================
-0         1868                    102 ``clk_cfg`` flops at the head, then one
+0         1893                    104 ``clk_cfg`` flops at the head, then one
                                   lockup latch (``sg13g2_dllrq_1``) before
-                                  the 1766 ``clk_core`` flops
-1 to 4    1868
-5 to 15   1867
+                                  the 1789 ``clk_core`` flops
+1 to 4    1893
+5 to 15   1892
 ========  ======================  ==========================================
 
-The chains hold 29,877 flops, the 262 spare flops among them. The lockup latch
+The chains hold 30,277 flops, the 264 spare flops among them. The lockup latch
 adds no shift cycle, so each ``scan_out[i]`` follows ``scan_in[i]`` by exactly
 its chain's flop count. The latch takes the clock of the last ``clk_cfg``
 flop before it and is open while that clock is low, so the ``clk_core`` flop
@@ -323,8 +328,8 @@ In shift both clock pins carry the same 40 ns test clock, and every port has
 a budget of 16 ns against it, ``scan_en`` included. Sign-off therefore
 times the ``scan_en`` tree into every scan enable pin and the capture cycle
 (``scan_en`` low with ``scan_mode`` high) at both corners. The scan shift
-check through all 16 chains at 40 ns gave SCAN PASS, all 16 chains on the
-final layout of ``release-1.5``.
+check through all 16 chains at 40 ns passes on the final layout of
+``release-1.7``.
 
 Port budgets
 ------------
@@ -357,11 +362,11 @@ uncertainty 0.05 ns, and cell and net delays carry a 5% derate.
 ========================================  =================  =================  ==========================
 Worst slack at the ports                  slow setup         fast hold          Run
 ========================================  =================  =================  ==========================
-raw stream inputs                         +0.830 ns          +0.103 ns          release-1.5, path report
-corrected stream outputs                  +1.062 ns          +0.158 ns          release-1.5, path report
-``cor_ready`` to the output register      +0.595 ns          +0.244 ns          release-1.5, path report
-control port                              +4.177 ns          +0.087 ns          release-1.5, path report
-whole block, func and shift               +0.228 ns          +0.078 ns          release-1.5, sign-off
+raw stream inputs                         +1.185 ns          +0.097 ns          release-1.7, path report
+corrected stream outputs                  +0.702 ns          +0.201 ns          release-1.7, path report
+``cor_ready`` to the output register      +0.145 ns          +0.291 ns          release-1.7, path report
+control port                              +3.457 ns          +0.082 ns          release-1.7, path report
+whole block, func and shift               +0.164 ns          +0.081 ns          release-1.7, sign-off
 ========================================  =================  =================  ==========================
 
 The port rows come from ``make path-report`` on the final layout with the
@@ -394,12 +399,14 @@ scan chain.
      - ``Q`` on the scan chain only, ``CLK`` on the nearest clock leaf of
        its domain that had room, ``SCE`` on the ``scan_en`` tree
 
-Every group holds 14 cells, and the two groups beside the register file
-hold two ``clk_cfg`` flops as well, so there are 1,810 spare cells, 258
-``clk_core`` and 4 ``clk_cfg`` flops among them. Each spare flop sits on the
-nearest clock leaf of its domain that had room, 211 of them behind a clock
-gate and 51 on the ungated tree (``release-1.5``), so a change that needs another gate's clock, or the ungated clock,
-moves the flop's ``CLK`` pin to a leaf of that clock nearby. Every spare cell
+Every group holds 14 cells, and the three groups beside the register file
+hold two ``clk_cfg`` flops as well, so there are 1,812 spare cells, 258
+``clk_core`` and 6 ``clk_cfg`` flops among them (``release-1.7``). Each
+spare flop sits on the nearest clock leaf of its domain that had room. On
+``release-1.7`` 209 of them are behind a clock gate and 55 on the ungated
+trees, 49 of ``clk_core`` and 6 of ``clk_cfg``, so a change that needs
+another gate's clock, or the ungated clock, moves the flop's ``CLK`` pin to
+a leaf of that clock nearby. Every spare cell
 is ``dont_touch`` in the routed database.
 
 A change that uses spares:
@@ -430,14 +437,12 @@ release 1.5 and earlier, which is how software tells them apart.
 Views
 -----
 
-``make handoff`` builds the ECO's layout to its finishing stage if needed
-and then gathers every view in ``build/handoff``. ``make handoff-base`` does
-the same for the release's layout without the ECO, in
-``build/handoff-base``. To gather them from a finished layout folder without
-running the flow, give that folder and mark the finishing stage as done::
+``make handoff`` builds the layout to its finishing stage if needed and
+then gathers every view in ``build/handoff``. To gather them from a finished
+layout folder without running the flow, give that folder and mark the
+finishing stage as done::
 
-   make -o eco-final handoff ECO_BUILD=/path/to/flow THREADS=2
-   make -o final handoff-base XTC_BUILD=/path/to/flow THREADS=2
+   make -o final handoff XTC_BUILD=/path/to/flow THREADS=2
 
 On ``release-1.0`` the view check alone took 22 s on 2 threads.
 
@@ -484,32 +489,32 @@ every scan flop, the spare list must match the DEF's spare cells, the scan
 order's clocks and the spares in use in the netlist, and every setup,
 hold, clock-to-output and insertion arc of each Liberty view must lie within
 30 ps of the timer on the final database with that corner's parasitics, at
-the middle point of each table. On ``release-1.5`` the largest difference
-was 22.5 ps (23.0 ps on ``release-1.4`` and ``release-1.2``, 22.8 ps on
-``release-1.0``).
+the middle point of each table. On ``release-1.7`` the largest difference
+was 23.0 ps at each corner.
 
 Open items
 ----------
 
-The pending list of sign-off (``signoff/pending``) holds two items, with
-figures of ``release-1.5``, and the sign-off command passes. The clock
-figures of the specification and the power goal are met.
+The sign-off command passes on ``release-1.7``, and its pending list
+(``signoff/pending``) holds two items, the placed cell count and the global
+route overflow. The clock figures of the specification are met, the latest
+sink by 0.009 ns and the skew by 0.033 ns, and so is the power goal.
 
 ===========================  ==============================  ==============  ======
-Item                         Figure (``release-1.5``)        Limit           Status
+Item                         Figure (``release-1.7``)        Limit           Status
 ===========================  ==============================  ==============  ======
-``clk_core`` skew            0.535 ns slow, 0.263 ns fast    0.6 ns          met
-latest ``clk_core`` sink     2.887 ns slow                   3.0 ns          met
-``clk_cfg`` match            +0.005 ns slow, -0.005 ns fast  0.1 ns          met
-SRAM leads                   0.207 ns and more, all 13       0.15 ns (plan)  met
-power, workload test         45.63 mW                        48 mW (goal)    met
-placed standard cells        141,478                         about 105,000   open
-global route overflow        127 tracks                      0               open
+``clk_core`` skew            0.567 ns slow, 5% late derate   0.6 ns          met
+latest ``clk_core`` sink     2.991 ns slow, 5% late derate   3.0 ns          met
+``clk_cfg`` match            -0.037 ns slow, -0.089 ns fast  0.1 ns          met
+SRAM leads                   0.162 ns and more, all 13       0.15 ns (plan)  met
+power, workload test         45.48 mW                        48 mW (goal)    met
+placed standard cells        144,363                         about 105,000   open
+global route overflow        191 tracks                      0               open
 ===========================  ==============================  ==============  ======
 
 The sign-off configuration leaves out the kit's extra DRC rules, so the
 release sign-off checks the main rules only. The hand-off takes the LEF as
-the finishing stage writes it. On ``release-1.5`` that LEF has every pin
-shape (382 shapes of 316 pins, within 0.005 um of the database's) and leaves
+the finishing stage writes it. On ``release-1.7`` that LEF has every pin
+shape (381 shapes of 316 pins, within 0.005 um of the database's) and leaves
 the reserved Metal4 and Metal5 tracks open as channels (5,236 and 951
-rectangles), as on ``release-1.0``.
+rectangles).

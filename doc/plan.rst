@@ -424,33 +424,33 @@ two-port 256x32 SRAMs                     10
 single-port 256x64 SRAMs                  3
 standard cells                            about 105,000 (estimate)
 cell area before padding                  about 1.9 mm2 (estimate)
-synthesized cells (``release-1.5``)       100,409 and 13 macros
-placed standard cells (``release-1.5``)   141,478 and 13 macros
+synthesized cells (``release-1.7``)       103,079, the 13 macros among them
+placed standard cells (``release-1.7``)   144,363 and 13 macros
 macro area                                1.24 mm2
 ========================================  ===============================
 
 ``LANES`` is 5 because the throughput needs it: a window of 256 channels
 with 1,280 list entries every 256 cycles takes 5 lanes at one entry a lane
 and cycle. Four lanes would come nearer the estimate of 105,000 cells but
-cannot keep that rate. The placed design has about a third more cells than
-the estimate. The logic and registers stay within 5% of their synthesized
+cannot keep that rate. The placed design has about 37% more cells than the
+estimate. The logic and registers stay within 5% of their synthesized
 count, and the rest is what scan, the clock trees and the Liberty fanout
 limit of 8 add. By class of cell, on the final layouts:
 
 ========================================  ===============  =========  ===============
-Class (cells)                             ``release-1.3``  ``int-1``  ``release-1.5``
+Class (cells)                             ``release-1.3``  ``int-1``  ``release-1.7``
 ========================================  ===============  =========  ===============
-logic and registers                       96,299           95,274     96,017
-repair buffers on logic nets              20,511           20,747     20,891
-clock tree buffers                        10,992           10,605     10,300
-``scan_en`` tree buffers                  6,807            4,267      4,328
-tie cells                                 2,969            3,923      4,568
+logic and registers                       96,299           95,274     99,692
+repair buffers on logic nets              20,511           20,747     21,142
+clock tree buffers                        10,992           10,605     9,537
+``scan_en`` tree buffers                  6,807            4,267      4,363
+tie cells                                 2,969            3,923      4,611
 buffers on tie nets                       4,937            0          0
-clock gates and their copies              3,082            3,306      3,239
-hold buffers                              7,661            440        325
-spare cells                               0                0          1,810
-antenna diodes                            27               14         22
-total                                     153,285          138,576    141,500
+clock gates and their copies              3,082            3,306      2,667
+hold buffers                              7,661            440        539
+spare cells                               0                0          1,812
+antenna diodes                            27               14         72
+total                                     153,285          138,576    144,435
 ========================================  ===============  =========  ===============
 
 The repair buffers on logic nets serve mostly the lane results into the 64
@@ -462,14 +462,18 @@ the constant SRAM pins take 3,923. The clock tree buffers are the tree
 builder's (9,666), the subtree balance's delay buffers (807) and those of
 the SRAM schedule. The hold buffers fell with the chains in clock tree order
 (Scan), 28 of them on scan inputs against 7,148. The derived placed size is
-therefore about 139,000 cells without spares. The spare groups add 1,810
+therefore about 139,000 cells without spares. The spare groups add 1,812
 cells, their tie cells about 650 and their scan enable pins about 60 tree
 buffers (Spare cells), so the derived size with spares is about 141,500
-cells. The utilization report gives 141,478 placed standard cells on
-``release-1.5``, against 138,562 on ``release-1.4``, 147,203 on
-``release-1.1`` and 153,258 on ``release-1.3``. The classes of
-``release-1.5`` come from ``make clock-figures``, and the antenna diodes,
-which the placed count leaves out, are counted apart.
+cells. The RTL of release 1.7, with the port repairs and the FIFO head tag
+register, synthesizes to 103,079 cells against 100,409 for release 1.5's,
+and its logic and registers come to 99,692 placed cells against 96,017, so
+the derived size becomes about 145,000 cells. The utilization report gives
+144,363 placed standard cells on ``release-1.7``, against 141,478 on
+``release-1.5``, 138,562 on ``release-1.4``, 147,203 on ``release-1.1`` and
+153,258 on ``release-1.3``. The classes of ``release-1.7`` come from
+``make clock-figures``, and the antenna diodes, which the placed count
+leaves out, are counted apart from the DEF.
 
 Clocks, resets and modes
 ------------------------
@@ -608,7 +612,10 @@ core as built                                    3181.4 x 1988.3 um
 
 The core is sized by the floorplan stage from the netlist's cell area after the
 scan swap, because scan flops are part of the placed area. With 2.55 mm2 of
-cells the core is 3.18 x 1.99 mm at 59.9% utilization.
+cells the core is 3.18 x 1.99 mm at 59.9% utilization. Repair buffers,
+clock trees, the ``scan_en`` tree and the spare cells raise that on the
+final layout. On ``release-1.7`` the placed cells take 3.19 mm2, and cells
+and SRAMs fill 70.0% of the core without padding and 72.9% with it.
 
 Padding is not in the 60%. It adds two sites to every scan flop, clock gate and
 cell of four or more inputs, and the lane band will run well above 60%.
@@ -683,19 +690,27 @@ north-south routes. Channels of 200 um set a minimum core width of about
 Lane band and pins
 ~~~~~~~~~~~~~~~~~~
 
-The lanes fill the southern half as five columns, lane 0 to the west. The bank
-read buses leave the sandwich channels, drop through the vertical channels and
-run east-west along the top of the lane band, where each lane's crossbar and
-operand register sit. The writer's input registers and the output sequencer's
-output registers are spread along the south edge, each bit next to its pin.
-The control port front end and the register file sit at the top of the
-vertical channels.
+The lane FIFOs fill the southern half. On ``release-1.7`` lane 1's FIFO
+lies in the south-west, lane 0's east of it, lanes 3 and 4's in the
+south-east and lane 2's in the place of bank 5. The lane pipelines and the
+gather unit lie north of the FIFOs, below and between the SRAMs, with almost
+all of their registers between y = 600 and 1,950 um. The control port front
+end and the register file sit at the top of the east vertical channel.
 
 Each lane FIFO is placed as one block. Every byte of its read multiplexer
 has its own read pointer copy and write data bits, so only the entries' gated
 clocks tie the bytes together, and timing-driven placement pulls each byte
 towards its own ``cor_data`` bits. Placement therefore gives the gated clock
 net of every FIFO entry a weight of 5, as much as the heaviest timing weight.
+
+The writer's pin registers and the output sequencer's output registers do
+not sit beside their pins. On ``release-1.7`` the raw writer's data
+registers lie 4 to 748 um from the south edge (median 660 um) and 36 to
+834 um from the west edge, and the ``cor_data`` registers 159 to 820 um
+from the south edge (median 486 um) and 1,718 to 2,828 um from the west
+edge. A pin can therefore lie up to about 2.9 mm (Manhattan) from its
+register, over a buffered wire, and the port paths still meet their budgets
+(Ports).
 
 The south edge abuts the hub and carries both streams in its order, 166 pins,
 west to east:
@@ -1174,8 +1189,8 @@ free points that are then left uncovered take further groups, each at the
 free site near the farthest uncovered point that covers most of the rest.
 Coverage follows the same rule round the SRAMs. Of 16 lattice offsets, the
 one that needs the fewest groups is used. On this floorplan that gives 129
-groups, 73 of them on the lattice, and 1,810 cells, 1.8% of the 100,409
-synthesized cells (trial ``spare-4`` and ``release-1.5``). The channels between the SRAM rows and
+groups, 73 of them on the lattice, and 1,812 cells, 1.8% of the 103,079
+synthesized cells (``release-1.7``). The channels between the SRAM rows and
 beside the SRAM columns need more groups than their area alone would, since
 no group reaches into them across an SRAM.
 
@@ -1209,9 +1224,9 @@ leaf of that clock in metal, which the spare list makes easy to find
 (Integration). A group whose node has ``clk_cfg`` registers for at least a
 tenth of the registers within the spare distance takes two ``clk_cfg`` flops
 as well as its two ``clk_core`` flops, because the register file beside the
-control port runs on ``clk_core`` and its front end on ``clk_cfg``. On this
-floorplan two groups do, so there are 258 ``clk_core`` and 4 ``clk_cfg``
-spare flops. The spare flops are on the scan chains like every other flop, so
+control port runs on ``clk_core`` and its front end on ``clk_cfg``. On
+``release-1.7`` three groups do, so there are 258 ``clk_core`` and 6
+``clk_cfg`` spare flops. The spare flops are on the scan chains like every other flop, so
 a flop that a change takes into use has been tested, and the 16 chains stay
 within one flop of each other. Their ``D`` pins are held low, so capture
 loads a known 0.
@@ -1219,13 +1234,14 @@ loads a known 0.
 A spare flop draws clock power only when its leaf's gate opens. On a leaf
 that runs every cycle it takes about 6 uW at 1.2 V and 160 MHz: about 0.03 pJ
 of internal clock energy a cycle (typical Liberty view) and 1.8 uW for its
-2.7 fF clock pin and about 5 fF of added leaf wire. The 262 spare flops
+2.7 fF clock pin and about 5 fF of added leaf wire. The 264 spare flops
 therefore add at most about 1.6 mW, and less where their leaves are gated,
-as 211 of them are. On ``release-1.5`` sign-off's power of each instance
-gives the 1,810 spare cells 0.38 mW of the 45.63 mW on the workload test;
-the leaf wire that they add counts with the leaf buffers that drive it. The floorplan check holds the
-mix, the held inputs, the open outputs and the reach on the placement and
-tree databases, and the hand-off lists every spare cell (Integration).
+as 209 of them are on ``release-1.7``. There sign-off's power of each
+instance gives the 1,812 spare cells 0.40 mW of the 45.48 mW on the
+workload test. The leaf wire that they add counts with the leaf buffers
+that drive it. The floorplan check holds the mix, the held inputs, the open
+outputs and the reach on the placement and tree databases, and the hand-off
+lists every spare cell (Integration).
 
 Scan
 ----

@@ -1275,3 +1275,25 @@ later runs to it.
      - -
      - -
      - clock-1-tree-latency
+   * - ``clock-3``
+     - 5a9871c with 5fec432 merged (eight threads)
+     - final layout; clock report passes (latest sink 2.936 ns derated, skew 0.481 ns, clk_cfg match -0.012 ns at fast); not adopted
+     - +0.002
+     - 0
+     - +0.077
+     - 159
+     - 0 (router)
+     - -
+     - -
+     - clock-1-tree-latency
+   * - ``release-1.7``
+     - 5a9871c (every stage built from empty)
+     - GDS, hand-off and sign-off, recorded: SIGNOFF PASS (29 passed)
+     - +0.164
+     - 0
+     - +0.081
+     - 191
+     - 0 (main rules), LVS pass
+     - 3.188
+     - 144,363
+     - release-1.7

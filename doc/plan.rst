@@ -1313,8 +1313,8 @@ Release 1.6 adds the ``SATURATED`` register (Interface, Register map) as a
 change in the metal layers on the base layers of release 1.5. The RTL holds
 the register, with the flags and the delayed clear given under Function, so
 a layout that the flow builds from it has the register without the change.
-The change belongs to release 1.6's layout and runs from that release's
-commit. Its patch (``eco/saturated.patch``) adds the register to a copy of
+The change belongs to release 1.6's layout, and its stages run at commit
+6f9e3e6, whose Makefile still holds them. Its patch (``eco/saturated.patch``) adds the register to a copy of
 release 1.5's RTL and testbench, and its layout stage runs on release 1.5's
 final database (``make eco-layout``). It has a sign-off configuration of its
 own, with the same limits and a frozen table that holds the ports, placement,

@@ -81,18 +81,37 @@ switch $::env(MUTATE_KIND) {
     puts "mutate: $removed spare cells removed"
   }
   chain {
-    # the first scan flop of chain 0 loses its scan input, behind a buffer if any
+    # the first scan flop of chain 0 loses its scan input, behind the port,
+    # repair and hold buffers and inverters if any
     set net [[$block findBTerm {scan_in[0]}] getNet]
-    set first_cell [[lindex [$net getITerms] 0] getInst]
-    if {[$first_cell findITerm X] ne "NULL"} {
-      set net [[$first_cell findITerm X] getNet]
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        $iterm disconnect
+    set cut 0
+    for {set step 0} {$step < 16 && !$cut} {incr step} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          $iterm disconnect
+          set cut 1
+          break
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+          }
+        }
+      }
+      if {$next eq ""} {
         break
       }
+      set net $next
     }
+    if {!$cut} {
+      puts "mutate: no scan input found behind scan_in\[0\]"
+      exit 1
+    }
+    puts "mutate: scan input of chain 0's first flop disconnected after $step steps"
   }
 }
 write_db $::env(MUTATE_OUT)

@@ -117,6 +117,31 @@ The clock report with the derate:
    derate       PASS  slow clk_core latest sink spare_076_sdfrbpq_1_13/CLK 2.849 ns nominal, 2.991 derated (1.050 times)
    match        PASS  slow clk_cfg mean less clk_core mean -0.037 ns (0.1 allowed)
 
+Worst paths
+-----------
+
+``make worst-paths WORST_SIGNOFF=build/signoff/xtc`` on sign-off's layout,
+parasitics and constraints, one mode and corner a session, after the run:
+
+.. code-block:: text
+
+   group            mode  corner check    slack  start  end
+   sram_read        func  slow setup   +0.188  g_bank[2].u_bank.u_high.u_macro/B_DOUT[0]  g_bank[2].u_bank.read_data[32]$_DFF_P_/D
+   lanes            func  slow setup   +0.350  u_gather.lane_derivative[30]$_DFF_P_/Q  g_lane[3].u_lane.s5_derivative_low[1][15]$_DFF_P_/D
+   output_sequencer func  slow setup   +0.163  cor_ready  u_out_seq.g_fifo[1].u_fifo.head_tag[5]$_DFFE_PP0P_/D
+   walk             func  slow setup   +0.899  u_scheduler.first_row$_DFFE_PP1P_/Q  u_scheduler.walk_queue[2]$_DFF_PP0_/D
+   control_port     func  slow setup   +3.335  u_regs.ack_toggle$_DFFE_PP0P_/Q  u_axil.cfg_rdata[27]$_DFFE_PP0P_/D
+   hub_outputs      func  slow setup   +0.707  u_out_seq.cor_tag[10]$_DFFE_PP0P_/Q  cor_tag[10]
+   all              func  fast hold    +0.081  cfg_awaddr[13]  u_axil.request_address[13]$_DFFE_PP0P_/D
+   all              shift slow setup  +17.755  scan_lockup_0/Q  g_lane[4].u_lane.s6_sum[1][21]$_DFF_P_/SCD
+   scan_en          shift slow setup  +18.350  scan_en  u_out_seq.g_fifo[2].u_fifo.g_entry[53].entry[69]$_DFF_P_/SCE
+   scan_en          shift fast hold    +0.910  scan_en  u_gather.lane_row[0]$_DFF_P_/SCE
+   lockup_in        shift fast hold    +0.182  u_axil.cfg_bresp[1]$_DFFE_PP0P_/Q  scan_lockup_0/D
+
+The worst functional path runs from ``cor_ready`` through the output
+register's load and a FIFO's pop into the head tag register, the one path
+group that the head tag added to.
+
 Not run or weak
 ---------------
 
@@ -127,4 +152,3 @@ Not run or weak
   had started (``clock-1``).
 - The raw stream's input registers lie up to 1.6 mm from their pins, and a
   ``raw_data`` pin carries up to 0.361 pF, against 0.028 pF on release 1.5.
-- ``make worst-paths`` was not run on this release's sign-off folder.

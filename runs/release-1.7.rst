@@ -139,8 +139,7 @@ parasitics and constraints, one mode and corner a session, after the run:
    lockup_in        shift fast hold    +0.182  u_axil.cfg_bresp[1]$_DFFE_PP0P_/Q  scan_lockup_0/D
 
 The worst functional path runs from ``cor_ready`` through the output
-register's load and a FIFO's pop into the head tag register, the one path
-group that the head tag added to.
+register's load and a FIFO's pop into a head tag register.
 
 Not run or weak
 ---------------

@@ -265,8 +265,9 @@ list and ``cor_ready`` held high, the beat of a channel closed by an entry of
 row ``r`` is transferred ``r + 10`` cycles after the window's last raw beat,
 or one cycle after the beat of the channel before it if that is later. The
 beats of a window closed by ``raw_last`` on its first beat leave two cycles
-later than that, and those of a window closed on its second beat one cycle
-later.
+later than that, and those of a window closed on a second beat that is
+transferred at the edge after its first, one cycle later; a window of two
+beats further apart leaves at the times given first.
 
 With a valid list and ``cor_ready`` held high, the last corrected beat of a
 window is transferred within ``SCHED_LEN + 16`` cycles of its last raw beat
